@@ -1,0 +1,92 @@
+// Dual-clock FIFO with Gray-coded pointers and flop storage.
+module gray_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 8
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] storage [DEPTH];
+  logic [AW:0]      wr_binary;
+  logic [AW:0]      wr_gray;
+  logic [AW:0]      wr_binary_next;
+  logic [AW:0]      rd_gray_in_wr;
+  logic [AW:0]      rd_binary;
+  logic [AW:0]      rd_gray;
+  logic [AW:0]      rd_binary_next;
+  logic [AW:0]      wr_gray_in_rd;
+  logic             full;
+  logic             empty;
+  logic             push;
+  logic             pop;
+
+  // WRITE SIDE
+  assign full     = wr_gray == {~rd_gray_in_wr[AW:AW-1], rd_gray_in_wr[AW-2:0]};
+  assign wr_ready = ~full & ~wr_rst;
+  assign push     = wr_valid & wr_ready;
+
+  assign wr_binary_next = wr_binary + 1'b1;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+    end else if (push) begin
+      wr_binary <= wr_binary_next;
+      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (push) begin
+      storage[wr_binary[AW-1:0]] <= wr_data;
+    end
+  end
+
+  // POINTER CROSSINGS
+  for (genvar i = 0; i <= AW; i++) begin : gen_pointer_sync
+    sync_cell u_rd_to_wr (
+      .clk (wr_clk),
+      .rst (wr_rst),
+      .d   (rd_gray[i]),
+      .q   (rd_gray_in_wr[i])
+    );
+
+    sync_cell u_wr_to_rd (
+      .clk (rd_clk),
+      .rst (rd_rst),
+      .d   (wr_gray[i]),
+      .q   (wr_gray_in_rd[i])
+    );
+  end
+
+  // READ SIDE
+  assign empty    = rd_gray == wr_gray_in_rd;
+  assign rd_valid = ~empty & ~rd_rst;
+  assign rd_data  = storage[rd_binary[AW-1:0]];
+  assign pop      = rd_valid & rd_ready;
+
+  assign rd_binary_next = rd_binary + 1'b1;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+    end else if (pop) begin
+      rd_binary <= rd_binary_next;
+      rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+    end
+  end
+
+endmodule
