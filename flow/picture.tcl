@@ -1,0 +1,13 @@
+# Picture of a stage's DEF, for the docs and run records.
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply wires hide the cells, so the picture leaves them out.
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

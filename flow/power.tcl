@@ -1,0 +1,41 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose
+# M9 straps are the supply pins. The HBA feeds the M9 straps where its top
+# supply lines cross them.
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# M6 and M8 both run east to west and M7 carries signals, so the M5 straps
+# take the mesh down. Stacked V6 and V7 cuts need 78 nm pitch for the via
+# spacing rule.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# V8 cuts need 114 nm pitch to keep the via spacing rule.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# STAGING SRAMS
+# The staging band draws about twice the block's mean current density, so
+# its SRAMs get M5 straps at 2.16 um over their M4 supply pins.
+define_pdn_grid -name staging -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
+
+# OTHER SRAMS
+define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
