@@ -23,6 +23,7 @@ module config_access (
   output logic [7:0]         exchange,
   output logic [1:0]         port_value,
   input  logic               exchange_bound,
+  input  logic               finish_busy,       // another finish uses the table this cycle
 
   output logic               context_valid,
   output logic               context_write,
@@ -41,6 +42,7 @@ module config_access (
   localparam logic [2:0] READ = 3'd3;
   localparam logic [2:0] STOP = 3'd4;
   localparam logic [2:0] ERROR = 3'd5;
+  localparam logic [2:0] SETTLE = 3'd6;
 
   logic [2:0]  state;
   logic        write;
@@ -54,7 +56,7 @@ module config_access (
 
   assign start_valid = state == EXECUTE && space && write && data[0] && !is_active;
   assign stop_valid = state == EXECUTE && space && write && data[1] && is_active;
-  assign stopped_valid = state == STOP && is_active && !fetch_pending[exchange] && !exchange_bound;
+  assign stopped_valid = state == STOP && !finish_busy && is_active && !fetch_pending[exchange] && !exchange_bound;
   assign port_valid = state == ACCESS && context_grant && write && word == 2'd1;
   assign port_value = data[9:8];
 
@@ -93,7 +95,7 @@ module config_access (
               state <= ACCESS;
             end
           end else if (write) begin
-            state <= stop_valid ? STOP : IDLE;
+            state <= stop_valid ? SETTLE : IDLE;
           end else begin
             state <= IDLE;
             response_valid <= 1'b1;
@@ -108,8 +110,15 @@ module config_access (
           state <= IDLE;
           response_valid <= 1'b1;
         end
+        // The stop check comes two cycles after the clear of the fetch state,
+        // so that a retire step which read the old state has ended by then.
+        SETTLE: begin
+          state <= STOP;
+        end
         STOP: begin
-          state <= IDLE;
+          if (!finish_busy) begin
+            state <= IDLE;
+          end
         end
         default: begin
           if (message_grant) begin

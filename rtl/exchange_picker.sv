@@ -1,4 +1,4 @@
-// Round-robin choice of one exchange out of 256 in three registered steps.
+// Round-robin choice of one exchange out of 256, in registered group and member steps.
 module exchange_picker (
   input  logic         clk,
   input  logic         rst,
@@ -14,70 +14,53 @@ module exchange_picker (
   localparam logic [1:0] MEMBER = 2'd2;
   localparam logic [1:0] ENCODE = 2'd3;
 
-  logic [1:0]   state;
-  logic [255:0] at_or_after;
-  logic [15:0]  group_ahead;
-  logic [15:0]  group_any;
-  logic [3:0]   group;
-  logic         wrapped;
-  logic [15:0]  members;
-  logic [3:0]   group_choice;
-  logic         group_found;
-  logic         group_wrapped;
-  logic [15:0]  member_slice;
-  logic [3:0]   member_choice;
+  logic [1:0]  state;
+  logic [7:0]  from;
+  logic [15:0] group_any;
+  logic [3:0]  group;
+  logic        at_from;
+  logic [15:0] members;
+  logic [15:0] group_ahead;
+  logic [3:0]  group_choice;
+  logic        group_wrapped;
+  logic [15:0] member_ahead;
+  logic [3:0]  member_choice;
+  logic        member_found;
 
-  // GROUP SUMMARIES
-  always_comb begin
-    for (int x = 0; x < 256; x++) begin
-      at_or_after[x] = 8'(x) >= pointer;
+  function automatic logic [3:0] lowest(input logic [15:0] bits);
+    lowest = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest = 4'(i);
+      end
     end
-  end
+  endfunction
 
+  // GROUP SUMMARY
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
-      group_ahead[g] <= |(request[16*g +: 16] & at_or_after[16*g +: 16]);
       group_any[g] <= |request[16*g +: 16];
     end
   end
 
   // GROUP CHOICE
   always_comb begin
-    group_choice = 4'd0;
-    group_found = 1'b0;
-    group_wrapped = 1'b0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_ahead[g]) begin
-        group_choice = 4'(g);
-        group_found = 1'b1;
-      end
+    for (int g = 0; g < 16; g++) begin
+      group_ahead[g] = group_any[g] && 4'(g) >= from[7:4];
     end
-    if (!group_found) begin
-      for (int g = 15; g >= 0; g--) begin
-        if (group_any[g]) begin
-          group_choice = 4'(g);
-          group_found = 1'b1;
-          group_wrapped = 1'b1;
-        end
-      end
-    end
+    group_wrapped = !(|group_ahead);
+    group_choice = group_wrapped ? lowest(group_any) : lowest(group_ahead);
   end
 
   // MEMBER CHOICE
+  // In the group of the starting point only members at or after it count;
+  // with none there the search starts again at the next group.
   always_comb begin
-    member_slice = request[16*group +: 16];
-    if (!wrapped) begin
-      member_slice = member_slice & at_or_after[16*group +: 16];
+    for (int m = 0; m < 16; m++) begin
+      member_ahead[m] = members[m] && (!at_from || 4'(m) >= from[3:0]);
     end
-  end
-
-  always_comb begin
-    member_choice = 4'd0;
-    for (int m = 15; m >= 0; m--) begin
-      if (members[m]) begin
-        member_choice = 4'(m);
-      end
-    end
+    member_found = |member_ahead;
+    member_choice = lowest(member_ahead);
   end
 
   // SEQUENCE
@@ -95,7 +78,7 @@ module exchange_picker (
           end
         end
         GROUP: begin
-          if (group_found) begin
+          if (|group_any) begin
             state <= MEMBER;
           end else begin
             state <= IDLE;
@@ -107,21 +90,31 @@ module exchange_picker (
           state <= ENCODE;
         end
         default: begin
-          state <= IDLE;
-          done <= 1'b1;
-          found <= |members;
+          if (member_found || !(|members)) begin
+            state <= IDLE;
+            done <= 1'b1;
+            found <= member_found;
+          end else begin
+            state <= GROUP;
+          end
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      from <= pointer;
+    end
+    if (state == ENCODE && !member_found) begin
+      from <= {from[7:4] + 4'd1, 4'd0};
+    end
     if (state == GROUP) begin
       group <= group_choice;
-      wrapped <= group_wrapped;
+      at_from <= !group_wrapped && group_choice == from[7:4];
     end
     if (state == MEMBER) begin
-      members <= member_slice;
+      members <= request[16*group +: 16];
     end
     if (state == ENCODE) begin
       index <= {group, member_choice};

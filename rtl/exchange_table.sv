@@ -3,28 +3,25 @@ module exchange_table (
   input  logic               clk,
   input  logic               rst,
 
+  input  logic [7:0]         config_exchange,
   input  logic               start_valid,
-  input  logic [7:0]         start_exchange,
   input  logic               stop_valid,
-  input  logic [7:0]         stop_exchange,
+  input  logic               stopped_valid,
+  input  logic               port_valid,
+  input  logic [1:0]         port_value,
   input  logic               planned_last_valid,
   input  logic [7:0]         planned_last_exchange,
   input  logic               finish_valid,
   input  logic [7:0]         finish_exchange,
   input  logic [1:0]         finish_kind,
-  input  logic               stopped_valid,
-  input  logic [7:0]         stopped_exchange,
   input  logic               sent_valid,
   input  logic [7:0]         sent_exchange,
   input  logic               sent_clear,
   input  logic               ack_valid,
   input  logic [7:0]         ack_exchange,
-  input  logic               port_valid,
-  input  logic [7:0]         port_exchange,
-  input  logic [1:0]         port_value,
 
   output logic [255:0]       active,
-  output logic [255:0]       fetch_pending,
+  output logic [255:0]       fetch_pending,  // set only while active
   output logic [255:0]       final_pending,
   output logic [255:0]       unsent,
   output logic [255:0][1:0]  final_kind,
@@ -35,27 +32,29 @@ module exchange_table (
   logic [255:0] final_sent;
 
   // WRITE DECODERS
-  logic [255:0] start_hit;
-  logic [255:0] stop_hit;
+  logic [255:0] config_hit;
   logic [255:0] planned_hit;
   logic [255:0] finish_hit;
-  logic [255:0] stopped_hit;
   logic [255:0] sent_hit;
   logic [255:0] ack_hit;
-  logic [255:0] port_hit;
 
-  always_comb begin
-    for (int x = 0; x < 256; x++) begin
-      start_hit[x] = start_valid && start_exchange == 8'(x);
-      stop_hit[x] = stop_valid && stop_exchange == 8'(x);
-      planned_hit[x] = planned_last_valid && planned_last_exchange == 8'(x);
-      finish_hit[x] = finish_valid && finish_exchange == 8'(x);
-      stopped_hit[x] = stopped_valid && stopped_exchange == 8'(x);
-      sent_hit[x] = sent_valid && sent_exchange == 8'(x);
-      ack_hit[x] = ack_valid && ack_exchange == 8'(x);
-      port_hit[x] = port_valid && port_exchange == 8'(x);
+  function automatic logic [255:0] decode(input logic valid, input logic [7:0] exchange);
+    logic [15:0] high;
+    logic [15:0] low;
+    for (int i = 0; i < 16; i++) begin
+      high[i] = valid && exchange[7:4] == 4'(i);
+      low[i] = exchange[3:0] == 4'(i);
     end
-  end
+    for (int x = 0; x < 256; x++) begin
+      decode[x] = high[x / 16] && low[x % 16];
+    end
+  endfunction
+
+  assign config_hit = decode(start_valid || stop_valid || stopped_valid || port_valid, config_exchange);
+  assign planned_hit = decode(planned_last_valid, planned_last_exchange);
+  assign finish_hit = decode(finish_valid || stopped_valid, stopped_valid ? config_exchange : finish_exchange);
+  assign sent_hit = decode(sent_valid, sent_exchange);
+  assign ack_hit = decode(ack_valid, ack_exchange);
 
   // STATE
   // A finish wins over an ack of the same exchange, because the ack then
@@ -67,27 +66,25 @@ module exchange_table (
         fetch_pending[x] <= 1'b0;
         final_pending[x] <= 1'b0;
         final_sent[x] <= 1'b0;
+      end else if (finish_hit[x]) begin
+        active[x] <= 1'b0;
+        fetch_pending[x] <= 1'b0;
+        final_pending[x] <= 1'b1;
+        final_sent[x] <= 1'b0;
       end else begin
-        if (finish_hit[x] || stopped_hit[x]) begin
-          active[x] <= 1'b0;
+        if (config_hit[x] && start_valid) begin
+          active[x] <= 1'b1;
+          fetch_pending[x] <= 1'b1;
+        end else if ((config_hit[x] && stop_valid) || planned_hit[x]) begin
           fetch_pending[x] <= 1'b0;
-          final_pending[x] <= 1'b1;
+        end
+        if (ack_hit[x]) begin
+          final_pending[x] <= 1'b0;
           final_sent[x] <= 1'b0;
-        end else begin
-          if (start_hit[x]) begin
-            active[x] <= 1'b1;
-            fetch_pending[x] <= 1'b1;
-          end else if (stop_hit[x] || planned_hit[x]) begin
-            fetch_pending[x] <= 1'b0;
-          end
-          if (ack_hit[x]) begin
-            final_pending[x] <= 1'b0;
-            final_sent[x] <= 1'b0;
-          end else if (sent_clear) begin
-            final_sent[x] <= 1'b0;
-          end else if (sent_hit[x]) begin
-            final_sent[x] <= 1'b1;
-          end
+        end else if (sent_clear) begin
+          final_sent[x] <= 1'b0;
+        end else if (sent_hit[x]) begin
+          final_sent[x] <= 1'b1;
         end
       end
     end
@@ -96,11 +93,9 @@ module exchange_table (
   always_ff @(posedge clk) begin
     for (int x = 0; x < 256; x++) begin
       if (finish_hit[x]) begin
-        final_kind[x] <= finish_kind;
-      end else if (stopped_hit[x]) begin
-        final_kind[x] <= KIND_STOP_COMMAND;
+        final_kind[x] <= stopped_valid ? KIND_STOP_COMMAND : finish_kind;
       end
-      if (port_hit[x]) begin
+      if (config_hit[x] && port_valid) begin
         port[x] <= port_value;
       end
     end

@@ -6,6 +6,7 @@ module final_sweeper (
 
   input  logic [255:0]       unsent,
   input  logic [255:0][1:0]  final_kind,
+  input  logic               cancel,            // the chosen exchange finishes again
 
   output logic               final_valid,
   output logic [7:0]         final_exchange,
@@ -37,11 +38,20 @@ module final_sweeper (
   logic        pick_found;
   logic [7:0]  pick_index;
   logic [7:0]  exchange;
+  logic [1:0]  pick_kind;
   logic [1:0]  kind;
   logic [2:0]  checks;
   logic [15:0] sector;
   logic [31:0] reference;
   logic        still_unsent;
+
+  always_ff @(posedge clk) begin
+    if (state == PICK) begin
+      still_unsent <= !cancel;
+    end else if (cancel) begin
+      still_unsent <= 1'b0;
+    end
+  end
 
   assign pick_start = state == IDLE && !hold && |unsent;
 
@@ -55,9 +65,9 @@ module final_sweeper (
     .found   (pick_found),
     .index   (pick_index));
 
+  assign pick_kind = final_kind[pick_index];
   assign final_valid = state == READ;
   assign final_exchange = exchange;
-  assign still_unsent = unsent[exchange] && final_kind[exchange] == kind;
   assign sent_valid = state == SEND && message_grant && still_unsent && !hold;
   assign sent_exchange = exchange;
 
@@ -79,7 +89,7 @@ module final_sweeper (
           if (pick_done) begin
             if (!pick_found) begin
               state <= IDLE;
-            end else if (final_kind[pick_index] == KIND_PI_ERROR) begin
+            end else if (pick_kind == KIND_PI_ERROR) begin
               state <= READ;
             end else begin
               state <= SEND;
@@ -111,7 +121,7 @@ module final_sweeper (
   always_ff @(posedge clk) begin
     if (state == PICK) begin
       exchange <= pick_index;
-      kind <= final_kind[pick_index];
+      kind <= pick_kind;
     end
     if (state == LOAD) begin
       checks <= failed_checks;

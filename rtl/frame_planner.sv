@@ -4,8 +4,8 @@ module frame_planner #(parameter int ENGINES = 4) (
   input  logic                     rst,
   input  logic                     hold,
 
-  input  logic [255:0]             active,
   input  logic [255:0]             fetch_pending,
+  input  logic                     cancel,         // the chosen exchange stops or finishes
   input  logic [255:0][1:0]        port,
   input  logic [3:0]               credit_ready,
   input  logic [3:0][11:0]         port_frame,
@@ -127,7 +127,7 @@ module frame_planner #(parameter int ENGINES = 4) (
   // EXCHANGE CHOICE
   always_comb begin
     for (int x = 0; x < 256; x++) begin
-      eligible[x] = active[x] && fetch_pending[x] && credit_ready[port[x]];
+      eligible[x] = fetch_pending[x] && credit_ready[port[x]];
     end
   end
 
@@ -146,10 +146,21 @@ module frame_planner #(parameter int ENGINES = 4) (
   // COMMIT CONDITIONS
   logic still_wanted;
   logic check_ok;
+  logic wanted;
+
+  // The fetch state is read once, and later changes of the exchange arrive
+  // as cancel, which keeps the commit path short.
+  always_ff @(posedge clk) begin
+    if (state == CHECK) begin
+      wanted <= fetch_pending[exchange] && !cancel;
+    end else if (cancel) begin
+      wanted <= 1'b0;
+    end
+  end
 
   assign query_exchange = exchange;
-  assign check_ok = choice_ok && active[exchange] && fetch_pending[exchange];
-  assign still_wanted = active[exchange] && fetch_pending[exchange] && credit_ready[exchange_port] && chosen_room && !hold;
+  assign check_ok = choice_ok && fetch_pending[exchange];
+  assign still_wanted = wanted && credit_ready[exchange_port] && chosen_room && !hold;
   assign message_request = state == COMMIT;
   assign commit = state == COMMIT && message_grant && still_wanted;
 

@@ -58,6 +58,7 @@ module scheduler #(parameter int ENGINES = 4) (
   input  logic [ENGINES-1:0][8:0]    done_data_word,
   input  logic [ENGINES-1:0][15:0]   done_crc,
   input  logic [ENGINES-1:0][15:0]   done_fail_sector,
+  input  logic [ENGINES-1:0][31:0]   done_fail_ref,      // unused: the final message rebuilds it from the context
   output logic [ENGINES-1:0]         abort,
   input  logic [ENGINES-1:0][63:0]   engine_tx_data,
   input  logic [ENGINES-1:0][7:0]    engine_tx_ctrl,
@@ -109,31 +110,39 @@ module scheduler #(parameter int ENGINES = 4) (
   exchange_table u_table (
     .clk                   (clk),
     .rst                   (rst),
+    .config_exchange       (cfg_exchange),
     .start_valid           (cfg_start),
-    .start_exchange        (cfg_exchange),
     .stop_valid            (cfg_stop),
-    .stop_exchange         (cfg_exchange),
+    .stopped_valid         (cfg_stopped),
+    .port_valid            (cfg_port_write),
+    .port_value            (cfg_port_value),
     .planned_last_valid    (plan_commit && plan_last),
     .planned_last_exchange (plan_exchange),
     .finish_valid          (finish_valid),
     .finish_exchange       (finish_exchange),
     .finish_kind           (finish_kind),
-    .stopped_valid         (cfg_stopped),
-    .stopped_exchange      (cfg_exchange),
     .sent_valid            (sent_valid),
     .sent_exchange         (sent_exchange),
     .sent_clear            (fab_reset),
     .ack_valid             (ack_valid),
     .ack_exchange          (ack_exchange),
-    .port_valid            (cfg_port_write),
-    .port_exchange         (cfg_exchange),
-    .port_value            (cfg_port_value),
     .active                (active),
     .fetch_pending         (fetch_pending),
     .final_pending         (final_pending),
     .unsent                (unsent),
     .final_kind            (final_kind),
     .port                  (exchange_port));
+
+  // Any change of an exchange's outcome, for the units that hold one
+  logic       plan_cancel;
+  logic       final_cancel;
+  logic       outcome_any;
+  logic [7:0] outcome_exchange;
+
+  assign outcome_any = finish_valid || cfg_stopped;
+  assign outcome_exchange = cfg_stopped ? cfg_exchange : finish_exchange;
+  assign plan_cancel = (outcome_any && outcome_exchange == plan_exchange) || (cfg_stop && cfg_exchange == plan_exchange);
+  assign final_cancel = outcome_any && outcome_exchange == sent_exchange;
 
   // CONTEXT MEMORIES
   logic               writeback_valid;
@@ -241,7 +250,7 @@ module scheduler #(parameter int ENGINES = 4) (
   logic [E-1:0]            flight_sof;
   logic [E-1:0][7:0]       flight_exchange;
   logic [E-1:0][1:0]       flight_port;
-  logic [E-1:0][15:0]      flight_seq;
+  logic [E-1:0][15:0]      flight_seq;      // SEQ_CNT after the frame
 
   logic [E-1:0][1:0]       queued;
   logic [E-1:0][1:0]       released;
@@ -345,8 +354,8 @@ module scheduler #(parameter int ENGINES = 4) (
     .clk              (clk),
     .rst              (rst),
     .hold             (halt),
-    .active           (active),
     .fetch_pending    (fetch_pending),
+    .cancel           (plan_cancel),
     .port             (exchange_port),
     .credit_ready     (credit_ready),
     .port_frame       (port_frame),
@@ -377,6 +386,7 @@ module scheduler #(parameter int ENGINES = 4) (
     .hold            (halt),
     .unsent          (unsent),
     .final_kind      (final_kind),
+    .cancel          (final_cancel),
     .final_valid     (final_read),
     .final_exchange  (final_exchange),
     .final_grant     (final_grant),
@@ -411,6 +421,7 @@ module scheduler #(parameter int ENGINES = 4) (
     .exchange         (cfg_exchange),
     .port_value       (cfg_port_value),
     .exchange_bound   (|cfg_bound),
+    .finish_busy      (finish_valid),
     .context_valid    (context_valid),
     .context_write    (context_write),
     .context_word     (context_word),
@@ -422,16 +433,12 @@ module scheduler #(parameter int ENGINES = 4) (
     .message          (cfg_message));
 
   // DONE CAPTURE
-  logic [E-1:0]       done_pending;
-  logic [E-1:0]       done_failed;
-  logic [E-1:0][2:0]  done_checks_held;
-  logic [E-1:0][15:0] done_sector_held;
-  logic [E-1:0][8:0]  done_word_held;
-  logic [E-1:0][15:0] done_crc_held;
-  logic [E-1:0][15:0] done_fail_held;
-  logic [E-1:0]       done_take;
-  logic [E-1:0]       retire_pick;
-  logic               sweep_clear;
+  // The engine holds its done fields until its next frame ends, and that
+  // frame can only start after the retire step has read them.
+  logic [E-1:0] done_pending;
+  logic [E-1:0] done_take;
+  logic [E-1:0] retire_pick;
+  logic         sweep_clear;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < E; e++) begin
@@ -441,14 +448,6 @@ module scheduler #(parameter int ENGINES = 4) (
         done_pending[e] <= 1'b1;
       end else if (retire_pick[e]) begin
         done_pending[e] <= 1'b0;
-      end
-      if (done_take[e]) begin
-        done_failed[e] <= done_abort[e];
-        done_checks_held[e] <= done_checks[e];
-        done_sector_held[e] <= done_sector_index[e];
-        done_word_held[e] <= done_data_word[e];
-        done_crc_held[e] <= done_crc[e];
-        done_fail_held[e] <= done_fail_sector[e];
       end
     end
   end
@@ -468,6 +467,14 @@ module scheduler #(parameter int ENGINES = 4) (
   logic [1:0]   retire_others;
   logic [1:0]   retire_drop;
   logic         retire_active;
+  logic         item_valid;
+  logic         item_credit;
+  logic [7:0]   item_exchange;
+  logic [1:0]   item_port;
+  logic         retire_fetch;
+  logic [7:0]   lookup_exchange;
+  logic         lookup_active;
+  logic         lookup_fetch;
 
   always_comb begin
     retire_pick = '0;
@@ -478,6 +485,19 @@ module scheduler #(parameter int ENGINES = 4) (
       end
     end
   end
+
+  // One table read serves the retire step and the sweep, which never overlap
+  always_comb begin
+    lookup_exchange = item_exchange;
+    for (int e = 0; e < E; e++) begin
+      if (retire_pick[e]) begin
+        lookup_exchange = flight_exchange[e];
+      end
+    end
+  end
+
+  assign lookup_active = active[lookup_exchange];
+  assign lookup_fetch = fetch_pending[lookup_exchange];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,34 +510,45 @@ module scheduler #(parameter int ENGINES = 4) (
         retire_engine <= 3'(e);
         retire_exchange <= flight_exchange[e];
         retire_discard <= flight_discard[e];
-        retire_failed <= done_failed[e];
+        retire_failed <= done_abort[e];
         retire_last <= flight_last[e];
         retire_port <= flight_port[e];
       end
     end
+    retire_active <= lookup_active;
+    retire_fetch <= lookup_fetch;
   end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      retire_others[k] = not_started[retire_engine][k] && entry_exchange[retire_engine][k] == retire_exchange;
-      retire_drop[k] = retire_valid && !retire_discard && retire_failed && retire_others[k] && !entry_discard[retire_engine][k];
+      retire_others[k] = 1'b0;
+      retire_drop[k] = 1'b0;
+      for (int e = 0; e < E; e++) begin
+        if (retire_engine == 3'(e)) begin
+          retire_others[k] = not_started[e][k] && entry_exchange[e][k] == retire_exchange;
+          retire_drop[k] = retire_valid && !retire_discard && retire_failed && retire_others[k] && !entry_discard[e][k];
+        end
+      end
     end
   end
 
-  assign retire_active = active[retire_exchange];
   assign writeback_valid = retire_valid && !retire_discard;
   assign writeback_exchange = retire_exchange;
 
   always_comb begin
     writeback_data = 64'd0;
-    writeback_data[56:41] = flight_seq[retire_engine] + 16'd1;
-    if (retire_failed) begin
-      writeback_data[59:57] = done_checks_held[retire_engine];
-      writeback_data[15:0] = done_fail_held[retire_engine];
-    end else begin
-      writeback_data[40:25] = done_crc_held[retire_engine];
-      writeback_data[24:16] = done_word_held[retire_engine];
-      writeback_data[15:0] = done_sector_held[retire_engine];
+    for (int e = 0; e < E; e++) begin
+      if (retire_engine == 3'(e)) begin
+        writeback_data[56:41] = flight_seq[e];
+        if (retire_failed) begin
+          writeback_data[59:57] = done_checks[e];
+          writeback_data[15:0] = done_fail_sector[e];
+        end else begin
+          writeback_data[40:25] = done_crc[e];
+          writeback_data[24:16] = done_data_word[e];
+          writeback_data[15:0] = done_sector_index[e];
+        end
+      end
     end
   end
 
@@ -533,10 +564,6 @@ module scheduler #(parameter int ENGINES = 4) (
   logic [2:0] sweep_engine;
   logic [1:0] sweep_item;
   logic       sweep_last_item;
-  logic       item_valid;
-  logic       item_credit;
-  logic [7:0] item_exchange;
-  logic [1:0] item_port;
   logic       sweep_valid;
   logic       sweep_credit;
   logic [7:0] sweep_exchange;
@@ -612,13 +639,16 @@ module scheduler #(parameter int ENGINES = 4) (
   end
 
   // OUTCOMES
+  // The table bits were read one cycle earlier. A later change of the same
+  // exchange can only come from this step, or from a stop command, whose
+  // check waits until the step is over.
+  assign finish_exchange = sweep_valid ? sweep_exchange : retire_exchange;
+
   always_comb begin
     finish_valid = 1'b0;
-    finish_exchange = retire_exchange;
     finish_kind = KIND_STOP_COMMAND;
     if (sweep_valid) begin
-      finish_valid = active[sweep_exchange];
-      finish_exchange = sweep_exchange;
+      finish_valid = retire_active;
       finish_kind = KIND_STOP_FAB;
     end else if (retire_valid && retire_active) begin
       if (!retire_discard && retire_failed) begin
@@ -627,7 +657,7 @@ module scheduler #(parameter int ENGINES = 4) (
       end else if (!retire_discard && retire_last) begin
         finish_valid = 1'b1;
         finish_kind = KIND_DONE;
-      end else if (!fetch_pending[retire_exchange] && !(|retire_others)) begin
+      end else if (!retire_fetch && !(|retire_others)) begin
         finish_valid = 1'b1;
         finish_kind = KIND_STOP_COMMAND;
       end
@@ -641,8 +671,10 @@ module scheduler #(parameter int ENGINES = 4) (
         give_back[p] = 2'd1;
       end
       for (int k = 0; k < 2; k++) begin
-        if (retire_drop[k] && entry_port[retire_engine][k] == 2'(p)) begin
-          give_back[p] = give_back[p] + 2'd1;
+        for (int e = 0; e < E; e++) begin
+          if (retire_drop[k] && retire_engine == 3'(e) && entry_port[e][k] == 2'(p)) begin
+            give_back[p] = give_back[p] + 2'd1;
+          end
         end
       end
     end
@@ -706,6 +738,31 @@ module scheduler #(parameter int ENGINES = 4) (
   assign start_read = start_state == START_READ;
   assign descriptor_taken = |(frame_valid & frame_ready);
 
+  // DESCRIPTOR
+  logic        descriptor_slot;
+  logic        descriptor_discard;
+  logic [8:0]  descriptor_words;
+  logic [1:0]  descriptor_mode;
+  logic        descriptor_sector_4k;
+  logic [2:0]  descriptor_checks;
+  logic [15:0] descriptor_app_tag;
+  logic [15:0] descriptor_sector;
+  logic [8:0]  descriptor_word;
+  logic [31:0] descriptor_ref_tag;
+  logic [15:0] descriptor_crc;
+  logic        descriptor_first;
+  logic        descriptor_last;
+  logic [23:0] header_d_id;
+  logic [7:0]  header_cs_ctl;
+  logic [23:0] header_s_id;
+  logic [7:0]  header_seq_id;
+  logic [15:0] header_seq_cnt;
+  logic [15:0] header_ox_id;
+  logic [15:0] header_rx_id;
+  logic [31:0] header_offset;
+  logic [31:0] relative_offset;
+  logic        wire_tuple;
+
   // SLOT AND FLIGHT STATE
   always_ff @(posedge clk) begin
     for (int e = 0; e < E; e++) begin
@@ -758,8 +815,8 @@ module scheduler #(parameter int ENGINES = 4) (
       end else if (sof_sent[e] && flight_valid[e]) begin
         flight_sof[e] <= 1'b1;
       end
-      if (start_state == START_DATA && start_engine == 3'(e)) begin
-        flight_seq[e] <= ram_read[2][56:41];
+      if (start_state == START_CALC && start_engine == 3'(e)) begin
+        flight_seq[e] <= header_seq_cnt + 16'd1;
       end
     end
   end
@@ -797,30 +854,6 @@ module scheduler #(parameter int ENGINES = 4) (
   end
 
   // DESCRIPTOR
-  logic        descriptor_slot;
-  logic        descriptor_discard;
-  logic [8:0]  descriptor_words;
-  logic [1:0]  descriptor_mode;
-  logic        descriptor_sector_4k;
-  logic [2:0]  descriptor_checks;
-  logic [15:0] descriptor_app_tag;
-  logic [15:0] descriptor_sector;
-  logic [8:0]  descriptor_word;
-  logic [31:0] descriptor_ref_tag;
-  logic [15:0] descriptor_crc;
-  logic        descriptor_first;
-  logic        descriptor_last;
-  logic [23:0] header_d_id;
-  logic [7:0]  header_cs_ctl;
-  logic [23:0] header_s_id;
-  logic [7:0]  header_seq_id;
-  logic [15:0] header_seq_cnt;
-  logic [15:0] header_ox_id;
-  logic [15:0] header_rx_id;
-  logic [31:0] header_offset;
-  logic [31:0] relative_offset;
-  logic        wire_tuple;
-
   assign wire_tuple = descriptor_mode == 2'd1 || descriptor_mode == 2'd2;
 
   always_comb begin
