@@ -1,0 +1,94 @@
+// Reorder tracker: counts the bytes of each staging slot and releases an engine's slots in request order.
+module reorder_tracker #(
+  parameter int ENGINES = 4
+) (
+  input  logic                        clk,
+  input  logic                        xrst,
+
+  // frame requests
+  input  logic                        req_valid,
+  input  logic [2:0]                  req_engine,
+  input  logic                        req_slot,
+  input  logic [7:0]                  req_exchange,
+  input  logic [31:0]                 req_offset,
+  input  logic [11:0]                 req_length,
+
+  // intake
+  input  logic [2*ENGINES-1:0][5:0]   slot_bytes,
+  output logic [2*ENGINES-1:0]        slot_wait,
+  output logic [2*ENGINES-1:0][7:0]   slot_exchange,
+  output logic [2*ENGINES-1:0][31:0]  slot_offset,
+  output logic [2*ENGINES-1:0][11:0]  slot_length,
+
+  // release pointers to the link domain
+  output logic [ENGINES-1:0][1:0]     release_gray
+);
+
+  localparam int SLOTS = 2 * ENGINES;
+
+  logic [SLOTS-1:0]         busy;            // requested and not yet released
+  logic [SLOTS-1:0]         full;            // every byte written
+  logic [SLOTS-1:0][12:0]   count;
+  logic [SLOTS-1:0][12:0]   count_next;
+  logic [SLOTS-1:0]         request;
+  logic [SLOTS-1:0]         release_now;
+
+  assign slot_wait = busy & ~full;
+
+  // SLOT DESCRIPTORS
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
+    assign request[s] = req_valid && req_engine == 3'(s / 2) && req_slot == s[0];
+    assign count_next[s] = count[s] + {7'd0, slot_bytes[s]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (request[s]) begin
+        slot_exchange[s] <= req_exchange;
+        slot_offset[s] <= req_offset;
+        slot_length[s] <= req_length;
+      end
+    end
+  end
+
+  // BYTE COUNTS
+  always_ff @(posedge clk) begin
+    if (xrst) begin
+      busy <= '0;
+      full <= '0;
+      count <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (request[s]) begin
+          busy[s] <= 1'b1;
+          full[s] <= 1'b0;
+          count[s] <= '0;
+        end else if (release_now[s]) begin
+          busy[s] <= 1'b0;
+        end else if (busy[s]) begin
+          count[s] <= count_next[s];
+          full[s] <= count_next[s] >= {1'b0, slot_length[s]};
+        end
+      end
+    end
+  end
+
+  // IN-ORDER RELEASE
+  // The Gray counter is the engine's release count, and its binary low bit names the next slot.
+  for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
+    logic next_slot;
+
+    assign next_slot = release_gray[e][1] ^ release_gray[e][0];
+    assign release_now[2*e] = ~next_slot & busy[2*e] & full[2*e];
+    assign release_now[2*e+1] = next_slot & busy[2*e+1] & full[2*e+1];
+
+    always_ff @(posedge clk) begin
+      if (xrst) begin
+        release_gray[e] <= 2'b00;
+      end else if (release_now[2*e] | release_now[2*e+1]) begin
+        release_gray[e] <= {release_gray[e][0], ~release_gray[e][1]};
+      end
+    end
+  end
+
+endmodule
