@@ -296,12 +296,15 @@ module scheduler #(parameter int ENGINES = 4) (
   logic [3:0]      credit_pulse;
   logic [3:0]      credit_ready;
   logic [3:0][1:0] give_back;
+  logic [3:0][1:0] give_back_held;   // returned credit counts one cycle later
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_pulse <= 4'd0;
+      give_back_held <= '0;
     end else begin
       credit_pulse <= fc_tx_credit;
+      give_back_held <= give_back;
     end
   end
 
@@ -313,7 +316,7 @@ module scheduler #(parameter int ENGINES = 4) (
       .login     (port_login[p]),
       .take      (plan_commit && plan_port == 2'(p)),
       .pulse     (credit_pulse[p]),
-      .give_back (give_back[p]),
+      .give_back (give_back_held[p]),
       .available (port_credit[p]),
       .ready     (credit_ready[p]));
   end
