@@ -53,8 +53,8 @@ module exchange_picker (
   end
 
   // MEMBER CHOICE
-  // In the group of the starting point only members at or after it count;
-  // with none there the search starts again at the next group.
+  // In the group of the starting point only members at or after it count.
+  // With none there, the search starts again at the next group.
   always_comb begin
     for (int m = 0; m < 16; m++) begin
       member_ahead[m] = members[m] && (!at_from || 4'(m) >= from[3:0]);

@@ -58,7 +58,7 @@ module scheduler #(parameter int ENGINES = 4) (
   input  logic [ENGINES-1:0][8:0]    done_data_word,
   input  logic [ENGINES-1:0][15:0]   done_crc,
   input  logic [ENGINES-1:0][15:0]   done_fail_sector,
-  input  logic [ENGINES-1:0][31:0]   done_fail_ref,      // unused: the final message rebuilds it from the context
+  input  logic [ENGINES-1:0][31:0]   done_fail_ref,      // unused, since PI_ERROR rebuilds the tag from the context
   output logic [ENGINES-1:0]         abort,
   input  logic [ENGINES-1:0][63:0]   engine_tx_data,
   input  logic [ENGINES-1:0][7:0]    engine_tx_ctrl,
@@ -232,8 +232,8 @@ module scheduler #(parameter int ENGINES = 4) (
     .scan_en (scan_en));
 
   // ENGINE SLOTS
-  // Slots of an engine are requested, released, started and freed in turn, so
-  // four two-bit counts describe them; entry k holds the frame of slot k.
+  // Slots of an engine are requested, released, started and freed in turn,
+  // so four two-bit counts describe them. Entry k holds the frame of slot k.
   logic [E-1:0][1:0]       request_count;
   logic [E-1:0][1:0]       release_count;
   logic [E-1:0][1:0]       start_count;
@@ -435,7 +435,7 @@ module scheduler #(parameter int ENGINES = 4) (
     .message_grant    (cfg_message_grant),
     .message          (cfg_message));
 
-  // DONE CAPTURE
+  // DONE REPORTS
   // The engine holds its done fields until its next frame ends, and that
   // frame can only start after the retire step has read them.
   logic [E-1:0] done_pending;
@@ -458,8 +458,8 @@ module scheduler #(parameter int ENGINES = 4) (
   assign done_take = done_valid & flight_valid & ~done_pending & {E{!halt}};
 
   // RETIRE
-  // First step picks an engine and latches it; the second writes the send
-  // state back, frees the port and decides the exchange's outcome.
+  // The first step picks an engine and latches it. The second writes the
+  // send state back, frees the port and decides the exchange's outcome.
   logic         retire_valid;
   logic [2:0]   retire_engine;
   logic [7:0]   retire_exchange;
@@ -556,7 +556,7 @@ module scheduler #(parameter int ENGINES = 4) (
   end
 
   // FAB RESET SWEEP
-  // Every frame that is requested or in flight is dropped: its exchange stops
+  // Every frame that is requested or in flight is dropped. Its exchange stops
   // and the credit of each frame whose SOF was not sent comes back.
   localparam logic [1:0] SWEEP_IDLE = 2'd0;
   localparam logic [1:0] SWEEP_DRAIN = 2'd1;
@@ -741,7 +741,7 @@ module scheduler #(parameter int ENGINES = 4) (
   assign start_read = start_state == START_READ;
   assign descriptor_taken = |(frame_valid & frame_ready);
 
-  // DESCRIPTOR
+  // DESCRIPTOR REGISTERS
   logic        descriptor_slot;
   logic        descriptor_discard;
   logic [8:0]  descriptor_words;
