@@ -54,8 +54,8 @@ module pi_unit (
   end
 
   // TUPLE CHECK
-  // The tuple is compared in the cycle after it enters E1, when the guard
-  // register holds the whole sector.
+  // The tuple is compared while it sits in E1, when the guard register holds
+  // the whole sector.
   logic        pending;
   logic [63:0] received;
   logic [15:0] received_guard;
