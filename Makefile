@@ -30,7 +30,7 @@ export FLOW_BUILD = $(CURDIR)/$(BUILD)
 export SDC_FILE   = $(CURDIR)/constraints/func.sdc
 export NETLIST_FILE = $(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place early check-floorplan bench model signoff ci clean-flow FORCE
+.PHONY: all synth floorplan place ir early check-floorplan check-cases picture bench model signoff ci tool-versions clean-flow FORCE
 
 all: place
 
@@ -72,5 +72,46 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(PNR_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
 	grep -h "^PLACE\|^SCAN" $(BUILD)/place.log
 
+# EARLY SIGN-OFF ON THE PLACED DEF
+early: $(BUILD)/place.odb
+	signoff run signoff/fctx.toml --early $(BUILD)/place.def --out $(BUILD)/early
+
+# FLOORPLAN AND SCAN CHECK
+# The check prints its last line only when it has run to the end.
+CHECK_RUN = CHECK_STAGE=$(1) CHECK_DEF=$(2) $(VIEW_RUN) scripts/check_floorplan.tcl > $(3) 2>&1 && status=0 || status=$$?; grep "^CHECK" $(3); grep -q "^CHECK finished" $(3) && test $$status -eq 0
+check-floorplan: $(BUILD)/place.odb
+	mkdir -p $(BUILD)/check
+	$(call CHECK_RUN,floorplan,$(BUILD)/floorplan.def,$(BUILD)/check/floorplan.log)
+	$(call CHECK_RUN,placed,$(BUILD)/place.def,$(BUILD)/check/placed.log)
+
+# Each case damages the placed design, and the check must fail on the named item.
+CASES = rotated_macro:macros swapped_ports:pins mixed_chain:chains
+check-cases: $(BUILD)/place.odb
+	mkdir -p $(BUILD)/cases
+	for entry in $(CASES); do \
+	  name=$${entry%%:*}; item=$${entry##*:}; \
+	  CASE_DIR=$(CURDIR)/tests/cases CASE_DEF=$(BUILD)/place.def CASE_OUT=$(BUILD)/cases/$$name.def $(VIEW_RUN) tests/cases/$$name.tcl > $(BUILD)/cases/$$name.make.log 2>&1 || { echo "case $$name could not be built"; exit 1; }; \
+	  CHECK_STAGE=placed CHECK_DEF=$(BUILD)/cases/$$name.def $(VIEW_RUN) scripts/check_floorplan.tcl > $(BUILD)/cases/$$name.log 2>&1 && { echo "case $$name passed the check"; exit 1; }; \
+	  grep -q "^CHECK finished" $(BUILD)/cases/$$name.log || { echo "case $$name: the check did not run to the end"; exit 1; }; \
+	  grep -q "^CHECK $$item *FAIL" $(BUILD)/cases/$$name.log || { echo "case $$name: no failure on $$item"; exit 1; }; \
+	  echo "case $$name fails on $$item as it must"; \
+	done
+
+# LAYOUT PICTURE
+picture: $(BUILD)/place.odb
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@echo "wrote $(BUILD)/place.png"
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
 clean-flow:
 	rm -rf $(BUILD)
+
+# IR ESTIMATE ON THE FLOORPLAN GRID
+ir: $(BUILD)/ir/report.txt
+$(BUILD)/ir/report.txt: $(BUILD)/floorplan.odb flow/ir_estimate.tcl
+	mkdir -p $(@D)
+	$(PNR_RUN) flow/ir_estimate.tcl > $(BUILD)/ir/ir.log 2>&1 || { tail -30 $(BUILD)/ir/ir.log; exit 1; }
+	grep -h "^IR\|Worst\|Average\|PSM-00[0-9][0-9]" $(BUILD)/ir/ir.log | grep -v "PSM-0039" > $@
+	cat $@

@@ -92,8 +92,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set core_w [expr {max($core_w, $sketch_w, 2.0 * $sketch_h)}]
 set core_h [expr {$core_w / 2.0}]
-set die_w [expr {ceil(($core_w + 2 * $margin) / $site_width) * $site_width}]
 set die_h [expr {ceil(($core_h + 2 * $margin) / (2 * $row_height)) * 2 * $row_height}]
+set die_w [expr {round(2 * $die_h / $site_width) * $site_width}]
 set notch_w [expr {round($die_w / 4.0 / $site_width) * $site_width}]
 set notch_h [expr {round($die_h / 3.0 / $row_height) * $row_height}]
 set notch_x [expr {$die_w - $notch_w}]

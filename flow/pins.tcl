@@ -31,7 +31,7 @@ set west_pins [concat [fc_port_pins fc0] [fc_port_pins fc1] link_clk]
 set top_track [expr {floor(($die_h - 0.5 - $m4_offset) / $m4_pitch)}]
 set bottom_track [expr {ceil(($notch_y + 0.5 - $m4_offset) / $m4_pitch)}]
 set step [expr {floor(($top_track - $bottom_track) / ([llength $west_pins] - 1))}]
-set track $top_track
+set track [expr {$bottom_track + ([llength $west_pins] - 1) * $step}]
 foreach name $west_pins {
   set y [expr {$m4_offset + $track * $m4_pitch}]
   place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $pin_depth / 2}] $y] -pin_size [list $pin_depth 0.024]
@@ -57,7 +57,7 @@ set_io_pin_constraint -pin_names $fabric_pins -region left:*
 
 # TEST ON THE SOUTH EDGE
 # The fabric chains' scan pins take the west half, the link chains' the east
-# half, and the shared test controls stand between them.
+# half, and the test controls stand between them.
 set chains [scan_chain_counts [scan_domain_flops]]
 set fab_chains [dict get $chains fab]
 set fab_scan {}

@@ -1,0 +1,15 @@
+# Bad scan: the first flop of the last chain (link) moves to the head of
+# chain 0 (fabric), so chain 0 mixes domains. The floorplan check must fail on
+# chains.
+source $::env(CASE_DIR)/read_case.tcl
+set head_net [[$block findBTerm "scan_in\[0\]"] getNet]
+set link_net [[$block findBTerm "scan_in\[31\]"] getNet]
+set fab_first ""
+set link_first ""
+foreach iterm [$head_net getITerms] { if {[[$iterm getMTerm] getName] eq "SI"} { set fab_first $iterm } }
+foreach iterm [$link_net getITerms] { if {[[$iterm getMTerm] getName] eq "SI"} { set link_first $iterm } }
+set link_flop [$link_first getInst]
+set link_next_net [[$link_flop findITerm QN] getNet]
+$link_first connect $head_net
+$fab_first connect $link_next_net
+write_def $::env(CASE_OUT)

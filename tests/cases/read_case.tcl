@@ -1,0 +1,11 @@
+# Reads the placed design that a case damages.
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $::env(CASE_DEF)
+set block [ord::get_db_block]
