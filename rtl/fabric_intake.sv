@@ -258,6 +258,8 @@ module fabric_intake #(
   logic [12:0]              s2_entry_length;
   logic [7:0]               s2_entry_exchange;
   logic [63:0]              entry_in;
+  logic [4:0]               s2_lane_first;
+  logic [4:0]               s2_lane_shift;
   logic [SLOTS-1:0][31:0]   s2_base;         // 32 * beat - slot offset
 
   assign entry_in = shadow_valid ? shadow : tag_rdata;
@@ -282,6 +284,8 @@ module fabric_intake #(
       s2_entry_lane <= entry_in[36:32];
       s2_entry_length <= entry_in[49:37];
       s2_entry_exchange <= entry_in[63:56];
+      s2_lane_first <= s1_beat == 7'd0 ? entry_in[36:32] : 5'd0;
+      s2_lane_shift <= s1_beat == 7'd0 ? 5'd0 : entry_in[36:32];
       for (int s = 0; s < SLOTS; s++) begin
         s2_base[s] <= {20'd0, s1_beat, 5'd0} - slot_offset[s];
       end
@@ -289,8 +293,6 @@ module fabric_intake #(
   end
 
   // SLOT POSITION STAGE
-  logic [4:0]               lane_first;
-  logic [4:0]               lane_shift;
   logic [14:0]              lane_remain;
   logic [5:0]               lane_end;
   logic [SLOTS-1:0][31:0]   position;
@@ -303,13 +305,9 @@ module fabric_intake #(
   logic [7:0]               s3_detail;
   logic [4:0]               s3_lane_first;
   logic [5:0]               s3_count;
-  logic [SLOTS-1:0][11:0]   s3_position;
-  logic [SLOTS-1:0]         s3_near;
+  logic [SLOTS-1:0][31:0]   s3_position;
   logic [SLOTS-1:0]         s3_exchange_hit;
 
-  // lanes below the first valid byte only exist in beat 0
-  assign lane_first = s2_beat == 7'd0 ? s2_entry_lane : 5'd0;
-  assign lane_shift = s2_beat == 7'd0 ? 5'd0 : s2_entry_lane;
   assign lane_remain = {2'd0, s2_entry_length} + {10'd0, s2_entry_lane} - {3'd0, s2_beat, 5'd0};
 
   always_comb begin
@@ -323,7 +321,7 @@ module fabric_intake #(
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_position
-    assign position[s] = s2_entry_offset + s2_base[s] - {27'd0, lane_shift};
+    assign position[s] = s2_entry_offset + s2_base[s] - {27'd0, s2_lane_shift};
   end
 
   always_ff @(posedge clk) begin
@@ -341,11 +339,10 @@ module fabric_intake #(
       s3_data <= s2_data;
       s3_error <= s2_error;
       s3_detail <= s2_detail;
-      s3_lane_first <= lane_first;
-      s3_count <= lane_end > {1'b0, lane_first} ? lane_end - {1'b0, lane_first} : 6'd0;
+      s3_lane_first <= s2_lane_first;
+      s3_count <= lane_end > {1'b0, s2_lane_first} ? lane_end - {1'b0, s2_lane_first} : 6'd0;
       for (int s = 0; s < SLOTS; s++) begin
-        s3_position[s] <= position[s][11:0];
-        s3_near[s] <= position[s][31:12] == 20'd0;
+        s3_position[s] <= position[s];
         s3_exchange_hit[s] <= s2_entry_exchange == slot_exchange[s];
       end
     end
@@ -373,9 +370,9 @@ module fabric_intake #(
   logic [7:0]               s4_detail;
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_match
-    assign room[s] = {1'b0, slot_length[s]} - {1'b0, s3_position[s]};
+    assign room[s] = {1'b0, slot_length[s]} - {1'b0, s3_position[s][11:0]};
     assign rotate[s] = s3_position[s][4:0] - s3_lane_first;
-    assign hit[s] = slot_wait[s] & s3_exchange_hit[s] & s3_near[s] & ~room[s][12] & (room[s] != 13'd0);
+    assign hit[s] = slot_wait[s] & s3_exchange_hit[s] & (s3_position[s][31:12] == 20'd0) & ~room[s][12] & (room[s] != 13'd0);
   end
 
   assign take = s3_valid & s3_read & s3_tag_ok & (s3_count != 6'd0);
