@@ -6,6 +6,7 @@ module frame_planner #(parameter int ENGINES = 4) (
 
   input  logic [255:0]             fetch_pending,
   input  logic                     cancel,         // the chosen exchange stops or finishes
+  input  logic                     retiring,       // a frame of the chosen exchange retires now
   input  logic [255:0][1:0]        port,
   input  logic [3:0]               credit_ready,
   input  logic [3:0][11:0]         port_frame,
@@ -161,8 +162,10 @@ module frame_planner #(parameter int ENGINES = 4) (
   assign query_exchange = exchange;
   assign check_ok = choice_ok && fetch_pending[exchange];
   assign still_wanted = wanted && credit_ready[exchange_port] && chosen_room && !hold;
+  // A retiring frame of the same exchange may fail and discard the frames
+  // behind it in the same cycle, so the commit waits for that step.
   assign message_request = state == COMMIT;
-  assign commit = state == COMMIT && message_grant && still_wanted;
+  assign commit = state == COMMIT && message_grant && still_wanted && !retiring;
 
   assign fetch_valid = state == READ || commit;
   assign fetch_write = state == COMMIT;
@@ -223,7 +226,7 @@ module frame_planner #(parameter int ENGINES = 4) (
           state <= COMMIT;
         end
         default: begin
-          if (message_grant) begin
+          if (message_grant && !retiring) begin
             state <= IDLE;
             pointer <= exchange + 8'd1;
           end

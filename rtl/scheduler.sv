@@ -353,12 +353,15 @@ module scheduler #(parameter int ENGINES = 4) (
   end
 
   // PLANNING
+  logic plan_retiring;
+
   frame_planner #(.ENGINES(E)) u_planner (
     .clk              (clk),
     .rst              (rst),
     .hold             (halt),
     .fetch_pending    (fetch_pending),
     .cancel           (plan_cancel),
+    .retiring         (plan_retiring),
     .port             (exchange_port),
     .credit_ready     (credit_ready),
     .port_frame       (port_frame),
@@ -535,6 +538,7 @@ module scheduler #(parameter int ENGINES = 4) (
     end
   end
 
+  assign plan_retiring = retire_valid && retire_exchange == plan_exchange;
   assign writeback_valid = retire_valid && !retire_discard;
   assign writeback_exchange = retire_exchange;
 
