@@ -92,15 +92,19 @@ module pi_unit (
   end
 
   // REFERENCE TAG AND SECTOR
-  // The next reference tag is kept ready, so the sector end only moves it.
+  // The next reference tag is computed in every cycle, so a sector end only
+  // moves it. It is stale for one cycle after each change of the expected
+  // tag, which is harmless because sector ends are at least 64 words apart.
+  always_ff @(posedge clk) begin
+    next_ref <= expected_ref + 32'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (init) begin
       expected_ref <= ref_tag;
-      next_ref <= ref_tag + 32'd1;
       sector <= sector_index;
     end else if (pending || e0_mark) begin
       expected_ref <= next_ref;
-      next_ref <= next_ref + 32'd1;
       sector <= sector + 16'd1;
     end
   end
