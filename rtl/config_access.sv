@@ -43,6 +43,7 @@ module config_access (
   localparam logic [2:0] STOP = 3'd4;
   localparam logic [2:0] ERROR = 3'd5;
   localparam logic [2:0] SETTLE = 3'd6;
+  localparam logic [2:0] CHECK = 3'd7;
 
   logic [2:0]  state;
   logic        write;
@@ -50,13 +51,14 @@ module config_access (
   logic [1:0]  word;
   logic [63:0] data;
   logic        is_active;
+  logic        stop_ready;
 
   assign request_ready = state == IDLE;
   assign is_active = active[exchange];
 
   assign start_valid = state == EXECUTE && space && write && data[0] && !is_active;
   assign stop_valid = state == EXECUTE && space && write && data[1] && is_active;
-  assign stopped_valid = state == STOP && !finish_busy && is_active && !fetch_pending[exchange] && !exchange_bound;
+  assign stopped_valid = state == STOP && !finish_busy && stop_ready;
   assign port_valid = state == ACCESS && context_grant && write && word == 2'd1;
   assign port_value = data[9:8];
 
@@ -113,12 +115,13 @@ module config_access (
         // The stop check comes two cycles after the clear of the fetch state,
         // so that a retire step which read the old state has ended by then.
         SETTLE: begin
+          state <= CHECK;
+        end
+        CHECK: begin
           state <= STOP;
         end
         STOP: begin
-          if (!finish_busy) begin
-            state <= IDLE;
-          end
+          state <= finish_busy ? CHECK : IDLE;
         end
         default: begin
           if (message_grant) begin
@@ -143,6 +146,9 @@ module config_access (
     end
     if (state == READ) begin
       response_data <= context_read[word];
+    end
+    if (state == CHECK) begin
+      stop_ready <= is_active && !fetch_pending[exchange] && !exchange_bound;
     end
   end
 
