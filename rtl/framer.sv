@@ -52,15 +52,7 @@ module framer (
   assign abort_now = abort && !state_idle;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      state_idle <= 1'b1;
-      state_head1 <= 1'b0;
-      state_head2 <= 1'b0;
-      state_head3 <= 1'b0;
-      state_body <= 1'b0;
-      state_trailer <= 1'b0;
-      state_close <= 1'b0;
-    end else if (abort_now) begin
+    if (rst || abort_now) begin
       state_idle <= 1'b1;
       state_head1 <= 1'b0;
       state_head2 <= 1'b0;
@@ -111,7 +103,7 @@ module framer (
   // FRAME CRC
   // The header words are folded while the SOF and header leave, and each
   // payload word as its first half enters E2. The register is preset to all
-  // ones in every other cycle, so the fold needs no choice of its state.
+  // ones whenever it does not fold, so the fold needs no choice of its state.
   logic [31:0] crc;
   logic [63:0] crc_data;
   logic [31:0] crc_next;
