@@ -41,9 +41,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# WIRES
+# WIRES AND CLOCK TREE
+# Port budgets count from the mean clock arrival at the registers, so the
+# tree's depth neither delays inputs nor shortens outputs (latency 0).
 source $platform/setRC.tcl
-set_layout_estimate -figures {leak_price 0.6}
+set_layout_estimate -figures {leak_price 0.2 latency 0}
 
 # DESIGN
 set parameters {}
