@@ -102,6 +102,43 @@ picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo "wrote $(BUILD)/place.png"
 
+# TESTBENCH
+# Each run of design.json's bench, on the RTL with the macros' models.
+bench_key = $(shell python3 -c 'import json; b=json.load(open("design.json")).get("bench") or {}; v=b.get("$(1)") or []; print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
+BENCH_TOP   = $(call bench_key,top)
+BENCH_FILES = $(call bench_key,files)
+MODEL_FILES = $(wildcard rtl/models/*.sv)
+bench:
+	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
+	mkdir -p $(BUILD)/bench
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BUILD)/bench/runs.txt
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_'); \
+	  $(SIM_RUN) $(MODEL_FILES) $(DESIGN_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs > $(BUILD)/bench/$$name.log 2>&1 || { tail -20 $(BUILD)/bench/$$name.log; exit 1; }; \
+	  tail -1 $(BUILD)/bench/$$name.log | grep -q "BENCH PASS" || { echo "$$plusargs: no BENCH PASS"; exit 1; }; \
+	  echo "bench $$plusargs: BENCH PASS"; \
+	done < $(BUILD)/bench/runs.txt
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model
+
+# SIGN-OFF
+# The whole sign-off run on the latest layout, then the project's own checks.
+signoff: place
+	signoff run signoff/fctx.toml --out $(BUILD)/signoff
+	$(MAKE) check-floorplan check-cases
+
+# CONTINUOUS INTEGRATION
+# Lock, design and bench checks, the flow at full size as far as it goes,
+# the early sign-off on the placed DEF and the floorplan and scan check.
+ci:
+	signoff run signoff/fctx.toml --only lock,design,bench --out $(BUILD)/ci-function
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-cases
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 

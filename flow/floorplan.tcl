@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     dict lappend macros [$master getName] $inst
   } else {
+    # Flops count as the scan flops that replace them after the floorplan.
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(S?L)$} [$master getName] -> drive flavour]} {
+      set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+      set area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
+    }
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -120,13 +125,14 @@ set_layers
 # round a width up onto it, so that abutting macros never overlap.
 proc snap {value} { expr {round($value / 0.048) * 0.048} }
 proc snap_up {value} { expr {ceil($value / 0.048 - 1e-6) * 0.048} }
+proc snap_down {value} { expr {floor($value / 0.048 + 1e-6) * 0.048} }
 
 # TAG SRAMS
 # A face-to-face pair in the northwest of the intake strip, pins towards the
 # intake logic between them.
 set tags [dict get $macros fakeram7_256x32]
 set middle_y [expr {$die_h / 2.0}]
-set tag_y [snap [expr {$uy - $tag_h}]]
+set tag_y [snap_down [expr {$uy - $tag_h}]]
 set index 0
 foreach inst $tags {
   if {$index == 0} {

@@ -45,8 +45,11 @@ repair_design -case_ports
 detailed_placement
 
 # SETUP REPAIR
+# Repair sizes all cells together and takes SLVT freely, so a power recovery
+# pass then gives the spare slack back as LVT cells.
 estimate_parasitics -placement
 repair_timing -setup
+repair_timing -recover_power 100
 detailed_placement
 check_placement
 
@@ -61,6 +64,14 @@ foreach clock {link_occ fab_occ link_clk fab_clk} {
     puts "PLACE worst setup slack $clock [format %.1f [expr {[$path slack] * 1e12}]] ps"
   }
 }
-puts "PLACE instances [llength [$block getInsts]]"
+set slvt 0
+set counted 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+  incr counted
+  if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+}
+puts "PLACE instances [llength [$block getInsts]], SLVT [format %.1f [expr {100.0 * $slvt / $counted}]]% of $counted cells without taps and macros"
 report_design_area
 save_stage place

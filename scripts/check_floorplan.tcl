@@ -222,9 +222,16 @@ if {$stage eq "placed"} {
       if {$driver eq ""} { return "" }
       set source [$driver getInst]
       if {[regexp {^u_(link|fab)_ctl[./]} [$source getName] -> domain]} { return $domain }
+      # Clock gates pass their CLK input, buffers and inverters their only one.
+      set gate_clock [$source findITerm CLK]
       set inputs [lmap iterm [$source getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-      if {[llength $inputs] != 1} { return "" }
-      set net [[lindex $inputs 0] getNet]
+      if {$gate_clock ne "NULL" && [string match ICG* [[$source getMaster] getName]]} {
+        set net [$gate_clock getNet]
+      } elseif {[llength $inputs] == 1} {
+        set net [[lindex $inputs 0] getNet]
+      } else {
+        return ""
+      }
     }
     return ""
   }
