@@ -563,10 +563,13 @@ only where the context enables it.
 A tuple whose application tag is 0xFFFF passes unchecked.
 Verify and pass sends the tuple as received, and verify and strip drops it.
 
-A failed check ends the frame that holds the sector's tuple with EOFa in place
-of its EOFn or EOFt.
+A failed check cuts the frame that holds the sector's tuple.
+Every word up to the one that carries the sector's last wire byte is sent as
+usual, and the next word is EOFa followed by an IDLE.
+Where the sector ends the payload, EOFa takes the place of the EOFn or EOFt.
 The EOFa word leaves at most four ``tx_ready``-high cycles after the tuple word
 enters the engine.
+Only the first failed sector of a frame is reported.
 The exchange then stops and reports ``PI_ERROR``.
 Its other frame, if one is requested or waiting in staging, is discarded
 without being sent, and its credit is returned.
