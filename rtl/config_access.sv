@@ -53,7 +53,7 @@ module config_access (
   logic        is_active;
   logic        stop_ready;
 
-  assign request_ready = state == IDLE;
+  assign request_ready = state == IDLE && !rst;
   assign is_active = active[exchange];
 
   assign start_valid = state == EXECUTE && space && write && data[0] && !is_active;
