@@ -74,7 +74,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 
 # EARLY SIGN-OFF ON THE PLACED DEF
 early: $(BUILD)/place.odb
-	signoff run signoff/fctx.toml --early $(BUILD)/place.def --out $(BUILD)/early
+	signoff run signoff/fctx.toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS)
 
 # FLOORPLAN AND SCAN CHECK
 # The check prints its last line only when it has run to the end.

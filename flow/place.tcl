@@ -45,11 +45,12 @@ repair_design -case_ports
 detailed_placement
 
 # SETUP REPAIR
-# Repair sizes all cells together and takes SLVT freely, so a power recovery
-# pass then gives the spare slack back as LVT cells.
+# Sizing and buffering come first in the netlist's own flavours. Only the
+# paths that still miss may then swap cells to SLVT, which keeps SLVT to
+# the cells that need it.
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -recover_power 100
+repair_timing -setup -skip_vt_swap
+repair_timing -setup -sequence vt_swap
 detailed_placement
 check_placement
 

@@ -33,6 +33,8 @@ define_pdn_grid -name staging -macro -cells fakeregfile_128x64 -voltage_domains 
 add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid staging -layers {M4 M5}
 add_pdn_connect -grid staging -layers {M5 M6}
+# Stacked V6 and V7 cuts need 78 nm pitch for the via spacing rule.
+add_pdn_connect -grid staging -layers {M5 M8} -cut_pitch 0.078
 
 # OTHER SRAMS
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
