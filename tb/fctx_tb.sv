@@ -1,0 +1,2244 @@
+`timescale 1ns/1ps
+
+module fctx_tb;
+
+  import fctx_ref_pkg::*;
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  int link_period_ps;
+  int fab_period_ps;
+  int error_count;
+  int figure_intake_x100;
+
+  // CLOCKS AND RESETS
+  logic link_clk;
+  logic fab_clk;
+  logic scan_clk;
+  logic link_rst_n;
+  logic fab_rst_n;
+
+  // FC-1 PORTS
+  logic [63:0] tx_data [4];
+  logic [7:0] tx_ctrl [4];
+  logic tx_valid [4];
+  logic tx_ready [4];
+  logic tx_credit [4];
+
+  // FABRIC LINK
+  logic fabric_in_valid;
+  logic [1:0] fabric_in_kind;
+  logic [7:0] fabric_in_tag;
+  logic [6:0] fabric_in_beat;
+  logic [255:0] fabric_in_data;
+  logic fabric_in_ready;
+  logic fabric_out_valid;
+  logic [127:0] fabric_out_data;
+  logic fabric_out_ready;
+
+  // TEST PORTS
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+  logic scan_en;
+  logic test_mode;
+  logic test_capture_link;
+  logic test_capture_fab;
+
+  fctx dut (
+    .link_clk(link_clk),
+    .fab_clk(fab_clk),
+    .scan_clk(scan_clk),
+    .link_rst_n(link_rst_n),
+    .fab_rst_n(fab_rst_n),
+    .fc0_tx_data(tx_data[0]),
+    .fc0_tx_ctrl(tx_ctrl[0]),
+    .fc0_tx_valid(tx_valid[0]),
+    .fc0_tx_ready(tx_ready[0]),
+    .fc0_tx_credit(tx_credit[0]),
+    .fc1_tx_data(tx_data[1]),
+    .fc1_tx_ctrl(tx_ctrl[1]),
+    .fc1_tx_valid(tx_valid[1]),
+    .fc1_tx_ready(tx_ready[1]),
+    .fc1_tx_credit(tx_credit[1]),
+    .fc2_tx_data(tx_data[2]),
+    .fc2_tx_ctrl(tx_ctrl[2]),
+    .fc2_tx_valid(tx_valid[2]),
+    .fc2_tx_ready(tx_ready[2]),
+    .fc2_tx_credit(tx_credit[2]),
+    .fc3_tx_data(tx_data[3]),
+    .fc3_tx_ctrl(tx_ctrl[3]),
+    .fc3_tx_valid(tx_valid[3]),
+    .fc3_tx_ready(tx_ready[3]),
+    .fc3_tx_credit(tx_credit[3]),
+    .fabric_in_valid(fabric_in_valid),
+    .fabric_in_kind(fabric_in_kind),
+    .fabric_in_tag(fabric_in_tag),
+    .fabric_in_beat(fabric_in_beat),
+    .fabric_in_data(fabric_in_data),
+    .fabric_in_ready(fabric_in_ready),
+    .fabric_out_valid(fabric_out_valid),
+    .fabric_out_data(fabric_out_data),
+    .fabric_out_ready(fabric_out_ready),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .test_capture_link(test_capture_link),
+    .test_capture_fab(test_capture_fab)
+  );
+
+  // ERRORS
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 40)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    if (error_count == 40)
+      $display("BENCH FAIL: further failures not printed");
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // BENCH EXCHANGE
+  class bench_exchange extends exchange_model;
+    int uid;
+    bit started;                 // start packet accepted
+    bit closed;                  // nothing more expected
+    int requests_seen;
+    int wire_frames;
+    bit aborted;                 // a frame ended with EOFa
+    bit reset_abort;             // that EOFa came from a fab reset
+    int final_count;
+    int final_kind;
+    int final_reason;
+    int final_epoch;             // fab reset count when the final message came
+    bit reset_hit;               // a fab reset came while it was active
+    bit link_killed;
+    bit stop_sent;
+    bit drop_tolerant;           // a discard may leave requested frames unsent
+    bit open_counted;
+    longint last_sof_cycle;
+    realtime last_sof_time;
+    realtime final_time;
+    longint reset_hit_fab_cycle;
+    longint reset_hit_link_cycle;
+    longint last_request_fab_cycle;
+    int closed_generation;
+  endclass
+
+  // HOST READ
+  class host_read;
+    bench_exchange exchange;
+    int request_index;
+    int request_id;
+    int offset;
+    int length;
+    int lane;
+    int beats;
+    int tag;
+    int order [$];
+    int next;
+    bit tag_sent;
+    bit held;
+    bit stale;
+    int limit;                   // beats that may be sent for now
+    longint ready_cycle;
+  endclass
+
+  // INBOUND BEAT
+  class inbound_beat;
+    logic [1:0] kind;
+    logic [7:0] tag;
+    logic [6:0] beat;
+    logic [255:0] data;
+    host_read read;              // null for a configuration packet
+    int read_beat;               // -1 for the tag write
+    bench_exchange setup;        // exchange whose setup this packet belongs to
+    bit is_start;
+    bit is_flush;
+    bit is_tag_write;
+  endclass
+
+  // EXPECTED ERROR MESSAGE
+  class expected_error;
+    int code;
+    int detail;
+    bit required;
+  endclass
+
+  // MODEL STATE
+  bench_exchange exchange_by_number [int];
+  bench_exchange exchange_by_ox [int];
+  bench_exchange all_exchanges [$];
+  int next_uid;
+  int next_number;
+  int open_count [4];
+  int drain_generation;
+  int port_sid [4];
+  int port_frame [4];
+  int port_login [4];
+  int sink_credit_delay [4];
+  int ready_mode [4];            // 0 always, 1 line rate, 2 random, 3 long stalls
+  int ready_percent [4];
+  int ready_accumulator [4];
+  int out_ready_percent;
+
+  // RESET STATE
+  int fab_reset_epoch;
+  int link_reset_epoch;
+  bit pending_link_reset;
+  bit pending_fab_reset;
+  bit waiting_reset_message;
+  bit flushing;                  // from a reset until flush done is accepted
+  bit reset_message_seen;        // RESET seen, flush done not yet accepted
+  longint reset_assert_fab_cycle;
+  longint reset_assert_link_cycle;
+  longint fab_reset_assert_link_cycle;
+  bit auto_flush;
+  int reset_messages;
+  int last_reset_bits;
+  bit both_reset_check;
+  bit in_fab_reset;
+  bit in_link_reset;
+  bit ever_reset;
+
+  // FABRIC SIDE STATE
+  longint fab_cycle;
+  inbound_beat config_queue [$];
+  inbound_beat current_beat;
+  inbound_beat returned_beats [$];
+  bit preempt_for_config;
+  logic sample_in_ready;
+  logic sample_in_valid;
+  logic sample_out_valid;
+  logic [127:0] sample_out_data;
+  logic sample_out_ready;
+  int next_cookie;
+  logic [63:0] read_results [int];
+  int read_addresses [int];
+  expected_error expected_errors [$];
+  longint flush_accept_cycle;
+  int tag_writes_in_flush;
+
+  // DMA STATE
+  host_read waiting_reads [$];
+  host_read active_reads [$];
+  host_read held_reads [$];
+  bit tag_busy [256];
+  int tag_pointer;
+  int dma_latency;
+  int dma_interleave;
+  int dma_order_mode;            // 0 in order, 1 reversed, 2 window shuffle, 3 full shuffle
+  int dma_window;
+  int dma_split;
+  bit dma_hold_next;
+  bit dma_hold_stale;
+  int dma_round_robin;
+  bit dma_pair_engine;            // interleave only the two slots of one engine
+  int request_busy [16];         // request id to undelivered read count
+  bench_exchange request_owner [16];
+  longint stale_beats_after_flush;
+  bit stale_counting;
+
+  // STATISTICS
+  longint stat_cycles;
+  longint stat_accepted;
+  longint stat_completions;
+  longint stat_presented;
+  longint stat_bytes_delivered;
+  bit stat_window;
+  longint window_cycles;
+  longint window_accepted;
+  longint window_completions;
+  longint window_valid;
+  longint total_completions;
+  longint source_bytes_delivered;
+  longint frames_checked;
+  longint frames_on_port [4];
+  longint words_on_port [4];
+  longint link_cycle;
+  longint messages_seen;
+  longint last_progress_cycle;
+  longint event_request_cycle;
+  longint event_last_beat_cycle;
+  longint event_sof_link_cycle;
+
+  // SINK STATE
+  int sink_in_frame [4];
+  logic [63:0] sink_words [4][$];
+  logic [7:0] sink_controls [4][$];
+  longint sink_sof_cycle [4];
+  realtime sink_sof_time [4];
+  int sink_outstanding [4];
+  longint credit_due [4][$];
+  bit credit_pulsed [4];
+  logic sample_tx_valid [4];
+  logic [63:0] sample_tx_data [4];
+  logic [7:0] sample_tx_ctrl [4];
+  logic sample_tx_ready [4];
+
+  // TRAFFIC STATE
+  bit traffic_on;
+  bit traffic_hold;
+  int traffic_per_port;
+  longint traffic_budget_bytes;
+  longint traffic_created_bytes;
+  int traffic_profile;
+  int traffic_sectors_512;
+  int traffic_sectors_4k;
+  int traffic_misalign;
+
+  // CLOCKS
+  initial begin
+    link_clk = 1'b0;
+    wait (link_period_ps > 0);
+    #(($urandom % 600) * 1ps);
+    forever begin
+      #((link_period_ps / 2) * 1ps);
+      link_clk = ~link_clk;
+    end
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    wait (fab_period_ps > 0);
+    #(($urandom % 900) * 1ps);
+    forever begin
+      #((fab_period_ps / 2) * 1ps);
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5ns;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // CONFIGURATION PACKETS
+  function automatic inbound_beat config_packet(int opcode, int unsigned address, int cookie, logic [63:0] value);
+    inbound_beat packet = new;
+    packet.kind = 2'd1;
+    packet.tag = 8'd0;
+    packet.beat = 7'd0;
+    packet.data = 256'd0;
+    packet.data[7:0] = 8'(opcode);
+    packet.data[31:8] = 24'(address);
+    packet.data[63:32] = 32'(cookie);
+    packet.data[127:64] = value;
+    packet.read = null;
+    packet.read_beat = 0;
+    packet.setup = null;
+    packet.is_start = 0;
+    packet.is_flush = (opcode == OP_FLUSH_DONE);
+    packet.is_tag_write = 0;
+    return packet;
+  endfunction
+
+  function automatic void register_write(int unsigned address, logic [63:0] value);
+    config_queue.push_back(config_packet(OP_WRITE, address, 0, value));
+  endfunction
+
+  function automatic int register_read_start(int unsigned address);
+    int cookie = next_cookie;
+    next_cookie++;
+    read_addresses[cookie] = address;
+    config_queue.push_back(config_packet(OP_READ, address, cookie, 64'd0));
+    return cookie;
+  endfunction
+
+  task automatic register_read_wait(int cookie, output logic [63:0] value);
+    longint limit = fab_cycle + 20000;
+    while (!read_results.exists(cookie) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (!read_results.exists(cookie)) begin
+      fail($sformatf("no READ_DATA for cookie %0d (address 0x%0h)", cookie, read_addresses[cookie]));
+      value = 64'hx;
+    end
+    else begin
+      value = read_results[cookie];
+      read_results.delete(cookie);
+    end
+  endtask
+
+  task automatic register_read(int unsigned address, output logic [63:0] value);
+    int cookie = register_read_start(address);
+    register_read_wait(cookie, value);
+  endtask
+
+  function automatic void expect_error(int code, int detail, bit required);
+    expected_error entry = new;
+    entry.code = code;
+    entry.detail = detail;
+    entry.required = required;
+    expected_errors.push_back(entry);
+  endfunction
+
+  // EXCHANGES
+  function automatic int allocate_number();
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      int number = (next_number + attempt) % 256;
+      if (!exchange_by_number.exists(number)
+          || (exchange_by_number[number].closed && exchange_by_number[number].closed_generation < drain_generation)) begin
+        next_number = (number + 1) % 256;
+        return number;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bench_exchange make_exchange(int port, int mode, int sector_4k, int sectors, int misalign);
+    bench_exchange exchange = new;
+    exchange.number = allocate_number();
+    exchange.uid = next_uid;
+    next_uid++;
+    exchange.ox_id = exchange.uid & 16'hFFFF;
+    exchange.rx_id = $urandom & 16'hFFFF;
+    exchange.d_id = $urandom & 24'hFF_FFFF;
+    exchange.cs_ctl = $urandom & 8'hFF;
+    exchange.seq_id = $urandom & 8'hFF;
+    exchange.port = port;
+    exchange.pi_mode = mode;
+    exchange.sector_4k = sector_4k;
+    exchange.check_guard = 1;
+    exchange.check_app = 1;
+    exchange.check_ref = 1;
+    exchange.app_tag = $urandom % 16'hFFFF;
+    exchange.ref_tag0 = $urandom;
+    exchange.sectors = sectors;
+    exchange.s_id = port_sid[port];
+    exchange.port_frame = port_frame[port];
+    exchange.host_base = ($urandom & 32'h0FFF_FFE0) | (misalign & 31);
+    exchange.generate_source();
+    exchange.started = 0;
+    exchange.closed = 0;
+    exchange.requests_seen = 0;
+    exchange.wire_frames = 0;
+    exchange.aborted = 0;
+    exchange.reset_abort = 0;
+    exchange.final_count = 0;
+    exchange.final_kind = 0;
+    exchange.final_reason = 0;
+    exchange.final_epoch = 0;
+    exchange.reset_hit = 0;
+    exchange.link_killed = 0;
+    exchange.stop_sent = 0;
+    exchange.drop_tolerant = 0;
+    exchange.open_counted = 0;
+    exchange.last_sof_cycle = 0;
+    exchange.last_sof_time = 0;
+    exchange.final_time = 0;
+    exchange.reset_hit_fab_cycle = 0;
+    exchange.reset_hit_link_cycle = 0;
+    exchange.last_request_fab_cycle = 0;
+    exchange.closed_generation = 0;
+    return exchange;
+  endfunction
+
+  // Call after any corruption of the source; queues the context writes and the start.
+  function automatic void start_exchange(bench_exchange exchange);
+    inbound_beat packet;
+    exchange.plan();
+    if (exchange.number < 0) begin
+      fail("no free exchange number");
+      return;
+    end
+    exchange_by_number[exchange.number] = exchange;
+    exchange_by_ox[exchange.ox_id] = exchange;
+    all_exchanges.push_back(exchange);
+    exchange.open_counted = 1;
+    open_count[exchange.port]++;
+    for (int word = 0; word < 4; word++) begin
+      packet = config_packet(OP_WRITE, addr_context(exchange.number, word), 0, exchange.context_word(word));
+      packet.setup = exchange;
+      config_queue.push_back(packet);
+    end
+    packet = config_packet(OP_WRITE, addr_exchange(exchange.number), 0, 64'd1);
+    packet.setup = exchange;
+    packet.is_start = 1;
+    config_queue.push_back(packet);
+  endfunction
+
+  function automatic void stop_exchange(bench_exchange exchange);
+    exchange.stop_sent = 1;
+    register_write(addr_exchange(exchange.number), 64'd2);
+  endfunction
+
+  // The exchange needs nothing more from the traffic generator.
+  function automatic void mark_ended(bench_exchange exchange);
+    if (exchange.open_counted) begin
+      exchange.open_counted = 0;
+      open_count[exchange.port]--;
+    end
+  endfunction
+
+  function automatic void close_exchange(bench_exchange exchange);
+    mark_ended(exchange);
+    if (!exchange.closed)
+      exchange.closed_generation = drain_generation;
+    exchange.closed = 1;
+  endfunction
+
+  // MESSAGES
+  function automatic void final_message(bench_exchange exchange, int kind, logic [127:0] message);
+    if (exchange.final_count > 0) begin
+      if (exchange.final_epoch == fab_reset_epoch)
+        fail($sformatf("exchange %0d: second final message (type %0d) without a fab reset between", exchange.number, kind));
+      else if (exchange.final_kind != kind)
+        fail($sformatf("exchange %0d: repeated final message changed type %0d to %0d", exchange.number, exchange.final_kind, kind));
+      exchange.final_count++;
+      exchange.final_epoch = fab_reset_epoch;
+      return;
+    end
+    exchange.final_count = 1;
+    exchange.final_kind = kind;
+    exchange.final_epoch = fab_reset_epoch;
+    exchange.final_time = $realtime;
+    mark_ended(exchange);
+    case (kind)
+      MSG_EXCHANGE_DONE: begin
+        if (exchange.fail_frame >= 0 && !exchange.reset_hit)
+          fail($sformatf("exchange %0d: EXCHANGE_DONE, expected PI_ERROR for sector %0d", exchange.number, exchange.fail_sector));
+      end
+      MSG_PI_ERROR: begin
+        int checks = message[18:16];
+        int sector = message[47:32];
+        int unsigned reference = message[95:64];
+        if (exchange.fail_frame < 0)
+          fail($sformatf("exchange %0d: unexpected PI_ERROR checks %0d sector %0d", exchange.number, checks, sector));
+        else if (checks != exchange.fail_checks || sector != exchange.fail_sector
+                 || reference != exchange.ref_tag0 + exchange.fail_sector)
+          fail($sformatf("exchange %0d: PI_ERROR checks %0d sector %0d ref 0x%08h, expected %0d %0d 0x%08h",
+                         exchange.number, checks, sector, reference, exchange.fail_checks,
+                         exchange.fail_sector, exchange.ref_tag0 + exchange.fail_sector));
+      end
+      MSG_EXCHANGE_STOPPED: begin
+        int reason = message[19:16];
+        exchange.final_reason = reason;
+        if (reason == 1 && !exchange.reset_hit)
+          fail($sformatf("exchange %0d: EXCHANGE_STOPPED for a fab reset it did not see", exchange.number));
+        else if (reason == 1 && exchange.last_request_fab_cycle > exchange.reset_hit_fab_cycle)
+          fail($sformatf("exchange %0d: stopped by a fab reset but given a FRAME_REQUEST after it", exchange.number));
+        else if (reason == 1 && exchange.last_sof_cycle > exchange.reset_hit_link_cycle + 24)
+          fail($sformatf("exchange %0d: stopped by a fab reset but sent a frame that started after it", exchange.number));
+        else if (reason == 3 && !exchange.stop_sent)
+          fail($sformatf("exchange %0d: EXCHANGE_STOPPED for a stop never written", exchange.number));
+        else if (reason != 1 && reason != 3)
+          fail($sformatf("exchange %0d: EXCHANGE_STOPPED reason %0d", exchange.number, reason));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void handle_message(logic [127:0] message);
+    int kind = message[3:0];
+    bench_exchange exchange;
+    int number = message[15:8];
+    messages_seen++;
+    last_progress_cycle = fab_cycle;
+    if (waiting_reset_message && kind != MSG_RESET) begin
+      if (fab_cycle > reset_assert_fab_cycle + 10)
+        fail($sformatf("message type %0d before RESET after a reset", kind));
+      else
+        note($sformatf("message type %0d taken as the reset arrived", kind));
+      return;
+    end
+    if (reset_message_seen && kind != MSG_RESET)
+      fail($sformatf("message type %0d before flush done", kind));
+    case (kind)
+      MSG_RESET: begin
+        bit link_bit = message[8];
+        bit fab_bit = message[9];
+        reset_messages++;
+        last_reset_bits = {fab_bit, link_bit};
+        if (!link_bit && !fab_bit)
+          fail("RESET with neither bit set");
+        if (link_bit && !pending_link_reset)
+          fail("RESET reports a link reset that did not happen");
+        if (fab_bit && !pending_fab_reset)
+          fail("RESET reports a fab reset that did not happen");
+        if (both_reset_check && !(link_bit && fab_bit))
+          fail($sformatf("RESET after both resets has bits %0d%0d", fab_bit, link_bit));
+        both_reset_check = 0;
+        if (link_bit)
+          pending_link_reset = 0;
+        if (fab_bit)
+          pending_fab_reset = 0;
+        waiting_reset_message = 0;
+        reset_message_seen = 1;
+        dma_reset_message();
+        if (auto_flush)
+          config_queue.push_back(config_packet(OP_FLUSH_DONE, 0, 0, 64'd0));
+      end
+      MSG_FRAME_REQUEST: begin
+        int request_id = message[19:16];
+        int offset = message[63:32];
+        int length = message[75:64];
+        event_request_cycle = fab_cycle;
+        if (!exchange_by_number.exists(number)) begin
+          fail($sformatf("FRAME_REQUEST for unknown exchange %0d", number));
+          return;
+        end
+        exchange = exchange_by_number[number];
+        if (exchange.link_killed || (exchange.final_count > 0 && exchange.final_epoch == fab_reset_epoch)) begin
+          fail($sformatf("FRAME_REQUEST for ended exchange %0d", number));
+          return;
+        end
+        if (exchange.requests_seen >= exchange.frames) begin
+          fail($sformatf("exchange %0d: FRAME_REQUEST beyond its %0d frames", number, exchange.frames));
+          return;
+        end
+        if (exchange.fail_frame >= 0 && exchange.requests_seen > exchange.fail_frame + 2)
+          fail($sformatf("exchange %0d: FRAME_REQUEST %0d after its failing frame %0d", number,
+                         exchange.requests_seen, exchange.fail_frame));
+        if (offset != exchange.frame_src_off[exchange.requests_seen] || length != exchange.frame_src_len[exchange.requests_seen])
+          fail($sformatf("exchange %0d frame %0d: FRAME_REQUEST offset %0d length %0d, expected %0d %0d",
+                         number, exchange.requests_seen, offset, length,
+                         exchange.frame_src_off[exchange.requests_seen], exchange.frame_src_len[exchange.requests_seen]));
+        if (request_id > 9)
+          fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
+        else if (request_busy[request_id] > 0 && request_owner[request_id] != null) begin
+          bench_exchange owner = request_owner[request_id];
+          if (owner.fail_frame < 0 && !owner.stop_sent && !owner.drop_tolerant)
+            fail($sformatf("FRAME_REQUEST reuses id %0d while its earlier request is still being delivered", request_id));
+        end
+        dma_add_request(exchange, exchange.requests_seen, request_id, offset, length);
+        exchange.requests_seen++;
+        exchange.last_request_fab_cycle = fab_cycle;
+      end
+      MSG_EXCHANGE_DONE, MSG_PI_ERROR, MSG_EXCHANGE_STOPPED: begin
+        if (!exchange_by_number.exists(number)) begin
+          fail($sformatf("final message type %0d for unknown exchange %0d", kind, number));
+          return;
+        end
+        exchange = exchange_by_number[number];
+        if (exchange.link_killed)
+          return;
+        final_message(exchange, kind, message);
+      end
+      MSG_READ_DATA: begin
+        int cookie = message[63:32];
+        int unsigned address = message[31:8];
+        if (!read_addresses.exists(cookie))
+          fail($sformatf("READ_DATA with unknown cookie %0d", cookie));
+        else begin
+          if (read_addresses[cookie] != address)
+            fail($sformatf("READ_DATA cookie %0d address 0x%0h, expected 0x%0h", cookie, address, read_addresses[cookie]));
+          read_addresses.delete(cookie);
+          read_results[cookie] = message[127:64];
+        end
+      end
+      MSG_ERROR: begin
+        int code = message[15:8];
+        int detail = message[63:32];
+        int found = -1;
+        foreach (expected_errors[index])
+          if (found < 0 && expected_errors[index].code == code && expected_errors[index].detail == detail)
+            found = index;
+        if (found < 0)
+          fail($sformatf("unexpected ERROR code %0d detail 0x%0h", code, detail));
+        else
+          expected_errors.delete(found);
+      end
+      default: fail($sformatf("message with unknown type %0d", kind));
+    endcase
+  endfunction
+
+  // DMA
+  function automatic int take_tag();
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      int tag = (tag_pointer + attempt) % 256;
+      if (!tag_busy[tag]) begin
+        tag_busy[tag] = 1;
+        tag_pointer = (tag + 1) % 256;
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void shuffle_order(host_read read);
+    int count = read.beats;
+    read.order.delete();
+    for (int index = 0; index < count; index++)
+      read.order.push_back(index);
+    if (dma_order_mode == 1) begin
+      read.order.reverse();
+    end
+    else if (dma_order_mode == 2) begin
+      for (int base = 0; base < count; base += dma_window) begin
+        int top = (base + dma_window < count) ? base + dma_window : count;
+        for (int index = top - 1; index > base; index--) begin
+          int other = base + ($urandom % (index - base + 1));
+          int swap = read.order[index];
+          read.order[index] = read.order[other];
+          read.order[other] = swap;
+        end
+      end
+    end
+    else if (dma_order_mode == 3) begin
+      for (int index = count - 1; index > 0; index--) begin
+        int other = $urandom % (index + 1);
+        int swap = read.order[index];
+        read.order[index] = read.order[other];
+        read.order[other] = swap;
+      end
+    end
+  endfunction
+
+  function automatic void dma_add_read(bench_exchange exchange, int request_index, int request_id, int offset, int length);
+    host_read read = new;
+    read.exchange = exchange;
+    read.request_index = request_index;
+    read.request_id = request_id;
+    read.offset = offset;
+    read.length = length;
+    read.lane = (exchange.host_base + offset) % 32;
+    read.beats = (read.lane + length + 31) / 32;
+    read.tag = -1;
+    read.next = 0;
+    read.tag_sent = 0;
+    read.held = dma_hold_next;
+    dma_hold_next = 0;
+    read.stale = 0;
+    read.limit = read.beats;
+    read.ready_cycle = fab_cycle + dma_latency;
+    shuffle_order(read);
+    request_busy[request_id]++;
+    request_owner[request_id] = exchange;
+    if (read.held)
+      held_reads.push_back(read);
+    else
+      waiting_reads.push_back(read);
+  endfunction
+
+  function automatic void dma_add_request(bench_exchange exchange, int request_index, int request_id, int offset, int length);
+    int pieces = 1;
+    int start = offset;
+    int remaining = length;
+    if (dma_split && length >= 64)
+      pieces = 1 + ($urandom % 3);
+    for (int piece = 0; piece < pieces; piece++) begin
+      int part = remaining;
+      if (piece < pieces - 1)
+        part = 1 + ($urandom % (remaining - (pieces - piece - 1)));
+      if (piece < pieces - 1 && part > remaining / 2 + 1)
+        part = remaining / 2 + 1;
+      dma_add_read(exchange, request_index, request_id, start, part);
+      start += part;
+      remaining -= part;
+    end
+  endfunction
+
+  // On RESET the DMA drops every request it has not started; reads already started go on as stale.
+  function automatic void dma_reset_message();
+    host_read kept [$];
+    foreach (waiting_reads[index])
+      request_busy[waiting_reads[index].request_id]--;
+    waiting_reads.delete();
+    foreach (active_reads[index]) begin
+      if (active_reads[index].tag_sent) begin
+        active_reads[index].stale = 1;
+        kept.push_back(active_reads[index]);
+      end
+      else begin
+        tag_busy[active_reads[index].tag] = 0;
+        request_busy[active_reads[index].request_id]--;
+      end
+    end
+    active_reads = kept;
+    foreach (returned_beats[index])
+      if (returned_beats[index].read != null)
+        returned_beats[index].read.stale = 1;
+    if (current_beat != null)
+      if (current_beat.read != null)
+        current_beat.read.stale = 1;
+    for (int index = 0; index < 16; index++) begin
+      request_busy[index] = 0;
+      request_owner[index] = null;
+    end
+  endfunction
+
+  function automatic logic [255:0] beat_data(host_read read, int beat);
+    logic [255:0] value;
+    for (int lane = 0; lane < 32; lane++) begin
+      int position = 32 * beat + lane - read.lane;
+      if (position >= 0 && position < read.length)
+        value[8 * lane +: 8] = read.exchange.source[read.offset + position];
+      else
+        value[8 * lane +: 8] = 8'($urandom);
+    end
+    return value;
+  endfunction
+
+  function automatic bit read_eligible(host_read read);
+    if (dma_hold_stale && read.stale)
+      return 0;
+    if (read.tag_sent && read.next >= read.limit)
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic inbound_beat dma_pick();
+    inbound_beat beat;
+    host_read read;
+    host_read candidates [$];
+    while (waiting_reads.size() > 0 && waiting_reads[0].ready_cycle <= fab_cycle && active_reads.size() < 16) begin
+      int tag = take_tag();
+      if (tag < 0)
+        break;
+      read = waiting_reads.pop_front();
+      read.tag = tag;
+      active_reads.push_back(read);
+    end
+    foreach (active_reads[index])
+      if (read_eligible(active_reads[index]) && candidates.size() < dma_interleave) begin
+        if (!dma_pair_engine || candidates.size() == 0)
+          candidates.push_back(active_reads[index]);
+        else if (active_reads[index].request_id / 2 == candidates[0].request_id / 2)
+          candidates.push_back(active_reads[index]);
+      end
+    if (candidates.size() == 0)
+      return null;
+    read = candidates[dma_round_robin % candidates.size()];
+    dma_round_robin++;
+    beat = new;
+    beat.read = read;
+    beat.setup = null;
+    beat.is_start = 0;
+    beat.is_flush = 0;
+    beat.tag = 8'(read.tag);
+    if (!read.tag_sent) begin
+      logic [63:0] entry = 64'd0;
+      entry[31:0] = read.offset;
+      entry[36:32] = 5'(read.lane);
+      entry[49:37] = 13'(read.length);
+      entry[63:56] = 8'(read.exchange.number);
+      beat.kind = 2'd1;
+      beat.beat = 7'd0;
+      beat.data = 256'd0;
+      beat.data[7:0] = 8'(OP_TAG);
+      beat.data[127:64] = entry;
+      beat.read_beat = -1;
+      beat.is_tag_write = 1;
+      read.tag_sent = 1;
+    end
+    else begin
+      int number = read.order[read.next];
+      beat.kind = 2'd0;
+      beat.beat = 7'(number);
+      beat.data = beat_data(read, number);
+      beat.read_beat = number;
+      beat.is_tag_write = 0;
+      read.next++;
+      if (read.next == read.beats) begin
+        foreach (active_reads[index])
+          if (active_reads[index] == read) begin
+            active_reads.delete(index);
+            break;
+          end
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic void inbound_accepted(inbound_beat beat);
+    stat_accepted++;
+    last_progress_cycle = fab_cycle;
+    if (stat_window)
+      window_accepted++;
+    if (beat.kind == 2'd0) begin
+      host_read read = beat.read;
+      stat_completions++;
+      total_completions++;
+      if (stat_window)
+        window_completions++;
+      if (read.stale && stale_counting && flush_accept_cycle >= 0)
+        stale_beats_after_flush++;
+      if (!read.stale)
+        source_bytes_delivered += (beat.read_beat == read.beats - 1) ? read.length : 0;
+      if (read.next == read.beats && beat.read_beat == read.order[read.beats - 1]) begin
+        tag_busy[read.tag] = 0;
+        if (!read.stale) begin
+          request_busy[read.request_id]--;
+          if (request_busy[read.request_id] < 0)
+            request_busy[read.request_id] = 0;
+        end
+        event_last_beat_cycle = fab_cycle;
+      end
+    end
+    else begin
+      if (beat.is_tag_write && flushing) begin
+        if (fab_cycle > reset_assert_fab_cycle + 12 && reset_message_seen)
+          expect_error(4, beat.tag, 1);
+        else if (fab_cycle > reset_assert_fab_cycle + 1)
+          expect_error(4, beat.tag, 0);
+        tag_writes_in_flush++;
+      end
+      if (beat.is_start && beat.setup != null)
+        beat.setup.started = 1;
+      if (beat.is_flush) begin
+        flushing = 0;
+        reset_message_seen = 0;
+        flush_accept_cycle = fab_cycle;
+      end
+    end
+  endfunction
+
+  function automatic inbound_beat pick_inbound();
+    if (config_queue.size() > 0)
+      return config_queue.pop_front();
+    if (returned_beats.size() > 0)
+      return returned_beats.pop_front();
+    return dma_pick();
+  endfunction
+
+  // FABRIC LOOP
+  initial begin : fabric_loop
+    logic reset_low_at_edge;
+    bit accepted;
+    fab_cycle = 0;
+    wait (fab_period_ps > 0);
+    forever begin
+      @(posedge fab_clk);
+      reset_low_at_edge = (fab_rst_n !== 1'b1);
+      #(fab_period_ps / 10 * 1ps);
+      fab_cycle++;
+      accepted = 0;
+      if (sample_in_valid === 1'b1 && sample_in_ready === 1'b1 && current_beat != null) begin
+        inbound_accepted(current_beat);
+        accepted = 1;
+      end
+      if (sample_out_valid === 1'b1 && sample_out_ready === 1'b1)
+        handle_message(sample_out_data);
+      if (reset_low_at_edge) begin
+        if (sample_in_valid === 1'b1 && current_beat != null && !accepted) begin
+          if (current_beat.setup != null) begin
+            config_queue.push_front(current_beat);
+            current_beat = null;
+          end
+        end
+      end
+      stat_cycles++;
+      if (stat_window)
+        window_cycles++;
+      if (sample_in_valid === 1'b1) begin
+        stat_presented++;
+        if (stat_window)
+          window_valid++;
+      end
+      if (current_beat == null || accepted) begin
+        current_beat = null;
+        if (!(reset_low_at_edge && config_queue.size() > 0 && config_queue[0].setup != null))
+          current_beat = pick_inbound();
+      end
+      else if (preempt_for_config && config_queue.size() > 0 && current_beat.kind == 2'd0) begin
+        returned_beats.push_front(current_beat);
+        current_beat = config_queue.pop_front();
+      end
+      preempt_for_config = 0;
+      if (current_beat != null) begin
+        fabric_in_valid = 1'b1;
+        fabric_in_kind = current_beat.kind;
+        fabric_in_tag = current_beat.tag;
+        fabric_in_beat = current_beat.beat;
+        fabric_in_data = current_beat.data;
+      end
+      else begin
+        fabric_in_valid = 1'b0;
+        fabric_in_kind = 2'd0;
+        fabric_in_tag = 8'd0;
+        fabric_in_beat = 7'd0;
+        fabric_in_data = 256'd0;
+      end
+      fabric_out_ready = (($urandom % 100) < out_ready_percent) ? 1'b1 : 1'b0;
+      #1ps;
+      sample_in_valid = fabric_in_valid;
+      sample_in_ready = fabric_in_ready;
+      sample_out_valid = fabric_out_valid;
+      sample_out_data = fabric_out_data;
+      sample_out_ready = fabric_out_ready;
+      if (reset_low_at_edge) begin
+        if (fabric_in_ready !== 1'b0)
+          fail("fabric_in_ready not low during fab reset");
+        if (fabric_out_valid !== 1'b0)
+          fail("fabric_out_valid not low during fab reset");
+      end
+      else if (ever_reset) begin
+        if ($isunknown(fabric_in_ready) || $isunknown(fabric_out_valid))
+          fail("unknown fabric_in_ready or fabric_out_valid after reset");
+        if (fabric_out_valid === 1'b1 && $isunknown(fabric_out_data))
+          fail("unknown fabric_out_data while valid");
+      end
+    end
+  end
+
+  // SINK
+  function automatic bit is_sof(logic [31:0] code);
+    return code == OS_SOFI3 || code == OS_SOFN3;
+  endfunction
+
+  function automatic bit is_eof(logic [31:0] code);
+    return code == OS_EOFN || code == OS_EOFT || code == OS_EOFA;
+  endfunction
+
+  function automatic bit in_fab_reset_window(longint sof_cycle);
+    if (fab_reset_epoch == 0)
+      return 0;
+    return sof_cycle <= fab_reset_assert_link_cycle + 24 && link_cycle >= fab_reset_assert_link_cycle;
+  endfunction
+
+  function automatic bit compare_words(int port, int count, ref logic [63:0] words [$], ref logic [7:0] controls [$],
+                                       input bit any_end_code, input string where);
+    for (int index = 0; index < count && index < words.size(); index++) begin
+      logic [63:0] expected_word = words[index];
+      if (any_end_code && index == words.size() - 1)
+        expected_word[31:0] = sink_words[port][index][31:0];
+      if (sink_words[port][index] !== expected_word || sink_controls[port][index] !== controls[index]) begin
+        fail($sformatf("%s word %0d of %0d: 0x%016h ctrl %02h, expected 0x%016h ctrl %02h", where, index, words.size(),
+                       sink_words[port][index], sink_controls[port][index], expected_word, controls[index]));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Compares a finished or cut frame with the model; an aborted frame matches up to its EOFa word.
+  function automatic void check_frame(int port, bit cut);
+    logic [63:0] words [$];
+    logic [7:0] controls [$];
+    bench_exchange exchange;
+    int count = sink_words[port].size();
+    int ox_id;
+    int sequence_count;
+    int frame;
+    bit got_abort;
+    bit reset_window;
+    bit on_wire_at_reset;
+    string where;
+    if (count < 3) begin
+      if (!cut)
+        fail($sformatf("port %0d: frame of %0d words", port, count));
+      return;
+    end
+    ox_id = {sink_words[port][2][39:32], sink_words[port][2][47:40]};
+    sequence_count = {sink_words[port][2][23:16], sink_words[port][2][31:24]};
+    if (!exchange_by_ox.exists(ox_id)) begin
+      fail($sformatf("port %0d: frame with unknown OX_ID 0x%04h", port, ox_id));
+      return;
+    end
+    exchange = exchange_by_ox[ox_id];
+    frame = exchange.wire_frames;
+    where = $sformatf("port %0d exchange %0d frame %0d", port, exchange.number, frame);
+    if (exchange.port != port)
+      fail($sformatf("%s: sent on port %0d, configured for port %0d", where, port, exchange.port));
+    if (exchange.aborted) begin
+      fail($sformatf("%s: frame after the exchange's aborted or cut frame", where));
+      return;
+    end
+    if (exchange.final_count > 0 && sink_sof_time[port] > exchange.final_time)
+      fail($sformatf("%s: frame started after the exchange's final message", where));
+    if (frame >= exchange.frames) begin
+      fail($sformatf("%s: more frames than the %0d planned", where, exchange.frames));
+      return;
+    end
+    if (sequence_count != (frame & 16'hFFFF))
+      fail($sformatf("%s: SEQ_CNT %0d, expected %0d", where, sequence_count, frame));
+    exchange.build_frame(frame, words, controls);
+    got_abort = !cut && sink_words[port][count - 1][31:0] == OS_EOFA;
+    reset_window = in_fab_reset_window(sink_sof_cycle[port]);
+    on_wire_at_reset = fab_reset_epoch > 0 && sink_sof_cycle[port] <= fab_reset_assert_link_cycle
+                       && link_cycle > fab_reset_assert_link_cycle + 24;
+    if (cut) begin
+      void'(compare_words(port, count, words, controls, 0, where));
+      exchange.aborted = 1;
+      exchange.reset_abort = 1;
+    end
+    else if (got_abort) begin
+      if (frame != exchange.fail_frame && !reset_window)
+        fail($sformatf("%s: unexpected EOFa", where));
+      if (count > words.size())
+        fail($sformatf("%s: aborted frame of %0d words is longer than the %0d expected", where, count, words.size()));
+      if (compare_words(port, count - 1, words, controls, 0, where)) begin
+        if (sink_words[port][count - 1][63:32] != OS_IDLE || sink_controls[port][count - 1] !== 8'h11)
+          fail($sformatf("%s: EOFa word 0x%016h ctrl %02h", where, sink_words[port][count - 1], sink_controls[port][count - 1]));
+      end
+      exchange.aborted = 1;
+      exchange.reset_abort = (frame != exchange.fail_frame);
+    end
+    else begin
+      if (frame == exchange.fail_frame && !reset_window)
+        fail($sformatf("%s: frame with failing sector %0d ended without EOFa", where, exchange.fail_sector));
+      if (on_wire_at_reset)
+        fail($sformatf("%s: frame on the wire at a fab reset ended without EOFa", where));
+      if (count != words.size())
+        fail($sformatf("%s: %0d words, expected %0d", where, count, words.size()));
+      void'(compare_words(port, count, words, controls, frame == exchange.fail_frame, where));
+    end
+    exchange.wire_frames++;
+    exchange.last_sof_cycle = sink_sof_cycle[port];
+    exchange.last_sof_time = sink_sof_time[port];
+    frames_checked++;
+  endfunction
+
+  function automatic void sink_word(int port, logic [63:0] word, logic [7:0] control);
+    words_on_port[port]++;
+    if (!sink_in_frame[port]) begin
+      if (!is_sof(word[31:0]) || control !== 8'h01) begin
+        fail($sformatf("port %0d: word 0x%016h ctrl %02h outside a frame", port, word, control));
+        return;
+      end
+      sink_in_frame[port] = 1;
+      sink_words[port].delete();
+      sink_controls[port].delete();
+      sink_sof_cycle[port] = link_cycle;
+      sink_sof_time[port] = $realtime;
+      event_sof_link_cycle = link_cycle;
+      sink_outstanding[port]++;
+      frames_on_port[port]++;
+      if (sink_outstanding[port] > port_login[port])
+        fail($sformatf("port %0d: %0d frames outstanding against a login credit of %0d", port,
+                       sink_outstanding[port], port_login[port]));
+      sink_words[port].push_back(word);
+      sink_controls[port].push_back(control);
+      return;
+    end
+    sink_words[port].push_back(word);
+    sink_controls[port].push_back(control);
+    if (control[0] && is_eof(word[31:0])) begin
+      sink_in_frame[port] = 0;
+      check_frame(port, 0);
+      credit_due[port].push_back(link_cycle + sink_credit_delay[port]);
+    end
+    else if (control != 8'h00) begin
+      fail($sformatf("port %0d: control flags %02h inside a frame (word 0x%016h)", port, control, word));
+      sink_in_frame[port] = 0;
+      credit_due[port].push_back(link_cycle + sink_credit_delay[port]);
+    end
+    else if (sink_words[port].size() > 2112 / 8 + 6) begin
+      fail($sformatf("port %0d: frame longer than the largest frame", port));
+      sink_in_frame[port] = 0;
+      credit_due[port].push_back(link_cycle + sink_credit_delay[port]);
+    end
+  endfunction
+
+  function automatic bit next_ready(int port);
+    case (ready_mode[port])
+      0: return 1'b1;
+      1: begin
+        ready_accumulator[port] += 59;
+        if (ready_accumulator[port] >= 100) begin
+          ready_accumulator[port] -= 100;
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+      2: return ($urandom % 100) < ready_percent[port];
+      3: begin
+        if (ready_accumulator[port] > 0) begin
+          ready_accumulator[port]--;
+          return 1'b0;
+        end
+        if (($urandom % 200) == 0)
+          ready_accumulator[port] = 20 + ($urandom % 60);
+        return ($urandom % 100) < ready_percent[port];
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // LINK LOOP
+  initial begin : link_loop
+    logic reset_low_at_edge;
+    link_cycle = 0;
+    wait (link_period_ps > 0);
+    forever begin
+      @(posedge link_clk);
+      reset_low_at_edge = (link_rst_n !== 1'b1);
+      #(link_period_ps / 10 * 1ps);
+      link_cycle++;
+      for (int port = 0; port < 4; port++) begin
+        if (reset_low_at_edge) begin
+          if (sink_in_frame[port]) begin
+            check_frame(port, 1);
+            sink_in_frame[port] = 0;
+          end
+          sink_outstanding[port] = 0;
+          credit_due[port].delete();
+        end
+        else if (sample_tx_valid[port] === 1'b1 && sample_tx_ready[port] === 1'b1) begin
+          sink_word(port, sample_tx_data[port], sample_tx_ctrl[port]);
+          last_progress_cycle = fab_cycle;
+        end
+        else if (sink_in_frame[port] && sample_tx_ready[port] === 1'b1 && sample_tx_valid[port] !== 1'b1) begin
+          fail($sformatf("port %0d: tx_valid low inside a frame while tx_ready is high", port));
+        end
+        if (!reset_low_at_edge && !credit_pulsed[port] && credit_due[port].size() > 0 && credit_due[port][0] <= link_cycle) begin
+          void'(credit_due[port].pop_front());
+          sink_outstanding[port]--;
+          tx_credit[port] = 1'b1;
+          credit_pulsed[port] = 1;
+        end
+        else begin
+          tx_credit[port] = 1'b0;
+          credit_pulsed[port] = 0;
+        end
+        tx_ready[port] = next_ready(port);
+      end
+      #1ps;
+      for (int port = 0; port < 4; port++) begin
+        sample_tx_valid[port] = tx_valid[port];
+        sample_tx_data[port] = tx_data[port];
+        sample_tx_ctrl[port] = tx_ctrl[port];
+        sample_tx_ready[port] = tx_ready[port];
+        if (reset_low_at_edge) begin
+          if (tx_valid[port] !== 1'b0)
+            fail($sformatf("port %0d: tx_valid not low during link reset", port));
+        end
+        else if (ever_reset) begin
+          if ($isunknown(tx_valid[port]))
+            fail($sformatf("port %0d: unknown tx_valid after reset", port));
+          else if (tx_valid[port] === 1'b1 && ($isunknown(tx_data[port]) || $isunknown(tx_ctrl[port])))
+            fail($sformatf("port %0d: unknown tx_data or tx_ctrl while valid", port));
+          else if (tx_valid[port] === 1'b1 && !sink_in_frame[port] && !(is_sof(tx_data[port][31:0]) && tx_ctrl[port] === 8'h01))
+            fail($sformatf("port %0d: tx_valid between frames with word 0x%016h", port, tx_data[port]));
+        end
+      end
+    end
+  end
+
+  // RESETS
+  // Asserts at a random point within the current cycle and holds for length fab cycles.
+  task automatic apply_reset(bit do_link, bit do_fab, int length_cycles, int stagger_ps);
+    #(($urandom % fab_period_ps) * 1ps);
+    reset_assert_fab_cycle = fab_cycle;
+    reset_assert_link_cycle = link_cycle;
+    waiting_reset_message = 1;
+    flushing = 1;
+    reset_message_seen = 0;
+    flush_accept_cycle = -1;
+    if (do_fab) begin
+      fab_reset_epoch++;
+      fab_reset_assert_link_cycle = link_cycle;
+      pending_fab_reset = 1;
+      foreach (all_exchanges[index])
+        if (!all_exchanges[index].closed) begin
+          all_exchanges[index].reset_hit = 1;
+          all_exchanges[index].reset_hit_fab_cycle = fab_cycle;
+          all_exchanges[index].reset_hit_link_cycle = link_cycle;
+        end
+    end
+    if (do_link) begin
+      inbound_beat kept [$];
+      foreach (config_queue[index])
+        if (config_queue[index].setup == null)
+          kept.push_back(config_queue[index]);
+        else if (config_queue[index].setup.started)
+          kept.push_back(config_queue[index]);
+      if (kept.size() != config_queue.size())
+        note("setup packets dropped at a link reset");
+      config_queue = kept;
+      link_reset_epoch++;
+      pending_link_reset = 1;
+      foreach (all_exchanges[index])
+        if (!all_exchanges[index].closed) begin
+          all_exchanges[index].link_killed = 1;
+          close_exchange(all_exchanges[index]);
+        end
+      for (int port = 0; port < 4; port++)
+        port_login[port] = 0;
+    end
+    if (do_link && do_fab)
+      both_reset_check = 1;
+    if (do_link)
+      link_rst_n = 1'b0;
+    if (do_fab)
+      fab_rst_n = 1'b0;
+    in_fab_reset = do_fab;
+    in_link_reset = do_link;
+    #((length_cycles * fab_period_ps + ($urandom % fab_period_ps)) * 1ps);
+    if (do_fab) begin
+      fab_rst_n = 1'b1;
+      in_fab_reset = 0;
+    end
+    if (stagger_ps > 0)
+      #(stagger_ps * 1ps);
+    if (do_link) begin
+      link_rst_n = 1'b1;
+      in_link_reset = 0;
+    end
+  endtask
+
+  task automatic wait_fab_cycles(int count);
+    repeat (count) @(posedge fab_clk);
+  endtask
+
+  task automatic wait_flush(int limit);
+    longint end_cycle = fab_cycle + limit;
+    while ((waiting_reset_message || flushing) && fab_cycle < end_cycle)
+      @(posedge fab_clk);
+    if (waiting_reset_message)
+      fail("no RESET message after a reset");
+    else if (flushing)
+      fail("flush done not accepted after RESET");
+  endtask
+
+  task automatic configure_ports(int frame_size, int credit);
+    for (int port = 0; port < 4; port++) begin
+      port_sid[port] = $urandom & 24'hFF_FFFF;
+      port_frame[port] = frame_size;
+      port_login[port] = credit;
+      register_write(addr_port_sid(port), 64'(port_sid[port]));
+      register_write(addr_port_frame(port), 64'(port_frame[port]));
+      register_write(addr_port_credit(port), 64'(port_login[port]));
+    end
+  endtask
+
+  // TRAFFIC
+  function automatic void traffic_choice(int index, output int mode, output int sector_4k, output int sectors);
+    mode = index % 4;
+    sector_4k = (index / 4) % 2;
+    if (traffic_profile == 1) begin
+      mode = PI_STRIP;
+    end
+    if (traffic_profile == 3) begin
+      mode = $urandom % 4;
+      sector_4k = $urandom % 2;
+    end
+    sectors = sector_4k ? traffic_sectors_4k : traffic_sectors_512;
+    if (traffic_profile >= 2)
+      sectors = 1 + ($urandom % sectors);
+  endfunction
+
+  int traffic_counter;
+
+  initial begin : traffic_loop
+    traffic_counter = 0;
+    wait (fab_period_ps > 0);
+    forever begin
+      @(posedge fab_clk);
+      if (traffic_on && !traffic_hold && !in_fab_reset && !in_link_reset && !flushing
+          && traffic_created_bytes < traffic_budget_bytes && config_queue.size() < 8) begin
+        for (int port = 0; port < 4; port++) begin
+          int open;
+          open = open_count[port];
+          if (open < traffic_per_port && traffic_created_bytes < traffic_budget_bytes) begin
+            int mode;
+            int sector_4k;
+            int sectors;
+            bench_exchange exchange;
+            traffic_choice(traffic_counter + port, mode, sector_4k, sectors);
+            exchange = make_exchange(port, mode, sector_4k, sectors, traffic_misalign >= 0 ? traffic_misalign : 1 + $urandom % 31);
+            if (traffic_profile == 3 && (mode == PI_PASS || mode == PI_STRIP) && ($urandom % 3) == 0)
+              exchange.corrupt_sector($urandom % sectors, $urandom % 4);
+            start_exchange(exchange);
+            traffic_created_bytes += exchange.source_length();
+            traffic_counter++;
+          end
+        end
+      end
+    end
+  end
+
+  // Waits until every exchange has ended and the sinks have returned their credit.
+  task automatic drain(int limit_cycles, string label);
+    longint end_cycle = fab_cycle + limit_cycles;
+    bit open;
+    do begin
+      @(posedge fab_clk);
+      open = 0;
+      foreach (all_exchanges[index])
+        if (!all_exchanges[index].closed && all_exchanges[index].final_count == 0)
+          open = 1;
+      for (int port = 0; port < 4; port++)
+        if (credit_due[port].size() > 0 || sink_in_frame[port])
+          open = 1;
+      if (config_queue.size() > 0 || waiting_reset_message || flushing)
+        open = 1;
+    end while (open && fab_cycle < end_cycle);
+    if (open) begin
+      foreach (all_exchanges[index]) begin
+        bench_exchange exchange = all_exchanges[index];
+        if (!exchange.closed && exchange.final_count == 0)
+          fail($sformatf("%s: exchange %0d (port %0d mode %0d) has no final message: %0d of %0d frames requested, %0d sent",
+                         label, exchange.number, exchange.port, exchange.pi_mode, exchange.requests_seen,
+                         exchange.frames, exchange.wire_frames));
+      end
+      for (int port = 0; port < 4; port++)
+        if (sink_in_frame[port])
+          fail($sformatf("%s: port %0d stuck inside a frame", label, port));
+      if (config_queue.size() > 0 || flushing)
+        fail($sformatf("%s: configuration not accepted", label));
+    end
+    wait_fab_cycles(200);
+    foreach (all_exchanges[index])
+      if (all_exchanges[index].final_count > 0 || all_exchanges[index].link_killed)
+        close_exchange(all_exchanges[index]);
+    drain_generation++;
+  endtask
+
+  // Checks what each ended exchange sent against its final message.
+  function automatic void check_exchange_ends(string label);
+    foreach (all_exchanges[index]) begin
+      bench_exchange exchange = all_exchanges[index];
+      string where = $sformatf("%s: exchange %0d", label, exchange.number);
+      if (exchange.link_killed || exchange.final_count == 0)
+        continue;
+      case (exchange.final_kind)
+        MSG_EXCHANGE_DONE: begin
+          if (exchange.wire_frames != exchange.frames || exchange.aborted)
+            fail($sformatf("%s: EXCHANGE_DONE after %0d of %0d frames", where, exchange.wire_frames, exchange.frames));
+        end
+        MSG_PI_ERROR: begin
+          if (exchange.wire_frames != exchange.fail_frame + 1 || !exchange.aborted)
+            fail($sformatf("%s: PI_ERROR after %0d frames (aborted %0d), expected the abort of frame %0d", where,
+                           exchange.wire_frames, exchange.aborted, exchange.fail_frame));
+        end
+        MSG_EXCHANGE_STOPPED: begin
+          if (exchange.final_reason == 3 && !exchange.reset_hit && exchange.wire_frames != exchange.requests_seen)
+            fail($sformatf("%s: stopped after %0d frames sent of %0d requested", where, exchange.wire_frames,
+                           exchange.requests_seen));
+          if (exchange.aborted && !exchange.reset_abort && exchange.fail_frame < 0)
+            fail($sformatf("%s: stopped with an aborted frame", where));
+        end
+        default: ;
+      endcase
+      if (exchange.reset_hit && exchange.final_kind == MSG_EXCHANGE_DONE && exchange.wire_frames != exchange.frames)
+        fail($sformatf("%s: EXCHANGE_DONE after a reset with %0d of %0d frames", where, exchange.wire_frames, exchange.frames));
+      exchange.closed = 1;
+    end
+    foreach (expected_errors[index])
+      if (expected_errors[index].required)
+        fail($sformatf("%s: ERROR code %0d detail 0x%0h never reported", label, expected_errors[index].code,
+                       expected_errors[index].detail));
+    expected_errors.delete();
+  endfunction
+
+  // Available credit is back at the login credit on every port.
+  task automatic check_credit(string label, bit check_sent);
+    logic [63:0] value;
+    for (int port = 0; port < 4; port++) begin
+      register_read(addr_port_status(port), value);
+      if (value[7:0] !== 8'(port_login[port]))
+        fail($sformatf("%s: port %0d available credit %0d, login credit %0d", label, port, value[7:0], port_login[port]));
+      if (check_sent && value[31:16] !== 16'(frames_on_port[port]))
+        fail($sformatf("%s: port %0d PORT_STATUS counts %0d frames sent, the port carried %0d", label, port,
+                       value[31:16], frames_on_port[port]));
+    end
+  endtask
+
+  // MODEL SELF-CHECK
+  function automatic void model_selfcheck();
+    exchange_model model;
+    logic [31:0] crc32 = crc32_of_string("123456789");
+    logic [15:0] crc16 = crc16_of_string("123456789");
+    if (crc32 !== 32'hCBF4_3926)
+      fail($sformatf("model: crc32 of 123456789 is 0x%08h", crc32));
+    if (crc16 !== 16'hD0DB)
+      fail($sformatf("model: T10 CRC-16 of 123456789 is 0x%04h", crc16));
+    model = new;
+    model.port_frame = 2048;
+    model.sectors = 8;
+    for (int mode = 0; mode < 4; mode++) begin
+      for (int sector_4k = 0; sector_4k < 2; sector_4k++) begin
+        int source_expected;
+        int wire_expected;
+        model.pi_mode = mode;
+        model.sector_4k = sector_4k;
+        model.source = new[model.source_length()];
+        model.plan();
+        source_expected = 2048;
+        wire_expected = 2048;
+        if (!sector_4k && mode == PI_INSERT)
+          source_expected = 2024;
+        if (!sector_4k && mode == PI_STRIP)
+          wire_expected = 2024;
+        if (model.frame_src_len[0] != source_expected || model.frame_wire_len[0] != wire_expected)
+          fail($sformatf("model: first frame of mode %0d sector %0d is %0d source %0d wire bytes", mode,
+                         sector_4k ? 4096 : 512, model.frame_src_len[0], model.frame_wire_len[0]));
+      end
+    end
+  endfunction
+
+  // STIMULUS DEFAULTS
+  task automatic set_defaults();
+    for (int port = 0; port < 4; port++) begin
+      ready_mode[port] = 0;
+      ready_percent[port] = 100;
+      ready_accumulator[port] = 0;
+      sink_credit_delay[port] = 1;
+      port_login[port] = 0;
+      port_frame[port] = 2048;
+      port_sid[port] = 0;
+      sink_in_frame[port] = 0;
+      sink_outstanding[port] = 0;
+      credit_pulsed[port] = 0;
+      frames_on_port[port] = 0;
+      words_on_port[port] = 0;
+      tx_ready[port] = 1'b0;
+      tx_credit[port] = 1'b0;
+      sample_tx_valid[port] = 1'b0;
+      sample_tx_ready[port] = 1'b0;
+      sample_tx_data[port] = 64'd0;
+      sample_tx_ctrl[port] = 8'd0;
+    end
+    for (int tag = 0; tag < 256; tag++)
+      tag_busy[tag] = 0;
+    for (int index = 0; index < 16; index++) begin
+      request_busy[index] = 0;
+      request_owner[index] = null;
+    end
+    out_ready_percent = 100;
+    next_uid = 1;
+    next_number = 0;
+    drain_generation = 1;
+    for (int port = 0; port < 4; port++)
+      open_count[port] = 0;
+    next_cookie = 1;
+    tag_pointer = 0;
+    dma_latency = 128;
+    dma_interleave = 2;
+    dma_order_mode = 0;
+    dma_window = 4;
+    dma_split = 0;
+    dma_hold_next = 0;
+    dma_hold_stale = 0;
+    dma_round_robin = 0;
+    dma_pair_engine = 0;
+    stale_beats_after_flush = 0;
+    stale_counting = 0;
+    fab_reset_epoch = 0;
+    link_reset_epoch = 0;
+    pending_link_reset = 0;
+    pending_fab_reset = 0;
+    waiting_reset_message = 0;
+    flushing = 0;
+    reset_message_seen = 0;
+    reset_assert_fab_cycle = 0;
+    reset_assert_link_cycle = 0;
+    fab_reset_assert_link_cycle = 0;
+    auto_flush = 1;
+    reset_messages = 0;
+    last_reset_bits = 0;
+    both_reset_check = 0;
+    in_fab_reset = 0;
+    in_link_reset = 0;
+    ever_reset = 0;
+    current_beat = null;
+    preempt_for_config = 0;
+    sample_in_ready = 1'b0;
+    sample_in_valid = 1'b0;
+    sample_out_valid = 1'b0;
+    sample_out_ready = 1'b0;
+    sample_out_data = 128'd0;
+    flush_accept_cycle = -1;
+    tag_writes_in_flush = 0;
+    stat_cycles = 0;
+    stat_accepted = 0;
+    stat_completions = 0;
+    stat_presented = 0;
+    stat_window = 0;
+    window_cycles = 0;
+    window_accepted = 0;
+    window_completions = 0;
+    window_valid = 0;
+    total_completions = 0;
+    source_bytes_delivered = 0;
+    frames_checked = 0;
+    messages_seen = 0;
+    last_progress_cycle = 0;
+    event_request_cycle = 0;
+    event_last_beat_cycle = 0;
+    event_sof_link_cycle = 0;
+    traffic_on = 0;
+    traffic_hold = 0;
+    traffic_per_port = 2;
+    traffic_budget_bytes = 0;
+    traffic_created_bytes = 0;
+    traffic_profile = 0;
+    traffic_sectors_512 = 16;
+    traffic_sectors_4k = 2;
+    traffic_misalign = -1;
+    fabric_in_valid = 1'b0;
+    fabric_in_kind = 2'd0;
+    fabric_in_tag = 8'd0;
+    fabric_in_beat = 7'd0;
+    fabric_in_data = 256'd0;
+    fabric_out_ready = 1'b0;
+    scan_in = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    test_capture_link = 1'b0;
+    test_capture_fab = 1'b0;
+  endtask
+
+  // Both resets from power-up, released in random order.
+  task automatic power_up(int frame_size, int credit);
+    link_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    waiting_reset_message = 1;
+    flushing = 1;
+    pending_link_reset = 1;
+    pending_fab_reset = 1;
+    both_reset_check = 1;
+    in_fab_reset = 1;
+    in_link_reset = 1;
+    #((40 * fab_period_ps + ($urandom % 4000)) * 1ps);
+    if ($urandom % 2) begin
+      fab_rst_n = 1'b1;
+      in_fab_reset = 0;
+      #(($urandom % 3000) * 1ps);
+      link_rst_n = 1'b1;
+      in_link_reset = 0;
+    end
+    else begin
+      link_rst_n = 1'b1;
+      in_link_reset = 0;
+      #(($urandom % 3000) * 1ps);
+      fab_rst_n = 1'b1;
+      in_fab_reset = 0;
+    end
+    ever_reset = 1;
+    wait_flush(4000);
+    configure_ports(frame_size, credit);
+  endtask
+
+  // TEST HELPERS
+  function automatic bit config_presented();
+    if (current_beat == null)
+      return 0;
+    return current_beat.read == null;
+  endfunction
+
+  task automatic quiet_configuration();
+    traffic_hold = 1;
+    while (config_queue.size() > 0 || config_presented())
+      @(posedge fab_clk);
+    wait_fab_cycles(20);
+  endtask
+
+  task automatic wait_until_cycle(longint cycle);
+    while (fab_cycle < cycle)
+      @(posedge fab_clk);
+  endtask
+
+  task automatic run_traffic(longint budget, longint limit_cycles, string label);
+    longint end_cycle = fab_cycle + limit_cycles;
+    traffic_budget_bytes = traffic_created_bytes + budget;
+    traffic_on = 1;
+    traffic_hold = 0;
+    while (traffic_created_bytes < traffic_budget_bytes && fab_cycle < end_cycle)
+      @(posedge fab_clk);
+    if (fab_cycle >= end_cycle)
+      fail($sformatf("%s: traffic did not finish in %0d fab cycles", label, limit_cycles));
+    traffic_hold = 1;
+  endtask
+
+  function automatic void set_port_frame(int port, int size);
+    port_frame[port] = size;
+    register_write(addr_port_frame(port), 64'(size));
+  endfunction
+
+  function automatic void set_port_credit(int port, int credit);
+    port_login[port] = credit;
+    register_write(addr_port_credit(port), 64'(credit));
+  endfunction
+
+  task automatic finish_phase(string label, bit check_sent);
+    drain(60000, label);
+    check_exchange_ends(label);
+    check_credit(label, check_sent);
+  endtask
+
+  task automatic wait_final(bench_exchange exchange, int limit_cycles, string label);
+    longint end_cycle = fab_cycle + limit_cycles;
+    while (exchange.final_count == 0 && fab_cycle < end_cycle)
+      @(posedge fab_clk);
+    if (exchange.final_count == 0)
+      fail($sformatf("%s: exchange %0d got no final message", label, exchange.number));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint budget = 768 * 1024;
+    longint start_bytes;
+    longint stop_bytes;
+    real intake;
+    real completion;
+    power_up(2048, 16);
+    dma_latency = 128;
+    dma_interleave = 2;
+    traffic_per_port = 3;
+    traffic_sectors_512 = 24;
+    traffic_sectors_4k = 3;
+    start_bytes = budget / 10;
+    stop_bytes = budget * 85 / 100;
+    fork
+      run_traffic(budget, 2000000, "workload");
+      begin
+        while (source_bytes_delivered < start_bytes)
+          @(posedge fab_clk);
+        stat_window = 1;
+        while (source_bytes_delivered < stop_bytes && traffic_on)
+          @(posedge fab_clk);
+        stat_window = 0;
+      end
+    join
+    finish_phase("workload", 1);
+    if (window_cycles < 1000) begin
+      fail($sformatf("workload: steady-state window of only %0d cycles", window_cycles));
+      return;
+    end
+    intake = 100.0 * window_accepted / window_cycles;
+    completion = 100.0 * window_completions / window_cycles;
+    $display("NOTE workload: %0d frames checked, window %0d fab cycles, %0d beats accepted, %0d completions",
+             frames_checked, window_cycles, window_accepted, window_completions);
+    $display("FIGURE intake_rate_pct %0.2f", intake);
+    $display("FIGURE completion_share_pct %0.2f", completion);
+  endtask
+
+  // LINE RATE
+  task automatic test_linerate();
+    power_up(2048, 4);
+    for (int port = 0; port < 4; port++) begin
+      ready_mode[port] = 1;
+      sink_credit_delay[port] = 1400;
+    end
+    traffic_per_port = 2;
+    traffic_sectors_512 = 12;
+    traffic_sectors_4k = 2;
+    run_traffic(320 * 1024, 2000000, "line rate");
+    finish_phase("line rate", 1);
+    $display("NOTE line rate: %0d frames checked", frames_checked);
+  endtask
+
+  // PROTECTION FAILURES
+  task automatic test_pi_error();
+    bench_exchange exchange;
+    bench_exchange group [$];
+    power_up(2048, 6);
+    ready_mode[1] = 2;
+    ready_percent[1] = 70;
+    ready_mode[3] = 3;
+    ready_percent[3] = 80;
+    set_port_frame(0, 1560);
+    set_port_frame(3, 2112);
+    sink_credit_delay[2] = 300;
+
+    // last sector of a frame that ends at a tuple
+    exchange = make_exchange(0, PI_PASS, 0, 12, 5);
+    exchange.corrupt_sector(5, 0);
+    group.push_back(exchange);
+
+    // sector spanning two frames, strip
+    exchange = make_exchange(1, PI_STRIP, 0, 10, 17);
+    exchange.corrupt_sector(3, 2);
+    group.push_back(exchange);
+
+    // 4096-byte sector over three frames, pass
+    exchange = make_exchange(2, PI_PASS, 1, 3, 9);
+    exchange.corrupt_sector(0, 1);
+    group.push_back(exchange);
+
+    // last sector of the exchange, strip 4096
+    exchange = make_exchange(3, PI_STRIP, 1, 2, 0);
+    exchange.corrupt_sector(1, 0);
+    group.push_back(exchange);
+
+    foreach (group[index])
+      start_exchange(group[index]);
+    foreach (group[index]) begin
+      exchange = group[index];
+      if (exchange.fail_frame < 0)
+        fail("pi_error: the model planned no failure");
+      else
+        $display("NOTE exchange %0d mode %0d: sector %0d fails checks %0d in frame %0d of %0d",
+                 exchange.number, exchange.pi_mode, exchange.fail_sector, exchange.fail_checks,
+                 exchange.fail_frame, exchange.frames);
+    end
+    finish_phase("pi_error first group", 0);
+    group.delete();
+
+    // escape tag, disabled check, reference tag wrap, failure after the wrap
+    exchange = make_exchange(0, PI_PASS, 0, 9, 3);
+    exchange.corrupt_sector(4, 3);
+    group.push_back(exchange);
+    exchange = make_exchange(1, PI_STRIP, 0, 9, 11);
+    exchange.check_guard = 0;
+    exchange.corrupt_sector(2, 0);
+    group.push_back(exchange);
+    exchange = make_exchange(2, PI_INSERT, 0, 9, 21);
+    exchange.ref_tag0 = 32'hFFFF_FFFD;
+    group.push_back(exchange);
+    exchange = make_exchange(3, PI_PASS, 0, 9, 29);
+    exchange.ref_tag0 = 32'hFFFF_FFFE;
+    exchange.generate_source();
+    exchange.corrupt_sector(3, 2);
+    group.push_back(exchange);
+    exchange = make_exchange(2, PI_STRIP, 1, 3, 6);
+    exchange.ref_tag0 = 32'hFFFF_FFFF;
+    exchange.generate_source();
+    group.push_back(exchange);
+    foreach (group[index])
+      start_exchange(group[index]);
+    if (group[0].fail_frame >= 0 || group[1].fail_frame >= 0 || group[3].fail_frame < 0)
+      fail("pi_error: model failure plan of the second group is wrong");
+    finish_phase("pi_error second group", 0);
+    group.delete();
+
+    // stop command while frames are requested
+    exchange = make_exchange(0, PI_NONE, 0, 40, 7);
+    group.push_back(exchange);
+    start_exchange(exchange);
+    while (exchange.requests_seen < 2 && fab_cycle < 200000)
+      @(posedge fab_clk);
+    stop_exchange(exchange);
+    exchange = make_exchange(1, PI_INSERT, 1, 4, 12);
+    group.push_back(exchange);
+    start_exchange(exchange);
+    finish_phase("pi_error stop", 0);
+
+    // random failures under traffic
+    traffic_per_port = 2;
+    traffic_sectors_512 = 10;
+    traffic_sectors_4k = 2;
+    traffic_profile = 3;
+    run_traffic(192 * 1024, 2000000, "pi_error traffic");
+    finish_phase("pi_error traffic", 0);
+  endtask
+
+  // STRIP FRAME SIZES
+  task automatic test_strip();
+    bench_exchange group [$];
+    power_up(2048, 8);
+    set_port_frame(1, 2112);
+    set_port_frame(3, 2112);
+    ready_mode[1] = 2;
+    ready_percent[1] = 60;
+    ready_mode[3] = 2;
+    ready_percent[3] = 85;
+    for (int port = 0; port < 4; port++) begin
+      bench_exchange exchange = make_exchange(port, PI_STRIP, port >= 2, port >= 2 ? 3 : 13, 8 * port + 3);
+      group.push_back(exchange);
+      start_exchange(exchange);
+    end
+    foreach (group[index]) begin
+      string sizes = "";
+      for (int frame = 0; frame < group[index].frames; frame++)
+        sizes = {sizes, $sformatf(" %0d/%0d", group[index].frame_src_len[frame], group[index].frame_wire_len[frame])};
+      $display("NOTE strip %0d, PORT_FRAME %0d: source/wire bytes per frame%s", group[index].data_bytes(),
+               group[index].port_frame, sizes);
+    end
+    if (group[0].frame_wire_len[0] != 2024 || group[1].frame_wire_len[0] != 2024 || group[2].frame_wire_len[0] != 2048
+        || group[3].frame_wire_len[0] != 2048 || group[0].frame_src_len[0] != 2048)
+      fail("strip: model frame sizes differ from the planning rule's examples");
+    finish_phase("strip directed", 1);
+    traffic_profile = 1;
+    traffic_per_port = 2;
+    traffic_sectors_512 = 16;
+    traffic_sectors_4k = 3;
+    run_traffic(256 * 1024, 2000000, "strip traffic");
+    finish_phase("strip traffic", 1);
+  endtask
+
+  // UNALIGNED HOST BUFFERS
+  task automatic test_unaligned();
+    power_up(2048, 8);
+    dma_split = 1;
+    dma_interleave = 4;
+    traffic_per_port = 2;
+    traffic_sectors_512 = 8;
+    traffic_sectors_4k = 1;
+    traffic_profile = 2;
+    for (int phase = 1; phase <= 3; phase++) begin
+      dma_order_mode = phase;
+      run_traffic(128 * 1024, 2000000, $sformatf("unaligned order %0d", phase));
+      finish_phase($sformatf("unaligned order %0d", phase), 1);
+    end
+  endtask
+
+  // RESET TRIALS
+  task automatic wait_trigger(int trigger);
+    longint start = fab_cycle;
+    longint seen_request = event_request_cycle;
+    longint seen_beat = event_last_beat_cycle;
+    longint seen_sof = event_sof_link_cycle;
+    case (trigger)
+      0: while (event_request_cycle == seen_request && fab_cycle < start + 20000) @(posedge fab_clk);
+      1: while (event_last_beat_cycle == seen_beat && fab_cycle < start + 20000) @(posedge fab_clk);
+      2: while (event_sof_link_cycle == seen_sof && fab_cycle < start + 20000) @(posedge link_clk);
+      default: wait_fab_cycles(1 + $urandom % 500);
+    endcase
+    if (fab_cycle >= start + 20000)
+      note($sformatf("trigger %0d not seen, reset at a random time", trigger));
+  endtask
+
+  // One reset in mid-traffic, with an access in the first cycle after it and the checks that follow.
+  task automatic reset_trial(bit do_link, bit do_fab, int trigger, int offset, int length, int stagger_ps,
+                             bit hold_stale, string label);
+    int first_cookie;
+    int drops_cookie;
+    int first_address;
+    logic [63:0] first_value;
+    logic [63:0] drops_before;
+    logic [63:0] drops_after;
+    longint expected_frame;
+    traffic_hold = 0;
+    wait_fab_cycles(1500);
+    quiet_configuration();
+    wait_trigger(trigger);
+    if (trigger == 2)
+      repeat (offset) @(posedge link_clk);
+    else
+      wait_fab_cycles(offset);
+    dma_hold_stale = hold_stale;
+    traffic_hold = 1;
+    apply_reset(do_link, do_fab, length, stagger_ps);
+    first_address = addr_port_frame($urandom % 4);
+    expected_frame = do_link ? 2048 : port_frame[(first_address / 64) % 4];
+    first_cookie = next_cookie;
+    next_cookie++;
+    read_addresses[first_cookie] = first_address;
+    config_queue.push_front(config_packet(OP_READ, first_address, first_cookie, 64'd0));
+    preempt_for_config = 1;
+    wait_flush(20000);
+    register_read_wait(first_cookie, first_value);
+    if (first_value[11:0] !== 12'(expected_frame))
+      fail($sformatf("%s: read in the first cycle after the reset gave PORT_FRAME %0d, expected %0d", label,
+                     first_value[11:0], expected_frame));
+    if (do_link)
+      configure_ports(2048, 6);
+    register_read(ADDR_FAB_DROPS, drops_before);
+    stale_beats_after_flush = 0;
+    stale_counting = 1;
+    dma_hold_stale = 0;
+    traffic_hold = 0;
+    wait_fab_cycles(2500);
+    traffic_hold = 1;
+    finish_phase(label, 0);
+    register_read(ADDR_FAB_DROPS, drops_after);
+    stale_counting = 0;
+    if (hold_stale && 16'(drops_after[15:0] - drops_before[15:0]) != 16'(stale_beats_after_flush))
+      fail($sformatf("%s: FAB_DROPS counts %0d beats to invalid tags, %0d pre-reset beats came after flush done", label,
+                     16'(drops_after[15:0] - drops_before[15:0]), stale_beats_after_flush));
+    if (drops_after[31:16] != drops_before[31:16])
+      fail($sformatf("%s: FAB_DROPS counts %0d beats that no slot waits for", label,
+                     16'(drops_after[31:16] - drops_before[31:16])));
+  endtask
+
+  task automatic reset_setup();
+    power_up(2048, 6);
+    traffic_per_port = 2;
+    traffic_sectors_512 = 24;
+    traffic_sectors_4k = 4;
+    traffic_profile = 2;
+    traffic_budget_bytes = 64'h7FFF_FFFF_FFFF;
+    traffic_on = 1;
+    dma_latency = 64;
+  endtask
+
+  task automatic test_reset_fab();
+    reset_setup();
+    for (int trial = 0; trial < 5; trial++)
+      reset_trial(0, 1, 0, trial, 32, 0, trial % 2, $sformatf("fab reset, request +%0d", trial));
+    for (int trial = 0; trial < 5; trial++)
+      reset_trial(0, 1, 1, trial, 32, 0, (trial + 1) % 2, $sformatf("fab reset, last beat +%0d", trial));
+    reset_trial(0, 1, 2, 40, 32, 0, 1, "fab reset mid-frame");
+    reset_trial(0, 1, 3, 0, 70, 0, 1, "fab reset random");
+  endtask
+
+  task automatic test_reset_link();
+    reset_setup();
+    for (int trial = 0; trial < 5; trial++)
+      reset_trial(1, 0, 2, 2 * trial, 32, 0, trial % 2, $sformatf("link reset, SOF +%0d", 2 * trial));
+    for (int trial = 0; trial < 4; trial++)
+      reset_trial(1, 0, 0, trial, 32, 0, (trial + 1) % 2, $sformatf("link reset, request +%0d", trial));
+    reset_trial(1, 0, 1, 2, 32, 0, 1, "link reset, last beat +2");
+    reset_trial(1, 0, 3, 0, 60, 0, 1, "link reset random");
+  endtask
+
+  task automatic test_reset_both();
+    reset_setup();
+    for (int trial = 0; trial < 4; trial++)
+      reset_trial(1, 1, trial % 4, trial, 32, 0, trial % 2, $sformatf("both resets, trigger %0d", trial));
+    reset_trial(1, 1, 2, 10, 32, 5000, 1, "both resets, link released later");
+    reset_trial(1, 1, 0, 1, 32, 333, 0, "both resets, staggered release");
+  endtask
+
+  // REVIEW CASES
+  // (a) A request held across a fab reset and served during the flush must not fill a new slot.
+  task automatic review_held_request();
+    bench_exchange first;
+    bench_exchange second;
+    host_read held;
+    logic [63:0] drops_before;
+    logic [63:0] drops_after;
+    int drops_cookie;
+    int number;
+    quiet_configuration();
+    dma_hold_next = 1;
+    first = make_exchange(1, PI_NONE, 0, 16, 13);
+    start_exchange(first);
+    while (held_reads.size() == 0 && fab_cycle < 400000)
+      @(posedge fab_clk);
+    wait_fab_cycles(300);
+    auto_flush = 0;
+    apply_reset(0, 1, 32, 0);
+    drops_cookie = register_read_start(ADDR_FAB_DROPS);
+    while (waiting_reset_message && fab_cycle < 400000)
+      @(posedge fab_clk);
+    held = held_reads.pop_front();
+    held.held = 0;
+    held.stale = 1;
+    held.ready_cycle = fab_cycle;
+    held.limit = held.beats / 2;
+    waiting_reads.push_front(held);
+    while ((!held.tag_sent || held.next < held.limit) && fab_cycle < 400000)
+      @(posedge fab_clk);
+    wait_fab_cycles(20);
+    config_queue.push_back(config_packet(OP_FLUSH_DONE, 0, 0, 64'd0));
+    auto_flush = 1;
+    wait_flush(20000);
+    register_read_wait(drops_cookie, drops_before);
+    wait_final(first, 40000, "review (a)");
+    drain(60000, "review (a) first");
+    number = first.number;
+    second = make_exchange(1, PI_NONE, 0, 16, 13);
+    if (exchange_by_number[number].closed) begin
+      second.number = number;
+      second.host_base = first.host_base;
+    end
+    start_exchange(second);
+    while (second.requests_seen == 0 && fab_cycle < 400000)
+      @(posedge fab_clk);
+    held.limit = held.beats;
+    stale_beats_after_flush = 0;
+    stale_counting = 1;
+    finish_phase("review (a)", 0);
+    register_read(ADDR_FAB_DROPS, drops_after);
+    stale_counting = 0;
+    if (16'(drops_after[47:32] - drops_before[47:32]) != 16'(0) && drops_before[47:32] == 0)
+      note("review (a): tag write during the flush counted before the first read");
+    if (drops_after[47:32] == 0)
+      fail("review (a): the tag write during the flush is not counted in FAB_DROPS");
+    if (16'(drops_after[15:0] - drops_before[15:0]) < 16'(stale_beats_after_flush))
+      fail($sformatf("review (a): FAB_DROPS counts %0d beats to invalid tags, %0d stale beats came after flush done",
+                     16'(drops_after[15:0] - drops_before[15:0]), stale_beats_after_flush));
+  endtask
+
+  // (b) Unaligned beats shuffled within a read, both slots of one engine interleaved.
+  task automatic review_shuffled_rate();
+    real rate;
+    dma_order_mode = 2;
+    dma_window = 4;
+    dma_pair_engine = 1;
+    dma_interleave = 2;
+    dma_latency = 96;
+    traffic_per_port = 3;
+    traffic_sectors_512 = 12;
+    traffic_sectors_4k = 2;
+    traffic_profile = 0;
+    traffic_misalign = -1;
+    window_cycles = 0;
+    window_valid = 0;
+    window_accepted = 0;
+    fork
+      run_traffic(384 * 1024, 2000000, "review (b)");
+      begin
+        longint start = source_bytes_delivered;
+        while (source_bytes_delivered < start + 64 * 1024)
+          @(posedge fab_clk);
+        stat_window = 1;
+        while (source_bytes_delivered < start + 320 * 1024 && traffic_on && !traffic_hold)
+          @(posedge fab_clk);
+        stat_window = 0;
+      end
+    join
+    finish_phase("review (b)", 0);
+    dma_order_mode = 0;
+    dma_pair_engine = 0;
+    if (window_valid < 1000) begin
+      fail("review (b): too few beats in the window");
+      return;
+    end
+    rate = 100.0 * window_accepted / window_valid;
+    $display("FIGURE shuffled_intake_pct %0.2f", rate);
+    if (rate < 75.0)
+      fail($sformatf("review (b): shuffled unaligned beats accepted at %0.1f%% of the cycles that offered one", rate));
+  endtask
+
+  // (c) A fab reset in mid-frame must not give back the credit of a frame whose SOF was sent.
+  task automatic review_reset_credit();
+    bench_exchange first;
+    bench_exchange second;
+    longint seen;
+    quiet_configuration();
+    set_port_credit(0, 2);
+    sink_credit_delay[0] = 2500;
+    first = make_exchange(0, PI_NONE, 0, 40, 0);
+    start_exchange(first);
+    while (first.wire_frames < 1 && fab_cycle < 400000)
+      @(posedge fab_clk);
+    seen = frames_on_port[0];
+    while (frames_on_port[0] == seen && fab_cycle < 400000)
+      @(posedge fab_clk);
+    repeat (30) @(posedge link_clk);
+    if (!sink_in_frame[0])
+      note("review (c): the second frame was not on the wire at the reset");
+    apply_reset(0, 1, 32, 0);
+    wait_flush(20000);
+    second = make_exchange(0, PI_INSERT, 0, 24, 0);
+    start_exchange(second);
+    finish_phase("review (c)", 0);
+    sink_credit_delay[0] = 1;
+    set_port_credit(0, 6);
+  endtask
+
+  // (d) Strip mode with tx_ready high keeps tx_valid high from SOF to EOF.
+  task automatic review_strip_gap();
+    quiet_configuration();
+    for (int port = 0; port < 4; port++) begin
+      bench_exchange exchange = make_exchange(port, PI_STRIP, port % 2, port % 2 ? 3 : 14, 4 * port + 1);
+      start_exchange(exchange);
+    end
+    finish_phase("review (d)", 0);
+  endtask
+
+  // (e) A final message waiting on fabric_out at a fab reset still reaches software.
+  task automatic review_final_across_reset();
+    bench_exchange exchange;
+    bit waiting;
+    longint limit;
+    quiet_configuration();
+    exchange = make_exchange(2, PI_NONE, 0, 1, 0);
+    start_exchange(exchange);
+    while (exchange.wire_frames == 0 && !sink_in_frame[2] && fab_cycle < 400000)
+      @(posedge fab_clk);
+    out_ready_percent = 0;
+    waiting = 0;
+    limit = fab_cycle + 20000;
+    while (!waiting && fab_cycle < limit) begin
+      @(posedge fab_clk);
+      #(fab_period_ps / 5 * 1ps);
+      waiting = fabric_out_valid === 1'b1 && fabric_out_data[3:0] == MSG_EXCHANGE_DONE
+                && fabric_out_data[15:8] == exchange.number;
+    end
+    if (!waiting)
+      fail("review (e): EXCHANGE_DONE never waited on fabric_out");
+    wait_fab_cycles(5);
+    apply_reset(0, 1, 32, 0);
+    out_ready_percent = 100;
+    wait_flush(20000);
+    wait_final(exchange, 20000, "review (e)");
+    finish_phase("review (e)", 0);
+  endtask
+
+  // Configuration errors and register reads.
+  task automatic review_configuration();
+    bench_exchange exchange;
+    logic [63:0] value;
+    quiet_configuration();
+    exchange = make_exchange(3, PI_INSERT, 0, 30, 2);
+    start_exchange(exchange);
+    while (exchange.requests_seen == 0 && fab_cycle < 400000)
+      @(posedge fab_clk);
+    expect_error(2, addr_context(exchange.number, 1), 1);
+    register_write(addr_context(exchange.number, 1), 64'd0);
+    expect_error(3, 9, 1);
+    config_queue.push_back(config_packet(9, 0, 0, 64'd0));
+    register_read(addr_port_sid(3), value);
+    if (value[23:0] !== 24'(port_sid[3]))
+      fail($sformatf("review: PORT_SID reads 0x%06h, wrote 0x%06h", value[23:0], port_sid[3]));
+    register_read(addr_port_frame(3), value);
+    if (value[11:0] !== 12'(port_frame[3]))
+      fail($sformatf("review: PORT_FRAME reads %0d, wrote %0d", value[11:0], port_frame[3]));
+    register_read(addr_context(exchange.number, 0), value);
+    if (value !== exchange.context_word(0))
+      fail($sformatf("review: CONTEXT word 0 reads 0x%016h, wrote 0x%016h", value, exchange.context_word(0)));
+    register_read(addr_exchange(exchange.number), value);
+    if (value[0] !== 1'b1 && exchange.final_count == 0)
+      fail("review: EXCHANGE does not read active while the exchange runs");
+    finish_phase("review configuration", 0);
+    register_read(addr_exchange(exchange.number), value);
+    if (value[1:0] !== 2'b00)
+      fail($sformatf("review: EXCHANGE reads %0d after the final message was taken", value[1:0]));
+  endtask
+
+  task automatic test_review();
+    power_up(2048, 6);
+    dma_latency = 64;
+    review_configuration();
+    review_held_request();
+    review_shuffled_rate();
+    review_reset_credit();
+    review_strip_gap();
+    review_final_across_reset();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "linerate": test_linerate();
+      "pi_error": test_pi_error();
+      "strip": test_strip();
+      "unaligned": test_unaligned();
+      "reset_fab": test_reset_fab();
+      "reset_link": test_reset_link();
+      "reset_both": test_reset_both();
+      "review": test_review();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // WATCHDOG
+  initial begin : watchdog
+    longint limit_ns;
+    if (!$value$plusargs("limit_ns=%d", limit_ns))
+      limit_ns = 1000000;
+    #(limit_ns * 1ns);
+    fail($sformatf("watchdog: run still going after %0d ns", limit_ns));
+    $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+
+  // MAIN
+  initial begin : main
+    int period_ns_x1000;
+    real period_ns;
+    error_count = 0;
+    figure_intake_x100 = -1;
+    link_period_ps = 0;
+    fab_period_ps = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    set_defaults();
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns_x1000 = $rtoi(period_ns * 1000.0 + 0.5);
+      if (period_ns_x1000 > 950 && period_ns_x1000 < 1050)
+        fab_period_ps = period_ns_x1000;
+      else if (period_ns_x1000 > 650 && period_ns_x1000 < 740)
+        link_period_ps = period_ns_x1000;
+    end
+    if (link_period_ps == 0)
+      link_period_ps = 692;
+    if (fab_period_ps == 0)
+      fab_period_ps = 1000;
+    $display("NOTE test %s seed %0d link_clk %0d ps fab_clk %0d ps", test_name, seed, link_period_ps, fab_period_ps);
+    model_selfcheck();
+    run_test(test_name);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
