@@ -355,7 +355,8 @@ package fctx_ref_pkg;
       header[23] = offset[7:0];
     endfunction
 
-    // Expected words of frame k, with the EOF a normal frame would carry.
+    // Expected words of frame k. A frame with the failed sector's end is cut after the word
+    // that carries that sector's last wire byte, and EOFa with an IDLE follows.
     function void build_frame(int frame, ref logic [63:0] words [$], ref logic [7:0] controls [$]);
       byte unsigned stream [$];
       byte unsigned header [24];
@@ -367,6 +368,7 @@ package fctx_ref_pkg;
       int sector = frame_sector[frame];
       int word = frame_word[frame];
       int consumed = 0;
+      int cut_length = 0;
       if (frame == fail_frame)
         end_code = OS_EOFA;
       for (int index = 0; index < 4; index++)
@@ -394,6 +396,8 @@ package fctx_ref_pkg;
           else if (pi_mode == PI_STRIP) begin
             consumed += 8;
           end
+          if (frame == fail_frame && sector == fail_sector)
+            cut_length = stream.size();
           sector++;
           word = 0;
         end
@@ -421,6 +425,15 @@ package fctx_ref_pkg;
       end
       controls[0] = 8'h01;
       controls[controls.size() - 1] = 8'h11;
+      if (frame == fail_frame && cut_length > 0) begin
+        int kept = (cut_length + 7) / 8;
+        while (words.size() > kept) begin
+          void'(words.pop_back());
+          void'(controls.pop_back());
+        end
+        words.push_back({OS_IDLE, OS_EOFA});
+        controls.push_back(8'h11);
+      end
     endfunction
 
   endclass

@@ -1058,8 +1058,16 @@ module fctx_tb;
       exchange.aborted = 1;
       exchange.reset_abort = 1;
     end
+    else if (got_abort && frame == exchange.fail_frame && !reset_window) begin
+      if (count != words.size())
+        fail($sformatf("%s: frame cut by the failed check of sector %0d has %0d words, expected %0d", where,
+                       exchange.fail_sector, count, words.size()));
+      void'(compare_words(port, count, words, controls, 0, where));
+      exchange.aborted = 1;
+      exchange.reset_abort = 0;
+    end
     else if (got_abort) begin
-      if (frame != exchange.fail_frame && !reset_window)
+      if (!reset_window)
         fail($sformatf("%s: unexpected EOFa", where));
       if (count > words.size())
         fail($sformatf("%s: aborted frame of %0d words is longer than the %0d expected", where, count, words.size()));
