@@ -1,0 +1,316 @@
+Design review
+=============
+
+Each row is a case that broke the plan of fctx as it was first written, worked
+through step by step.
+The row gives the severity, the change that fixed the plan and the test or run
+that covers the case.
+Rows DR-1 to DR-13 concern the first plan, DR-14 to DR-18 the slot and reset
+protocol that replaced parts of it, and DR-19 to DR-26 the faults that the
+protocol models found (*Plan of fctx*, section Protocol models).
+No requirement was eased to fix a row.
+
+The model runs are made by ``make model``.
+Every other run in the last column is planned until runs/ holds its record,
+and a bench case marked as planned is not yet in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A host buffer at address 0x1003, and the reads of one slot returned in
+       reverse order.
+       The partial word kept in one merge register per engine is never
+       written after the slot's last beat, so the slot is released with
+       stale bytes (silent corruption in insert mode) or never released.
+       Interleaved reads of an engine's two slots also evict each other's
+       partial word and run at half rate.
+     - serious
+     - Partial words go to a queue per engine, merged by address and written
+       with a byte mask (DR-15 gives the final form).
+       The tracker counts bytes when they reach the SRAM.
+       The plan states the intake rate rule.
+     - Bench run ``unaligned``.
+       Message model (beats in any order, partial words).
+   * - DR-2
+     - Verify and strip with 512-byte sectors and a 2048-byte frame takes
+       4 x 520 = 2080 source bytes and runs into the other slot.
+       With 4096-byte sectors, moving a tuple to the next frame lets the frame
+       with a bad sector end with a normal EOF.
+     - serious
+     - A frame's source bytes are capped at 2 KB counting each tuple, and a
+       tuple stays in the frame that carries its sector's last data word.
+     - Bench run ``strip`` (512 and 4096, frame sizes 2048 and 2112, a failed
+       check in a sector that spans two frames).
+   * - DR-3
+     - The intake rate as first defined counted completions only.
+       Each host read also costs one tag write beat (64/65 = 98.5% at one
+       read a frame), and with tx_ready at the 64GFC line rate the ports
+       drain about 27 GB/s, under the fabric's 32 GB/s.
+     - serious
+     - The figure counts every accepted beat (completions and configuration
+       packets) under fixed workload conditions, completion_share_pct is
+       printed beside it, and a second run holds tx_ready at line rate.
+     - Bench run ``workload`` (FIGURE intake_rate_pct against the goal of
+       99) and bench run ``linerate``.
+   * - DR-4
+     - Verify and strip at 4096 bytes needs 106 bits of send state
+       (guard, reference tag, sector position, relative offset, SEQ_CNT)
+       in a 64-bit context word.
+     - minor
+     - The send state holds a packed sector index and data word, and the
+       relative offset and reference tag are derived at frame start.
+       The field layout is fixed in *Interface of fctx*.
+     - Bench runs ``strip`` and ``pi_error`` (4096-byte sector across two
+       frames in both verify modes).
+       Reference tag wrap case (planned).
+   * - DR-5
+     - A fab reset alone while exchange X sends frame k and frame k+1 is
+       requested.
+       The fetch state is already at k+2 and a credit is reserved, so after
+       the reset 4 KB are skipped and a credit leaks at every reset and at
+       every discarded frame.
+       A link reset left active exchanges in the context memories.
+     - serious
+     - Either reset stops every exchange with a frame requested or in
+       flight, returns the reserved credits and reports the exchanges.
+       A link reset clears the active bits.
+       The minimum reset length covers these sweeps.
+     - Bench runs ``reset_fab``, ``reset_link`` and ``reset_both``, with
+       credit counted back to its start value.
+       Message model (credit conserved, fetch state against send state).
+   * - DR-6
+     - Completions of reads issued before a fab or link reset arrive after
+       it.
+       The tag entries still name the old exchange and offset, so old and new
+       beats both count toward a new slot.
+     - serious
+     - A valid bit per host tag in flops, cleared by either reset and set by
+       a tag write.
+       Completions to invalid tags are dropped and counted.
+     - Bench reset runs deliver completions of reads issued before the reset.
+       Message model (old beats in flight across every reset).
+   * - DR-7
+     - The crossing exception used ``set_max_delay -datapath_only``, which
+       the timer does not take.
+       Synthesis dropped the line and timed 692 ps and 1000 ps clocks with
+       edges 4 ps apart.
+       Resets and capture triggers had no bound.
+     - serious
+     - ``set_max_delay 692 -ignore_clock_latency`` with
+       ``set_false_path -hold`` on crossings, resets and triggers, and the
+       SDC in ps.
+     - Early sign-off in CI in all three modes.
+       The synthesis log shows no dropped SDC line.
+   * - DR-8
+     - Scan ports timed on scan_clk in func and capture (edges 4 ps from
+       link_clk, about -4 ns of slack).
+       In shift, functional paths between link_occ and fab_occ were timed
+       for hold between two unbalanced trees.
+     - serious
+     - Scan budgets apply in shift only and the bounded exception in func
+       and capture.
+       Hold between the domains is false in shift, because scan_en selects
+       the scan input and no chain mixes domains.
+     - Sign-off timing in shift at SS and FF.
+       Scan shift simulation through every chain on the routed netlist.
+   * - DR-9
+     - A context or tag SRAM under both staging rows needs 109.2 um of the
+       110 um height, side by side the macros need 220.5 um of 220 um before
+       the intake, only M5 to M7 run over macros, and a cut over the first
+       staging SRAM of a row carries about 1,024 nets.
+     - serious
+     - Tag SRAMs in the intake strip, context SRAMs along the south edge,
+       staging SRAMs in face-to-face pairs that share a pin channel, a 10 um
+       channel between the rows and one registered write bus a row.
+       The outline is derived from the macro sketch.
+     - Congestion map and picture of the placed run, zero global route
+       overflow, and the floorplan check in CI.
+   * - DR-10
+     - Static IR drop at 5 W/mm2 (10 W/mm2 over staging) with one feed point
+       per 50 um bump scales from a measured 2.7% at 1.6 W/mm2 to about 8%.
+     - serious
+     - Feed points where the block's M9 straps cross the HBA's top supply
+       lines, every 20 um for each rail (an integration requirement), wide
+       M8 and M9 straps and a dense grid over staging.
+       IR drop is estimated at the floorplan.
+     - Sign-off IR check at the workload's activity.
+       IR estimate of the floorplan, recorded in runs/.
+   * - DR-11
+     - fc<n>_tx_ready arrives at 310 ps and stopped the staging read in the
+       same cycle.
+       That leaves 258 ps at the SRAM pin against 268 to 300 ps needed in
+       RVT, and the hold cells at the pin take the LVT margin.
+     - serious
+     - A prefetch buffer before E0 is stopped by the registered ready.
+       The raw ready reaches only the clock gates of E0 to E2.
+     - Placed and sign-off timing of the ready paths at SS.
+       Bench runs with random ready check the abort budget in ready-high
+       cycles (``linerate``, ``pi_error``).
+   * - DR-12
+     - "ENGINES nearest 78,000" was undefined.
+       Four engines project about 61,500 instances before repair and a fifth
+       adds about 8,000, so the rule could pick five (26 SRAMs), and two
+       engines drain only 23 GB/s.
+     - serious
+     - The compared count is the placed instance count with taps, tree,
+       hold and repair buffers and without fill.
+       A value other than four gets its own review, and the throughput goal
+       stays for every value.
+     - First placed run at four engines and a second synthesis, recorded in
+       runs/ with the value taken.
+   * - DR-13
+     - Insertion delay of about 300 ps for an LVT tree of this size plus
+       about 90 ps for the controller exceeds 380 ps.
+     - minor
+     - SLVT controller cells and clock buffers, clock wiring on M5 and above,
+       and the SRAM clock pins on the register tree.
+     - Skew and insertion delay script on the routed database, per domain,
+       in func and capture, at every corner.
+   * - DR-14
+     - A frame request that the DMA holds across a reset is served after
+       it.
+       Its tag write is taken, and its beats fill a new slot that waits for
+       the same exchange and offset with old data under a good CRC.
+     - serious
+     - After either reset the fab side sends ``RESET`` first, holds every
+       other message and ignores tag writes until flush done.
+       The DMA drops every request received before ``RESET`` before it sends
+       flush done.
+     - Bench run ``review`` (held request).
+       Message model, and its mutants 1, 10 and 11 fail.
+   * - DR-15
+     - Unaligned beats of one read arriving out of order.
+       One merge register per slot only serves beats in order, so shuffled
+       beats either stall for long stretches or leave partial words behind.
+     - serious
+     - A partial-word queue of eight entries per engine.
+       A partial word merges with an entry of the same address, entries are
+       written with their byte mask whenever their bank is free, and the
+       intake stalls only when the queue could overflow.
+     - Bench runs ``review`` (shuffled rate) and ``unaligned``.
+       Message model (beats in any order, a one-entry queue that fills).
+   * - DR-16
+     - A reset returns the credit of a frame whose SOF was already sent.
+       The far port's R_RDY for that frame returns it a second time, so the
+       block can send more frames than the login credit.
+     - serious
+     - Credit is returned at once only for a frame whose SOF was not sent.
+       A frame whose SOF was sent gets its credit back by tx_credit alone,
+       also after EOFa.
+     - Bench run ``review`` (reset credit).
+       Message model (credit conserved and never above login, mutant 4).
+   * - DR-17
+     - Verify and strip leaves a bubble where the tuple is dropped, and
+       tx_valid falls inside a frame.
+     - serious
+     - The engine reads the tuple together with the sector's last data word
+       from the next bank, and tx_valid stays high from SOF to EOF in every
+       cycle in which tx_ready is high.
+     - Bench runs ``review`` (strip gap) and ``strip``.
+   * - DR-18
+     - A final message waits in the message FIFO when a fab reset clears the
+       FIFO, and the exchange is never reported.
+     - serious
+     - A pending bit per exchange in the link domain, cleared by an
+       acknowledge from the fab side when fabric_out takes the message.
+       Every pending final message is sent again after a fab reset.
+     - Bench run ``review`` (final across reset).
+       Message model (exactly one final message a run, at least one across a
+       fab reset, mutant 5).
+   * - DR-19
+     - Software sends a start while a link reset is under way and sees
+       ``RESET`` only after the start was applied.
+       It then takes every exchange as reset, and the exchange it started
+       sends a final message that software does not expect.
+     - serious
+     - Register writes that arrive during a flush are dropped and counted,
+       as tag writes are.
+       Software sets up again after flush done.
+     - Message model (mutant 9).
+       Bench case: a start sent in the cycle after a reset ends (planned).
+   * - DR-20
+     - A fab reset clears the acknowledge of a final message that software
+       has received, so the message is sent again.
+       If software has already restarted the exchange, it takes the repeat
+       as the final message of the new run.
+       If the block takes a start while a final message is pending, the
+       start that software repeats after the reset restarts a stopped
+       exchange, and its second final message has no run to belong to.
+     - serious
+     - The block ignores a start while the exchange is active or its final
+       message is unconfirmed.
+       Software starts an exchange again only after reading its EXCHANGE
+       bit 1 as zero, and after a fab reset it repeats the start of each
+       exchange that it started and has no final message for.
+     - Message model (mutants 6 and 7).
+       Bench case: restart after a final message repeated across a fab reset
+       (planned).
+   * - DR-21
+     - A failed check frees the slot of the exchange's other frame at once.
+       The DMA still fills that slot, and the next request for it finds the
+       slot still waiting.
+     - serious
+     - A discarded frame keeps its slot until the slot is released in its
+       turn, and the engine then frees it without sending.
+       Its credit is returned at once.
+     - Message model (mutant 8).
+       Bench run ``pi_error`` with the other frame requested and filled late
+       (planned).
+   * - DR-22
+     - A partial word waits in the queue when a reset arrives, and is written
+       after the reset into a slot that a new request has taken.
+     - serious
+     - Either reset clears the partial-word queue.
+     - Message model (mutant 3).
+       Bench runs ``reset_fab`` and ``reset_link`` with unaligned reads.
+   * - DR-23
+     - Two frames of one exchange in one engine, back to back.
+       The done word of the first frame is registered before its write-back,
+       and the second frame's start reads the send state in that cycle and
+       starts from the first frame's start.
+     - serious
+     - A write-back pending flag per exchange is set by the frame-start read
+       and cleared by the write-back.
+       A frame start waits while its exchange's flag is set.
+       There is no bypass.
+     - Pipeline model (mutant 1).
+       Bench case: back-to-back frames of one exchange with every other port
+       idle (planned).
+   * - DR-24
+     - A fetch read-modify-write is in flight when a failed check stops its
+       exchange.
+       The write lands after the stop and sends a frame request for a stopped
+       exchange, taking a credit and a slot that nothing returns.
+     - serious
+     - The fetch commit (fetch-state write, slot, credit and request) is one
+       cycle and checks the active bit in that cycle.
+       A stop in the same cycle wins, and the plan is dropped.
+     - Pipeline model (mutant 2).
+       Bench run ``pi_error`` with a fetch of the same exchange in flight
+       (planned).
+   * - DR-25
+     - The final message of a failed exchange is read from the context while
+       the failed frame's write-back still waits, so ``PI_ERROR`` carries the
+       fields of the previous frame.
+     - serious
+     - The final message becomes pending when the write-back is written, not
+       when the engine reports done.
+     - Pipeline model (mutant 3).
+       Bench run ``pi_error`` checks every field of ``PI_ERROR``.
+   * - DR-26
+     - A link reset drops the credit of frames on the wire.
+       If the far port still returns their R_RDYs after the reset, the
+       available credit exceeds the login credit written after it.
+     - minor
+     - The integration notes require that a link reset also restarts the FC
+       link, so no R_RDY of an earlier frame returns, and software writes
+       ``PORT_CREDIT`` after the new login.
+     - Message model (assumption, credit conserved across a link reset).
+       Bench run ``reset_link`` (no credit pulse after the reset).
