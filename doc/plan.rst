@@ -1,0 +1,920 @@
+Plan of fctx
+============
+
+fctx sends the read data of Fibre Channel target exchanges on four 64GFC FC-1
+transmit ports, and inserts or checks T10 protection information on the way.
+The host DMA returns the data as 256-bit completions on the fabric link, in any
+order, and the block builds frames of it at one 8-byte word a link cycle in
+each frame engine.
+One block goes into each quad-port array HBA.
+It is built on ASAP7 and signed off at SS, 0.63 V and 100 C, with link_clk at
+1.445 GHz and fab_clk at 1 GHz.
+
+This plan is the specification behind the RTL.
+What is seen at the ports and registers, with every format, is in
+*Interface of fctx* and is not repeated here.
+Figures that rest on the kit's typical-only SRAM views are marked as
+estimates.
+
+Data flow
+---------
+
+Software sets up an exchange with configuration packets and starts it.
+The scheduler picks an active exchange whose port has a free credit, takes a
+free slot in an engine, plans one frame and sends a ``FRAME_REQUEST``.
+The DMA answers with a tag write and the read's completion beats.
+The intake finds the slot that waits for each beat, rotates the beat to its
+place and writes it into that engine's staging SRAMs.
+The reorder tracker releases an engine's slots in request order once each
+holds all its bytes, and the release crosses to the link domain as a Gray
+pointer.
+The engine reads the frame's context, streams the slot through the PI unit and
+the framer and drives its port.
+The context is written back at the end of the frame.
+
+Data crosses between the domains only through the staging SRAMs, the Gray
+pointers and two dual-clock FIFOs (configuration towards the link side,
+messages towards the fabric).
+
+Units
+-----
+
+The block is one flat level, ``fctx``.
+Each unit below is one module, with its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contains
+   * - ``fabric_intake``
+     - fab_occ
+     - skid buffer, configuration decode, host tag memory and its valid bits,
+       slot match, byte rotator, partial-word queue per engine, staging write
+   * - ``reorder_tracker``
+     - fab_occ
+     - slot descriptors, byte counts, release in request order, release
+       pointers
+   * - ``config_regs``
+     - both
+     - configuration FIFO to the link side, message FIFO to the fab side,
+       fabric_out arbiter, flush state, port registers
+   * - ``scheduler``
+     - link_occ
+     - exchange tables, context memories and their arbiter, frame planning,
+       credit, slot table, final messages, port mux
+   * - ``frame_engine`` (ENGINES copies)
+     - link_occ
+     - staging read and prefetch, PI unit, framer
+   * - ``clock_controller`` (two)
+     - parent clock or scan_clk
+     - clock mux, capture pulse gate, trigger synchronizer
+   * - ``reset_sync`` (two)
+     - own domain
+     - synchronizers of the own reset and of the other domain's reset
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``staging_ram``,
+``context_ram``, ``tag_ram``, ``clock_gate`` and ``sync_cell``.
+Resets reach the units already synchronized.
+Logic that a reset of the other domain must clear takes the crossing reset
+(``link_xrst`` or ``fab_xrst``, the own reset or the other domain's reset as
+seen in this one).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - clocks
+   * - staging
+     - ``fakeregfile_128x64`` (1R1W)
+     - 4 per engine
+     - write fab_occ, read link_occ
+   * - exchange context
+     - ``fakeram_256x64`` (1RW)
+     - 4
+     - link_occ
+   * - host tags
+     - ``fakeram7_256x32`` (1RW)
+     - 2
+     - fab_occ
+
+At four engines this gives 22 SRAMs, and 4 x ENGINES + 6 in general.
+
+Staging
+~~~~~~~
+
+Each engine owns four staging SRAMs (banks 0 to 3) that hold its two 2 KB
+slots.
+Source word *w* (0 to 255) of slot *s* holds the slot's source bytes 8w to
+8w+7 and lives in bank ``w[1:0]``, row ``{s, w[7:2]}``.
+A 32-byte beat at any byte position therefore touches at most five words in
+four banks, and an engine reads one word a cycle from the banks in turn.
+Writes carry a byte mask, so a partial word is written without its
+neighbours.
+
+The fabric side writes a slot only after a request for it, and the link side
+sends that request only after the engine has read the slot out.
+A slot is therefore never read and written at once, and the two clocks never
+meet on one row.
+
+Exchange context
+~~~~~~~~~~~~~~~~
+
+The 256 exchanges have 256 bits of context each, one 64-bit word in each of
+the four context SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - word
+     - written by
+   * - 0
+     - header (D_ID, CS_CTL, OX_ID, RX_ID)
+     - software
+   * - 1
+     - header and protection setup
+     - software
+   * - 2
+     - send state
+     - software before start, then the frame-end write-back
+   * - 3
+     - fetch state
+     - software before start, then the fetch read-modify-write
+
+Offsets are held as a sector index and a data word within the sector.
+The relative offset and the reference tag are derived from them at frame
+start (sector sizes 520 = 512 + 8 and 4104 = 4096 + 8 where the tuple is in
+the stream), which fits each state into 64 bits.
+S_ID and the frame size are per-port registers.
+The active, fetch-pending, write-back-pending and final-pending bits of every
+exchange are flops in the scheduler, so a reset clears them in one cycle.
+
+Host tags
+~~~~~~~~~
+
+A tag entry is 64 bits, split over the two 256x32 SRAMs, and is read by a
+completion and written by a tag write.
+Each fabric beat is one or the other, so the single port never sees both in
+one cycle.
+The 256 valid bits are flops, cleared by either reset and set by a tag write.
+
+Frame planning
+--------------
+
+The scheduler plans a frame from the fetch state by the rule in *Interface of
+fctx*, section Frame planning.
+Two limits hold at once: the source bytes of a frame stay within the 2 KB
+slot, counting each tuple that the slot holds, and the wire payload stays
+within the port's ``PORT_FRAME``.
+A tuple always travels with its sector's last data word.
+The slot limit binds in the verify modes with 512-byte sectors (four sectors
+of 520 bytes would need 2080 bytes), and it is the reason for the 2024-byte
+frames of verify and strip.
+The tuple rule keeps a failed check inside the frame that carries the bad
+sector's end, so that frame can be aborted.
+
+An exchange with a frame in flight is bound to that engine until its frames in
+flight are sent, and its next frame can only be planned into the other slot of
+the same engine.
+The engine's slots are released in request order, so an exchange's frames
+leave in offset order with no reorder buffer on the link side.
+
+Fabric intake
+-------------
+
+The intake registers ``fabric_in_ready``.
+A two-beat skid buffer takes the beats that are already on their way when
+ready falls.
+
+A completion reads its tag entry, finds the slot whose range holds its first
+valid byte, and rotates the beat by the difference between its host lane and
+its slot position.
+Whole words go straight to their banks.
+A beat whose slot position is not a multiple of 8 leaves a partial word at
+each end.
+The two partial words belong to the same bank, and the beat's three whole
+words take the other three banks.
+
+Partial-word rule
+~~~~~~~~~~~~~~~~~
+
+Every engine has a partial-word queue of eight entries, each holding a row, a
+bank, a byte mask and the data.
+A partial word merges with an entry of the same row and bank (the masks are
+ORed), or takes a free entry.
+In every cycle each bank whose write port is free writes one entry of that
+bank, a completed entry first and otherwise the oldest.
+An entry is written with its mask, so it needs no partner, and a word whose
+halves arrive far apart is simply written twice.
+``fabric_in_ready`` falls only when a beat's unmerged partial words could
+overflow the queue, counting the beats in the skid buffer.
+
+The tracker counts bytes when they reach the SRAM, not when the beat is
+accepted, so a slot is released only with every byte written.
+Lanes outside the host read are never written.
+Either reset clears the queue.
+
+Intake rate
+~~~~~~~~~~~
+
+Beats of one read in order, and reads of any slots interleaved in any way,
+are taken at one beat a cycle.
+Each unaligned beat adds two partial words, one of which completes the entry
+that the previous beat of its read opened.
+The completed entry is written in the same cycle through the bank that the
+beat's whole words leave free, so the queue holds about two entries per read
+in flight and never fills.
+
+Beats shuffled within a read are taken at one beat a cycle as long as the
+partial words that wait for a neighbouring beat fit in the queue.
+A beat whose neighbours have both arrived adds no entry, a beat with one
+neighbour adds one, and a beat with neither adds two, while the shared bank
+writes one entry a cycle.
+A read whose beats are shuffled within a window of a few beats therefore
+stays within eight entries.
+In the worst case, with no partial word ever merging, each beat adds one entry
+more than the bank drains and each stall cycle drains one, so the rate falls
+to one beat in two cycles.
+The bench measures the rate for shuffled reads in its ``review`` and
+``unaligned`` runs.
+
+Frame engine
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - read
+     - staging read into the prefetch buffer, stopped by the registered ready
+   * - E0
+     - head of the prefetch buffer registered, the word enters the engine
+   * - E1
+     - CRC-16 fold of 64 bits, reference tag increment and compare,
+       application tag compare, tuple insert or strip
+   * - E2
+     - SOF, header, 4-byte realignment, CRC-32 fold, CRC and EOF.
+       This register drives the port mux.
+
+Insert mode stops the staging read for one cycle a sector to make room for the
+tuple.
+Strip mode reads the tuple together with the sector's last data word from the
+next bank, so no bubble reaches the port.
+``tx_valid`` stays high from SOF to EOF in every cycle in which ``tx_ready``
+is high.
+
+Abort budget
+~~~~~~~~~~~~
+
+A failed check must turn the frame's end into EOFa within four
+``tx_ready``-high cycles of the tuple word entering E0.
+The check result is ready at the end of E1, the word that carries the last
+wire byte of the failing sector leaves from E2, and the next word is the
+EOFa, because the SOF and header take 28 bytes and the 4-byte realignment
+splits each wire word across two output words.
+With the tuple in E0 in cycle *t*, the EOFa word leaves in cycle *t* + 4.
+
+The budget is used in full, so no register may be added between E0 and the
+port, and the port mux after E2 is combinational.
+The raw ``tx_ready`` reaches only the clock gates of E0 to E2.
+The staging read is stopped by the registered ready, and the prefetch buffer
+holds the words already read, so no path runs from the 310 ps input to an
+SRAM pin.
+
+Scheduler pipeline
+------------------
+
+Context arbiter
+~~~~~~~~~~~~~~~
+
+Each context SRAM has one port.
+The arbiter serves, in this fixed order: the frame-end write-back, the
+frame-start read, the fetch read-modify-write, the final-message read and
+configuration accesses.
+A lower access waits while a higher one uses the SRAM.
+Configuration writes go only to inactive exchanges.
+
+These rules keep the pipeline's reads current:
+
+* A frame-start read sets the exchange's write-back pending bit, and the
+  write-back clears it.
+  A frame of that exchange starts only when the bit is clear.
+  There is no bypass.
+  The engine's done word is registered before the write-back, so the next
+  frame of the same engine could otherwise read the send state one cycle
+  before the write lands.
+  The wait is a few cycles in about 260.
+* There is one fetch read-modify-write at a time.
+  It reads the fetch state, plans the frame and commits in one cycle: the
+  fetch-state write, the slot, the credit and the ``FRAME_REQUEST``.
+  The commit checks the exchange's active bit in that cycle, and a stop or a
+  failed check in the same cycle wins, so the plan is dropped.
+  The commit also waits for the message FIFO and takes nothing while the fab
+  reset is seen.
+* An exchange's final message becomes pending when the write-back of its last
+  or failed frame is written, not when the engine reports done, so the
+  final-message read sees that frame's send state.
+* The engine for a new frame is chosen at commit: the exchange's bound
+  engine if it has a frame in flight, otherwise the engine whose index is the
+  port, otherwise any engine with a free slot.
+  A port carries one frame at a time.
+
+Credit
+~~~~~~
+
+Planning a frame takes one credit of its port, and each ``tx_credit`` pulse
+returns one.
+A frame that is discarded before its SOF was sent returns its credit at once.
+A frame whose SOF was sent gets its credit back only from the far port,
+also when it ended with EOFa.
+With these two rules the available credit, the credits reserved by planned
+frames and the frames on the wire always add up to the login credit.
+
+Final messages
+~~~~~~~~~~~~~~
+
+``EXCHANGE_DONE``, ``PI_ERROR`` and ``EXCHANGE_STOPPED`` are final messages.
+Each exchange has a final-pending bit in the link domain.
+When fabric_out takes a final message, the fab side sends an acknowledge
+through the configuration FIFO, and the acknowledge clears the bit.
+A fab reset clears both FIFOs, so every final message still pending after it
+is sent again.
+A start of an exchange is ignored while the exchange is active or its final
+message is pending.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its
+domain, and is also seen in the other domain through its own synchronizer.
+The flops use synchronous reset, since ASAP7's scan flops have none.
+The outside view of each reset is in *Interface of fctx*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - link side
+     - fab side
+   * - ``link_rst_n`` alone
+     - Everything is cleared.
+       Exchanges become inactive, the port registers and credit take their
+       reset values and every final-pending bit is cleared.
+       The frame on the wire is cut off, since its port is in reset.
+     - Slot descriptors, tag valid bits, partial-word queues and both FIFOs
+       are cleared.
+       ``RESET`` (link bit) is sent and a flush starts.
+   * - ``fab_rst_n`` alone
+     - The sweep stops every exchange with a frame requested or in flight,
+       returns the credit of each such frame whose SOF was not sent, aborts
+       the frame on the wire with EOFa, clears the slot table and queues every
+       unconfirmed final message again.
+       Exchanges with nothing in flight keep running.
+     - Everything is cleared, and ``RESET`` (fab bit) is sent and a flush
+       starts.
+       A beat accepted in the cycle in which the reset takes effect is lost.
+   * - both
+     - as the link reset alone
+     - as the link reset alone, with both bits of ``RESET``
+
+After either reset the fab side sends ``RESET`` first, then holds every other
+message, ignores tag writes and drops register writes until flush done
+arrives.
+The DMA drops every frame request that it received before ``RESET`` and then
+sends flush done.
+Software sets up again after flush done, and starts an exchange again only
+once its final message is confirmed (``EXCHANGE`` bit 1 reads zero).
+After a fab reset software repeats the start of every exchange that it
+started and has no final message for.
+The block ignores the repeat where the exchange still runs or its final
+message is pending.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 32 fab_clk cycles (32 ns, 46
+link_clk cycles).
+Assertion reaches both domains at once, since the synchronizers clear
+asynchronously, and logic with synchronous reset needs one clock edge of its
+own domain to clear.
+The release takes two edges of each domain's clock.
+The longest piece of work inside a reset is the link side's fab-reset sweep.
+It first lets the write-back steps already under way finish (about two
+cycles), then takes one item a cycle (two slot entries and the frame in
+flight of each engine) and then clears the slot table, which is about 3 x
+ENGINES + 6 cycles, or 21 cycles at five engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - link cycles at five engines
+   * - fab reset seen in the link domain, first clock edge
+     - 1
+   * - write-back steps under way
+     - 2
+   * - sweep
+     - 21
+   * - total
+     - 24
+   * - available in 32 fab_clk cycles
+     - 46
+
+The fab side needs one edge to clear and two to release, far inside the
+32 ns.
+We take 32 fab_clk cycles, which leaves about 20 link cycles of margin at
+five engines for the synchronizers' own edges and the skew between the two
+domains' releases.
+The bench tests every reset at this length, alone and together, from a random
+state and in each cycle of a transfer between the clocks.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - link_clk
+     - SerDes transmit word clock, 57.8 Gb/s / 40
+     - 692 ps
+   * - fab_clk
+     - fabric PLL
+     - 1000 ps
+   * - scan_clk
+     - test controller, shift only
+     - 10 ns
+   * - link_occ, fab_occ
+     - clock controller outputs, generated
+     - parent or scan_clk
+
+Each domain's clock controller sits at its clock root, and its output is the
+root of the domain's tree.
+It holds a mux that selects the parent clock or scan_clk, and an integrated
+clock gate on the parent that passes exactly two pulses after a capture
+trigger.
+The trigger is synchronized by flops on the ungated parent, which are not
+scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - link_occ and fab_occ
+     - paths between the domains
+   * - func
+     - 0
+     - 0
+     - link_clk and fab_clk
+     - bounded at 692 ps without clock latency, hold false
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - hold false, because scan_en selects the scan input and no chain
+       mixes domains
+   * - capture
+     - 1
+     - 0
+     - two pulses each of link_clk and fab_clk
+     - as func, because the domains pulse in separate windows
+
+The 32 scan chains are split between the domains in proportion to their flops
+(about 19 link and 13 fab at four engines) and balanced within each domain.
+Clock gates take scan_en on their test enable, and the SRAM enables are
+blocked while scan_en is high.
+
+Periods and port budgets
+------------------------
+
+The link period is 1 / 1.445 GHz = 692 ps, with 20 ps of setup uncertainty.
+Budgets count from the mean clock arrival at the port registers, because the
+PCS and the fabric neighbour are clocked from the same chip-level tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - external
+     - left inside the block
+   * - FC-1 outputs
+     - valid 400 ps after link_clk
+     - 400 ps, set as an output delay of 692 - 400 = 292 ps
+   * - FC-1 inputs (ready, credit)
+     - arrive 310 ps after link_clk
+     - 692 - 310 = 382 ps
+   * - fabric, both ways
+     - 500 ps on fab_clk
+     - 500 ps of the 1000 ps period
+   * - scan, shift only
+     - 4 ns on scan_clk
+     - 6 ns of the 10 ns period
+   * - crossings and asynchronous inputs
+     - none
+     - 692 ps, one link period
+
+The 382 ps of the ready input must cover the port mux select, the clock-gate
+enables of E0 to E2 and the ready register, and nothing else.
+The 292 ps output delay leaves 400 ps from the clock pin for the E2 register's
+clock-to-output, the combinational port mux and the output buffer.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle (W = 2H) with its northeast corner notched by
+W/4 x H/3 for the SerDes PCS and FEC, so the core area is 11/12 x W x H.
+
+The macros, from the kit's LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 16
+     - 4,494
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 4
+     - 2,809
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 2
+     - 702
+   * - total
+     -
+     - 22
+     - 8,005
+
+At the specification's starting utilization of 63% over the notched core,
+cells and macros together need (A_cells + 8,005) / 0.63 of core area.
+With the first estimate of 6,000 to 8,000 um2 of cells this is 22,200 to
+25,400 um2, or W of 220 to 235 um and H of 110 to 118 um.
+The macros then take about a third of the core and most of its height, so
+the outline is also derived from a macro sketch with its channels, and the
+larger of the two is taken.
+The floorplan script makes both derivations from the synthesized netlist and
+the LEF sizes.
+
+The sketch at four engines:
+
+* The upper staging row starts after the 20 um intake strip, the two tag SRAMs
+  face to face with a 10 um pin channel (26.7 um) and a 4 um gap, then four
+  face-to-face pairs of staging SRAMs (4 x 26.7 = 106.9 um) and 20 um for the
+  engines, and it must end at the notch, which lies at 3W/4.
+  That gives W of at least (50.7 + 106.9 + 20) / 0.75 = 237 um.
+* The lower row holds the intake strip, the four staging pairs, a tap gap and
+  the four context SRAMs with their halos (4 x 21.7 = 86.9 um), about 240 um.
+* The staging band is two rows of 33.6 um with a 10 um channel, 77 um, plus
+  channels above and below.
+
+The sketch therefore binds near W = 240 um, H = 120 um (an estimate until
+the first synthesis gives the cell area).
+If the sketch binds, the utilization over the core falls below 63%, and the
+first placed run decides, with its record in runs/, whether the channels are
+narrowed or the figure stands as a miss.
+
+Arrangement
+~~~~~~~~~~~
+
+From west to east:
+
+* The west edge holds the fabric pins, fab_clk and fab_rst_n.
+  The intake lies along it, with the two tag SRAMs in the intake strip and
+  their pins towards the intake logic.
+* The centre holds the staging SRAMs in two rows, engine groups 0 and 1 in the upper
+  row and 2 and 3 in the lower.
+  In each row the SRAMs stand in face-to-face pairs (MY and R0) that share one
+  pin channel, with a horizontal channel of about 10 um between the rows.
+  Each row has one registered write bus from the intake, and each group's
+  read data leaves east to its engine.
+* Engines 0 and 1 lie west of the notch, engines 2 and 3 south of it, and the
+  port mux at the notch's inner corner.
+* The scheduler lies between the lower staging row and engines 2 and 3, with the
+  four context SRAMs in a row along the south edge below it.
+* On the notch's inner edges, fc0 and fc1 sit on its west edge from north to
+  south and fc2 and fc3 on its south edge from west to east, each port's pins
+  together, with link_clk and link_rst_n at the corner between fc1 and fc2.
+* The south edge holds the test pins, with the fab chains' scan pins in the
+  west half and the link chains' in the east.
+* Each clock controller sits at the centroid of its domain's sinks.
+
+Macros are placed in R0 or MY only, on the manufacturing grid, with a halo and
+a pin channel of at least 5 um on the pin side.
+Over a macro only M5 to M7 are free for signals, because the LEFs block M1 to
+M4, which is why the staging band has channels of its own.
+Signals use M1 to M7.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Power uses M1 and M2 rails, straps on M5 and M6 over cells and macros, and a
+mesh on M8 and M9 whose M9 straps are the supply pins.
+The grid is densest over the staging band.
+
+Static IR drop is judged at the workload's power with the specification's
+macro figures: 3 mW per staging SRAM, 4 mW per context SRAM and 2.5 mW per tag
+SRAM, or 16 x 3 + 4 x 4 + 2 x 2.5 = 69 mW at four engines.
+With about 40 mW of logic (an estimate until the workload's activity is
+measured) that is about 110 mW over 22,000 to 26,000 um2, 4 to 5 W/mm2 on
+average and about 10 W/mm2 over the staging band.
+At that density one feed point per bump at a 50 um pitch would drop far more
+than 3%.
+We therefore model the feed as source points where the block's M9 straps
+cross the HBA's top-layer supply lines, which the integration notes require
+every 20 um for each rail.
+No cell is then more than about 10 um of M8 and M9 from a feed, and the drop
+is set by the lower layers of the grid.
+IR drop is first estimated at the floorplan, before any routing.
+
+Clock trees
+~~~~~~~~~~~
+
+Insertion delay from the clock pin to every sink, controller included, must
+stay within 380 ps, and skew within 60 ps per domain, SRAM clock pins
+included.
+An LVT tree of this size measures near 300 ps before the controller's 90 ps,
+so the controller cells and clock buffers are SLVT (about 2% of the cells),
+clock nets are routed on M5 and above, and the SRAM clock pins hang on the
+register tree rather than on a separate macro tree.
+These figures are estimates until the first clock tree run.
+
+Throughput
+----------
+
+The fabric delivers 32 bytes a nanosecond.
+The engines drain 4 x 8 B x 1.445 GHz = 46 GB/s.
+A frame of 2048 payload bytes takes (2048 + 40) / 8 = 261 words, and a few
+cycles pass between frames for the context read and write-back, so an engine
+sends about 256 payload words in 265 cycles, or 11.2 GB/s, and four engines
+about 45 GB/s.
+The fabric binds while all ports are ready.
+Two engines drain at most 23 GB/s and cannot meet the throughput goal,
+which then stays listed as missed.
+With tx_ready at the 64GFC line rate (about 59% of link cycles) the four
+ports drain about 27 GB/s and bind instead.
+
+The workload run prints ``FIGURE intake_rate_pct``, the share of fab_clk
+cycles in its steady-state window in which the fabric link carried an
+accepted beat, completion or configuration packet.
+The goal is at least 99.
+It also prints ``FIGURE completion_share_pct``, whose ceiling is R / (R + 1)
+for reads of R beats, since each read's tag write takes one beat.
+
+Read latency
+~~~~~~~~~~~~
+
+Staging holds 8 slots x 2 KB = 16 KB, which at 32 B/ns is 512 ns of data in
+flight.
+A slot spends part of each round trip being filled (64 ns for 2 KB at the
+fabric rate) and being read out (about 180 ns at one word a link cycle), so
+about half the slots wait for the DMA at any time.
+That covers a read latency of about 250 ns at the full fabric rate.
+Beyond that the eight outstanding requests bind, and the intake rate falls to
+about 16 KB / (L + 250 ns) for a latency L, for example about 22 GB/s at
+L = 500 ns.
+Nothing is lost, and the ports simply send with gaps between frames.
+
+Engine count
+~~~~~~~~~~~~
+
+ENGINES is 2 to 5, planned at 4.
+At four engines we expect about 44,000 cells from synthesis.
+Taps (about 4,000), the clock trees (about 1,500), hold buffers at the SRAM
+inputs (about 12,000 for 22 SRAMs) and timing repair bring the placed count
+toward 78,000.
+The count compared with 78,000 is the placed instance count with taps, tree,
+hold and repair buffers, and without fill and decap.
+It is measured on the first placed run at four engines, a second synthesis
+gives the cost of one engine, and ENGINES is set to the value nearest 78,000.
+The result is recorded in runs/.
+A value other than four changes the floorplan and the SRAM count, and that
+change is reviewed again.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - from
+   * - link period
+     - 692 ps
+     - 1 / 1.445 GHz
+   * - staging
+     - 2 slots of 2 KB per engine
+     - one frame being read while the next fills
+   * - partial-word queue
+     - 8 entries per engine
+     - two entries per read in order, room for shuffled beats
+   * - skid buffer
+     - 2 beats
+     - round trip of the registered ready
+   * - frame requests outstanding
+     - 2 per engine
+     - one per slot
+   * - abort budget
+     - 4 ready-high cycles
+     - E0 to port with no spare register
+   * - minimum reset
+     - 32 fab_clk cycles
+     - 24 link cycles of sweep at five engines, of 46
+   * - macro area
+     - 8,005 um2
+     - kit LEF sizes
+   * - outline
+     - about 240 x 120 um (estimate)
+     - macro sketch, or utilization if larger
+   * - drain rate
+     - 46 GB/s at four engines
+     - 4 x 8 B x 1.445 GHz
+   * - read latency covered
+     - about 250 ns
+     - 16 KB of staging at 32 B/ns
+
+Protocol models
+---------------
+
+The slot, credit, reset and final-message protocol and the scheduler's context
+pipeline were model-checked in Murphi before the scheduler and tracker RTL.
+``make model`` builds both models with rumur, compiles each verifier with
+``cc -O2 -mcx16`` and runs it on four threads.
+Each model also has mutants, each breaking one rule of this plan, and the
+run fails unless every mutant is caught.
+Mutants run on one thread, so the search is breadth first and each
+counterexample is the shortest there is.
+A run that takes more than five minutes fails.
+The times below are from one ``make model`` on this plan's models, which took
+7 minutes in all with the compiles.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model (model/message.m) holds the link side (exchange table, slot
+table, credit, final-pending bits), the two FIFOs, the fab side (slot
+descriptors, staging bytes, tracker, partial-word queue, tag memory, flush
+state), the DMA with its inbox, and software.
+A message that a state does not expect is an error.
+It checks these properties:
+
+* Ownership.
+  The fab side writes only a slot that waits, the link side reads only a
+  released slot, and a request never meets a slot that still waits.
+* Data.
+  No old data reaches a slot, every byte is written exactly once, and a slot
+  is released only with every byte.
+* Order.
+  The frames of an exchange start in offset order.
+* Credit.
+  The available credit, the reserved credit and the frames on the wire always
+  add up to the login credit.
+* Final messages.
+  There is one per run, a second copy comes only after a fab reset, and no
+  copy belongs to an earlier run.
+* Deadlock.
+  No state other than the end of every run is stuck.
+
+The sizes are two exchanges of two frames each, one port with a login credit
+of 2, a one-entry partial-word queue, FIFOs of two entries and at most one
+reset (link, fab or both) and one failed check.
+Each frame has two beats and two words, and the DMA picks an aligned read or
+an unaligned one whose middle word is split between the beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - states
+     - time (4 threads)
+   * - one engine, two runs of each exchange
+     - 17,952,436
+     - 87 s
+   * - two engines, one run of each exchange
+     - 22,689,430
+     - 162 s
+
+It leaves out the stop command, configuration writes other than start and
+credit, more than one read per frame request, slots longer than two words and
+a second reset.
+Reset is one step: assertion, the sweep and release happen at once, so the
+windows inside a reset are left to the bench.
+A stalled beat does not hold up the beats behind it, which makes the model
+more permissive than the intake.
+A link reset is taken to restart the FC link as well, so no R_RDY of an
+earlier frame returns after it.
+
+The model found two faults in the protocol as first written (rows DR-19 and
+DR-20 of the design review).
+Writing it also fixed these rules:
+
+* Register writes are dropped during a flush, and software sets up again
+  only after flush done.
+* A start is ignored while the final message is pending, and software
+  restarts an exchange only after reading its final message as confirmed.
+* A discarded frame keeps its slot until the slot's release.
+* Either reset clears the partial-word queue.
+* A link reset restarts the FC link (row DR-26).
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model (model/pipeline.m) steps the scheduler one link cycle at a
+time: the send-state and fetch-state memories with their fixed-priority
+arbiter, the fetch read-modify-write, the frame-start read, the engine's done
+register and write-back, the final-message read and configuration reads, two
+engines of two slots and two ports.
+The world around it (the fetch arbiter's pick, slot releases, frame ends with
+or without a failed check, configuration reads) is a free choice every cycle.
+It checks that no frame starts from stale send state, that the fetch state is
+never behind the send state, that frames start in order and never run more
+than two ahead, that no frame is requested for a stopped exchange, that a
+final message reads its exchange's last write-back, and that every exchange
+ends.
+
+With two exchanges of three frames and two configuration reads it explores
+392,359 states in 34 s.
+It leaves out credit, resets and the stop command, which the message model
+covers.
+It found the need for the write-back pending bit with the done register in
+the path (DR-23), the commit's check of the active bit (DR-24) and the point
+at which a final message becomes pending (DR-25).
+
+Mutants
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - broken rule
+     - caught as
+   * - message 1
+     - messages are not held during a flush
+     - deadlock: a request served before flush done has its tag write
+       ignored, and its slot never fills
+   * - message 2
+     - slots are released in any order
+     - slot released with bytes missing
+   * - message 3
+     - the partial-word queue survives a reset
+     - write to a slot that waits for no bytes
+   * - message 4
+     - the fab-reset sweep keeps reserved credit
+     - credit not conserved
+   * - message 5
+     - final messages are not sent again after a fab reset
+     - deadlock: software waits for a final message
+   * - message 6
+     - software restarts without reading the final message as confirmed
+     - final message of an earlier run
+   * - message 7
+     - the block takes a start while a final message is pending
+     - acknowledge of an exchange with no final message pending
+   * - message 8
+     - a discarded frame frees its slot at once
+     - release of a slot that holds no request
+   * - message 9
+     - register writes are taken during a flush
+     - final message for an exchange that software did not start
+   * - message 10
+     - tag writes are taken during a flush
+     - old data written into a slot
+   * - message 11
+     - the DMA keeps its requests across ``RESET``
+     - frame request for an id that the DMA still holds
+   * - pipeline 1
+     - no wait for the previous write-back
+     - frame started from stale send state
+   * - pipeline 2
+     - the fetch commit ignores a stop
+     - frame requested for a stopped exchange
+   * - pipeline 3
+     - final message pending at done
+     - final message read before the last write-back
+   * - pipeline 6
+     - an exchange is not bound to its engine
+     - more than two frames of an exchange in flight
+
+Every counterexample is a bench case in the ``review`` run or the reset runs,
+as the design review lists.
