@@ -170,9 +170,10 @@ Frame planning
 
 The scheduler plans a frame from the fetch state by the rule in *Interface of
 fctx*, section Frame planning.
-Two limits hold at once: the source bytes of a frame stay within the 2 KB
-slot, counting each tuple that the slot holds, and the wire payload stays
-within the port's ``PORT_FRAME``.
+Two limits hold at once.
+The source bytes of a frame stay within the 2 KB slot, counting each tuple
+that the slot holds, and the wire payload stays within the port's
+``PORT_FRAME``.
 A tuple always travels with its sector's last data word.
 The slot limit binds in the verify modes with 512-byte sectors (four sectors
 of 520 bytes would need 2080 bytes), and it is the reason for the 2024-byte
@@ -228,9 +229,9 @@ Beats of one read in order, and reads of any slots interleaved in any way,
 are taken at one beat a cycle.
 Each unaligned beat adds two partial words, one of which completes the entry
 that the previous beat of its read opened.
-The completed entry is written in the same cycle through the bank that the
-beat's whole words leave free, so the queue holds about two entries per read
-in flight and never fills.
+The completed entry is written through the bank that the read's whole words
+leave free in every cycle, so the queue holds about two entries per read in
+flight and never fills.
 
 Beats shuffled within a read are taken at one beat a cycle as long as the
 partial words that wait for a neighbouring beat fit in the queue.
@@ -642,8 +643,9 @@ than 3%.
 We therefore model the feed as source points where the block's M9 straps
 cross the HBA's top-layer supply lines, which the integration notes require
 every 20 um for each rail.
-No cell is then more than about 10 um of M8 and M9 from a feed, and the drop
-is set by the lower layers of the grid.
+With each net's M9 straps at a 10.8 um pitch, no cell is then more than about
+11 um of M8 and M9 from a feed, and the drop is set by the lower layers of the
+grid.
 IR drop is first estimated at the floorplan, before any routing.
 
 Clock trees
@@ -817,8 +819,8 @@ an unaligned one whose middle word is split between the beats.
 It leaves out the stop command, configuration writes other than start and
 credit, more than one read per frame request, slots longer than two words and
 a second reset.
-Reset is one step: assertion, the sweep and release happen at once, so the
-windows inside a reset are left to the bench.
+Reset is one step, in which assertion, the sweep and release happen at once,
+so the windows inside a reset are left to the bench.
 A stalled beat does not hold up the beats behind it, which makes the model
 more permissive than the intake.
 A link reset is taken to restart the FC link as well, so no R_RDY of an
