@@ -1,5 +1,3 @@
--- Message model of the fctx slot, credit, reset and final-message protocol
-
 const
   NX: 2;        -- exchanges
   NE: 1;        -- engines, two slots each
@@ -13,7 +11,7 @@ const
   RESETS: 1;    -- reset events of any kind
   PI_FAILS: 1;  -- frames ended by a failed PI check
 
-  -- 0 is the design; each other value breaks one rule and must fail
+  -- 0 is the design, and each other value breaks one rule and must fail
   MUTANT: 0;
 
 type

@@ -1,5 +1,3 @@
--- Cycle model of the fctx scheduler's context pipeline
-
 const
   NX: 2;       -- exchanges, both on one port
   NE: 2;       -- engines, two slots each (the cycle rule decodes two)
@@ -7,7 +5,7 @@ const
   READS: 2;    -- configuration reads of context words
   NF: 3;       -- frames of an exchange
 
-  -- 0 is the design; each other value breaks one rule and must fail
+  -- 0 is the design, and each other value breaks one rule and must fail
   MUTANT: 0;
 
 type
