@@ -1,5 +1,5 @@
 const
-  NX: 2;       -- exchanges, both on one port
+  NX: 2;       -- exchanges
   NE: 2;       -- engines, two slots each (the cycle rule decodes two)
   NP: 2;       -- ports, exchange x on port x % NP
   READS: 2;    -- configuration reads of context words
