@@ -300,7 +300,8 @@ Fields not listed read as zero.
      - ``FAB_DROPS``
      - r
      - ``[15:0]`` beats to invalid tags, ``[31:16]`` beats that no slot waits for,
-       ``[47:32]`` tag writes ignored during a flush
+       ``[47:32]`` tag writes ignored during a flush, ``[63:48]`` register
+       writes ignored during a flush
    * - ``0x10000 + 0x20*x + 8*w``
      - ``CONTEXT``
      - rw
@@ -314,7 +315,9 @@ Fields not listed read as zero.
 A write to a ``CONTEXT`` word of an active exchange is dropped and reported
 with an ``ERROR`` message.
 Start sets the exchange active.
-Start of an active exchange is ignored.
+Start is ignored while the exchange is active or its final message is not yet
+confirmed (``EXCHANGE`` bit 1), so software starts an exchange again only after
+it reads bit 1 as zero.
 Stop makes the block plan no more frames for the exchange.
 Frames already requested are still sent, and ``EXCHANGE_STOPPED`` follows the
 last of them.
@@ -638,8 +641,12 @@ a transfer.
      - As the link reset alone, with bits 8 and 9 of ``RESET`` set.
 
 After either reset the fab side sends ``RESET`` first and then holds every other
-message, and ignores tag writes, until a configuration packet with opcode 4
-(flush done) arrives.
+message, and ignores tag writes and register writes, until a configuration
+packet with opcode 4 (flush done) arrives.
+Register reads are answered during the flush.
+Software sets up exchanges again only after flush done, and after a fab reset
+it starts again every exchange that it had started and for which it holds no
+final message.
 The DMA must drop every frame request that it received before the ``RESET``
 before it sends flush done.
 This keeps a request that the DMA held across the reset from filling a new slot
