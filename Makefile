@@ -30,7 +30,7 @@ export FLOW_BUILD = $(CURDIR)/$(BUILD)
 export SDC_FILE   = $(CURDIR)/constraints/func.sdc
 export NETLIST_FILE = $(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place ir early check-floorplan check-cases picture bench model signoff ci tool-versions clean-flow FORCE
+.PHONY: all synth floorplan place ir early check-floorplan check-cases picture bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases tool-versions clean-flow FORCE
 
 all: place
 
@@ -107,14 +107,13 @@ picture: $(BUILD)/place.odb
 bench_key = $(shell python3 -c 'import json; b=json.load(open("design.json")).get("bench") or {}; v=b.get("$(1)") or []; print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
 BENCH_TOP   = $(call bench_key,top)
 BENCH_FILES = $(call bench_key,files)
-MODEL_FILES = $(wildcard rtl/models/*.sv)
 bench:
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	mkdir -p $(BUILD)/bench
 	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BUILD)/bench/runs.txt
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_'); \
-	  $(SIM_RUN) $(MODEL_FILES) $(DESIGN_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs > $(BUILD)/bench/$$name.log 2>&1 || { tail -20 $(BUILD)/bench/$$name.log; exit 1; }; \
+	  $(SIM_RUN) $(DESIGN_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs > $(BUILD)/bench/$$name.log 2>&1 || { tail -20 $(BUILD)/bench/$$name.log; exit 1; }; \
 	  tail -1 $(BUILD)/bench/$$name.log | grep -q "BENCH PASS" || { echo "$$plusargs: no BENCH PASS"; exit 1; }; \
 	  echo "bench $$plusargs: BENCH PASS"; \
 	done < $(BUILD)/bench/runs.txt
@@ -131,13 +130,24 @@ signoff: place
 
 # CONTINUOUS INTEGRATION
 # Lock, design and bench checks, the flow at full size as far as it goes,
-# the early sign-off on the placed DEF and the floorplan and scan check.
+# the early sign-off on the placed DEF and the floorplan and scan check. Every
+# step runs even after a failure, and any failure fails the whole.
+CI_STEPS = function place early check-floorplan check-cases
 ci:
-	signoff run signoff/fctx.toml --only lock,design,bench --out $(BUILD)/ci-function
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-cases
+	failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory ci-$$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
+
+ci-function:
+	signoff run signoff/fctx.toml --only lock,design,bench --out $(BUILD)/ci-function -j $(THREADS)
+ci-place: place
+ci-early: early
+ci-check-floorplan: check-floorplan
+ci-check-cases: check-cases
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -10,4 +10,4 @@ foreach master {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
 read_def $::env(PICTURE_DEF)
 
 # Supply wires hide the cells, so the picture leaves them out.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
