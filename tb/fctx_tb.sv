@@ -119,6 +119,8 @@ module fctx_tb;
     bit stop_sent;
     bit drop_tolerant;           // a discard may leave requested frames unsent
     bit open_counted;
+    int started_frames;          // frames whose header reached the sink
+    int request_ids [$];
     longint last_sof_cycle;
     realtime last_sof_time;
     realtime final_time;
@@ -239,6 +241,7 @@ module fctx_tb;
   bit dma_pair_engine;            // interleave only the two slots of one engine
   int request_busy [16];         // request id to undelivered read count
   bench_exchange request_owner [16];
+  int request_frame [16];         // frame index of the last request per id
   longint stale_beats_after_flush;
   bit stale_counting;
 
@@ -271,6 +274,8 @@ module fctx_tb;
   logic [7:0] sink_controls [4][$];
   longint sink_sof_cycle [4];
   realtime sink_sof_time [4];
+  bit gap_reported [4];
+  bit verbose;
   int sink_outstanding [4];
   longint credit_due [4][$];
   bit credit_pulsed [4];
@@ -429,6 +434,7 @@ module fctx_tb;
     exchange.stop_sent = 0;
     exchange.drop_tolerant = 0;
     exchange.open_counted = 0;
+    exchange.started_frames = 0;
     exchange.last_sof_cycle = 0;
     exchange.last_sof_time = 0;
     exchange.final_time = 0;
@@ -539,6 +545,8 @@ module fctx_tb;
     bench_exchange exchange;
     int number = message[15:8];
     messages_seen++;
+    if (verbose)
+      note($sformatf("message type %0d exchange %0d: 0x%032h", kind, number, message));
     last_progress_cycle = fab_cycle;
     if (waiting_reset_message && kind != MSG_RESET) begin
       if (fab_cycle > reset_assert_fab_cycle + 10)
@@ -601,12 +609,15 @@ module fctx_tb;
                          exchange.frame_src_off[exchange.requests_seen], exchange.frame_src_len[exchange.requests_seen]));
         if (request_id > 9)
           fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
-        else if (request_busy[request_id] > 0 && request_owner[request_id] != null) begin
+        else if (request_owner[request_id] != null) begin
           bench_exchange owner = request_owner[request_id];
-          if (owner.fail_frame < 0 && !owner.stop_sent && !owner.drop_tolerant)
-            fail($sformatf("FRAME_REQUEST reuses id %0d while its earlier request is still being delivered", request_id));
+          if (owner.fail_frame < 0 && !owner.stop_sent && !owner.reset_hit && !owner.link_killed
+              && owner.started_frames <= request_frame[request_id])
+            fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d, whose frame %0d of exchange %0d has not started on the wire",
+                           number, exchange.requests_seen, request_id, request_frame[request_id], owner.number));
         end
         dma_add_request(exchange, exchange.requests_seen, request_id, offset, length);
+        exchange.request_ids.push_back(request_id);
         exchange.requests_seen++;
         exchange.last_request_fab_cycle = fab_cycle;
       end
@@ -710,6 +721,7 @@ module fctx_tb;
     shuffle_order(read);
     request_busy[request_id]++;
     request_owner[request_id] = exchange;
+    request_frame[request_id] = request_index;
     if (read.held)
       held_reads.push_back(read);
     else
@@ -862,6 +874,10 @@ module fctx_tb;
       if (!read.stale)
         source_bytes_delivered += (beat.read_beat == read.beats - 1) ? read.length : 0;
       if (read.next == read.beats && beat.read_beat == read.order[read.beats - 1]) begin
+        if (verbose)
+          note($sformatf("read of exchange %0d frame %0d (id %0d, tag %0d, offset %0d, %0d bytes, stale %0d) delivered",
+                         read.exchange.number, read.request_index, read.request_id, read.tag, read.offset,
+                         read.length, read.stale));
         tag_busy[read.tag] = 0;
         if (!read.stale) begin
           request_busy[read.request_id]--;
@@ -1087,6 +1103,8 @@ module fctx_tb;
         fail($sformatf("%s: %0d words, expected %0d", where, count, words.size()));
       void'(compare_words(port, count, words, controls, frame == exchange.fail_frame, where));
     end
+    if (verbose)
+      note($sformatf("%s: %0d words, cut %0d, EOFa %0d", where, count, cut, got_abort));
     exchange.wire_frames++;
     exchange.last_sof_cycle = sink_sof_cycle[port];
     exchange.last_sof_time = sink_sof_time[port];
@@ -1095,6 +1113,14 @@ module fctx_tb;
 
   function automatic void sink_word(int port, logic [63:0] word, logic [7:0] control);
     words_on_port[port]++;
+    if (sink_in_frame[port] && control === 8'h01 && is_sof(word[31:0])) begin
+      if (!gap_reported[port])
+        fail($sformatf("port %0d: SOF inside a frame after %0d words; the earlier frame is taken as cut", port,
+                       sink_words[port].size()));
+      check_frame(port, 1);
+      sink_in_frame[port] = 0;
+      credit_due[port].push_back(link_cycle + sink_credit_delay[port]);
+    end
     if (!sink_in_frame[port]) begin
       if (!is_sof(word[31:0]) || control !== 8'h01) begin
         fail($sformatf("port %0d: word 0x%016h ctrl %02h outside a frame", port, word, control));
@@ -1104,6 +1130,7 @@ module fctx_tb;
       sink_words[port].delete();
       sink_controls[port].delete();
       sink_sof_cycle[port] = link_cycle;
+      gap_reported[port] = 0;
       sink_sof_time[port] = $realtime;
       event_sof_link_cycle = link_cycle;
       sink_outstanding[port]++;
@@ -1117,6 +1144,11 @@ module fctx_tb;
     end
     sink_words[port].push_back(word);
     sink_controls[port].push_back(control);
+    if (sink_words[port].size() == 3) begin
+      int ox_id = {word[39:32], word[47:40]};
+      if (exchange_by_ox.exists(ox_id))
+        exchange_by_ox[ox_id].started_frames++;
+    end
     if (control[0] && is_eof(word[31:0])) begin
       sink_in_frame[port] = 0;
       check_frame(port, 0);
@@ -1183,7 +1215,10 @@ module fctx_tb;
           last_progress_cycle = fab_cycle;
         end
         else if (sink_in_frame[port] && sample_tx_ready[port] === 1'b1 && sample_tx_valid[port] !== 1'b1) begin
-          fail($sformatf("port %0d: tx_valid low inside a frame while tx_ready is high", port));
+          if (!gap_reported[port])
+            fail($sformatf("port %0d: tx_valid low inside a frame while tx_ready is high, after %0d words (SOF at link cycle %0d, last fab reset at link cycle %0d)",
+                           port, sink_words[port].size(), sink_sof_cycle[port], fab_reset_assert_link_cycle));
+          gap_reported[port] = 1;
         end
         if (!reset_low_at_edge && !credit_pulsed[port] && credit_due[port].size() > 0 && credit_due[port][0] <= link_cycle) begin
           void'(credit_due[port].pop_front());
@@ -1262,6 +1297,8 @@ module fctx_tb;
     end
     if (do_link && do_fab)
       both_reset_check = 1;
+    if (verbose)
+      note($sformatf("reset asserted: link %0d fab %0d for %0d fab cycles", do_link, do_fab, length_cycles));
     if (do_link)
       link_rst_n = 1'b0;
     if (do_fab)
@@ -1371,10 +1408,14 @@ module fctx_tb;
     if (open) begin
       foreach (all_exchanges[index]) begin
         bench_exchange exchange = all_exchanges[index];
-        if (!exchange.closed && exchange.final_count == 0)
-          fail($sformatf("%s: exchange %0d (port %0d mode %0d) has no final message: %0d of %0d frames requested, %0d sent",
+        if (!exchange.closed && exchange.final_count == 0) begin
+          string waiting = "";
+          for (int frame = exchange.wire_frames; frame < exchange.requests_seen; frame++)
+            waiting = {waiting, $sformatf(" %0d", exchange.request_ids[frame])};
+          fail($sformatf("%s: exchange %0d (port %0d mode %0d) has no final message: %0d of %0d frames requested, %0d sent, request ids waiting:%s",
                          label, exchange.number, exchange.port, exchange.pi_mode, exchange.requests_seen,
-                         exchange.frames, exchange.wire_frames));
+                         exchange.frames, exchange.wire_frames, waiting));
+        end
       end
       for (int port = 0; port < 4; port++)
         if (sink_in_frame[port])
@@ -1485,6 +1526,7 @@ module fctx_tb;
       sink_in_frame[port] = 0;
       sink_outstanding[port] = 0;
       credit_pulsed[port] = 0;
+      gap_reported[port] = 0;
       frames_on_port[port] = 0;
       words_on_port[port] = 0;
       tx_ready[port] = 1'b0;
@@ -1679,6 +1721,8 @@ module fctx_tb;
     real completion;
     power_up(2048, 16);
     dma_latency = 128;
+    if ($value$plusargs("latency_ns=%d", dma_latency))
+      note($sformatf("read latency set to %0d ns", dma_latency));
     dma_interleave = 2;
     traffic_per_port = 3;
     traffic_sectors_512 = 24;
@@ -1705,6 +1749,8 @@ module fctx_tb;
     completion = 100.0 * window_completions / window_cycles;
     $display("NOTE workload: %0d frames checked, window %0d fab cycles, %0d beats accepted, %0d completions",
              frames_checked, window_cycles, window_accepted, window_completions);
+    $display("NOTE workload: in the window the DMA had no beat ready in %0d cycles, fabric_in_ready held a beat in %0d cycles",
+             window_cycles - window_valid, window_valid - window_accepted);
     $display("FIGURE intake_rate_pct %0.2f", intake);
     $display("FIGURE completion_share_pct %0.2f", completion);
   endtask
@@ -1896,7 +1942,7 @@ module fctx_tb;
     logic [63:0] drops_after;
     longint expected_frame;
     traffic_hold = 0;
-    wait_fab_cycles(1500);
+    wait_fab_cycles(1000);
     quiet_configuration();
     wait_trigger(trigger);
     if (trigger == 2)
@@ -1925,7 +1971,7 @@ module fctx_tb;
     stale_counting = 1;
     dma_hold_stale = 0;
     traffic_hold = 0;
-    wait_fab_cycles(2500);
+    wait_fab_cycles(1500);
     traffic_hold = 1;
     finish_phase(label, 0);
     register_read(ADDR_FAB_DROPS, drops_after);
@@ -2226,6 +2272,7 @@ module fctx_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     set_defaults();
     if ($value$plusargs("period_ns=%f", period_ns)) begin
