@@ -64,6 +64,7 @@ module config_regs (
   localparam logic [3:0] TYPE_ERROR         = 4'd7;
 
   localparam int CFG_WIDTH = 90;
+  localparam int RSP_WIDTH = 120;
 
   // ---------------------------------------------------------------------
   // FAB DOMAIN
@@ -75,6 +76,9 @@ module config_regs (
   logic                 msg_fifo_rd_valid;
   logic                 msg_fifo_rd_ready;
   logic [127:0]         msg_fifo_rd_data;
+  logic                 rsp_fifo_rd_valid;
+  logic                 rsp_fifo_rd_ready;
+  logic [RSP_WIDTH-1:0] rsp_fifo_rd_data;
 
   logic                 cfg_is_access;
   logic                 cfg_is_local;
@@ -82,16 +86,17 @@ module config_regs (
   logic                 cfg_take;
   logic                 cfg_forward;
   logic                 cfg_local_read;
+  logic                 cfg_flush_write;
+  logic [15:0]          write_drops;
 
   logic                 reset_pending;
   logic                 reset_link_seen;
   logic                 reset_fab_seen;
-  logic                 reset_unsent;
 
   logic                 local_valid;
   logic [23:0]          local_addr;
   logic [31:0]          local_cookie;
-  logic [47:0]          local_drops;
+  logic [63:0]          local_drops;
 
   logic [39:0]          error_queue [4];
   logic [2:0]           error_write;
@@ -114,6 +119,7 @@ module config_regs (
 
   logic                 load_reset;
   logic                 load_local;
+  logic                 load_response;
   logic                 load_error;
   logic                 load_message;
   logic                 load_any;
@@ -125,11 +131,14 @@ module config_regs (
   assign cfg_is_flush   = cfg_opcode == 8'd4;
   assign cfg_local_read = (cfg_opcode == 8'd2) & cfg_is_local;
 
+  // Register writes during a flush are dropped and counted
+  assign cfg_flush_write = (cfg_opcode == 8'd1) & flushing;
+
   // Flush done never waits, so that held messages cannot block it
   always_comb begin
     if (fab_xrst) begin
       cfg_ready = 1'b0;
-    end else if (cfg_is_flush | ~cfg_is_access) begin
+    end else if (cfg_is_flush | ~cfg_is_access | cfg_flush_write) begin
       cfg_ready = 1'b1;
     end else if (cfg_is_local) begin
       cfg_ready = ~local_valid;
@@ -139,7 +148,7 @@ module config_regs (
   end
 
   assign cfg_take    = cfg_valid & cfg_ready;
-  assign cfg_forward = cfg_take & cfg_is_access & ~cfg_is_local;
+  assign cfg_forward = cfg_take & cfg_is_access & ~cfg_is_local & ~cfg_flush_write;
 
   // CONFIGURATION FIFO WRITE
   // A read carries its cookie in place of the write data
@@ -157,8 +166,6 @@ module config_regs (
   end
 
   // RESET MESSAGE AND FLUSH
-  assign reset_unsent = reset_pending | (out_valid & out_is_reset);
-
   always_ff @(posedge fab_clk) begin
     if (fab_xrst) begin
       reset_pending <= 1'b1;
@@ -167,7 +174,7 @@ module config_regs (
       if (load_reset) begin
         reset_pending <= 1'b0;
       end
-      if (cfg_take & cfg_is_flush & ~reset_unsent) begin
+      if (cfg_take & cfg_is_flush) begin
         flushing <= 1'b0;
       end
     end
@@ -191,6 +198,15 @@ module config_regs (
     end
   end
 
+  // WRITES DROPPED DURING A FLUSH
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      write_drops <= '0;
+    end else if (cfg_take & cfg_flush_write) begin
+      write_drops <= write_drops + 1'b1;
+    end
+  end
+
   // LOCAL REGISTER READ
   always_ff @(posedge fab_clk) begin
     if (fab_xrst) begin
@@ -206,7 +222,7 @@ module config_regs (
     if (cfg_take & cfg_local_read) begin
       local_addr   <= cfg_addr;
       local_cookie <= cfg_cookie;
-      local_drops  <= drops;
+      local_drops  <= {write_drops, drops};
     end
   end
 
@@ -262,19 +278,22 @@ module config_regs (
   assign out_free      = ~out_valid | fabric_out_ready;
   assign head_is_final = (msg_fifo_rd_data[3:0] == TYPE_DONE) | (msg_fifo_rd_data[3:0] == TYPE_PI_ERROR) | (msg_fifo_rd_data[3:0] == TYPE_STOPPED);
 
-  // RESET goes first, and every other message waits for flush done
+  // RESET goes first, then read data, and the other messages wait for flush done
   always_comb begin
-    load_reset   = 1'b0;
-    load_local   = 1'b0;
-    load_error   = 1'b0;
-    load_message = 1'b0;
+    load_reset    = 1'b0;
+    load_local    = 1'b0;
+    load_response = 1'b0;
+    load_error    = 1'b0;
+    load_message  = 1'b0;
     if (~fab_xrst & out_free) begin
       if (reset_pending) begin
         load_reset = 1'b1;
+      end else if (local_valid) begin
+        load_local = 1'b1;
+      end else if (rsp_fifo_rd_valid) begin
+        load_response = 1'b1;
       end else if (~flushing) begin
-        if (local_valid) begin
-          load_local = 1'b1;
-        end else if (~error_empty) begin
+        if (~error_empty) begin
           load_error = 1'b1;
         end else if (msg_fifo_rd_valid & (~head_is_final | ~ack_busy)) begin
           load_message = 1'b1;
@@ -283,14 +302,17 @@ module config_regs (
     end
   end
 
-  assign load_any          = load_reset | load_local | load_error | load_message;
+  assign load_any          = load_reset | load_local | load_response | load_error | load_message;
   assign msg_fifo_rd_ready = load_message;
+  assign rsp_fifo_rd_ready = load_response;
 
   always_comb begin
     if (load_reset) begin
       load_data = {118'd0, reset_fab_seen, reset_link_seen, 4'd0, TYPE_RESET};
     end else if (load_local) begin
-      load_data = {16'd0, local_drops, local_cookie, local_addr, 4'd0, TYPE_READ_DATA};
+      load_data = {local_drops, local_cookie, local_addr, 4'd0, TYPE_READ_DATA};
+    end else if (load_response) begin
+      load_data = {rsp_fifo_rd_data, 4'd0, TYPE_READ_DATA};
     end else if (load_error) begin
       load_data = {64'd0, error_queue[error_read[1:0]][31:0], 16'd0, error_queue[error_read[1:0]][39:32], 4'd0, TYPE_ERROR};
     end else begin
@@ -338,53 +360,7 @@ module config_regs (
     end
   end
 
-  // ---------------------------------------------------------------------
-  // CROSSING FIFOS
-  // ---------------------------------------------------------------------
-
-  logic                 cfg_fifo_rd_valid;
-  logic                 cfg_fifo_rd_ready;
-  logic [CFG_WIDTH-1:0] cfg_fifo_rd_data;
-  logic                 msg_fifo_wr_valid;
-  logic                 msg_fifo_wr_ready;
-  logic [127:0]         msg_fifo_wr_data;
-
-  gray_fifo #(
-    .WIDTH (CFG_WIDTH),
-    .DEPTH (4)
-  ) u_cfg_fifo (
-    .wr_clk   (fab_clk),
-    .wr_rst   (fab_xrst),
-    .wr_valid (cfg_fifo_wr_valid),
-    .wr_ready (cfg_fifo_wr_ready),
-    .wr_data  (cfg_fifo_wr_data),
-    .rd_clk   (link_clk),
-    .rd_rst   (link_xrst),
-    .rd_valid (cfg_fifo_rd_valid),
-    .rd_ready (cfg_fifo_rd_ready),
-    .rd_data  (cfg_fifo_rd_data)
-  );
-
-  gray_fifo #(
-    .WIDTH (128),
-    .DEPTH (4)
-  ) u_msg_fifo (
-    .wr_clk   (link_clk),
-    .wr_rst   (link_xrst),
-    .wr_valid (msg_fifo_wr_valid),
-    .wr_ready (msg_fifo_wr_ready),
-    .wr_data  (msg_fifo_wr_data),
-    .rd_clk   (fab_clk),
-    .rd_rst   (fab_xrst),
-    .rd_valid (msg_fifo_rd_valid),
-    .rd_ready (msg_fifo_rd_ready),
-    .rd_data  (msg_fifo_rd_data)
-  );
-
-  // ---------------------------------------------------------------------
-  // LINK DOMAIN
-  // ---------------------------------------------------------------------
-
+  // LINK SEQUENCER STATE
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_EXECUTE,
@@ -405,6 +381,70 @@ module config_regs (
   logic [63:0]  port_read_data;
   logic [63:0]  response_data;
   logic         take_entry;
+
+  // ---------------------------------------------------------------------
+  // CROSSING FIFOS
+  // ---------------------------------------------------------------------
+
+  logic                 cfg_fifo_rd_valid;
+  logic                 cfg_fifo_rd_ready;
+  logic [CFG_WIDTH-1:0] cfg_fifo_rd_data;
+  logic                 rsp_fifo_wr_valid;
+  logic                 rsp_fifo_wr_ready;
+
+  gray_fifo #(
+    .WIDTH (CFG_WIDTH),
+    .DEPTH (4)
+  ) u_cfg_fifo (
+    .wr_clk   (fab_clk),
+    .wr_rst   (fab_xrst),
+    .wr_valid (cfg_fifo_wr_valid),
+    .wr_ready (cfg_fifo_wr_ready),
+    .wr_data  (cfg_fifo_wr_data),
+    .rd_clk   (link_clk),
+    .rd_rst   (link_xrst),
+    .rd_valid (cfg_fifo_rd_valid),
+    .rd_ready (cfg_fifo_rd_ready),
+    .rd_data  (cfg_fifo_rd_data)
+  );
+
+  // Read data has a FIFO of its own, so that it passes messages held by a flush
+  gray_fifo #(
+    .WIDTH (RSP_WIDTH),
+    .DEPTH (2)
+  ) u_rsp_fifo (
+    .wr_clk   (link_clk),
+    .wr_rst   (link_xrst),
+    .wr_valid (rsp_fifo_wr_valid),
+    .wr_ready (rsp_fifo_wr_ready),
+    .wr_data  ({response_data, entry_data[31:0], entry_addr}),
+    .rd_clk   (fab_clk),
+    .rd_rst   (fab_xrst),
+    .rd_valid (rsp_fifo_rd_valid),
+    .rd_ready (rsp_fifo_rd_ready),
+    .rd_data  (rsp_fifo_rd_data)
+  );
+
+  gray_fifo #(
+    .WIDTH (128),
+    .DEPTH (4)
+  ) u_msg_fifo (
+    .wr_clk   (link_clk),
+    .wr_rst   (link_xrst),
+    .wr_valid (msg_valid),
+    .wr_ready (msg_ready),
+    .wr_data  (msg_data),
+    .rd_clk   (fab_clk),
+    .rd_rst   (fab_xrst),
+    .rd_valid (msg_fifo_rd_valid),
+    .rd_ready (msg_fifo_rd_ready),
+    .rd_data  (msg_fifo_rd_data)
+  );
+
+  // ---------------------------------------------------------------------
+  // LINK DOMAIN
+  // ---------------------------------------------------------------------
+
 
   // The sequencer is cleared by the link reset alone, so that a scheduler
   // access begun before a fab reset is still completed with its response.
@@ -470,7 +510,7 @@ module config_regs (
           end
         end
         STATE_RESPOND: begin
-          if (msg_fifo_wr_ready) begin
+          if (rsp_fifo_wr_ready) begin
             state <= STATE_IDLE;
           end
         end
@@ -507,7 +547,7 @@ module config_regs (
   end
 
   always_ff @(posedge link_clk) begin
-    if (take_entry) begin
+    if (take_entry & (cfg_fifo_rd_data[89:88] == KIND_ACK)) begin
       ack_exchange <= cfg_fifo_rd_data[7:0];
     end
   end
@@ -539,18 +579,7 @@ module config_regs (
     end
   end
 
-  // MESSAGE FIFO WRITE
-  // A pending READ_DATA goes ahead of the scheduler's messages
-  assign msg_ready = msg_fifo_wr_ready & (state != STATE_RESPOND);
-
-  always_comb begin
-    if (state == STATE_RESPOND) begin
-      msg_fifo_wr_valid = 1'b1;
-      msg_fifo_wr_data  = {response_data, entry_data[31:0], entry_addr, 4'd0, TYPE_READ_DATA};
-    end else begin
-      msg_fifo_wr_valid = msg_valid;
-      msg_fifo_wr_data  = msg_data;
-    end
-  end
+  // READ DATA
+  assign rsp_fifo_wr_valid = state == STATE_RESPOND;
 
 endmodule

@@ -17,6 +17,9 @@ module gray_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
+  // Gray pointers one lap apart differ in their top two bits only
+  localparam logic [AW:0] LAP = (AW + 1)'(3) << (AW - 1);
+
   logic [WIDTH-1:0] storage [DEPTH];
   logic [AW:0]      wr_binary;
   logic [AW:0]      wr_gray;
@@ -32,7 +35,7 @@ module gray_fifo #(
   logic             pop;
 
   // WRITE SIDE
-  assign full     = wr_gray == {~rd_gray_in_wr[AW:AW-1], rd_gray_in_wr[AW-2:0]};
+  assign full     = (wr_gray ^ rd_gray_in_wr) == LAP;
   assign wr_ready = ~full & ~wr_rst;
   assign push     = wr_valid & wr_ready;
 
