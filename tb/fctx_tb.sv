@@ -609,11 +609,10 @@ module fctx_tb;
                          exchange.frame_src_off[exchange.requests_seen], exchange.frame_src_len[exchange.requests_seen]));
         if (request_id > 9)
           fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
-        else if (request_owner[request_id] != null) begin
+        else if (request_busy[request_id] > 0 && request_owner[request_id] != null) begin
           bench_exchange owner = request_owner[request_id];
-          if (owner.fail_frame < 0 && !owner.stop_sent && !owner.reset_hit && !owner.link_killed
-              && owner.started_frames <= request_frame[request_id])
-            fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d, whose frame %0d of exchange %0d has not started on the wire",
+          if (owner.fail_frame < 0 && !owner.stop_sent && !owner.reset_hit && !owner.link_killed)
+            fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d before frame %0d of exchange %0d in it is filled",
                            number, exchange.requests_seen, request_id, request_frame[request_id], owner.number));
         end
         dma_add_request(exchange, exchange.requests_seen, request_id, offset, length);
@@ -1699,7 +1698,7 @@ module fctx_tb;
   endfunction
 
   task automatic finish_phase(string label, bit check_sent);
-    drain(60000, label);
+    drain(25000, label);
     check_exchange_ends(label);
     check_credit(label, check_sent);
   endtask
@@ -2059,7 +2058,7 @@ module fctx_tb;
     wait_flush(20000);
     register_read_wait(drops_cookie, drops_before);
     wait_final(first, 40000, "review (a)");
-    drain(60000, "review (a) first");
+    drain(25000, "review (a) first");
     number = first.number;
     second = make_exchange(1, PI_NONE, 0, 16, 13);
     if (exchange_by_number[number].closed) begin
