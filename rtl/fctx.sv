@@ -409,9 +409,10 @@ module fctx #(
       );
     end
 
+    // A fab reset reaches the engine as abort, so that its frame ends with EOFa
     frame_engine u_engine (
       .clk                (link_occ),
-      .rst                (link_xrst),
+      .rst                (link_rst),
       .scan_en            (scan_en),
       .frame_valid        (frame_valid[e]),
       .frame_ready        (frame_ready[e]),
