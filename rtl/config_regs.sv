@@ -337,8 +337,7 @@ module config_regs (
     end
   end
 
-  // Valid drops as soon as a reset asserts, before the clock clears it
-  assign fabric_out_valid = out_valid & ~fab_xrst;
+  assign fabric_out_valid = out_valid;
   assign fabric_out_data  = out_data;
 
   // FRAME REQUEST TO THE TRACKER
