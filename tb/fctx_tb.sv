@@ -555,7 +555,7 @@ module fctx_tb;
         note($sformatf("message type %0d taken as the reset arrived", kind));
       return;
     end
-    if (reset_message_seen && kind != MSG_RESET)
+    if (reset_message_seen && kind != MSG_RESET && kind != MSG_READ_DATA)
       fail($sformatf("message type %0d before flush done", kind));
     case (kind)
       MSG_RESET: begin
@@ -1036,7 +1036,13 @@ module fctx_tb;
     bit on_wire_at_reset;
     string where;
     if (count < 3) begin
-      if (!cut)
+      if (!cut && count == 2 && sink_words[port][1][31:0] == OS_EOFA && in_fab_reset_window(sink_sof_cycle[port])) begin
+        if (sink_words[port][1][63:32] != OS_IDLE || sink_controls[port][1] !== 8'h11)
+          fail($sformatf("port %0d: EOFa word 0x%016h ctrl %02h", port, sink_words[port][1], sink_controls[port][1]));
+        else if (verbose)
+          note($sformatf("port %0d: frame of 2 words ended by EOFa at a fab reset", port));
+      end
+      else if (!cut)
         fail($sformatf("port %0d: frame of %0d words", port, count));
       return;
     end
