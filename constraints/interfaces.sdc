@@ -44,15 +44,31 @@ set_false_path -hold -from $async_inputs
 
 # SCAN
 if {$mode eq "shift"} {
-  # A port feeds or ends a chain of either domain, so it has a budget on both.
-  set_input_delay {*}$link_edge -max 4000 $scan_inputs
-  set_input_delay {*}$link_edge -min 0 $scan_inputs
-  set_input_delay {*}$fab_edge -max 4000 -add_delay $scan_inputs
-  set_input_delay {*}$fab_edge -min 0 -add_delay $scan_inputs
-  set_output_delay {*}$link_edge -max 4000 $scan_outputs
-  set_output_delay {*}$link_edge -min 0 $scan_outputs
-  set_output_delay {*}$fab_edge -max 4000 -add_delay $scan_outputs
-  set_output_delay {*}$fab_edge -min 0 -add_delay $scan_outputs
+  # Each scan port takes the clock of the chain that it feeds or ends, found
+  # from the flop behind it. Ports of chains not yet stitched stay free.
+  set scan_domain {}
+  foreach domain {link fab} {
+    foreach cell [all_registers -clock ${domain}_occ -cells] {
+      dict set scan_domain [get_full_name $cell] $domain
+    }
+  }
+  foreach port [concat $scan_inputs $scan_outputs] {
+    if {[get_property $port direction] eq "input"} {
+      set flops [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set flops [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    set domains [lsort -unique [lmap cell $flops { expr {[dict exists $scan_domain [get_full_name $cell]] ? [dict get $scan_domain [get_full_name $cell]] : [continue]} }]]
+    if {[llength $domains] != 1} continue
+    set edge [expr {$domains eq "link" ? $link_edge : $fab_edge}]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay {*}$edge -max 4000 $port
+      set_input_delay {*}$edge -min 0 $port
+    } else {
+      set_output_delay {*}$edge -max 4000 $port
+      set_output_delay {*}$edge -min 0 $port
+    }
+  }
 } else {
   # Scan ports are idle outside shift and asynchronous to the functional clocks.
   set_max_delay 692 -ignore_clock_latency -from $scan_inputs

@@ -6,6 +6,11 @@ set constraints [file dirname [file normalize [info script]]]
 set_case_analysis 1 [get_ports test_mode]
 # Shift selects the scan input of every flop.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both reset pins inactive in test modes, where they reach
+# the logic directly through the synchronizers' test bypass.
+set_case_analysis 1 [get_ports link_rst_n]
+# The tester holds both reset pins inactive in test modes.
+set_case_analysis 1 [get_ports fab_rst_n]
 
 # CLOCKS
 source $constraints/clocks.sdc
