@@ -261,6 +261,7 @@ module fabric_intake #(
   logic [4:0]               s2_lane_first;
   logic [4:0]               s2_lane_shift;
   logic [SLOTS-1:0][31:0]   s2_base;         // 32 * beat - slot offset
+  logic [SLOTS-1:0]         s2_live;         // slot waited since the offset was taken
 
   assign entry_in = shadow_valid ? shadow : tag_rdata;
 
@@ -269,6 +270,16 @@ module fabric_intake #(
       s2_valid <= 1'b0;
     end else if (advance) begin
       s2_valid <= s1_valid;
+    end
+  end
+
+  // A slot requested again while a beat is between the stages gets new fields.
+  // The beat mixes old and new fields of that slot, so a match needs the slot to wait throughout.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s2_live <= slot_wait;
+    end else begin
+      s2_live <= s2_live & slot_wait;
     end
   end
 
@@ -307,6 +318,7 @@ module fabric_intake #(
   logic [5:0]               s3_count;
   logic [SLOTS-1:0][31:0]   s3_position;
   logic [SLOTS-1:0]         s3_exchange_hit;
+  logic [SLOTS-1:0]         s3_live;
 
   assign lane_remain = {2'd0, s2_entry_length} + {10'd0, s2_entry_lane} - {3'd0, s2_beat, 5'd0};
 
@@ -329,6 +341,14 @@ module fabric_intake #(
       s3_valid <= 1'b0;
     end else if (advance) begin
       s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s3_live <= s2_live & slot_wait;
+    end else begin
+      s3_live <= s3_live & slot_wait;
     end
   end
 
@@ -372,7 +392,7 @@ module fabric_intake #(
   for (genvar s = 0; s < SLOTS; s++) begin : gen_match
     assign room[s] = {1'b0, slot_length[s]} - {1'b0, s3_position[s][11:0]};
     assign rotate[s] = s3_position[s][4:0] - s3_lane_first;
-    assign hit[s] = slot_wait[s] & s3_exchange_hit[s] & (s3_position[s][31:12] == 20'd0) & ~room[s][12] & (room[s] != 13'd0);
+    assign hit[s] = slot_wait[s] & s3_live[s] & s3_exchange_hit[s] & (s3_position[s][31:12] == 20'd0) & ~room[s][12] & (room[s] != 13'd0);
   end
 
   assign take = s3_valid & s3_read & s3_tag_ok & (s3_count != 6'd0);
