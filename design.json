@@ -82,7 +82,9 @@
       "+test=reset_fab",
       "+test=reset_link",
       "+test=reset_both",
-      "+test=review"
+      "+test=review",
+      "+test=unaligned +seed=2",
+      "+test=pi_error +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

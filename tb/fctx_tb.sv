@@ -1196,6 +1196,13 @@ module fctx_tb;
     endcase
   endfunction
 
+  // LINK RESET EDGE TIME
+  // An edge at the very instant the pin falls is not counted as in reset,
+  // because the design's flops may take that edge before the reset arrives.
+  realtime link_rst_fall_time = -1.0;
+  always @(negedge link_rst_n)
+    link_rst_fall_time = $realtime;
+
   // LINK LOOP
   initial begin : link_loop
     logic reset_low_at_edge;
@@ -1203,7 +1210,7 @@ module fctx_tb;
     wait (link_period_ps > 0);
     forever begin
       @(posedge link_clk);
-      reset_low_at_edge = (link_rst_n !== 1'b1);
+      reset_low_at_edge = (link_rst_n !== 1'b1) && (link_rst_fall_time != $realtime);
       #(link_period_ps / 10 * 1ps);
       link_cycle++;
       for (int port = 0; port < 4; port++) begin
