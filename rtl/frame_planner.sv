@@ -12,6 +12,11 @@ module frame_planner #(parameter int ENGINES = 4) (
   input  logic [3:0][11:0]         port_frame,
 
   input  logic [ENGINES-1:0]       engine_room,
+  input  logic [ENGINES-1:0]       engine_idle,     // no frame requested or in flight
+  input  logic [ENGINES-1:0]       engine_reading,  // its slot in flight is not yet read out
+  input  logic [ENGINES-1:0][3:0]  engine_ports,    // ports of its frames
+  input  logic [3:0]               port_room,       // registered hint, an engine for the port has room
+  input  logic [3:0]               port_soon,       // registered hint, room now or when a slot is read out
   input  logic [ENGINES-1:0]       engine_next_slot,
   output logic [7:0]               query_exchange,
   input  logic [ENGINES-1:0]       query_bound,
@@ -43,7 +48,7 @@ module frame_planner #(parameter int ENGINES = 4) (
   localparam logic [3:0] SIZES = 4'd6;
   localparam logic [3:0] FIT = 4'd7;
   localparam logic [3:0] PARTIAL = 4'd8;
-  localparam logic [3:0] OFFSET = 4'd9;
+  localparam logic [3:0] ROOM = 4'd9;
   localparam logic [3:0] COMMIT = 4'd10;
 
   logic [3:0]   state;
@@ -67,6 +72,8 @@ module frame_planner #(parameter int ENGINES = 4) (
   logic [8:0]   word;
   logic [15:0]  sector_count;
   logic [15:0]  sector_next;
+  logic [15:0]  sector_after;
+  logic [9:0]   piece_full;
   logic [8:0]   source_room;
   logic [8:0]   wire_room;
   logic [8:0]   room;
@@ -76,34 +83,59 @@ module frame_planner #(parameter int ENGINES = 4) (
   logic [9:0]   piece_short;
   logic         last_sector;
   logic [8:0]   partial;
+  logic         fits;
   logic [8:0]   total;
   logic         last;
   logic [31:0]  offset;
 
   // ENGINE CHOICE
   logic [2:0]   choice;
-  logic         choice_ok;
   logic [1:0]   candidate_port;
   logic         chosen_room;
   logic         chosen_slot;
 
   assign candidate_port = port[exchange];
 
+  // A port already held by an engine goes to that engine alone, so two
+  // engines never wait for one port. A free port takes an idle engine, its
+  // own index first, and shares a busy engine only when none is idle.
+  logic [ENGINES-1:0] port_engines;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      port_engines[e] = engine_ports[e][candidate_port];
+    end
+  end
+
   always_comb begin
     choice = 3'd0;
-    choice_ok = 1'b0;
     if (|query_bound) begin
       for (int e = ENGINES - 1; e >= 0; e--) begin
         if (query_bound[e]) begin
           choice = 3'(e);
-          choice_ok = engine_room[e];
+        end
+      end
+    end else if (|port_engines) begin
+      for (int e = ENGINES - 1; e >= 0; e--) begin
+        if (port_engines[e]) begin
+          choice = 3'(e);
+        end
+      end
+    end else if (|engine_idle) begin
+      for (int e = ENGINES - 1; e >= 0; e--) begin
+        if (engine_idle[e]) begin
+          choice = 3'(e);
+        end
+      end
+      for (int e = 0; e < ENGINES && e < 4; e++) begin
+        if (engine_idle[e] && candidate_port == 2'(e)) begin
+          choice = 3'(e);
         end
       end
     end else begin
       for (int e = ENGINES - 1; e >= 0; e--) begin
-        if (engine_room[e]) begin
+        if (engine_room[e] || (!(|engine_room) && engine_reading[e])) begin
           choice = 3'(e);
-          choice_ok = 1'b1;
         end
       end
       for (int e = 0; e < ENGINES && e < 4; e++) begin
@@ -126,13 +158,31 @@ module frame_planner #(parameter int ENGINES = 4) (
   end
 
   // EXCHANGE CHOICE
+  // With no engine room the planner plans ahead for an engine whose slot is
+  // being read out, and waits at the commit until the slot is free. It drops
+  // that plan when an exchange of another port could commit at once.
+  logic [3:0]   port_open;
+  logic [3:0]   port_later;
+  logic [255:0] open_now;
+  logic [255:0] open_later;
+  logic         any_now;
+
+  assign port_open = credit_ready & port_room;
+  assign port_later = credit_ready & port_soon;
+
   always_comb begin
     for (int x = 0; x < 256; x++) begin
-      eligible[x] = fetch_pending[x] && credit_ready[port[x]];
+      open_now[x] = fetch_pending[x] && port_open[port[x]];
+      open_later[x] = fetch_pending[x] && port_later[port[x]];
     end
   end
 
-  assign pick_start = state == IDLE && !hold && |engine_room;
+  always_ff @(posedge clk) begin
+    any_now <= |open_now;
+  end
+
+  assign eligible = any_now ? open_now : open_later;
+  assign pick_start = state == IDLE && !hold;
 
   exchange_picker u_picker (
     .clk     (clk),
@@ -146,6 +196,7 @@ module frame_planner #(parameter int ENGINES = 4) (
 
   // COMMIT CONDITIONS
   logic still_wanted;
+  logic give_up;
   logic check_ok;
   logic wanted;
 
@@ -160,11 +211,12 @@ module frame_planner #(parameter int ENGINES = 4) (
   end
 
   assign query_exchange = exchange;
-  assign check_ok = choice_ok && fetch_pending[exchange];
+  assign check_ok = fetch_pending[exchange];
   assign still_wanted = wanted && credit_ready[exchange_port] && chosen_room && !hold;
+  assign give_up = !wanted || !credit_ready[exchange_port] || (!chosen_room && any_now);
   // A retiring frame of the same exchange may fail and discard the frames
   // behind it in the same cycle, so the commit waits for that step.
-  assign message_request = state == COMMIT;
+  assign message_request = state == COMMIT && still_wanted;
   assign commit = state == COMMIT && message_grant && still_wanted && !retiring;
 
   assign fetch_valid = state == READ || commit;
@@ -213,20 +265,20 @@ module frame_planner #(parameter int ENGINES = 4) (
           state <= FIT;
         end
         FIT: begin
-          if (piece_source <= {1'b0, source_room} && piece_wire <= {1'b0, wire_room}) begin
-            state <= last_sector ? OFFSET : PIECE;
-          end else begin
-            state <= PARTIAL;
+          if (!fits) begin
+            state <= ROOM;
+          end else if (last_sector) begin
+            state <= COMMIT;
           end
         end
-        PARTIAL: begin
-          state <= OFFSET;
+        ROOM: begin
+          state <= PARTIAL;
         end
-        OFFSET: begin
+        PARTIAL: begin
           state <= COMMIT;
         end
         default: begin
-          if (message_grant && !retiring) begin
+          if (commit || give_up) begin
             state <= IDLE;
             pointer <= exchange + 8'd1;
           end
@@ -262,41 +314,52 @@ module frame_planner #(parameter int ENGINES = 4) (
       end
       PIECE: begin
         piece <= (sector_4k ? 10'd512 : 10'd64) - {1'b0, word};
-        room <= source_room < wire_room ? source_room : wire_room;
+        piece_full <= sector_4k ? 10'd512 : 10'd64;
         sector_next <= sector + 16'd1;
+        sector_after <= sector + 16'd2;
       end
       SIZES: begin
         piece_source <= piece + {9'd0, source_tuple};
         piece_wire <= piece + {9'd0, wire_tuple};
         piece_short <= piece - 10'd1;
         last_sector <= sector_next == sector_count;
-      end
-      FIT: begin
-        if (piece_source <= {1'b0, source_room} && piece_wire <= {1'b0, wire_room}) begin
-          source_room <= source_room - piece_source[8:0];
-          wire_room <= wire_room - piece_wire[8:0];
-          total <= total + piece_source[8:0];
-          sector <= sector_next;
-          word <= 9'd0;
-          last <= last_sector;
-        end
-        partial <= {1'b0, room} < piece_short ? room : piece_short[8:0];
-      end
-      PARTIAL: begin
-        total <= total + partial;
-        word <= word + partial;
-      end
-      OFFSET: begin
         if (sector_4k) begin
           offset <= {4'd0, first_sector, first_word[8:0], 3'd0} + (source_tuple ? {13'd0, first_sector, 3'd0} : 32'd0);
         end else begin
           offset <= {7'd0, first_sector, first_word[5:0], 3'd0} + (source_tuple ? {13'd0, first_sector, 3'd0} : 32'd0);
         end
       end
+      // One whole sector a cycle, the next one always from its word 0
+      FIT: begin
+        if (fits) begin
+          source_room <= source_room - piece_source[8:0];
+          wire_room <= wire_room - piece_wire[8:0];
+          total <= total + piece_source[8:0];
+          sector <= sector_next;
+          word <= 9'd0;
+          last <= last_sector;
+          piece_source <= piece_full + {9'd0, source_tuple};
+          piece_wire <= piece_full + {9'd0, wire_tuple};
+          piece_short <= piece_full - 10'd1;
+          sector_next <= sector_after;
+          sector_after <= sector_after + 16'd1;
+          last_sector <= sector_after == sector_count;
+        end
+      end
+      ROOM: begin
+        room <= source_room < wire_room ? source_room : wire_room;
+      end
+      PARTIAL: begin
+        total <= total + partial;
+        word <= word + partial;
+      end
       default: begin
       end
     endcase
   end
+
+  assign fits = piece_source <= {1'b0, source_room} && piece_wire <= {1'b0, wire_room};
+  assign partial = {1'b0, room} < piece_short ? room : piece_short[8:0];
 
   // REQUEST
   always_comb begin

@@ -292,6 +292,46 @@ module scheduler #(parameter int ENGINES = 4) (
     end
   end
 
+  // PORTS HELD BY EACH ENGINE
+  // A port's frames stay on one engine, so that a frame never waits at the
+  // head of an engine for a port that another engine is sending on.
+  logic [E-1:0][3:0] engine_ports;
+  logic [E-1:0]      engine_idle;
+  logic [E-1:0]      engine_reading;
+  logic [3:0]        port_room;
+  logic [3:0]        port_soon;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      engine_idle[e] = held[e] == 2'd0 && !flight_valid[e];
+      engine_reading[e] = flight_valid[e] && start_count[e] != free_count[e];
+      for (int p = 0; p < 4; p++) begin
+        engine_ports[e][p] = flight_valid[e] && flight_port[e] == 2'(p);
+        for (int k = 0; k < 2; k++) begin
+          engine_ports[e][p] = engine_ports[e][p] || (in_use[e][k] && entry_port[e][k] == 2'(p));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      logic held_port;
+      logic held_room;
+      logic held_soon;
+      held_port = 1'b0;
+      held_room = 1'b0;
+      held_soon = 1'b0;
+      for (int e = 0; e < E; e++) begin
+        held_port = held_port || engine_ports[e][p];
+        held_room = held_room || (engine_ports[e][p] && engine_room[e]);
+        held_soon = held_soon || (engine_ports[e][p] && (engine_room[e] || engine_reading[e]));
+      end
+      port_room[p] <= held_port ? held_room : |engine_room;
+      port_soon[p] <= held_port ? held_soon : |(engine_room | engine_reading);
+    end
+  end
+
   // CREDIT
   logic [3:0]      credit_pulse;
   logic [3:0]      credit_ready;
@@ -366,6 +406,11 @@ module scheduler #(parameter int ENGINES = 4) (
     .credit_ready     (credit_ready),
     .port_frame       (port_frame),
     .engine_room      (engine_room),
+    .engine_idle      (engine_idle),
+    .engine_ports     (engine_ports),
+    .port_room        (port_room),
+    .port_soon        (port_soon),
+    .engine_reading   (engine_reading),
     .engine_next_slot (engine_next_slot),
     .query_exchange   (plan_query),
     .query_bound      (plan_bound),
