@@ -19,6 +19,7 @@ module config_access (
   output logic               start_valid,
   output logic               stop_valid,
   output logic               stopped_valid,
+  output logic               stop_waiting,      // a stop command may clear the fetch state now
   output logic               port_valid,
   output logic [7:0]         exchange,
   output logic [1:0]         port_value,
@@ -56,8 +57,9 @@ module config_access (
   assign request_ready = state == IDLE && !rst;
   assign is_active = active[exchange];
 
-  assign start_valid = state == EXECUTE && space && write && data[0] && !is_active;
+  assign start_valid = state == EXECUTE && space && write && data[0] && !is_active && !final_pending[exchange];
   assign stop_valid = state == EXECUTE && space && write && data[1] && is_active;
+  assign stop_waiting = state == EXECUTE && space && write && data[1];
   assign stopped_valid = state == STOP && !finish_busy && stop_ready;
   assign port_valid = state == ACCESS && context_grant && write && word == 2'd1;
   assign port_value = data[9:8];

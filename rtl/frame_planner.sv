@@ -17,6 +17,7 @@ module frame_planner #(parameter int ENGINES = 4) (
   input  logic [ENGINES-1:0][3:0]  engine_ports,    // ports of its frames
   input  logic [3:0]               port_room,       // registered hint, an engine for the port has room
   input  logic [3:0]               port_soon,       // registered hint, room now or when a slot is read out
+  input  logic                     stop_near,       // a stop of the chosen exchange may come this cycle
   input  logic [ENGINES-1:0]       engine_next_slot,
   output logic [7:0]               query_exchange,
   input  logic [ENGINES-1:0]       query_bound,
@@ -215,9 +216,10 @@ module frame_planner #(parameter int ENGINES = 4) (
   assign still_wanted = wanted && credit_ready[exchange_port] && chosen_room && !hold;
   assign give_up = !wanted || !credit_ready[exchange_port] || (!chosen_room && any_now);
   // A retiring frame of the same exchange may fail and discard the frames
-  // behind it in the same cycle, so the commit waits for that step.
+  // behind it in the same cycle, so the commit waits for that step. A stop
+  // command of the exchange in the commit cycle wins in the same way.
   assign message_request = state == COMMIT && still_wanted;
-  assign commit = state == COMMIT && message_grant && still_wanted && !retiring;
+  assign commit = state == COMMIT && message_grant && still_wanted && !retiring && !stop_near;
 
   assign fetch_valid = state == READ || commit;
   assign fetch_write = state == COMMIT;

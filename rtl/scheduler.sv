@@ -144,6 +144,12 @@ module scheduler #(parameter int ENGINES = 4) (
   assign plan_cancel = (outcome_any && outcome_exchange == plan_exchange) || (cfg_stop && cfg_exchange == plan_exchange);
   assign final_cancel = outcome_any && outcome_exchange == sent_exchange;
 
+  // Taken from registers only, ahead of the table read, to keep the commit short
+  logic stop_waiting;
+  logic stop_near;
+
+  assign stop_near = stop_waiting && cfg_exchange == plan_exchange;
+
   // CONTEXT MEMORIES
   logic               writeback_valid;
   logic [7:0]         writeback_exchange;
@@ -411,6 +417,7 @@ module scheduler #(parameter int ENGINES = 4) (
     .port_room        (port_room),
     .port_soon        (port_soon),
     .engine_reading   (engine_reading),
+    .stop_near        (stop_near),
     .engine_next_slot (engine_next_slot),
     .query_exchange   (plan_query),
     .query_bound      (plan_bound),
@@ -468,6 +475,7 @@ module scheduler #(parameter int ENGINES = 4) (
     .start_valid      (cfg_start),
     .stop_valid       (cfg_stop),
     .stopped_valid    (cfg_stopped),
+    .stop_waiting     (stop_waiting),
     .port_valid       (cfg_port_write),
     .exchange         (cfg_exchange),
     .port_value       (cfg_port_value),
