@@ -29,9 +29,26 @@ Early sign-off                         SIGNOFF PARTIAL: lock, placement, sdc,
 Floorplan and scan check               all items pass
 =====================================  ==========================================
 
-The picture (``runs/place.png``) shows the outline with its notch, the SRAMs
+The picture of this run, made with ``make picture``, showed the outline with its notch, the SRAMs
 with their halos and the pins. The cells are too small to show at its
 resolution.
+
+Test modes
+----------
+
+The placed database was also timed in shift and capture with the same
+wire estimates. Capture matches functional mode (link_occ +15.6 ps,
+fab_occ +29.3 ps) once the reset pins are held inactive, as the tester
+holds them. Shift has no setup miss. Its shift paths miss hold by up to
+11.9 ps under ideal clocks, which is for hold repair behind the clock tree.
+
+The first timing of shift showed two faults of the constraints, both fixed
+before this record: every scan port carried a budget on both domains, so
+the crossing bound met the 4 ns budget of the other domain (-3,667 ps on
+scan_out[30]), and in capture the reset pins reached the logic through the
+synchronizers' test bypass (-200 ps on fabric_out_valid). Each scan port
+now takes the clock of its own chain, and shift and capture hold the reset
+pins by case analysis.
 
 Failing path
 ------------
@@ -95,8 +112,8 @@ Not run or not judged
 - The IR estimate places the cells roughly on the floorplan and spreads the
   plan's 40 mW of logic by cell area, with the specification's SRAM power.
   It rests on typical-only SRAM views and is an estimate.
-- Shift and capture modes were judged only by the early sign-off (sdc,
-  constrained, exceptions), not for slack.
+- Shift and capture were timed for slack only with placement estimates and
+  ideal clocks, as above.
 - The instance count has no clock tree and no hold buffers yet. At about
   13,400 synthesized cells an engine, the count compared with 78,000 is
   above it at four engines.
