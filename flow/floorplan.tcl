@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
 # Instances of one master in name order, so that engine and bank follow the RTL.
 foreach master [dict keys $macros] {
   set by_name {}
