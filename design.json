@@ -98,7 +98,9 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
+      "constraints/capture.sdc"
     ]
   },
   "goal": {
