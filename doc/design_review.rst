@@ -1,18 +1,28 @@
 Design review
 =============
 
-Each row is a case that broke the plan of fctx as it was first written, worked
-through step by step.
-The row gives the severity, the change that fixed the plan and the test or run
-that covers the case.
+Each row is a case that broke the plan of fctx, or the RTL built from it,
+worked through step by step.
+The row gives the severity, the change that fixed it or the reason for none,
+and the test or run that covers the case.
 Rows DR-1 to DR-13 concern the first plan, DR-14 to DR-18 the slot and reset
-protocol that replaced parts of it, and DR-19 to DR-26 the faults that the
-protocol models found (*Plan of fctx*, section Protocol models).
+protocol that replaced parts of it, DR-19 to DR-26 the faults that the
+protocol models found (*Plan of fctx*, section Protocol models), and DR-27 to
+DR-33 what the integration of the RTL with the testbench and the first
+placements found.
 No requirement was eased to fix a row.
 
 The model runs are made by ``make model``.
-Every other run in the last column is planned until runs/ holds its record,
-and a bench case marked as planned is not yet in the testbench.
+The bench runs ``workload``, ``linerate``, ``pi_error``, ``strip``,
+``unaligned``, ``reset_fab``, ``reset_link``, ``reset_both`` and ``review``,
+with ``unaligned`` and ``pi_error`` also at seed 2, all pass on the current
+RTL.
+A passing run can still print a figure under its goal, as row DR-31 says.
+The placement runs place-0692-a and place-0692-b have their records in
+runs/.
+A bench case marked as planned is not yet in the testbench.
+Apart from the bench, the sign-off checks named here have run only as the
+early sign-off of the two placement runs.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +46,9 @@ and a bench case marked as planned is not yet in the testbench.
        with a byte mask (DR-15 gives the final form).
        The tracker counts bytes when they reach the SRAM.
        The plan states the intake rate rule.
-     - Bench run ``unaligned``.
-       Message model (beats in any order, partial words).
+     - Bench run ``unaligned`` at seeds 1 and 2 (reversed, window-shuffled
+       and fully shuffled reads).
+       Message model in ``make model`` (beats in any order, partial words).
    * - DR-2
      - Verify and strip with 512-byte sectors and a 2048-byte frame takes
        4 x 520 = 2080 source bytes and runs into the other slot.
@@ -57,8 +68,8 @@ and a bench case marked as planned is not yet in the testbench.
      - The figure counts every accepted beat (completions and configuration
        packets) under fixed workload conditions, completion_share_pct is
        printed beside it, and a second run holds tx_ready at line rate.
-     - Bench run ``workload`` (FIGURE intake_rate_pct against the goal of
-       99) and bench run ``linerate``.
+     - Bench run ``workload`` (FIGURE intake_rate_pct, 97.74% against the
+       goal of 99, see DR-31) and bench run ``linerate``.
    * - DR-4
      - Verify and strip at 4096 bytes needs 106 bits of send state
        (guard, reference tag, sector position, relative offset, SEQ_CNT)
@@ -69,7 +80,8 @@ and a bench case marked as planned is not yet in the testbench.
        The field layout is fixed in *Interface of fctx*.
      - Bench runs ``strip`` and ``pi_error`` (4096-byte sector across two
        frames in both verify modes).
-       Reference tag wrap case (planned).
+       Bench run ``pi_error`` also wraps the reference tag, with a failure
+       after the wrap.
    * - DR-5
      - A fab reset alone while exchange X sends frame k and frame k+1 is
        requested.
@@ -84,7 +96,8 @@ and a bench case marked as planned is not yet in the testbench.
        The minimum reset length covers these sweeps.
      - Bench runs ``reset_fab``, ``reset_link`` and ``reset_both``, with
        credit counted back to its start value.
-       Message model (credit conserved, fetch state against send state).
+       Message model in ``make model`` (credit conserved, fetch state against
+       send state).
    * - DR-6
      - Completions of reads issued before a fab or link reset arrive after
        it.
@@ -94,8 +107,11 @@ and a bench case marked as planned is not yet in the testbench.
      - A valid bit per host tag in flops, cleared by either reset and set by
        a tag write.
        Completions to invalid tags are dropped and counted.
-     - Bench reset runs deliver completions of reads issued before the reset.
-       Message model (old beats in flight across every reset).
+     - Bench runs ``reset_fab``, ``reset_link`` and ``reset_both`` deliver
+       completions of reads issued before the reset and check their count in
+       ``FAB_DROPS``.
+       Message model in ``make model`` (old beats in flight across every
+       reset).
    * - DR-7
      - The crossing exception used ``set_max_delay -datapath_only``, which
        the timer does not take.
@@ -107,6 +123,8 @@ and a bench case marked as planned is not yet in the testbench.
        ``set_false_path -hold`` on crossings, resets and triggers, and the
        SDC in ps.
      - Early sign-off in CI in all three modes.
+       Early sign-off of placement run place-0692-b (sdc, constrained and
+       exceptions pass).
        The synthesis log shows no dropped SDC line.
    * - DR-8
      - Scan ports timed on scan_clk in func and capture (edges 4 ps from
@@ -130,8 +148,10 @@ and a bench case marked as planned is not yet in the testbench.
        staging SRAMs in face-to-face pairs that share a pin channel, a 10 um
        channel between the rows and one registered write bus a row.
        The outline is derived from the macro sketch.
-     - Congestion map and picture of the placed run, zero global route
-       overflow, and the floorplan check in CI.
+     - Floorplan check and picture of placement runs place-0692-a and
+       place-0692-b.
+       Congestion map and zero global route overflow (planned, no routing
+       has run).
    * - DR-10
      - Static IR drop at 5 W/mm2 (10 W/mm2 over staging) with one feed point
        per 50 um bump scales from a measured 2.7% at 1.6 W/mm2 to about 8%.
@@ -140,8 +160,9 @@ and a bench case marked as planned is not yet in the testbench.
        lines, every 20 um for each rail (an integration requirement), wide
        M8 and M9 straps and a dense grid over staging.
        IR drop is estimated at the floorplan.
-     - Sign-off IR check at the workload's activity.
-       IR estimate of the floorplan, recorded in runs/.
+     - IR estimate of the floorplan in placement run place-0692-b (1.5% on
+       VDD, 1.9% on VSS, an estimate).
+       Sign-off IR check at the workload's activity (planned).
    * - DR-11
      - fc<n>_tx_ready arrives at 310 ps and stopped the staging read in the
        same cycle.
@@ -150,7 +171,9 @@ and a bench case marked as planned is not yet in the testbench.
      - serious
      - A prefetch buffer before E0 is stopped by the registered ready.
        The raw ready reaches only the clock gates of E0 to E2.
-     - Placed and sign-off timing of the ready paths at SS.
+     - Placed timing of the ready paths at SS with ideal clocks in
+       placement runs place-0692-a and place-0692-b.
+       Sign-off timing (planned).
        Bench runs with random ready check the abort budget in ready-high
        cycles (``linerate``, ``pi_error``).
    * - DR-12
@@ -163,8 +186,9 @@ and a bench case marked as planned is not yet in the testbench.
        hold and repair buffers and without fill.
        A value other than four gets its own review, and the throughput goal
        stays for every value.
-     - First placed run at four engines and a second synthesis, recorded in
-       runs/ with the value taken.
+     - Placement runs place-0692-a and place-0692-b at four engines and
+       synthesis at ENGINES 3 and 5, in the run record *Engine count*.
+       The value taken is in DR-33.
    * - DR-13
      - Insertion delay of about 300 ps for an LVT tree of this size plus
        about 90 ps for the controller exceeds 380 ps.
@@ -184,7 +208,7 @@ and a bench case marked as planned is not yet in the testbench.
        The DMA drops every request received before ``RESET`` before it sends
        flush done.
      - Bench run ``review`` (held request).
-       Message model, and its mutants 1, 10 and 11 fail.
+       Message model in ``make model``, and its mutants 1, 10 and 11 fail.
    * - DR-15
      - Unaligned beats of one read arriving out of order.
        One merge register per slot only serves beats in order, so shuffled
@@ -194,8 +218,11 @@ and a bench case marked as planned is not yet in the testbench.
        A partial word merges with an entry of the same address, entries are
        written with their byte mask whenever their bank is free, and the
        intake stalls only when the queue could overflow.
-     - Bench runs ``review`` (shuffled rate) and ``unaligned``.
-       Message model (beats in any order, a one-entry queue that fills).
+     - Bench run ``review`` (FIGURE shuffled_intake_pct 93.16 for windows
+       of four) and ``unaligned`` at seeds 1 and 2.
+       Message model in ``make model`` (beats in any order, a one-entry queue
+       that fills).
+       The rate of fully shuffled reads is DR-32.
    * - DR-16
      - A reset returns the credit of a frame whose SOF was already sent.
        The far port's R_RDY for that frame returns it a second time, so the
@@ -205,7 +232,8 @@ and a bench case marked as planned is not yet in the testbench.
        A frame whose SOF was sent gets its credit back by tx_credit alone,
        also after EOFa.
      - Bench run ``review`` (reset credit).
-       Message model (credit conserved and never above login, mutant 4).
+       Message model in ``make model`` (credit conserved and never above
+       login, mutant 4).
    * - DR-17
      - Verify and strip leaves a bubble where the tuple is dropped, and
        tx_valid falls inside a frame.
@@ -222,8 +250,8 @@ and a bench case marked as planned is not yet in the testbench.
        acknowledge from the fab side when fabric_out takes the message.
        Every pending final message is sent again after a fab reset.
      - Bench run ``review`` (final across reset).
-       Message model (exactly one final message a run, at least one across a
-       fab reset, mutant 5).
+       Message model in ``make model`` (exactly one final message a run, at
+       least one across a fab reset, mutant 5).
    * - DR-19
      - Software sends a start while a link reset is under way and sees
        ``RESET`` only after the start was applied.
@@ -233,7 +261,9 @@ and a bench case marked as planned is not yet in the testbench.
      - Register writes that arrive during a flush are dropped and counted,
        as tag writes are.
        Software sets up again after flush done.
-     - Message model (mutant 9).
+     - Message model in ``make model`` (mutant 9).
+       Bench runs ``reset_fab``, ``reset_link`` and ``reset_both`` read a
+       register in the first cycle after each reset.
        Bench case: a start sent in the cycle after a reset ends (planned).
    * - DR-20
      - A fab reset clears the acknowledge of a final message that software
@@ -249,7 +279,7 @@ and a bench case marked as planned is not yet in the testbench.
        Software starts an exchange again only after reading its EXCHANGE
        bit 1 as zero, and after a fab reset it repeats the start of each
        exchange that it started and has no final message for.
-     - Message model (mutants 6 and 7).
+     - Message model in ``make model`` (mutants 6 and 7).
        Bench case: restart after a final message repeated across a fab reset
        (planned).
    * - DR-21
@@ -260,7 +290,7 @@ and a bench case marked as planned is not yet in the testbench.
      - A discarded frame keeps its slot until the slot is released in its
        turn, and the engine then frees it without sending.
        Its credit is returned at once.
-     - Message model (mutant 8).
+     - Message model in ``make model`` (mutant 8).
        Bench run ``pi_error`` with the other frame requested and filled late
        (planned).
    * - DR-22
@@ -268,8 +298,9 @@ and a bench case marked as planned is not yet in the testbench.
        after the reset into a slot that a new request has taken.
      - serious
      - Either reset clears the partial-word queue.
-     - Message model (mutant 3).
-       Bench runs ``reset_fab`` and ``reset_link`` with unaligned reads.
+     - Message model in ``make model`` (mutant 3).
+       Bench runs ``reset_fab``, ``reset_link`` and ``reset_both`` with
+       unaligned reads.
    * - DR-23
      - Two frames of one exchange in one engine, back to back.
        The done word of the first frame is registered before its write-back,
@@ -280,7 +311,10 @@ and a bench case marked as planned is not yet in the testbench.
        and cleared by the write-back.
        A frame start waits while its exchange's flag is set.
        There is no bypass.
-     - Pipeline model (mutant 1).
+       The RTL keeps the same order by binding each port, and so each
+       exchange, to one engine, which starts its next frame only after the
+       write-back of its previous one.
+     - Pipeline model in ``make model`` (mutant 1).
        Bench case: back-to-back frames of one exchange with every other port
        idle (planned).
    * - DR-24
@@ -292,7 +326,7 @@ and a bench case marked as planned is not yet in the testbench.
      - The fetch commit (fetch-state write, slot, credit and request) is one
        cycle and checks the active bit in that cycle.
        A stop in the same cycle wins, and the plan is dropped.
-     - Pipeline model (mutant 2).
+     - Pipeline model in ``make model`` (mutant 2).
        Bench run ``pi_error`` with a fetch of the same exchange in flight
        (planned).
    * - DR-25
@@ -302,8 +336,9 @@ and a bench case marked as planned is not yet in the testbench.
      - serious
      - The final message becomes pending when the write-back is written, not
        when the engine reports done.
-     - Pipeline model (mutant 3).
-       Bench run ``pi_error`` checks every field of ``PI_ERROR``.
+     - Pipeline model in ``make model`` (mutant 3).
+       Bench run ``pi_error`` at seeds 1 and 2 checks every field of
+       ``PI_ERROR``.
    * - DR-26
      - A link reset drops the credit of frames on the wire.
        If the far port still returns their R_RDYs after the reset, the
@@ -312,5 +347,83 @@ and a bench case marked as planned is not yet in the testbench.
      - The integration notes require that a link reset also restarts the FC
        link, so no R_RDY of an earlier frame returns, and software writes
        ``PORT_CREDIT`` after the new login.
-     - Message model (assumption, credit conserved across a link reset).
+     - Message model in ``make model`` (assumption, credit conserved across
+       a link reset).
        Bench run ``reset_link`` (no credit pulse after the reset).
+   * - DR-27
+     - A slot's offset, exchange and length reach the intake pipeline in
+       different stages.
+       An engine's slot is requested again while beats of the same exchange
+       for its other slot are in the pipeline.
+       A beat takes the old offset with the new exchange and length and is
+       written into the new slot.
+       After a link reset 32 bytes of one frame went into the other slot,
+       which never filled, and the engine stalled for good.
+     - serious
+     - A beat matches a slot only if that slot waited in every cycle since
+       the beat took its offset, kept as a live flag per slot that travels
+       with the beat.
+     - Bench runs ``reset_link`` and ``unaligned`` at seed 2.
+   * - DR-28
+     - A fab reset alone with a frame on the wire.
+       The frame engines took the crossing reset, so the engine sat in
+       reset and cut the frame with ``tx_valid`` low, where *Interface of
+       fctx*, section Resets, asks for EOFa.
+     - serious
+     - The engines take the link reset alone, and the scheduler's abort,
+       high while the fab reset is seen in the link domain, ends the frame
+       with EOFa.
+     - Bench runs ``reset_fab`` and ``review``.
+   * - DR-29
+     - Frames of one port on two engines.
+       A frame waits at the head of one engine for a port that another engine
+       is sending on, while that engine's own port stays idle.
+       Released frames waited about 100 link cycles on average, and the
+       workload's intake rate was 91.2% at a read latency of 128 ns.
+     - serious
+     - A port's frames stay on the one engine that holds any of them, and a
+       port with none takes an idle engine, the one whose index is the port
+       first (*Plan of fctx*, section Engine choice).
+     - Bench run ``workload`` (intake rate 97.74% at 128 ns).
+   * - DR-30
+     - The testbench pulls ``link_rst_n`` low at the same instant as a
+       link_clk edge and counts that edge as in reset, although the design's
+       flops may take it before the reset arrives.
+       Bench run ``reset_both`` failed on the testbench, not on the design.
+     - minor
+     - The testbench counts an edge as in reset only when the pin fell
+       before it.
+     - Bench run ``reset_both``.
+   * - DR-31
+     - The workload's intake rate is 97.74% at a read latency of 128 ns,
+       under the goal of 99 (99.43% at 64 ns, 91.02% at 200 ns).
+     - serious
+     - None yet.
+       The miss stays open and listed.
+     - Bench run ``workload``.
+   * - DR-32
+     - An unaligned host read whose beats arrive fully shuffled puts two
+       partial words a beat on one bank, fills the partial-word queue and is
+       taken at about 65% of the fabric rate (60 to 70% over four seeds on
+       the intake alone).
+       It does not meet one completion a cycle in any order.
+     - serious
+     - None yet.
+       The miss stays open and listed, and *Plan of fctx*, section Intake
+       rate, states the measured rule.
+     - Bench run ``unaligned`` checks the data of fully shuffled reads.
+       The rate comes from a unit testbench of the intake that the
+       repository does not keep.
+   * - DR-33
+     - The sizing rule takes the ENGINES value whose placed instance count
+       lies nearest 78,000.
+       Four engines place 96,339 instances and three an estimated 80,000, so
+       the rule picks three.
+       Three engines carry only 83.09% of the fabric rate in the workload.
+     - serious
+     - ENGINES stays 4, because cutting an engine to meet an instance
+       estimate would cut the block's function.
+       The count above the estimate is listed as open.
+     - Placement run place-0692-b, synthesis at ENGINES 3 and 5 and the
+       workload at three engines from a local build, in the run record
+       *Engine count*.

@@ -135,9 +135,15 @@ Ports
      - capture trigger of each clock controller, rising edge
 
 No port accepts a transfer while the logic behind it is in reset.
-``fabric_in_ready`` and every ``fc<n>_tx_valid`` are low while their own
-domain is in reset, and ``fabric_out_valid`` is low while the fab domain is in
-reset.
+Every ``fc<n>_tx_valid`` is low while the link domain is in reset, and
+``fabric_in_ready`` is low while the fab domain is in reset.
+During a link reset alone ``fabric_in_ready`` stays high, and completions
+taken then are dropped as beats to invalid tags.
+A configuration packet that arrives during a link reset waits in the intake
+until the reset ends, and the beats behind it wait too.
+``fabric_out_valid`` is low from the first fab_clk edge after either reset
+asserts.
+A message taken at that edge counts as sent.
 
 Fabric link, inbound
 --------------------
@@ -156,6 +162,9 @@ Beats of one read and of different reads may arrive in any order, one in every
 fab_clk cycle.
 A beat is dropped, and counted in ``FAB_DROPS``, when its tag is not valid, or
 when no slot waits for its bytes.
+A beat that holds no valid byte of its read, and a beat for a slot that
+already holds all its bytes, count as beats that no slot waits for.
+Beats of the reserved kinds 2 and 3 are dropped without a count.
 The slot that holds a beat's first valid byte takes the beat.
 Bytes of the beat that lie past that slot's end are not written, and the beat
 is reported with an ``ERROR`` message.
@@ -186,7 +195,7 @@ Configuration packets (kind 1)
 A tag write sets the entry of tag ``fabric_in_tag`` and marks the tag valid.
 Either reset clears every valid bit.
 The DMA must not write a tag whose earlier read still has beats to deliver.
-An unknown opcode is dropped and reported with an ``ERROR`` message.
+An unknown opcode has no other effect than an ``ERROR`` message with code 3.
 
 Host tag entry
 ~~~~~~~~~~~~~~
@@ -249,6 +258,10 @@ Every message has its type in bits ``[3:0]``.
        to an active exchange, 3 unknown opcode, 4 tag write during flush),
        ``[63:32]`` detail (the tag, the address or the opcode)
 
+The detail of codes 1 and 4 holds the host tag in its bits ``[7:0]``.
+Up to four ``ERROR`` messages wait to be sent, and any beyond four waiting are
+lost without a count.
+
 ``EXCHANGE_DONE``, ``PI_ERROR`` and ``EXCHANGE_STOPPED`` are an exchange's final
 message.
 Each exchange that was started gets exactly one final message, although a fab
@@ -295,13 +308,17 @@ Fields not listed read as zero.
    * - ``0x018 + 0x40*p``
      - ``PORT_STATUS``
      - r
-     - ``[7:0]`` available credit, ``[31:16]`` frames sent
+     - ``[7:0]`` available credit, which saturates at 255.
+       ``[31:16]`` frames sent, counted at each SOF sent on the port, modulo
+       2^16.
    * - ``0x300``
      - ``FAB_DROPS``
      - r
      - ``[15:0]`` beats to invalid tags, ``[31:16]`` beats that no slot waits for,
        ``[47:32]`` tag writes ignored during a flush, ``[63:48]`` register
-       writes ignored during a flush
+       writes ignored during a flush.
+       Each field is a 16-bit counter that wraps, cleared by ``fab_rst_n``
+       alone and not by a link reset.
    * - ``0x10000 + 0x20*x + 8*w``
      - ``CONTEXT``
      - rw
@@ -321,6 +338,10 @@ it reads bit 1 as zero.
 Stop makes the block plan no more frames for the exchange.
 Frames already requested are still sent, and ``EXCHANGE_STOPPED`` follows the
 last of them.
+Where the exchange's last frame was already planned, the exchange ends with
+``EXCHANGE_DONE`` instead.
+A write with both bits set starts an inactive exchange and stops an active
+one.
 
 Exchange context
 ~~~~~~~~~~~~~~~~
@@ -384,9 +405,13 @@ Software writes it as zero before start.
    * - ``[56:41]``
      - SEQ_CNT of the next frame
    * - ``[59:57]``
-     - failed checks of the last frame
+     - failed checks of the last frame, as in ``PI_ERROR``
    * - ``[63:60]``
      - reserved
+
+After a failed check the write-back holds the failed sector in ``[15:0]``,
+zero in ``[40:16]``, the next SEQ_CNT in ``[56:41]`` and the failed checks in
+``[59:57]``.
 
 Word 3, fetch state.
 Software writes the sector count and zero elsewhere before start.
@@ -644,6 +669,8 @@ After either reset the fab side sends ``RESET`` first and then holds every other
 message, and ignores tag writes and register writes, until a configuration
 packet with opcode 4 (flush done) arrives.
 Register reads are answered during the flush.
+Software sends flush done before any register access after ``RESET``.
+A read sent before flush done may be answered after it.
 Software sets up exchanges again only after flush done, and after a fab reset
 it starts again every exchange that it had started and for which it holds no
 final message.

@@ -33,8 +33,8 @@ the framer and drives its port.
 The context is written back at the end of the frame.
 
 Data crosses between the domains only through the staging SRAMs, the Gray
-pointers and two dual-clock FIFOs (configuration towards the link side,
-messages towards the fabric).
+pointers and three dual-clock FIFOs (configuration towards the link side,
+messages and register read data towards the fabric).
 
 Units
 -----
@@ -58,8 +58,8 @@ Each unit below is one module, with its own file.
        pointers
    * - ``config_regs``
      - both
-     - configuration FIFO to the link side, message FIFO to the fab side,
-       fabric_out arbiter, flush state, port registers
+     - configuration FIFO to the link side, message and read data FIFOs to
+       the fab side, fabric_out arbiter, flush state, port registers
    * - ``scheduler``
      - link_occ
      - exchange tables, context memories and their arbiter, frame planning,
@@ -80,6 +80,8 @@ Resets reach the units already synchronized.
 Logic that a reset of the other domain must clear takes the crossing reset
 (``link_xrst`` or ``fab_xrst``, the own reset or the other domain's reset as
 seen in this one).
+The frame engines take the link reset alone, and a fab reset reaches them
+only as the scheduler's abort (section Resets).
 
 Memories
 --------
@@ -153,8 +155,8 @@ The relative offset and the reference tag are derived from them at frame
 start (sector sizes 520 = 512 + 8 and 4104 = 4096 + 8 where the tuple is in
 the stream), which fits each state into 64 bits.
 S_ID and the frame size are per-port registers.
-The active, fetch-pending, write-back-pending and final-pending bits of every
-exchange are flops in the scheduler, so a reset clears them in one cycle.
+The active, fetch-pending and final-pending bits of every exchange are flops
+in the scheduler, so a reset clears them in one cycle.
 
 Host tags
 ~~~~~~~~~
@@ -181,9 +183,8 @@ frames of verify and strip.
 The tuple rule keeps a failed check inside the frame that carries the bad
 sector's end, so that frame can be aborted.
 
-An exchange with a frame in flight is bound to that engine until its frames in
-flight are sent, and its next frame can only be planned into the other slot of
-the same engine.
+All frames of a port, and so of an exchange, stay on the one engine that
+holds any of them (section Engine choice).
 The engine's slots are released in request order, so an exchange's frames
 leave in offset order with no reorder buffer on the link side.
 
@@ -216,35 +217,74 @@ An entry is written with its mask, so it needs no partner, and a word whose
 halves arrive far apart is simply written twice.
 ``fabric_in_ready`` falls only when a beat's unmerged partial words could
 overflow the queue, counting the beats in the skid buffer.
+Each such stall is followed by one cycle in which every bank drains an entry.
 
 The tracker counts bytes when they reach the SRAM, not when the beat is
 accepted, so a slot is released only with every byte written.
 Lanes outside the host read are never written.
 Either reset clears the queue.
 
+Slot match
+~~~~~~~~~~
+
+A beat takes its slot's offset in the tag entry stage, and the slot's
+exchange and length reach the pipeline in later stages, about three cycles
+before the beat is written.
+A beat matches a slot only if that slot waited in every cycle since the beat
+took the slot's offset.
+Each beat carries a live flag per slot for this, cleared in any cycle in
+which the slot does not wait.
+Without the flag, a slot requested again while beats for the engine's other
+slot were in flight mixed the old offset with the new exchange and length,
+and a beat of the other slot was written into the new one, which then never
+filled (row DR-27 of the design review).
+A beat can only arrive after its ``FRAME_REQUEST`` and tag write, so the rule
+loses no legal beat.
+
 Intake rate
 ~~~~~~~~~~~
 
-Beats of one read in order, and reads of any slots interleaved in any way,
-are taken at one beat a cycle.
 Each unaligned beat adds two partial words, one of which completes the entry
 that the previous beat of its read opened.
 The completed entry is written through the bank that the read's whole words
-leave free in every cycle, so the queue holds about two entries per read in
-flight and never fills.
+leave free, so beats of a read in order never fill the queue.
+A beat shuffled away from its neighbours adds entries that wait for them,
+and two partial words a beat fall on one bank, so a read shuffled far enough
+fills the queue and stalls the intake.
+Beats at 8-byte lanes make no partial words and never stall.
 
-Beats shuffled within a read are taken at one beat a cycle as long as the
-partial words that wait for a neighbouring beat fit in the queue.
-A beat whose neighbours have both arrived adds no entry, a beat with one
-neighbour adds one, and a beat with neither adds two, while the shared bank
-writes one entry a cycle.
-A read whose beats are shuffled within a window of a few beats therefore
-stays within eight entries.
-In the worst case, with no partial word ever merging, each beat adds one entry
-more than the bank drains and each stall cycle drains one, so the rate falls
-to one beat in two cycles.
-The bench measures the rate for shuffled reads in its ``review`` and
-``unaligned`` runs.
+We measured the rate on the intake alone, with a unit testbench over four
+seeds that the repository does not keep.
+The table gives the share of cycles that took a beat while one was offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat order
+     - lane 0
+     - 8-byte lanes
+     - any lane
+   * - reads in order, alone or interleaved
+     - 100%
+     - 100%
+     - 100%
+   * - shuffled within windows of four
+     - 100%
+     - 100%
+     - about 99% (98.0% worst)
+   * - fully shuffled within each read
+     - 100%
+     - 100%
+     - 60 to 70%
+
+A fully shuffled unaligned read is taken at only 60 to 70% of the fabric
+rate, so it does not meet the specification's one completion a cycle in any
+order.
+This stays open and listed (row DR-32 of the design review).
+The bench's ``review`` run measures 93.16% (``FIGURE shuffled_intake_pct``)
+for unaligned reads shuffled within windows of four with both slots of one
+engine interleaved, and its ``unaligned`` run checks the data of reversed,
+window-shuffled and fully shuffled reads.
 
 Frame engine
 ------------
@@ -305,13 +345,14 @@ Configuration writes go only to inactive exchanges.
 
 These rules keep the pipeline's reads current:
 
-* A frame-start read sets the exchange's write-back pending bit, and the
-  write-back clears it.
-  A frame of that exchange starts only when the bit is clear.
+* A frame starts only after the write-back of its exchange's previous frame.
   There is no bypass.
   The engine's done word is registered before the write-back, so the next
   frame of the same engine could otherwise read the send state one cycle
   before the write lands.
+  An exchange's frames stay on one engine (section Engine choice), and an
+  engine starts its next frame only after the write-back of its previous
+  one, so the order needs no bit per exchange.
   The wait is a few cycles in about 260.
 * There is one fetch read-modify-write at a time.
   It reads the fetch state, plans the frame and commits in one cycle: the
@@ -323,10 +364,23 @@ These rules keep the pipeline's reads current:
 * An exchange's final message becomes pending when the write-back of its last
   or failed frame is written, not when the engine reports done, so the
   final-message read sees that frame's send state.
-* The engine for a new frame is chosen at commit: the exchange's bound
-  engine if it has a frame in flight, otherwise the engine whose index is the
-  port, otherwise any engine with a free slot.
-  A port carries one frame at a time.
+
+Engine choice
+~~~~~~~~~~~~~
+
+The engine for a new frame is chosen at the fetch commit.
+A port's frames stay on the one engine that holds any of its frames,
+requested, waiting or in flight.
+A port with none takes an idle engine, the one whose index is the port
+first, and only when no engine is idle does it take any engine with a free
+slot.
+A port carries one frame at a time.
+No two engines hold frames of one port, so a frame never waits at the head
+of one engine for a port that another engine is sending on.
+The write-back order of an exchange follows from this binding, because an
+exchange's next frame can only go to the engine of its previous frame.
+The planner may plan a frame ahead for an engine whose slot is still being
+read out, and commits it in the cycle after the slot is freed.
 
 Credit
 ~~~~~~
@@ -358,6 +412,17 @@ Each reset is asserted asynchronously and released synchronously in its
 domain, and is also seen in the other domain through its own synchronizer.
 The flops use synchronous reset, since ASAP7's scan flops have none.
 The outside view of each reset is in *Interface of fctx*, section Resets.
+In test mode ``reset_sync`` bypasses its synchronizers, and each pin drives
+its domain's own reset and the other domain's view of it directly.
+The tester holds both pins inactive in shift and capture, so the
+synchronizer flops, which are not scanned, control nothing there.
+
+The frame engines take the link reset alone.
+A fab reset reaches them only as the scheduler's abort, which is high while
+the fab reset is seen in the link domain, so the frame on the wire ends with
+EOFa.
+On the crossing reset an engine cut that frame off with ``tx_valid`` low
+(row DR-28 of the design review).
 
 .. list-table::
    :header-rows: 1
@@ -670,8 +735,8 @@ cycles pass between frames for the context read and write-back, so an engine
 sends about 256 payload words in 265 cycles, or 11.2 GB/s, and four engines
 about 45 GB/s.
 The fabric binds while all ports are ready.
-Two engines drain at most 23 GB/s and cannot meet the throughput goal,
-which then stays listed as missed.
+Three engines drain at most 34.7 GB/s before frame overhead, and two at most
+23 GB/s, which cannot meet the throughput goal.
 With tx_ready at the 64GFC line rate (about 59% of link cycles) the four
 ports drain about 27 GB/s and bind instead.
 
@@ -681,6 +746,37 @@ accepted beat, completion or configuration packet.
 The goal is at least 99.
 It also prints ``FIGURE completion_share_pct``, whose ceiling is R / (R + 1)
 for reads of R beats, since each read's tag write takes one beat.
+The workload holds every ``tx_ready`` high, returns credit at once, reads
+unaligned host buffers with reads of two requests interleaved, and answers
+each request after a read latency of 128 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ENGINES
+     - read latency
+     - intake rate
+   * - bench ``workload``
+     - 4
+     - 64 ns
+     - 99.43%
+   * - bench ``workload``
+     - 4
+     - 128 ns
+     - 97.74%
+   * - bench ``workload``
+     - 4
+     - 200 ns
+     - 91.02%
+   * - bench ``workload``, local build with the parameter changed
+     - 3
+     - 128 ns
+     - 83.09%
+
+The rate at 128 ns is under the goal of 99, and the miss stays open and
+listed (row DR-31 of the design review).
+The other latencies were set with the workload's ``latency_ns`` argument.
 
 Read latency
 ~~~~~~~~~~~~
@@ -690,27 +786,53 @@ flight.
 A slot spends part of each round trip being filled (64 ns for 2 KB at the
 fabric rate) and being read out (about 180 ns at one word a link cycle), so
 about half the slots wait for the DMA at any time.
-That covers a read latency of about 250 ns at the full fabric rate.
-Beyond that the eight outstanding requests bind, and the intake rate falls to
-about 16 KB / (L + 250 ns) for a latency L, for example about 22 GB/s at
-L = 500 ns.
+We first took that to cover a read latency of about 250 ns at the full
+fabric rate.
+The workload measures less (section Throughput).
+It meets the goal at 64 ns and falls below it from 128 ns on, so the eight
+outstanding requests bind well below 250 ns.
 Nothing is lost, and the ports simply send with gaps between frames.
 
 Engine count
 ~~~~~~~~~~~~
 
-ENGINES is 2 to 5, planned at 4.
-At four engines we expect about 44,000 cells from synthesis.
-Taps (about 4,000), the clock trees (about 1,500), hold buffers at the SRAM
-inputs (about 12,000 for 22 SRAMs) and timing repair bring the placed count
-toward 78,000.
-The count compared with 78,000 is the placed instance count with taps, tree,
-hold and repair buffers, and without fill and decap.
-It is measured on the first placed run at four engines, a second synthesis
-gives the cost of one engine, and ENGINES is set to the value nearest 78,000.
-The result is recorded in runs/.
-A value other than four changes the floorplan and the SRAM count, and that
-change is reviewed again.
+ENGINES is 2 to 5, planned at 4, and stays at 4.
+The sizing rule compares the placed instance count, with taps, tree, hold and
+repair buffers and without fill and decap, with the specification's 78,000,
+and takes the value nearest it.
+We first expected about 44,000 cells from synthesis at four engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - synthesized cells, four engines
+     - 85,111
+     - placement run place-0692-b
+   * - placed instances, four engines
+     - 96,339
+     - placement run place-0692-b
+   * - synthesized cells of one engine
+     - about 13,400
+     - synthesis at ENGINES 3 and 5
+   * - placed instances, three engines
+     - about 80,000 (estimate)
+     - one engine's cells, scaled by placed over synthesized instances at
+       four engines, taken from the placed count
+
+The placed counts hold no clock tree or hold buffers yet, and will grow by
+them.
+The rule would pick three engines, whose estimate of about 80,000 lies
+nearest 78,000.
+Three engines carry only about 83% of the fabric rate (section Throughput),
+and cutting an engine to meet an instance estimate would cut the block's
+function, so we keep four.
+The count above the estimate is listed as open (row DR-33 of the design
+review).
+The run record *Engine count* in runs/ holds the measurements and the
+decision.
 
 Main sizes
 ----------
@@ -729,7 +851,17 @@ Main sizes
      - one frame being read while the next fills
    * - partial-word queue
      - 8 entries per engine
-     - two entries per read in order, room for shuffled beats
+     - two entries per read in order, room for beats shuffled within four
+   * - configuration FIFO
+     - 4 entries
+     - register accesses and acknowledges come far less often than one in
+       four cycles
+   * - message FIFO
+     - 4 entries
+     - as the configuration FIFO
+   * - read data FIFO
+     - 2 entries
+     - keeps register reads apart from messages held by a flush
    * - skid buffer
      - 2 beats
      - round trip of the registered ready
@@ -751,9 +883,6 @@ Main sizes
    * - drain rate
      - 46 GB/s at four engines
      - 4 x 8 B x 1.445 GHz
-   * - read latency covered
-     - about 250 ns
-     - 16 KB of staging at 32 B/ns
 
 Protocol models
 ---------------
@@ -861,6 +990,8 @@ covers.
 It found the need for the write-back pending bit with the done register in
 the path (DR-23), the commit's check of the active bit (DR-24) and the point
 at which a final message becomes pending (DR-25).
+The RTL keeps the write-back order through the engine binding of section
+Engine choice instead of the bit.
 
 Mutants
 ~~~~~~~
@@ -918,5 +1049,5 @@ Mutants
      - an exchange is not bound to its engine
      - more than two frames of an exchange in flight
 
-Every counterexample is a bench case in the ``review`` run or the reset runs,
-as the design review lists.
+Each counterexample is a bench case in the ``review`` run or the reset runs,
+or a planned one, as the design review lists.
