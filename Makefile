@@ -162,3 +162,30 @@ $(BUILD)/ir/report.txt: $(BUILD)/floorplan.odb flow/ir_estimate.tcl
 	$(PNR_RUN) flow/ir_estimate.tcl > $(BUILD)/ir/ir.log 2>&1 || { tail -30 $(BUILD)/ir/ir.log; exit 1; }
 	grep -h "^IR\|Worst\|Average\|PSM-00[0-9][0-9]" $(BUILD)/ir/ir.log | grep -v "PSM-0039" > $@
 	cat $@
+
+# CLOCK TREE, ROUTING AND GDS
+.PHONY: cts route gds
+
+$(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
+	$(call stamp,$(BUILD)/place.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl,)
+
+$(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
+	$(call stamp,$(BUILD)/cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl,)
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/route.odb
+	$(call stamp,$(BUILD)/route.odb flow/final.tcl flow/gds_merge.py,)
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	grep -h "^CTS" $(BUILD)/cts.log | grep -v " on \| um$$"
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	grep -h "^ROUTE" $(BUILD)/route.log
+
+gds: $(BUILD)/fctx.gds
+$(BUILD)/fctx.gds: $(BUILD)/final.stamp
+	$(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	grep -h "^FINAL" $(BUILD)/final.log
