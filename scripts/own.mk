@@ -1,0 +1,53 @@
+# Simulations and clock figures that the sign-off command does not make.
+# Include after tools/tools.mk.
+include tools/own.mk
+
+OWN_BUILD    ?= build/own
+OWN_NETLIST  ?= $(BUILD)/route.v
+SRAM_MODELS  := $(wildcard rtl/models/*.sv)
+KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
+CELL_GROUPS  := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+CELL_MODELS  := $(foreach flavour,L SL,$(foreach group,$(CELL_GROUPS) empty,$(OWN_BUILD)/models/cells_$(flavour)_$(group).v))
+
+.PHONY: check-own check-own-cases check-pulse check-pulse-cases
+
+check-own: check-pulse
+check-own-cases: check-pulse-cases
+
+# CELL MODELS
+# The kit models its cells in one threshold flavour only. Copies renamed to
+# the block's flavours (L and SL) are made in the build folder.
+$(OWN_BUILD)/models/cells_%.v: $(wildcard $(KIT_MODELS)/*.v)
+	mkdir -p $(@D)
+	flavour=$$(echo $* | cut -d_ -f1); group=$$(echo $* | cut -d_ -f2-); \
+	source=$(KIT_MODELS)/asap7sc7p5t_$$group.v; \
+	test "$$group" = empty && source=$(KIT_MODELS)/empty.v; \
+	sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$source > $@
+
+# CONTROLLER PULSES ON THE NETLIST
+# Pulse widths and counts at both controllers' outputs in func, shift and
+# capture. The run passes only with a zero exit and a last line PULSE PASS.
+PULSE_BENCH = tb/own/pulse_monitor.sv tb/own/controller_pulse_tb.sv
+PULSE_RUN = test -f $(1) || { echo "no netlist $(1)"; exit 1; }; \
+	$(NETLIST_SIM_RUN) --top controller_pulse_tb $(PULSE_BENCH) $(1) $(CELL_MODELS) $(SRAM_MODELS) > $(2) 2>&1 && status=0 || status=$$?
+check-pulse: $(CELL_MODELS)
+	mkdir -p $(OWN_BUILD)/pulse
+	@echo "controller pulses on $(OWN_NETLIST)"
+	$(call PULSE_RUN,$(OWN_NETLIST),$(OWN_BUILD)/pulse/pulse.log); \
+	grep "PULSE" $(OWN_BUILD)/pulse/pulse.log; \
+	test $$status -eq 0 && tail -1 $(OWN_BUILD)/pulse/pulse.log | grep -q "^PULSE PASS"
+
+# Each case damages one controller in the netlist, and the bench must fail
+# on the named window.
+PULSE_CASES = open_pulse_gate:capture.0.link.trigger.link stuck_scan_select:shift.fab latchless_pulse_gate:pulse.[0-9]*.is.0.ps.wide
+check-pulse-cases: $(CELL_MODELS)
+	mkdir -p $(OWN_BUILD)/pulse
+	for entry in $(PULSE_CASES); do \
+	  name=$${entry%%:*}; item=$${entry##*:}; \
+	  CASE_NETLIST=$(OWN_NETLIST) CASE_OUT=$(OWN_BUILD)/pulse/$$name.v tclsh tests/cases/$$name.tcl || { echo "case $$name could not be built"; exit 1; }; \
+	  $(call PULSE_RUN,$(OWN_BUILD)/pulse/$$name.v,$(OWN_BUILD)/pulse/$$name.log); \
+	  test $$status -ne 0 || { echo "case $$name passed the pulse bench"; exit 1; }; \
+	  tail -1 $(OWN_BUILD)/pulse/$$name.log | grep -q "^PULSE FAIL" || { echo "case $$name: the bench did not run to the end"; exit 1; }; \
+	  grep -q "ERROR.*PULSE .*$$item" $(OWN_BUILD)/pulse/$$name.log || { echo "case $$name: no failure on $$item"; exit 1; }; \
+	  echo "case $$name fails on $$item as it must"; \
+	done
