@@ -1,6 +1,6 @@
-# Clock tree stage: one tree per domain from its controller, SRAM clock pins
-# on the register tree, then setup and hold repair in every mode at the slow
-# and fast corners.
+# Clock tree stage: one tree per domain from its controller, with the SRAM
+# clock pins on the register tree, then setup and hold repair in every mode
+# at the slow and fast corners.
 source $::env(FLOW_DIR)/setup.tcl
 
 # FAST CORNER LIBRARIES
@@ -80,94 +80,18 @@ foreach domain {link fab} {
 }
 detailed_placement
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the registers. Their clock pins are taken off the root nets
-# here and hung on the nearest leaf of the register tree afterwards.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend sram_clocks [list $iterm [$net getName]]
-    $iterm disconnect
-  }
-}
-puts "CTS SRAM clock pins taken off their roots: [llength $sram_clocks]"
-
 # CLOCK TREES
 # SLVT buffers keep the insertion delay within the budget with the
-# controller. The skew limit leaves room for routing within 60 ps.
+# controller. The skew limit leaves room for routing within 60 ps. The SRAM
+# clock pins stay on the root nets: the tree builder clusters them with the
+# registers around them, so they sit at the registers' depth. Taking them
+# off before the tree and feeding each from a leaf's input net afterwards
+# left them 50 to 90 ps later than the registers, through the long wires
+# from the nearest leaves to the pin edges.
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 35 -apply_ndr root_only
 report_cts
-
-# SRAM CLOCK PINS ON THE LEAVES
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the input
-# net of the nearest leaf buffer of its own root. The pin then sits at the
-# depth of the registers. Leaves behind a clock gate are never used. An SRAM
-# clock pin loads 25 fF, as much as a whole leaf, so its buffer is a strong one.
-proc ungated_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return $net }
-    set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]]} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-set root_domain {}
-foreach domain {link fab} {
-  set mux_out [get_pins -of_objects [get_cells u_${domain}_ctl.u_clock_mux_cell] -filter "direction == output"]
-  dict set root_domain [get_full_name [get_nets -of_objects $mux_out]] $domain
-}
-set leaves {link {} fab {}}
-foreach domain {link fab} {
-  set seen {}
-  foreach pin [all_registers -clock ${domain}_occ -clock_pins] {
-    set iterm [$block findITerm [get_full_name $pin]]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set root [ungated_root $net]
-    if {![dict exists $root_domain [$root getName]]} continue
-    set buffer [$driver getInst]
-    set box [$buffer getBBox]
-    dict lappend leaves $domain [list $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  puts "CTS $domain ungated leaf buffers [llength [dict get $leaves $domain]]"
-}
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  set domain [dict get $root_domain $root]
-  # The clock pins sit on the pin edge, west in R0 and east in MY.
-  set box [[$iterm getInst] getBBox]
-  set px [expr {[[$iterm getInst] getOrient] eq "MY" ? [$box xMax] + 2 * $dbu : [$box xMin] - 2 * $dbu}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf [dict get $leaves $domain] {
-    lassign $leaf buffer lx ly
-    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  set feed [[$best findITerm A] getNet]
-  $iterm connect $feed
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pin_name] -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] -buffer_name sram_clock_$index -net_name sram_clock_net_$index
-  puts "CTS $pin_name fed from [$feed getName] beside [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um"
-  incr index
-}
-detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers.
@@ -183,10 +107,12 @@ proc report_clock_figures {stage} {
   foreach mode {func capture} {
     foreach corner {slow fast} {
       puts "CTS $stage clocks in ${mode}_$corner"
+      set_mode $mode
       report_clock_latency -scenes ${mode}_$corner -clocks {link_occ fab_occ}
       report_clock_skew -scenes ${mode}_$corner -clocks {link_occ fab_occ}
     }
   }
+  set_mode func
 }
 report_clock_figures tree
 
@@ -204,8 +130,10 @@ estimate_parasitics -placement
 report_clock_figures repaired
 foreach scene {func_slow func_fast shift_slow shift_fast capture_slow capture_fast} {
   foreach {kind delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
-    puts "CTS $scene $kind worst slack [format %.1f [expr {[$path slack] * 1e12}]] ps"
+    foreach clock {link_occ fab_occ} {
+      set path [lindex [find_timing_paths -scenes $scene -path_group $clock -path_delay $delay -sort_by_slack] 0]
+      puts "CTS $scene $kind $clock worst slack [format %.1f [expr {[$path slack] * 1e12}]] ps"
+    }
   }
 }
 report_tns
@@ -224,3 +152,18 @@ foreach inst [$block getInsts] {
 puts "CTS instances [llength [$block getInsts]], SLVT [format %.1f [expr {100.0 * $slvt / $counted}]]% of $counted cells without taps and macros"
 report_design_area
 save_stage cts
+
+# SINK LATENCY WITHOUT DERATES
+# The skew target is read as the spread of arrivals at register and SRAM
+# clock pins. The derates come off for this report alone, after the save.
+foreach mode {func shift capture} {
+  set_mode $mode
+  unset_timing_derate
+}
+foreach mode {func capture} {
+  foreach corner {slow fast} {
+    puts "CTS sink latency in ${mode}_$corner"
+    set_mode $mode
+    report_clock_latency -scenes ${mode}_$corner -clocks {link_occ fab_occ}
+  }
+}

@@ -48,18 +48,23 @@ proc report_scenes {stage} {
     foreach {kind delay} {setup max hold min} {
       set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
       puts "ROUTE $stage $scene $kind worst slack [format %.1f [expr {[$path slack] * 1e12}]] ps"
+      foreach clock {link_occ fab_occ} {
+        set path [lindex [find_timing_paths -scenes $scene -path_group $clock -path_delay $delay -sort_by_slack] 0]
+        puts "ROUTE $stage $scene $kind $clock worst slack [format %.1f [expr {[$path slack] * 1e12}]] ps"
+      }
     }
   }
   report_tns
 }
 
 # GLOBAL ROUTE
-# M2 and M3 carry the pin access of dense cells and lose most to it. Above
-# them the supply straps already take their tracks: a further cut of 0.15
-# there left 397 tracks of overflow on M4 and M6, 0.05 left 56, and none
-# left 4, all on M2.
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.15
+# M2 and M3 carry the pin access of dense cells, and the supply straps
+# already take their tracks above. A cut of 0.15 on M4 to M7 left 397 tracks
+# of overflow on M4 and M6. With none above M3, cuts from 0.30 to 0.10 on M2
+# left 20 to 5 tracks, all on M2 near the south test pins and at the
+# staging SRAMs' pin edges, where the router still finds free tracks.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4-M7 0.0
 global_route -congestion_report_file $build/route_congestion.rpt -congestion_iterations 100 -verbose
 
@@ -84,6 +89,9 @@ puts "ROUTE antenna violations $antennas"
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route -check_only -output_drc $build/route_drc_check.rpt]
 puts "ROUTE router violations $violations"
+
+# Area before fill, SRAMs included
+report_design_area
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
@@ -117,7 +125,23 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 foreach mode {func capture} {
   foreach corner {slow fast} {
     puts "ROUTE clocks in ${mode}_$corner"
+    set_mode $mode
     report_clock_latency -scenes ${mode}_$corner -clocks {link_occ fab_occ}
     report_clock_skew -scenes ${mode}_$corner -clocks {link_occ fab_occ}
+  }
+}
+
+# SINK LATENCY WITHOUT DERATES
+# The skew target is read as the spread of arrivals at register and SRAM
+# clock pins. The derates come off for this report alone, after the save.
+foreach mode {func shift capture} {
+  set_mode $mode
+  unset_timing_derate
+}
+foreach mode {func capture} {
+  foreach corner {slow fast} {
+    puts "ROUTE sink latency in ${mode}_$corner"
+    set_mode $mode
+    report_clock_latency -scenes ${mode}_$corner -clocks {link_occ fab_occ}
   }
 }

@@ -1,12 +1,21 @@
 Runs
-============  ===========  =========  ========  ========  ========  ====  ========  ===  ==========  =========  =========================
-Run           RTL          Stage      WNS link  WNS fab   TNS       Hold  Overflow  DRC  Cell area   Instances  Record
-============  ===========  =========  ========  ========  ========  ====  ========  ===  ==========  =========  =========================
-place-0692-a  ``2f75a65``  placement  +15.6 ps  +29.3 ps  -55.5 ps  -     -         -    20,663 um2  95,247     ``runs/place-0692-a.rst``
-place-0692-b  ``570068d``  placement  +72.9 ps  +63.0 ps  0         -     -         -    20,820 um2  96,339     ``runs/place-0692-b.rst``
-============  ===========  =========  ========  ========  ========  ====  ========  ===  ==========  =========  =========================
+============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
+Run           RTL          Stage      WNS link  WNS fab   TNS       Hold      Overflow  DRC    Cell area   Instances  Record
+============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
+place-0692-a  ``2f75a65``  placement  +15.6 ps  +29.3 ps  -55.5 ps  -         -         -      20,663 um2  95,247     ``runs/place-0692-a.rst``
+place-0692-b  ``570068d``  placement  +72.9 ps  +63.0 ps  0         -         -         -      20,820 um2  96,339     ``runs/place-0692-b.rst``
+route-0692-a  ``d7cadd4``  routed     +37.4 ps  -         0         +2.2 ps   2         3,291  -           103,276    ``runs/route-0692-a.rst``
+route-0692-b  ``d7cadd4``  routed     +22.1 ps  +54.9 ps  0         +5.6 ps   5         3,354  21,460 um2  103,257    ``runs/route-0692-b.rst``
+============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
 fabric_out_valid. Cell area includes the SRAMs. Hold is left blank until
 hold is repaired behind a clock tree. ``runs/place.png`` is the picture of
 place-0692-b.
+
+The routed runs start from the placed database of ``d7cadd4``, whose
+placement gave link +46.4 ps and fab +57.9 ps with 98,853 instances. Their
+WNS and hold are at SS and FF on extracted wires, the worst of all three
+modes, and route-0692-a gives only the worst setup slack of both domains.
+Overflow is in tracks after repair on the global routes. The instance count
+is the plan's (taps, tree, hold and repair buffers, SRAMs; no fill).
