@@ -9,10 +9,10 @@ KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 CELL_GROUPS  := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 CELL_MODELS  := $(foreach flavour,L SL,$(foreach group,$(CELL_GROUPS) empty,$(OWN_BUILD)/models/cells_$(flavour)_$(group).v))
 
-.PHONY: check-own check-own-cases check-pulse check-pulse-cases
+.PHONY: check-own check-own-cases check-pulse check-pulse-cases check-reset-unknown check-reset-unknown-cases
 
-check-own: check-pulse
-check-own-cases: check-pulse-cases
+check-own: check-pulse check-reset-unknown
+check-own-cases: check-pulse-cases check-reset-unknown-cases
 
 # CELL MODELS
 # The kit models its cells in one threshold flavour only. Copies renamed to
@@ -49,5 +49,31 @@ check-pulse-cases: $(CELL_MODELS)
 	  test $$status -ne 0 || { echo "case $$name passed the pulse bench"; exit 1; }; \
 	  tail -1 $(OWN_BUILD)/pulse/$$name.log | grep -q "^PULSE FAIL" || { echo "case $$name: the bench did not run to the end"; exit 1; }; \
 	  grep -q "ERROR.*PULSE .*$$item" $(OWN_BUILD)/pulse/$$name.log || { echo "case $$name: no failure on $$item"; exit 1; }; \
+	  echo "case $$name fails on $$item as it must"; \
+	done
+
+# CONTROL OUTPUTS AFTER RESET, FOUR-STATE RTL
+# Every reset alone and together, at the specification's minimum length,
+# from unknown flops. Passes only with a zero exit and a last line RESETX PASS.
+RESET_BENCH = tb/own/reset_unknown_tb.sv
+RESET_RUN = $(RTL_SIM_RUN) --top reset_unknown_tb $(RESET_BENCH) $(1) $(SRAM_MODELS) $(CELL_MODELS) > $(2) 2>&1 && status=0 || status=$$?
+check-reset-unknown: $(CELL_MODELS)
+	mkdir -p $(OWN_BUILD)/reset
+	$(call RESET_RUN,$(DESIGN_FILES),$(OWN_BUILD)/reset/reset.log); \
+	grep "RESETX" $(OWN_BUILD)/reset/reset.log; \
+	test $$status -eq 0 && tail -1 $(OWN_BUILD)/reset/reset.log | grep -q "^RESETX PASS"
+
+# Each case rewrites one RTL file, and the bench must fail on the named port.
+RESET_CASES = held_out_valid:rtl/config_regs.sv:fabric_out_valid
+check-reset-unknown-cases: $(CELL_MODELS)
+	mkdir -p $(OWN_BUILD)/reset
+	for entry in $(RESET_CASES); do \
+	  name=$$(echo $$entry | cut -d: -f1); source=$$(echo $$entry | cut -d: -f2); item=$$(echo $$entry | cut -d: -f3); \
+	  CASE_SOURCE=$$source CASE_OUT=$(OWN_BUILD)/reset/$$name.sv tclsh tests/cases/$$name.tcl || { echo "case $$name could not be built"; exit 1; }; \
+	  files=$$(echo " $(DESIGN_FILES) " | sed "s# $$source # $(OWN_BUILD)/reset/$$name.sv #"); \
+	  $(call RESET_RUN,$$files,$(OWN_BUILD)/reset/$$name.log); \
+	  test $$status -ne 0 || { echo "case $$name passed the four-state bench"; exit 1; }; \
+	  tail -1 $(OWN_BUILD)/reset/$$name.log | grep -q "^RESETX FAIL" || { echo "case $$name: the bench did not run to the end"; exit 1; }; \
+	  grep -q "ERROR.*RESETX .*: $$item is" $(OWN_BUILD)/reset/$$name.log || { echo "case $$name: no failure on $$item"; exit 1; }; \
 	  echo "case $$name fails on $$item as it must"; \
 	done

@@ -93,7 +93,7 @@ module controller_pulse_tb;
     realtime widest;
     narrowest = widths.size() ? widths.min()[0] : 0;
     widest    = widths.size() ? widths.max()[0] : 0;
-    $display("PULSE %-28s %-4s %3d pulses, %0.0f to %0.0f ps wide", window, domain, widths.size(), narrowest, widest);
+    $display("PULSE %s %s: %0d pulses, %0.0f to %0.0f ps wide", window, domain, widths.size(), narrowest, widest);
     if (unknowns != 0) begin
       fail($sformatf("%s %s: output unknown %0d times", window, domain, unknowns));
     end
