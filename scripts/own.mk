@@ -9,20 +9,22 @@ KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 CELL_GROUPS  := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 CELL_MODELS  := $(foreach flavour,L SL,$(foreach group,$(CELL_GROUPS) empty,$(OWN_BUILD)/models/cells_$(flavour)_$(group).v))
 
-.PHONY: check-own check-own-cases check-pulse check-pulse-cases check-reset-unknown check-reset-unknown-cases
+.PHONY: check-own check-own-cases check-pulse check-pulse-cases check-reset-unknown check-reset-unknown-cases check-scan check-scan-cases
 
-check-own: check-pulse check-reset-unknown
-check-own-cases: check-pulse-cases check-reset-unknown-cases
+check-own: check-pulse check-reset-unknown check-scan
+check-own-cases: check-pulse-cases check-reset-unknown-cases check-scan-cases
 
 # CELL MODELS
 # The kit models its cells in one threshold flavour only. Copies renamed to
-# the block's flavours (L and SL) are made in the build folder.
+# the block's flavours (L and SL) are made in the build folder. Their flops
+# and latches get 10 ps from clock to output, so that in a netlist without
+# delays no flop behind a deeper clock branch takes its neighbour's new value.
 $(OWN_BUILD)/models/cells_%.v: $(wildcard $(KIT_MODELS)/*.v)
 	mkdir -p $(@D)
 	flavour=$$(echo $* | cut -d_ -f1); group=$$(echo $* | cut -d_ -f2-); \
 	source=$(KIT_MODELS)/asap7sc7p5t_$$group.v; \
 	test "$$group" = empty && source=$(KIT_MODELS)/empty.v; \
-	sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$source > $@
+	sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e 's/\tbuf (\(QN\?\), int_fwire/\tbuf #0.01 (\1, int_fwire/' $$source > $@
 
 # CONTROLLER PULSES ON THE NETLIST
 # Pulse widths and counts at both controllers' outputs in func, shift and
@@ -39,7 +41,7 @@ check-pulse: $(CELL_MODELS)
 
 # Each case damages one controller in the netlist, and the bench must fail
 # on the named window.
-PULSE_CASES = open_pulse_gate:capture.0.link.trigger.link stuck_scan_select:shift.fab latchless_pulse_gate:pulse.[0-9]*.is.0.ps.wide
+PULSE_CASES = open_pulse_gate:capture.0.link.trigger.link stuck_scan_select:shift.fab latchless_pulse_gate:pulse.[0-9]*.is.[0-9]*.ps.wide.where.346
 check-pulse-cases: $(CELL_MODELS)
 	mkdir -p $(OWN_BUILD)/pulse
 	for entry in $(PULSE_CASES); do \
@@ -77,3 +79,36 @@ check-reset-unknown-cases: $(CELL_MODELS)
 	  grep -q "ERROR.*RESETX .*: $$item is" $(OWN_BUILD)/reset/$$name.log || { echo "case $$name: no failure on $$item"; exit 1; }; \
 	  echo "case $$name fails on $$item as it must"; \
 	done
+
+# SCAN SHIFT THROUGH EVERY CHAIN ON THE NETLIST
+# The chain table gives each chain's length and polarity, traced from
+# scan_in to scan_out. The bench shifts a random pattern through all 32
+# chains at once and passes only with a last line SCAN PASS.
+SCAN_BENCH = tb/own/scan_shift_tb.sv
+SCAN_TABLE_RUN = SCAN_NETLIST=$(1) SCAN_TABLE=$(2) $(VIEW_RUN) scripts/scan_chains.tcl > $(2).log 2>&1 && status=0 || status=$$?; grep "^SCAN" $(2).log; test $$status -eq 0
+SCAN_RUN = $(NETLIST_SIM_RUN) --top scan_shift_tb $(SCAN_BENCH) $(1) $(CELL_MODELS) $(SRAM_MODELS) +chains=$(2) > $(3) 2>&1 && status=0 || status=$$?
+check-scan: $(CELL_MODELS)
+	mkdir -p $(OWN_BUILD)/scan
+	@echo "scan shift on $(OWN_NETLIST)"
+	test -f $(OWN_NETLIST)
+	$(call SCAN_TABLE_RUN,$(OWN_NETLIST),$(OWN_BUILD)/scan/chains.txt)
+	$(call SCAN_RUN,$(OWN_NETLIST),$(OWN_BUILD)/scan/chains.txt,$(OWN_BUILD)/scan/scan.log); \
+	grep "SCAN" $(OWN_BUILD)/scan/scan.log; \
+	test $$status -eq 0 && tail -1 $(OWN_BUILD)/scan/scan.log | grep -q "^SCAN PASS"
+
+# One case damages the netlist, whose table still reads whole, and one the
+# table of the sound netlist. The bench must fail on the named failure.
+check-scan-cases: check-scan
+	CASE_NETLIST=$(OWN_NETLIST) CASE_OUT=$(OWN_BUILD)/scan/scan_enable_cut.v tclsh tests/cases/scan_enable_cut.tcl
+	$(call SCAN_TABLE_RUN,$(OWN_BUILD)/scan/scan_enable_cut.v,$(OWN_BUILD)/scan/scan_enable_cut.txt)
+	$(call SCAN_RUN,$(OWN_BUILD)/scan/scan_enable_cut.v,$(OWN_BUILD)/scan/scan_enable_cut.txt,$(OWN_BUILD)/scan/scan_enable_cut.log); \
+	test $$status -ne 0 || { echo "case scan_enable_cut passed the shift bench"; exit 1; }; \
+	tail -1 $(OWN_BUILD)/scan/scan_enable_cut.log | grep -q "^SCAN FAIL" || { echo "case scan_enable_cut: the bench did not run to the end"; exit 1; }; \
+	grep -q "ERROR.*SCAN chain [0-9]*: the pattern never arrives" $(OWN_BUILD)/scan/scan_enable_cut.log || { echo "case scan_enable_cut: no chain failed"; exit 1; }; \
+	echo "case scan_enable_cut fails on $$(grep -o 'SCAN chain [0-9]*: the pattern never arrives' $(OWN_BUILD)/scan/scan_enable_cut.log | head -1) as it must"
+	CASE_TABLE=$(OWN_BUILD)/scan/chains.txt CASE_OUT=$(OWN_BUILD)/scan/short_chain_table.txt tclsh tests/cases/short_chain_table.tcl
+	$(call SCAN_RUN,$(OWN_NETLIST),$(OWN_BUILD)/scan/short_chain_table.txt,$(OWN_BUILD)/scan/short_chain_table.log); \
+	test $$status -ne 0 || { echo "case short_chain_table passed the shift bench"; exit 1; }; \
+	tail -1 $(OWN_BUILD)/scan/short_chain_table.log | grep -q "^SCAN FAIL" || { echo "case short_chain_table: the bench did not run to the end"; exit 1; }; \
+	grep -q "ERROR.*SCAN chain 3: arrives after" $(OWN_BUILD)/scan/short_chain_table.log || { echo "case short_chain_table: no failure on chain 3"; exit 1; }; \
+	echo "case short_chain_table fails on chain 3 as it must"

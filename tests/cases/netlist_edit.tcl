@@ -17,6 +17,15 @@ proc instance_range {name} {
   list $start $end
 }
 
+# Name of the instance of a matching cell at a given place in the netlist.
+proc nth_instance {master_pattern index} {
+  global netlist
+  set names [regexp -all -inline -line "^\\s+$master_pattern\\s+(\\S+)" $netlist]
+  set name [lindex $names [expr {2 * $index + 1}]]
+  if {$name eq ""} { error "fewer than [expr {$index + 1}] instances of $master_pattern" }
+  string trimleft $name "\\"
+}
+
 # Ties one pin of an instance to a constant.
 proc tie_pin {name pin value} {
   global netlist
