@@ -246,6 +246,16 @@ package fctx_ref_pkg;
       endcase
     endfunction
 
+    // An application tag one bit away from the escape value is checked as usual.
+    function void near_escape_tag(int sector, int bit_index);
+      int tuple_base = sector * source_sector_bytes() + data_bytes();
+      logic [15:0] value = 16'hFFFF ^ (16'h0001 << bit_index);
+      if (16'(app_tag) == value)
+        value = 16'hFFFF ^ (16'h0001 << ((bit_index + 1) % 16));
+      source[tuple_base + 2] = value[15:8];
+      source[tuple_base + 3] = value[7:0];
+    endfunction
+
     function int checks_failed(int sector);
       byte unsigned expected [8];
       int base = sector * source_sector_bytes() + data_bytes();

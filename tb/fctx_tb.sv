@@ -128,6 +128,7 @@ module fctx_tb;
     longint reset_hit_link_cycle;
     longint last_request_fab_cycle;
     int closed_generation;
+    bit confirm_checked;         // EXCHANGE read back after its final message
   endclass
 
   // HOST READ
@@ -146,6 +147,7 @@ module fctx_tb;
     bit held;
     bit stale;
     int limit;                   // beats that may be sent for now
+    int overrun;                 // bytes past its frame request's end
     longint ready_cycle;
   endclass
 
@@ -186,6 +188,8 @@ module fctx_tb;
   int ready_percent [4];
   int ready_accumulator [4];
   int out_ready_percent;
+  bit out_stalls;                // fabric_out_ready also low for long stretches
+  int out_stall_left;
 
   // RESET STATE
   int fab_reset_epoch;
@@ -239,6 +243,7 @@ module fctx_tb;
   bit dma_hold_stale;
   int dma_round_robin;
   bit dma_pair_engine;            // interleave only the two slots of one engine
+  int dma_overrun_percent;       // reads that run past their request's end
   int request_busy [16];         // request id to undelivered read count
   bench_exchange request_owner [16];
   int request_frame [16];         // frame index of the last request per id
@@ -294,6 +299,14 @@ module fctx_tb;
   int traffic_sectors_512;
   int traffic_sectors_4k;
   int traffic_misalign;
+  int traffic_mode_shift;
+
+  // CAPTURE STATE
+  bit capture_request;           // the link loop enters capture mode at its next edge
+  bit capture_exit;              // the link loop leaves capture mode at its next edge
+  bit capture_on;
+  int capture_moves [4];         // output words taken at capture pulses
+  bit fabric_pause;              // no fabric handshake while the fab clock may be gated
 
   // CLOCKS
   initial begin
@@ -442,6 +455,7 @@ module fctx_tb;
     exchange.reset_hit_link_cycle = 0;
     exchange.last_request_fab_cycle = 0;
     exchange.closed_generation = 0;
+    exchange.confirm_checked = 0;
     return exchange;
   endfunction
 
@@ -700,7 +714,8 @@ module fctx_tb;
     end
   endfunction
 
-  function automatic void dma_add_read(bench_exchange exchange, int request_index, int request_id, int offset, int length);
+  function automatic void dma_add_read(bench_exchange exchange, int request_index, int request_id, int offset, int length,
+                                       int overrun);
     host_read read = new;
     read.exchange = exchange;
     read.request_index = request_index;
@@ -708,7 +723,8 @@ module fctx_tb;
     read.offset = offset;
     read.length = length;
     read.lane = (exchange.host_base + offset) % 32;
-    read.beats = (read.lane + length + 31) / 32;
+    read.overrun = overrun;
+    read.beats = (read.lane + length + overrun + 31) / 32;
     read.tag = -1;
     read.next = 0;
     read.tag_sent = 0;
@@ -735,11 +751,18 @@ module fctx_tb;
       pieces = 1 + ($urandom % 3);
     for (int piece = 0; piece < pieces; piece++) begin
       int part = remaining;
+      int overrun = 0;
       if (piece < pieces - 1)
         part = 1 + ($urandom % (remaining - (pieces - piece - 1)));
       if (piece < pieces - 1 && part > remaining / 2 + 1)
         part = remaining / 2 + 1;
-      dma_add_read(exchange, request_index, request_id, start, part);
+      // The bytes past the end share the beat of the request's last byte.
+      if (piece == pieces - 1 && ($urandom % 100) < dma_overrun_percent) begin
+        int end_lane = (exchange.host_base + start + part) % 32;
+        if (end_lane != 0)
+          overrun = 1 + ($urandom % ((32 - end_lane) < 4 ? (32 - end_lane) : 4));
+      end
+      dma_add_read(exchange, request_index, request_id, start, part, overrun);
       start += part;
       remaining -= part;
     end
@@ -779,6 +802,8 @@ module fctx_tb;
     for (int lane = 0; lane < 32; lane++) begin
       int position = 32 * beat + lane - read.lane;
       if (position >= 0 && position < read.length)
+        value[8 * lane +: 8] = read.exchange.source[read.offset + position];
+      else if (position >= 0 && position < read.length + read.overrun && read.offset + position < read.exchange.source.size())
         value[8 * lane +: 8] = read.exchange.source[read.offset + position];
       else
         value[8 * lane +: 8] = 8'($urandom);
@@ -827,7 +852,9 @@ module fctx_tb;
       logic [63:0] entry = 64'd0;
       entry[31:0] = read.offset;
       entry[36:32] = 5'(read.lane);
-      entry[49:37] = 13'(read.length);
+      entry[49:37] = 13'(read.length + read.overrun);
+      if (read.overrun > 0)
+        expect_error(1, read.tag, 1);
       entry[63:56] = 8'(read.exchange.number);
       beat.kind = 2'd1;
       beat.beat = 7'd0;
@@ -946,6 +973,17 @@ module fctx_tb;
         if (stat_window)
           window_valid++;
       end
+      if (fabric_pause) begin
+        fabric_in_valid = 1'b0;
+        fabric_out_ready = 1'b0;
+        #1ps;
+        sample_in_valid = 1'b0;
+        sample_in_ready = fabric_in_ready;
+        sample_out_valid = fabric_out_valid;
+        sample_out_data = fabric_out_data;
+        sample_out_ready = 1'b0;
+        continue;
+      end
       if (current_beat == null || accepted) begin
         current_beat = null;
         if (!(reset_low_at_edge && config_queue.size() > 0 && config_queue[0].setup != null))
@@ -971,6 +1009,14 @@ module fctx_tb;
         fabric_in_data = 256'd0;
       end
       fabric_out_ready = (($urandom % 100) < out_ready_percent) ? 1'b1 : 1'b0;
+      if (out_stalls) begin
+        if (out_stall_left == 0 && ($urandom % 40) == 0)
+          out_stall_left = 30 + $urandom % 90;
+        if (out_stall_left > 0) begin
+          out_stall_left--;
+          fabric_out_ready = 1'b0;
+        end
+      end
       #1ps;
       sample_in_valid = fabric_in_valid;
       sample_in_ready = fabric_in_ready;
@@ -1203,6 +1249,53 @@ module fctx_tb;
   always @(negedge link_rst_n)
     link_rst_fall_time = $realtime;
 
+  // CAPTURE MODE
+  // The link clock is high here, so the pulse gate closes from the next edge
+  // on. tx_ready stays high, and a word counts as taken when the outputs move.
+  task automatic capture_enter();
+    capture_request = 0;
+    for (int port = 0; port < 4; port++) begin
+      if (tx_credit[port] === 1'b1) begin
+        credit_due[port].push_front(link_cycle);
+        sink_outstanding[port]++;
+      end
+      tx_ready[port] = 1'b1;
+      tx_credit[port] = 1'b0;
+      credit_pulsed[port] = 0;
+      capture_moves[port] = 0;
+    end
+    test_mode = 1'b1;
+    #1ps;
+    for (int port = 0; port < 4; port++) begin
+      sample_tx_valid[port] = tx_valid[port];
+      sample_tx_data[port] = tx_data[port];
+      sample_tx_ctrl[port] = tx_ctrl[port];
+      sample_tx_ready[port] = 1'b1;
+    end
+    capture_on = 1;
+  endtask
+
+  task automatic capture_step();
+    for (int port = 0; port < 4; port++) begin
+      if (tx_valid[port] !== sample_tx_valid[port] || tx_data[port] !== sample_tx_data[port]
+          || tx_ctrl[port] !== sample_tx_ctrl[port]) begin
+        capture_moves[port]++;
+        if (sample_tx_valid[port] === 1'b1)
+          sink_word(port, sample_tx_data[port], sample_tx_ctrl[port]);
+        else
+          fail($sformatf("port %0d: outputs changed at a capture pulse with tx_valid low", port));
+        sample_tx_valid[port] = tx_valid[port];
+        sample_tx_data[port] = tx_data[port];
+        sample_tx_ctrl[port] = tx_ctrl[port];
+      end
+    end
+    if (capture_exit) begin
+      capture_exit = 0;
+      test_mode = 1'b0;
+      capture_on = 0;
+    end
+  endtask
+
   // LINK LOOP
   initial begin : link_loop
     logic reset_low_at_edge;
@@ -1213,6 +1306,10 @@ module fctx_tb;
       reset_low_at_edge = (link_rst_n !== 1'b1) && (link_rst_fall_time != $realtime);
       #(link_period_ps / 10 * 1ps);
       link_cycle++;
+      if (capture_on) begin
+        capture_step();
+        continue;
+      end
       for (int port = 0; port < 4; port++) begin
         if (reset_low_at_edge) begin
           if (sink_in_frame[port]) begin
@@ -1243,6 +1340,10 @@ module fctx_tb;
           credit_pulsed[port] = 0;
         end
         tx_ready[port] = next_ready(port);
+      end
+      if (capture_request) begin
+        capture_enter();
+        continue;
       end
       #1ps;
       for (int port = 0; port < 4; port++) begin
@@ -1366,6 +1467,10 @@ module fctx_tb;
       mode = $urandom % 4;
       sector_4k = $urandom % 2;
     end
+    if (traffic_profile == 4) begin
+      mode = $urandom % 4;
+      sector_4k = 0;
+    end
     sectors = sector_4k ? traffic_sectors_4k : traffic_sectors_512;
     if (traffic_profile >= 2)
       sectors = 1 + ($urandom % sectors);
@@ -1390,8 +1495,22 @@ module fctx_tb;
             bench_exchange exchange;
             traffic_choice(traffic_counter + port, mode, sector_4k, sectors);
             exchange = make_exchange(port, mode, sector_4k, sectors, traffic_misalign >= 0 ? traffic_misalign : 1 + $urandom % 31);
-            if (traffic_profile == 3 && (mode == PI_PASS || mode == PI_STRIP) && ($urandom % 3) == 0)
-              exchange.corrupt_sector($urandom % sectors, $urandom % 4);
+            // The fourth profile sets the mode by exchange number, and every verify mode fails.
+            if (traffic_profile == 4) begin
+              mode = (exchange.number + traffic_mode_shift) % 4;
+              exchange.pi_mode = mode;
+              exchange.generate_source();
+            end
+            if (traffic_profile >= 3 && (mode == PI_PASS || mode == PI_STRIP)
+                && (traffic_profile == 4 || ($urandom % 3) == 0)) begin
+              int kind = $urandom % 5;
+              if (traffic_profile == 4 && kind == 3)
+                kind = 4;
+              if (kind == 4)
+                exchange.near_escape_tag($urandom % sectors, $urandom % 16);
+              else
+                exchange.corrupt_sector($urandom % sectors, kind);
+            end
             start_exchange(exchange);
             traffic_created_bytes += exchange.source_length();
             traffic_counter++;
@@ -1555,6 +1674,8 @@ module fctx_tb;
       request_owner[index] = null;
     end
     out_ready_percent = 100;
+    out_stalls = 0;
+    out_stall_left = 0;
     next_uid = 1;
     next_number = 0;
     drain_generation = 1;
@@ -1571,6 +1692,7 @@ module fctx_tb;
     dma_hold_stale = 0;
     dma_round_robin = 0;
     dma_pair_engine = 0;
+    dma_overrun_percent = 0;
     stale_beats_after_flush = 0;
     stale_counting = 0;
     fab_reset_epoch = 0;
@@ -1625,6 +1747,7 @@ module fctx_tb;
     traffic_sectors_512 = 16;
     traffic_sectors_4k = 2;
     traffic_misalign = -1;
+    traffic_mode_shift = 0;
     fabric_in_valid = 1'b0;
     fabric_in_kind = 2'd0;
     fabric_in_tag = 8'd0;
@@ -1636,6 +1759,10 @@ module fctx_tb;
     test_mode = 1'b0;
     test_capture_link = 1'b0;
     test_capture_fab = 1'b0;
+    capture_request = 0;
+    capture_exit = 0;
+    capture_on = 0;
+    fabric_pause = 0;
   endtask
 
   // Both resets from power-up, released in random order.
@@ -1710,10 +1837,32 @@ module fctx_tb;
     register_write(addr_port_credit(port), 64'(credit));
   endfunction
 
+  // Every final message taken by the bench has been confirmed (EXCHANGE bit 1 reads zero).
+  task automatic check_confirmed(string label);
+    int cookies [$];
+    bench_exchange owners [$];
+    logic [63:0] value;
+    foreach (all_exchanges[index]) begin
+      bench_exchange exchange = all_exchanges[index];
+      if (exchange.final_count > 0 && !exchange.link_killed && !exchange.confirm_checked) begin
+        exchange.confirm_checked = 1;
+        cookies.push_back(register_read_start(addr_exchange(exchange.number)));
+        owners.push_back(exchange);
+      end
+    end
+    foreach (cookies[index]) begin
+      register_read_wait(cookies[index], value);
+      if (value[1:0] !== 2'b00)
+        fail($sformatf("%s: exchange %0d reads EXCHANGE %0d after its final message was taken", label,
+                       owners[index].number, value[1:0]));
+    end
+  endtask
+
   task automatic finish_phase(string label, bit check_sent);
     drain(25000, label);
     check_exchange_ends(label);
     check_credit(label, check_sent);
+    check_confirmed(label);
   endtask
 
   task automatic wait_final(bench_exchange exchange, int limit_cycles, string label);
@@ -1867,6 +2016,19 @@ module fctx_tb;
     group.push_back(exchange);
     start_exchange(exchange);
     finish_phase("pi_error stop", 0);
+    group.delete();
+
+    // application tags one bit away from the escape value
+    for (int port = 0; port < 4; port++) begin
+      exchange = make_exchange(port, port % 2 ? PI_STRIP : PI_PASS, 0, 6, 4 * port + 3);
+      exchange.near_escape_tag(1 + port, 3);
+      group.push_back(exchange);
+      start_exchange(exchange);
+    end
+    foreach (group[index])
+      if (group[index].fail_checks != 2)
+        fail("pi_error: model failure plan of the near-escape group is wrong");
+    finish_phase("pi_error near escape", 0);
 
     // random failures under traffic
     traffic_per_port = 2;
@@ -1915,6 +2077,7 @@ module fctx_tb;
   task automatic test_unaligned();
     power_up(2048, 8);
     dma_split = 1;
+    dma_overrun_percent = 30;
     dma_interleave = 4;
     traffic_per_port = 2;
     traffic_sectors_512 = 8;
@@ -2234,6 +2397,80 @@ module fctx_tb;
       fail($sformatf("review: EXCHANGE reads %0d after the final message was taken", value[1:0]));
   endtask
 
+  // (f) Capture mode gives exactly two link_clk pulses per trigger and none without one.
+  task automatic review_capture();
+    bench_exchange exchange;
+    int port = 2;
+    longint limit;
+    quiet_configuration();
+    exchange = make_exchange(port, PI_INSERT, 0, 12, 5);
+    start_exchange(exchange);
+    limit = fab_cycle + 40000;
+    while (!(sink_in_frame[port] && sink_words[port].size() >= 30 && exchange.wire_frames == 1) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (fab_cycle >= limit) begin
+      fail("review (f): the second frame never reached its thirtieth word");
+      return;
+    end
+    fabric_pause = 1;
+    wait_fab_cycles(3);
+    capture_request = 1;
+    while (!capture_on)
+      @(posedge link_clk);
+    repeat (16) @(posedge link_clk);
+    if (capture_moves[port] != 0)
+      fail($sformatf("review (f): port %0d took %0d words in capture mode before any trigger", port, capture_moves[port]));
+    for (int trigger = 1; trigger <= 3; trigger++) begin
+      @(negedge link_clk);
+      #((link_period_ps / 7) * 1ps);
+      test_capture_link = 1'b1;
+      repeat (8) @(posedge link_clk);
+      test_capture_link = 1'b0;
+      repeat (12) @(posedge link_clk);
+      if (capture_moves[port] != 2 * trigger)
+        fail($sformatf("review (f): port %0d took %0d words after %0d capture triggers, expected %0d", port,
+                       capture_moves[port], trigger, 2 * trigger));
+    end
+    for (int other = 0; other < 4; other++)
+      if (other != port && capture_moves[other] != 0)
+        fail($sformatf("review (f): idle port %0d moved in capture mode", other));
+    capture_exit = 1;
+    while (capture_on)
+      @(posedge link_clk);
+    wait_fab_cycles(2);
+    fabric_pause = 0;
+    finish_phase("review (f)", 0);
+  endtask
+
+  // (g) Short exchanges through all 256 exchange numbers, with messages held back by fabric_out_ready.
+  task automatic review_many_exchanges();
+    quiet_configuration();
+    traffic_profile = 4;
+    traffic_per_port = 3;
+    traffic_sectors_512 = 1;
+    traffic_misalign = -1;
+    dma_latency = 32;
+    out_ready_percent = 70;
+    out_stalls = 1;
+    for (int round = 0; round < 2; round++) begin
+      int target = next_uid + 140;
+      longint limit = fab_cycle + 200000;
+      traffic_mode_shift = round;
+      traffic_budget_bytes = 64'h7FFF_FFFF_FFFF;
+      traffic_on = 1;
+      traffic_hold = 0;
+      while (next_uid < target && fab_cycle < limit)
+        @(posedge fab_clk);
+      traffic_hold = 1;
+      if (next_uid < target)
+        fail($sformatf("review (g): only %0d of 140 exchanges started", 140 - (target - next_uid)));
+      finish_phase($sformatf("review (g) round %0d", round), 0);
+    end
+    out_ready_percent = 100;
+    out_stalls = 0;
+    traffic_on = 0;
+  endtask
+
   task automatic test_review();
     power_up(2048, 6);
     dma_latency = 64;
@@ -2243,6 +2480,8 @@ module fctx_tb;
     review_reset_credit();
     review_strip_gap();
     review_final_across_reset();
+    review_capture();
+    review_many_exchanges();
   endtask
 
   task automatic run_test(string name);
