@@ -9,10 +9,10 @@ KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 CELL_GROUPS  := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 CELL_MODELS  := $(foreach flavour,L SL,$(foreach group,$(CELL_GROUPS) empty,$(OWN_BUILD)/models/cells_$(flavour)_$(group).v))
 
-.PHONY: check-own check-own-cases check-pulse check-pulse-cases check-reset-unknown check-reset-unknown-cases check-scan check-scan-cases
+.PHONY: check-own check-own-cases check-pulse check-pulse-cases check-reset-unknown check-reset-unknown-cases check-scan check-scan-cases check-clocks check-clocks-cases
 
-check-own: check-pulse check-reset-unknown check-scan
-check-own-cases: check-pulse-cases check-reset-unknown-cases check-scan-cases
+check-own: check-pulse check-reset-unknown check-scan check-clocks
+check-own-cases: check-pulse-cases check-reset-unknown-cases check-scan-cases check-clocks-cases
 
 # CELL MODELS
 # The kit models its cells in one threshold flavour only. Copies renamed to
@@ -112,3 +112,48 @@ check-scan-cases: check-scan
 	tail -1 $(OWN_BUILD)/scan/short_chain_table.log | grep -q "^SCAN FAIL" || { echo "case short_chain_table: the bench did not run to the end"; exit 1; }; \
 	grep -q "ERROR.*SCAN chain 3: arrives after" $(OWN_BUILD)/scan/short_chain_table.log || { echo "case short_chain_table: no failure on chain 3"; exit 1; }; \
 	echo "case short_chain_table fails on chain 3 as it must"
+
+# CLOCK FIGURES ON THE ROUTED LAYOUT
+# Skew and insertion delay per domain in func and capture at the slow and
+# fast corners, the SLVT share and, where the constraints limit it, the
+# clock-path slew. The wires are extracted once, and each mode and corner
+# runs in a session of its own, since a generated clock's latency mixes
+# corners within one. Each run passes only with a zero exit and a last line
+# with no failures.
+CLOCK_DEF   ?= $(BUILD)/route.def
+CLOCK_CASES  = func:slow capture:slow func:fast capture:fast
+CLOCK_RUN = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_CORNER=$(4) CLOCK_CONSTRAINTS=constraints CLOCK_WORK=$(OWN_BUILD)/clock \
+	$(VIEW_RUN) -threads 1 scripts/clock_figures.tcl > $(5) 2>&1 && status=0 || status=$$?; \
+	grep "^CLOCK" $(5) || true; test $$status -eq 0 && tail -1 $(5) | grep -q "^CLOCK finished with 0 failures"
+$(OWN_BUILD)/clock/route.spef: $(CLOCK_DEF) scripts/clock_parasitics.tcl
+	mkdir -p $(@D)
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$@.new $(VIEW_RUN) -threads $(OWN_THREADS) scripts/clock_parasitics.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	mv $@.new $@
+
+check-clocks: $(OWN_BUILD)/clock/route.spef
+	@echo "clock figures on $(CLOCK_DEF)"
+	for entry in $(CLOCK_CASES); do \
+	  mode=$${entry%%:*}; corner=$${entry##*:}; \
+	  ( $(call CLOCK_RUN,$(CLOCK_DEF),$(OWN_BUILD)/clock/route.spef,$$mode,$$corner,$(OWN_BUILD)/clock/$${mode}_$${corner}.log) ) > $(OWN_BUILD)/clock/$${mode}_$${corner}.out 2>&1 & \
+	done; \
+	wait; \
+	failed=""; \
+	for entry in $(CLOCK_CASES); do \
+	  mode=$${entry%%:*}; corner=$${entry##*:}; \
+	  grep "^CLOCK" $(OWN_BUILD)/clock/$${mode}_$${corner}.log || echo "CLOCK $$mode $$corner wrote nothing"; \
+	  tail -1 $(OWN_BUILD)/clock/$${mode}_$${corner}.log | grep -q "^CLOCK finished with 0 failures" || failed="$$failed $${mode}_$${corner}"; \
+	done; \
+	test -z "$$failed" || { echo "CLOCK FAIL in$$failed"; exit 1; }
+
+# One case slows one leaf buffer of the link tree, and one
+# gives parasitics without a single net. Each runs in func at the slow
+# corner and must fail on the named figure.
+check-clocks-cases: $(OWN_BUILD)/clock/route.spef
+	CASE_DIR=$(CURDIR)/tests/cases CASE_DEF=$(CLOCK_DEF) CASE_OUT=$(OWN_BUILD)/clock/slow_clock_leaf.def $(VIEW_RUN) tests/cases/slow_clock_leaf.tcl > $(OWN_BUILD)/clock/slow_clock_leaf.make.log 2>&1 || { echo "case slow_clock_leaf could not be built"; exit 1; }
+	$(call CLOCK_RUN,$(OWN_BUILD)/clock/slow_clock_leaf.def,$(OWN_BUILD)/clock/route.spef,func,slow,$(OWN_BUILD)/clock/slow_clock_leaf.log) && { echo "case slow_clock_leaf passed the clock figures"; exit 1; } || true
+	grep -q "^CLOCK finished with [1-9]" $(OWN_BUILD)/clock/slow_clock_leaf.log || { echo "case slow_clock_leaf: the script did not run to the end"; exit 1; }
+	grep -q "^CLOCK func slow link_occ skew *FAIL" $(OWN_BUILD)/clock/slow_clock_leaf.log || { echo "case slow_clock_leaf: no failure on link_occ skew"; exit 1; }
+	@echo "case slow_clock_leaf fails on link_occ skew as it must"
+	$(call CLOCK_RUN,$(CLOCK_DEF),tests/cases/empty_parasitics.spef,func,slow,$(OWN_BUILD)/clock/empty_parasitics.log) && { echo "case empty_parasitics passed the clock figures"; exit 1; } || true
+	grep -Eq "^CLOCK cannot (read|use) the parasitics" $(OWN_BUILD)/clock/empty_parasitics.log || { echo "case empty_parasitics: no failure on the parasitics"; exit 1; }
+	@echo "case empty_parasitics fails on the parasitics as it must"
