@@ -145,6 +145,14 @@ until the reset ends, and the beats behind it wait too.
 asserts.
 A message taken at that edge counts as sent.
 
+In capture mode (``test_mode`` high, ``scan_en`` low) each clock controller
+passes exactly two pulses of its parent clock after a rising edge of its
+trigger, and none otherwise.
+A trigger edge that arrives before both pulses have passed is ignored, so the
+tester spaces its triggers by at least three parent cycles after
+synchronization.
+In shift mode (``scan_en`` high) both domains take scan_clk.
+
 Fabric link, inbound
 --------------------
 
