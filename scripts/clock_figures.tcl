@@ -208,7 +208,9 @@ set slew_limit ""
 foreach file [glob $constraints/*.sdc] {
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path} $line -> value]} { set slew_limit $value }
+    if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+      if {![regexp {\s([0-9]+(\.[0-9]+)?)(\s|$)} $line -> slew_limit]} { cannot "read the clock-path slew limit" $line }
+    }
   }
   close $handle
 }

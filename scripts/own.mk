@@ -122,7 +122,7 @@ check-scan-cases: check-scan
 # with no failures.
 CLOCK_DEF   ?= $(BUILD)/route.def
 CLOCK_CASES  = func:slow capture:slow func:fast capture:fast
-CLOCK_RUN = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_CORNER=$(4) CLOCK_CONSTRAINTS=constraints CLOCK_WORK=$(OWN_BUILD)/clock \
+CLOCK_RUN = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_CORNER=$(4) CLOCK_CONSTRAINTS=$(or $(6),constraints) CLOCK_WORK=$(OWN_BUILD)/clock \
 	$(VIEW_RUN) -threads 1 scripts/clock_figures.tcl > $(5) 2>&1 && status=0 || status=$$?; \
 	grep "^CLOCK" $(5) || true; test $$status -eq 0 && tail -1 $(5) | grep -q "^CLOCK finished with 0 failures"
 $(OWN_BUILD)/clock/route.spef: $(CLOCK_DEF) scripts/clock_parasitics.tcl
@@ -145,9 +145,10 @@ check-clocks: $(OWN_BUILD)/clock/route.spef
 	done; \
 	test -z "$$failed" || { echo "CLOCK FAIL in$$failed"; exit 1; }
 
-# One case slows one leaf buffer of the link tree, and one
-# gives parasitics without a single net. Each runs in func at the slow
-# corner and must fail on the named figure.
+# One case slows one leaf buffer of the link tree, one gives parasitics
+# without a single net, and one limits the clock-path slew below what any
+# clock pin has. Each runs in func at the slow corner and must fail on the
+# named figure.
 check-clocks-cases: $(OWN_BUILD)/clock/route.spef
 	CASE_DIR=$(CURDIR)/tests/cases CASE_DEF=$(CLOCK_DEF) CASE_OUT=$(OWN_BUILD)/clock/slow_clock_leaf.def $(VIEW_RUN) tests/cases/slow_clock_leaf.tcl > $(OWN_BUILD)/clock/slow_clock_leaf.make.log 2>&1 || { echo "case slow_clock_leaf could not be built"; exit 1; }
 	$(call CLOCK_RUN,$(OWN_BUILD)/clock/slow_clock_leaf.def,$(OWN_BUILD)/clock/route.spef,func,slow,$(OWN_BUILD)/clock/slow_clock_leaf.log) && { echo "case slow_clock_leaf passed the clock figures"; exit 1; } || true
@@ -157,3 +158,8 @@ check-clocks-cases: $(OWN_BUILD)/clock/route.spef
 	$(call CLOCK_RUN,$(CLOCK_DEF),tests/cases/empty_parasitics.spef,func,slow,$(OWN_BUILD)/clock/empty_parasitics.log) && { echo "case empty_parasitics passed the clock figures"; exit 1; } || true
 	grep -Eq "^CLOCK cannot (read|use) the parasitics" $(OWN_BUILD)/clock/empty_parasitics.log || { echo "case empty_parasitics: no failure on the parasitics"; exit 1; }
 	@echo "case empty_parasitics fails on the parasitics as it must"
+	CASE_SOURCE=constraints CASE_OUT=$(OWN_BUILD)/clock/tight_clock_slew tclsh tests/cases/tight_clock_slew.tcl
+	$(call CLOCK_RUN,$(CLOCK_DEF),$(OWN_BUILD)/clock/route.spef,func,slow,$(OWN_BUILD)/clock/tight_clock_slew.log,$(OWN_BUILD)/clock/tight_clock_slew) && { echo "case tight_clock_slew passed the clock figures"; exit 1; } || true
+	grep -q "^CLOCK finished with [1-9]" $(OWN_BUILD)/clock/tight_clock_slew.log || { echo "case tight_clock_slew: the script did not run to the end"; exit 1; }
+	grep -q "^CLOCK func slow clock-path slew *FAIL" $(OWN_BUILD)/clock/tight_clock_slew.log || { echo "case tight_clock_slew: no failure on the clock-path slew"; exit 1; }
+	@echo "case tight_clock_slew fails on the clock-path slew as it must"
