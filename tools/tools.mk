@@ -22,3 +22,6 @@ EQUIV_RUN     = $(EQUIV_TOOL) --config
 
 # versions for tools/README.rst
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(VIEW_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# EQUIVALENCE CHECK
+include tools/equiv.mk
