@@ -132,7 +132,7 @@ signoff: place
 # Lock, design and bench checks, the flow at full size as far as it goes,
 # the early sign-off on the placed DEF and the floorplan and scan check. Every
 # step runs even after a failure, and any failure fails the whole.
-CI_STEPS = function place early check-floorplan check-cases
+CI_STEPS = function place early check-floorplan check-cases equiv
 ci:
 	failed=""; \
 	for step in $(CI_STEPS); do \
@@ -143,7 +143,7 @@ ci:
 	echo "CI PASS"
 
 ci-function:
-	signoff run signoff/fctx.toml --only lock,design,bench --out $(BUILD)/ci-function -j $(THREADS)
+	signoff run signoff/fctx.toml --only lock,design,bench,mutants --out $(BUILD)/ci-function -j $(THREADS)
 ci-place: place
 ci-early: early
 ci-check-floorplan: check-floorplan
