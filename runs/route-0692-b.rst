@@ -91,13 +91,40 @@ between the notch and the FC-1, link_clk and link_rst_n ports, and 72
 elsewhere (M2 end-of-line 26, M1 corner spacing 9, M4 end-of-line 13, a few
 cut spacing and minimum area). The first two come from the staging SRAM's
 view (a signal pin on every M4 track) and from ports that touch the notch.
-Neither can be mended by routing.
+Neither can be mended by routing. A trial that kept the router's vias
+inside the M4 pins (via-in-pin from M4 to M4) ended with the same 3,354
+violations, the same types and places.
+
+A second trial moved the 302 port shapes on the notch's inner edges 0.1 um
+away from the notch before global routing, with the flow otherwise as in
+this run. The router then reported 2,650 violations: none at the notch,
+2,563 at the staging SRAMs' pin edges and 47 elsewhere. The port placement
+should keep that gap.
+
+Sign-off timing
+---------------
+
+We ran the sign-off command's slack check alone on this run's routed DEF,
+with the project's configuration pointed at that DEF in place of the placed
+one. It extracts afresh and times each mode at each corner one at a time.
+All 57 items passed:
+
+=========  ==========  ==========  ==========
+Mode       Setup, SS   Hold, SS    Hold, FF
+=========  ==========  ==========  ==========
+func       +34.9 ps    +23.2 ps    +7.6 ps
+shift      +136.0 ps   +23.2 ps    +7.6 ps
+capture    +34.9 ps    +23.2 ps    +7.6 ps
+=========  ==========  ==========  ==========
+
+Sign-off reads setup 13 ps better and hold 2 ps better than the flow's own
+extraction.
 
 Not run or not judged
 ---------------------
 
-- No full sign-off. The routing, ir, power and DRC checks were not run on
-  this layout.
+- No full sign-off. Only the slack check ran on this layout; the routing,
+  ir, power and DRC checks did not.
 - Shift mode's figures come from the same tree, which carries scan_clk.
 - Insertion and spread are read from the timer, not from a script of the
   project's own.
