@@ -178,7 +178,7 @@ $(BUILD)/final.stamp: FORCE $(BUILD)/route.odb
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(PNR_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
-	grep -h "^CTS" $(BUILD)/cts.log | grep -v " on \| um$$"
+	grep -h "^CTS" $(BUILD)/cts.log
 
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp

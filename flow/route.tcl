@@ -87,8 +87,10 @@ puts "ROUTE antenna violations $antennas"
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route -check_only -output_drc $build/route_drc_check.rpt]
-puts "ROUTE router violations $violations"
+set report [open $build/route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "ROUTE router violations $violations in the router's report"
 
 # Area before fill, SRAMs included
 report_design_area
