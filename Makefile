@@ -1,4 +1,5 @@
 include tools/tools.mk
+include scripts/own.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
@@ -107,13 +108,13 @@ picture: $(BUILD)/place.odb
 bench_key = $(shell python3 -c 'import json; b=json.load(open("design.json")).get("bench") or {}; v=b.get("$(1)") or []; print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
 BENCH_TOP   = $(call bench_key,top)
 BENCH_FILES = $(call bench_key,files)
-bench:
+bench: $(CELL_MODELS)
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	mkdir -p $(BUILD)/bench
 	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BUILD)/bench/runs.txt
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_'); \
-	  $(SIM_RUN) $(DESIGN_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs > $(BUILD)/bench/$$name.log 2>&1 || { tail -20 $(BUILD)/bench/$$name.log; exit 1; }; \
+	  $(SIM_RUN) $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs > $(BUILD)/bench/$$name.log 2>&1 || { tail -20 $(BUILD)/bench/$$name.log; exit 1; }; \
 	  tail -1 $(BUILD)/bench/$$name.log | grep -q "BENCH PASS" || { echo "$$plusargs: no BENCH PASS"; exit 1; }; \
 	  echo "bench $$plusargs: BENCH PASS"; \
 	done < $(BUILD)/bench/runs.txt
@@ -124,9 +125,9 @@ model:
 
 # SIGN-OFF
 # The whole sign-off run on the latest layout, then the project's own checks.
-signoff: place
+signoff: gds
 	signoff run signoff/fctx.toml --out $(BUILD)/signoff
-	$(MAKE) check-floorplan check-cases
+	$(MAKE) check-floorplan check-cases check-own check-own-cases
 
 # CONTINUOUS INTEGRATION
 # Lock, design and bench checks, the flow at full size as far as it goes,
