@@ -40,7 +40,9 @@ Units
 -----
 
 The block is one flat level, ``fctx``.
-Each unit below is one module, with its own file.
+Each unit below is a module of its own, and the larger ones are split into
+sub-modules (for example ``frame_planner`` and ``partial_queue``), each in
+its own file.
 
 .. list-table::
    :header-rows: 1
