@@ -31,7 +31,7 @@ export FLOW_BUILD = $(CURDIR)/$(BUILD)
 export SDC_FILE   = $(CURDIR)/constraints/func.sdc
 export NETLIST_FILE = $(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place ir early check-floorplan check-cases picture bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases tool-versions clean-flow FORCE
+.PHONY: all synth floorplan place ir early check-floorplan check-cases picture bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases check-route check-route-cases tool-versions clean-flow FORCE
 
 all: place
 
@@ -97,6 +97,21 @@ check-cases: $(BUILD)/place.odb
 	  grep -q "^CHECK $$item *FAIL" $(BUILD)/cases/$$name.log || { echo "case $$name: no failure on $$item"; exit 1; }; \
 	  echo "case $$name fails on $$item as it must"; \
 	done
+
+# ROUTING CHECK
+# Router violations and routed slack in every mode and corner, each unless
+# signoff/pending lists it, and the bad logs that must fail it.
+check-route: $(BUILD)/route.odb
+	tclsh scripts/check_route.tcl $(BUILD)/route.log signoff/pending
+
+check-route-cases:
+	mkdir -p $(BUILD)/cases
+	for name in route_violations route_negative_hold; do \
+	  tclsh scripts/check_route.tcl tests/cases/$$name.log /dev/null > $(BUILD)/cases/$$name.log 2>&1 && { echo "case $$name passed the check"; exit 1; }; \
+	  grep -q "^CHECK finished with [1-9]" $(BUILD)/cases/$$name.log || { echo "case $$name: the check did not run to the end"; exit 1; }; \
+	  echo "case $$name fails as it must"; \
+	done
+	tclsh scripts/check_route.tcl tests/cases/route_clean.log /dev/null > $(BUILD)/cases/route_clean.log 2>&1 || { echo "case route_clean failed the check"; exit 1; }
 
 # LAYOUT PICTURE
 picture: $(BUILD)/place.odb
