@@ -12,6 +12,9 @@ module reset_sync (
   logic other_clear;
   logic own_released;
   logic other_released;
+  logic test_mode_n;
+  logic own_held;
+  logic other_held;
 
   assign own_clear   = ~raw_rst_n;
   assign other_clear = ~other_rst_n;
@@ -38,10 +41,30 @@ module reset_sync (
     .q   (other_released)
   );
 
+  // TEST MODE BYPASS
   // In test mode the pins drive the resets directly, so that the tester
   // holds them inactive in shift and capture and the unscanned
-  // synchronizer flops control nothing.
-  assign own_rst        = test_mode ? own_clear : ~own_released;
-  assign other_rst_seen = test_mode ? other_clear : ~other_released;
+  // synchronizer flops control nothing. The muxes are kit cells, because
+  // synthesis otherwise adds a consensus term that joins the raw pin to the
+  // reset in func mode, past the test_mode select.
+  assign test_mode_n  = ~test_mode;
+  assign own_held     = ~own_released;
+  assign other_held   = ~other_released;
+
+  AO22x1_ASAP7_75t_L u_own_mux_cell (
+    .A1 (test_mode),
+    .A2 (own_clear),
+    .B1 (test_mode_n),
+    .B2 (own_held),
+    .Y  (own_rst)
+  );
+
+  AO22x1_ASAP7_75t_L u_other_mux_cell (
+    .A1 (test_mode),
+    .A2 (other_clear),
+    .B1 (test_mode_n),
+    .B2 (other_held),
+    .Y  (other_rst_seen)
+  );
 
 endmodule
