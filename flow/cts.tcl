@@ -80,6 +80,31 @@ foreach domain {link fab} {
 }
 detailed_placement
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own between it and the logic.
+# Clock and constant ports are left out.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+# buffer_ports leaves out inputs that a mode holds by case analysis, and the
+# resets and capture triggers still switch in func. Setup repair would take
+# their buffers out again on the bounded paths, so these stay untouched.
+foreach port {link_rst_n fab_rst_n test_capture_link test_capture_fab} {
+  set net [[$block findBTerm $port] getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_buffer -net_name ${port}_buffered
+    puts "CTS buffer on $port"
+  }
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+    puts "CTS $port buffer [[$iterm getInst] getName] kept"
+  }
+}
+detailed_placement
+
 # CLOCK TREES
 # SLVT buffers keep the insertion delay within the budget with the
 # controller. The skew limit leaves room for routing within 60 ps. The SRAM
@@ -115,6 +140,13 @@ proc report_clock_figures {stage} {
   set_mode func
 }
 report_clock_figures tree
+
+# DESIGN RULES
+# Slew is repaired with a margin, since routing and extraction add to it.
+# The scan enable is held by case analysis in every mode, so its tree is
+# repaired only with -case_ports.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -case_ports
 
 # SETUP AND HOLD REPAIR
 # Repair sees every mode at both corners. Hold keeps a small margin, which

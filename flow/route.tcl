@@ -71,6 +71,8 @@ global_route -congestion_report_file $build/route_congestion.rpt -congestion_ite
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_scenes global
+# The scan enable is held in every mode, so -case_ports.
+repair_design -slew_margin 10 -case_ports
 repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin 3
 detailed_placement
