@@ -143,10 +143,17 @@ report_clock_figures tree
 
 # DESIGN RULES
 # Slew is repaired with a margin, since routing and extraction add to it.
-# The scan enable is held by case analysis in every mode, so its tree is
-# repaired only with -case_ports.
+# The scan enable is held by case analysis in every mode, which leaves its
+# tree without slews, so the case analysis is lifted for this repair alone.
+foreach mode {func shift capture} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
 estimate_parasitics -placement
 repair_design -slew_margin 10 -case_ports
+read_modes
+set_mode func
 
 # SETUP AND HOLD REPAIR
 # Repair sees every mode at both corners. Hold keeps a small margin, which

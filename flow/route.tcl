@@ -71,8 +71,19 @@ global_route -congestion_report_file $build/route_congestion.rpt -congestion_ite
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_scenes global
-# The scan enable is held in every mode, so -case_ports.
+# The scan enable's tree has no slews under its case analysis, which is
+# lifted for this repair alone.
+foreach mode {func shift capture} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
 repair_design -slew_margin 10 -case_ports
+foreach mode {func shift capture} {
+  read_sdc -mode $mode $constraints/$mode.sdc
+}
+set_mode func
+estimate_parasitics -global_routing
 repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin 3
 detailed_placement

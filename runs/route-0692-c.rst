@@ -96,8 +96,40 @@ its nets no slew, and repair passes over them even with the nets under case
 analysis included. Sign-off measures them. The cure is a slew repair of that
 tree with its case analysis lifted for the repair alone.
 
+Scan enable slew: route-0692-e
+------------------------------
+
+Route-0692-e lifts the scan enable's case analysis in every mode for the
+slew repair alone, after the tree and on the global routes, and reads the
+constraints again after it. The repair behind the tree then found 20 slew
+violations and added 31 buffers.
+
+=====================================  ===============================
+Figure                                 route-0692-e
+=====================================  ===============================
+Worst setup slack, link_occ (SS)       +49.6 ps
+Worst setup slack, fab_occ (SS)        +44.3 ps
+Worst setup slack, any group (SS)      +36.4 ps (bounded port paths)
+Worst hold slack (FF)                  +6.8 ps (shift), +7.4 ps (func)
+Global route overflow                  0, then 1 track after repair
+Router violations                      3,341
+Instances without fill                 103,909
+SLVT share                             10.7%
+Cell area before fill                  21,461 um2
+Insertion at SS, rise                  link 211.8 to 244.3 ps,
+                                       fab 232.7 to 261.5 ps
+Spread at SS, rise and fall            link 32.5 and 41.2 ps,
+                                       fab 28.8 and 35.8 ps
+Spread at FF, rise and fall            link 24.5 and 29.9 ps,
+                                       fab 21.4 and 27.6 ps
+Sign-off electrical                    pass, 19 of 19 items
+Sign-off slack                         pass, 57 of 57 items; setup
+                                       +42.6 ps, hold +6.9 ps
+=====================================  ===============================
+
 Not run or not judged
 ---------------------
 
 - The routing, ir, power and DRC checks of sign-off did not run on these
-  layouts.
+  layouts. Its clocks check ran on route-0692-c for over 40 minutes and
+  had not ended when this record was written.

@@ -8,6 +8,7 @@ route-0692-a  ``d7cadd4``  routed     +37.4 ps  -         0         +2.2 ps   2 
 route-0692-b  ``d7cadd4``  routed     +22.1 ps  +54.9 ps  0         +5.6 ps   5         3,354  21,460 um2  103,257    ``runs/route-0692-b.rst``
 route-0692-c  ``d7cadd4``  routed     +48.4 ps  +56.7 ps  0         +5.9 ps   1         3,515  21,478 um2  103,920    ``runs/route-0692-c.rst``
 route-0692-d  ``d7cadd4``  routed     +41.5 ps  +54.4 ps  0         +6.4 ps   9         3,334  21,478 um2  103,711    ``runs/route-0692-c.rst``
+route-0692-e  ``d7cadd4``  routed     +49.6 ps  +44.3 ps  0         +6.8 ps   1         3,341  21,461 um2  103,909    ``runs/route-0692-c.rst``
 ============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
