@@ -31,7 +31,7 @@ export FLOW_BUILD = $(CURDIR)/$(BUILD)
 export SDC_FILE   = $(CURDIR)/constraints/func.sdc
 export NETLIST_FILE = $(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place ir early check-floorplan check-cases picture bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases check-route check-route-cases tool-versions clean-flow FORCE
+.PHONY: all synth floorplan place ir early check-floorplan check-cases picture bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases ci-route ci-route-cases check-route check-route-cases tool-versions clean-flow FORCE
 
 all: place
 
@@ -148,7 +148,7 @@ signoff: gds
 # Lock, design and bench checks, the flow at full size as far as it goes,
 # the early sign-off on the placed DEF and the floorplan and scan check. Every
 # step runs even after a failure, and any failure fails the whole.
-CI_STEPS = function place early check-floorplan check-cases equiv
+CI_STEPS = function place early check-floorplan check-cases route route-cases equiv
 ci:
 	failed=""; \
 	for step in $(CI_STEPS); do \
@@ -164,6 +164,8 @@ ci-place: place
 ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-cases: check-cases
+ci-route: check-route
+ci-route-cases: check-route-cases
 
 tool-versions:
 	@$(TOOL_VERSIONS)
