@@ -31,7 +31,7 @@ export FLOW_BUILD = $(CURDIR)/$(BUILD)
 export SDC_FILE   = $(CURDIR)/constraints/func.sdc
 export NETLIST_FILE = $(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place ir early check-floorplan check-cases picture bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases ci-route ci-route-cases check-route check-route-cases tool-versions clean-flow FORCE
+.PHONY: all synth floorplan place ir early check-floorplan check-cases picture picture-route bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases ci-route ci-route-cases check-route check-route-cases tool-versions clean-flow FORCE
 
 all: place
 
@@ -117,6 +117,10 @@ check-route-cases:
 picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo "wrote $(BUILD)/place.png"
+
+picture-route: $(BUILD)/route.odb
+	PICTURE_DEF=$(BUILD)/route.def PICTURE_PNG=$(BUILD)/route.png $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture-route.log 2>&1
+	@echo "wrote $(BUILD)/route.png"
 
 # TESTBENCH
 # Each run of design.json's bench, on the RTL with the macros' models.
