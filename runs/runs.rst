@@ -14,7 +14,8 @@ route-0692-e  ``d7cadd4``  routed     +49.6 ps  +44.3 ps  0         +6.8 ps   1 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
 fabric_out_valid. Cell area includes the SRAMs. Hold is left blank until
 hold is repaired behind a clock tree. ``runs/place.png`` is the picture of
-place-0692-b.
+place-0692-b, and ``runs/route.png`` (``make picture-route``) that of
+route-0692-b.
 
 The routed runs start from the placed database of ``d7cadd4``, whose
 placement gave link +46.4 ps and fab +57.9 ps with 98,853 instances. Their
