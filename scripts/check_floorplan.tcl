@@ -248,7 +248,8 @@ if {$stage eq "placed"} {
     expr {$other ne "" && $other ne $domain}
   }
 
-  # Loads of a net, followed through buffers and inverters.
+  # Loads of a net, followed through buffers and inverters, clock inverters
+  # too, since repair may put one on a scan flop's output.
   proc loads_of {net} {
     set found {}
     set queue [list $net]
@@ -258,7 +259,7 @@ if {$stage eq "placed"} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
           }
