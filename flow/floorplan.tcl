@@ -152,6 +152,15 @@ foreach inst $tags {
 # shares one pin channel: the west SRAM is mirrored (MY) so that its pins
 # face east.
 set staging [dict get $macros fakeregfile_128x64]
+
+# The staging SRAMs' M4 pins are 24 nm squares at the pin edge, 24 nm from
+# the ends of their M4 supply rails. Where an M5 track crosses a pin, the
+# router drops a via on it whose M4 pad comes within 13 nm of a rail. Each
+# pin edge is therefore put 4 nm inside an M5 track that runs just outside
+# the SRAM, and the pins are reached on M4 from the channel.
+set pin_edge_gap 0.004
+proc m5_track_before {value} { expr {floor(($value - 0.012) / 0.048 + 1e-6) * 0.048 + 0.012} }
+proc m5_track_after {value} { expr {ceil(($value - 0.012) / 0.048 - 1e-6) * 0.048 + 0.012} }
 set mate_step [snap_up [expr {$stage_w + $pin_channel}]]
 set pair_step [snap_up [expr {$mate_step + $stage_w}]]
 set band_y [expr {$middle_y - 3.0}]
@@ -170,9 +179,10 @@ foreach inst $staging {
     set x [expr {[snap [expr {$lx + $lower_x}]] + $slot * $pair_step}]
   }
   if {$bank % 2 == 0} {
+    set x [expr {[m5_track_after [expr {$x + $stage_w}]] - $pin_edge_gap - $stage_w}]
     set orient MY
   } else {
-    set x [expr {$x + $mate_step}]
+    set x [expr {[m5_track_before [expr {$x + $mate_step}]] + $pin_edge_gap}]
     set orient R0
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

@@ -3,6 +3,11 @@
 source $::env(FLOW_DIR)/scan.tcl
 
 set pin_depth 0.2
+
+# The router keeps the notch as an obstruction, and a pin that touches it
+# breaks the end-of-line spacing there. The FC-1 pins stand this far inside
+# the notch's edges.
+set notch_inset 0.1
 set m4_pitch 0.048
 set m5_pitch 0.048
 set m4_offset 0.012
@@ -34,7 +39,7 @@ set step [expr {floor(($top_track - $bottom_track) / ([llength $west_pins] - 1))
 set track [expr {$bottom_track + ([llength $west_pins] - 1) * $step}]
 foreach name $west_pins {
   set y [expr {$m4_offset + $track * $m4_pitch}]
-  place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $pin_depth / 2}] $y] -pin_size [list $pin_depth 0.024]
+  place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $notch_inset - $pin_depth / 2}] $y] -pin_size [list $pin_depth 0.024]
   set track [expr {$track - $step}]
 }
 
@@ -47,7 +52,7 @@ set step [expr {floor(($last_track - $first_track) / ([llength $south_pins] - 1)
 set track $first_track
 foreach name $south_pins {
   set x [expr {$m5_offset + $track * $m5_pitch}]
-  place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - $pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
+  place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - $notch_inset - $pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
   set track [expr {$track + $step}]
 }
 
