@@ -31,7 +31,7 @@ export FLOW_BUILD = $(CURDIR)/$(BUILD)
 export SDC_FILE   = $(CURDIR)/constraints/func.sdc
 export NETLIST_FILE = $(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place ir early check-floorplan check-cases picture picture-route bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases ci-route ci-route-cases check-route check-route-cases tool-versions clean-flow FORCE
+.PHONY: all synth floorplan place ir early check-floorplan check-cases picture picture-route bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases ci-route ci-route-cases check-route check-route-cases check-floorplan-routed check-cases-routed tool-versions clean-flow FORCE
 
 all: place
 
@@ -85,6 +85,10 @@ check-floorplan: $(BUILD)/place.odb
 	$(call CHECK_RUN,floorplan,$(BUILD)/floorplan.def,$(BUILD)/check/floorplan.log)
 	$(call CHECK_RUN,placed,$(BUILD)/place.def,$(BUILD)/check/placed.log)
 
+check-floorplan-routed: $(BUILD)/eco.odb
+	mkdir -p $(BUILD)/check
+	$(call CHECK_RUN,routed,$(BUILD)/eco.def,$(BUILD)/check/routed.log)
+
 # Each case damages the placed design, and the check must fail on the named item.
 CASES = rotated_macro:macros swapped_ports:pins mixed_chain:chains
 check-cases: $(BUILD)/place.odb
@@ -98,11 +102,24 @@ check-cases: $(BUILD)/place.odb
 	  echo "case $$name fails on $$item as it must"; \
 	done
 
+# The routed case damages the routed design, and the routed check must fail.
+ROUTED_CASES = high_wire:layers
+check-cases-routed: $(BUILD)/eco.odb
+	mkdir -p $(BUILD)/cases
+	for entry in $(ROUTED_CASES); do \
+	  name=$${entry%%:*}; item=$${entry##*:}; \
+	  CASE_DIR=$(CURDIR)/tests/cases CASE_DEF=$(BUILD)/eco.def CASE_OUT=$(BUILD)/cases/$$name.def $(VIEW_RUN) tests/cases/$$name.tcl > $(BUILD)/cases/$$name.make.log 2>&1 || { echo "case $$name could not be built"; exit 1; }; \
+	  CHECK_STAGE=routed CHECK_DEF=$(BUILD)/cases/$$name.def $(VIEW_RUN) scripts/check_floorplan.tcl > $(BUILD)/cases/$$name.log 2>&1 && { echo "case $$name passed the check"; exit 1; }; \
+	  grep -q "^CHECK finished" $(BUILD)/cases/$$name.log || { echo "case $$name: the check did not run to the end"; exit 1; }; \
+	  grep -q "^CHECK $$item *FAIL" $(BUILD)/cases/$$name.log || { echo "case $$name: no failure on $$item"; exit 1; }; \
+	  echo "case $$name fails on $$item as it must"; \
+	done
+
 # ROUTING CHECK
 # Router violations and routed slack in every mode and corner, each unless
 # signoff/pending lists it, and the bad logs that must fail it.
-check-route: $(BUILD)/route.odb
-	tclsh scripts/check_route.tcl $(BUILD)/route.log signoff/pending
+check-route: $(BUILD)/eco.odb
+	tclsh scripts/check_route.tcl $(BUILD)/eco.log signoff/pending
 
 check-route-cases:
 	mkdir -p $(BUILD)/cases
@@ -118,8 +135,8 @@ picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo "wrote $(BUILD)/place.png"
 
-picture-route: $(BUILD)/route.odb
-	PICTURE_DEF=$(BUILD)/route.def PICTURE_PNG=$(BUILD)/route.png $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture-route.log 2>&1
+picture-route: $(BUILD)/eco.odb
+	PICTURE_DEF=$(BUILD)/eco.def PICTURE_PNG=$(BUILD)/route.png $(VIEW_RUN) flow/picture.tcl > $(BUILD)/picture-route.log 2>&1
 	@echo "wrote $(BUILD)/route.png"
 
 # TESTBENCH
@@ -146,7 +163,7 @@ model:
 # The whole sign-off run on the latest layout, then the project's own checks.
 signoff: gds
 	signoff run signoff/fctx.toml --out $(BUILD)/signoff
-	$(MAKE) check-floorplan check-cases check-own check-own-cases
+	$(MAKE) check-floorplan check-floorplan-routed check-cases check-cases-routed check-own check-own-cases
 
 # CONTINUOUS INTEGRATION
 # Lock, design and bench checks, the flow at full size as far as it goes,
@@ -168,7 +185,7 @@ ci-place: place
 ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-cases: check-cases
-ci-route: check-route
+ci-route: check-route check-floorplan-routed
 ci-route-cases: check-route-cases
 
 tool-versions:
@@ -186,7 +203,7 @@ $(BUILD)/ir/report.txt: $(BUILD)/floorplan.odb flow/ir_estimate.tcl
 	cat $@
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts route gds
+.PHONY: cts route eco gds
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	$(call stamp,$(BUILD)/place.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl,)
@@ -194,8 +211,11 @@ $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl,)
 
-$(BUILD)/final.stamp: FORCE $(BUILD)/route.odb
-	$(call stamp,$(BUILD)/route.odb flow/final.tcl flow/gds_merge.py,)
+$(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
+	$(call stamp,$(BUILD)/route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl,)
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
+	$(call stamp,$(BUILD)/eco.odb flow/final.tcl flow/gds_merge.py,)
 
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
@@ -206,6 +226,11 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
 	grep -h "^ROUTE" $(BUILD)/route.log
+
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
+	grep -h "^ECO" $(BUILD)/eco.log
 
 gds: $(BUILD)/fctx.gds
 $(BUILD)/fctx.gds: $(BUILD)/final.stamp

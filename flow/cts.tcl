@@ -3,29 +3,7 @@
 # at the slow and fast corners.
 source $::env(FLOW_DIR)/setup.tcl
 
-# FAST CORNER LIBRARIES
-# setup.tcl has read the slow corner. The fast one is read beside it, and
-# each mode gets a scene at either corner.
-set corner_libs(slow) {}
-set corner_libs(fast) {}
-foreach flavour {LVT SLVT} {
-  foreach {corner tag} {slow SS fast FF} {
-    lappend corner_libs($corner) $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-    foreach group {AO OA SIMPLE} {
-      lappend corner_libs($corner) $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
-    }
-    lappend corner_libs($corner) $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
-  }
-}
-foreach path $corner_libs(fast) {
-  read_liberty $path
-}
-# The SRAM views are typical only and serve both corners.
-foreach master $macro_masters {
-  lappend corner_libs(slow) $lib_dir/$master.lib
-  lappend corner_libs(fast) $lib_dir/$master.lib
-}
-
+read_fast_corner
 read_db $build/place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

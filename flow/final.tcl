@@ -2,7 +2,7 @@
 # merged from the DEF and the cells' layouts.
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 save_stage final
 
 # GDS MERGE

@@ -1,8 +1,8 @@
-# Holds a floorplan or a placed design to the floorplan and scan targets.
-# CHECK_DEF names the DEF and CHECK_STAGE says which it is: the floorplan
-# gives the starting utilization, the placement the keep-outs and the scan
-# chains, and both the outline, macros, pins and layers. Prints one line per
-# check and exits 1 if any fails.
+# Holds a floorplan, a placed or a routed design to the floorplan and scan
+# targets. CHECK_DEF names the DEF and CHECK_STAGE says which it is: the
+# floorplan gives the starting utilization, the placed and routed designs
+# the keep-outs and the scan chains, and all three the outline, macros,
+# pins and layers. Prints one line per check and exits 1 if any fails.
 set platform $::env(PLATFORM_DIR)
 set stage $::env(CHECK_STAGE)
 set failures 0
@@ -151,9 +151,20 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr wired
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      lappend bad "[$net getName] wired on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend bad "[$net getName] wired on [$layer getName]"
       break
     }
   }
@@ -179,7 +190,7 @@ if {$stage eq "floorplan"} {
 
 # KEEP-OUTS
 # No cell within 5 um of a macro's pin side or 1.9 um of its other sides.
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   set zones {}
   foreach inst $macros {
     set box [$inst getBBox]
@@ -191,7 +202,7 @@ if {$stage eq "placed"} {
   set bad {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     set box [$inst getBBox]
     foreach zone $zones {
       lassign $zone x0 y0 x1 y1 macro
@@ -208,7 +219,7 @@ if {$stage eq "placed"} {
 # 32 chains from scan_in to scan_out, each within one domain, balanced within
 # its domain, covering every scan flop, and none ending on a synchronizer's
 # first stage. A flop's domain is the controller that its clock comes from.
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   proc driver_of {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { return $iterm }

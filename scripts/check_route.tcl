@@ -29,16 +29,16 @@ set failures 0
 set violations ""
 set slacks {}
 foreach line $lines {
-  if {![string match "ROUTE *" $line]} {
+  if {![regexp {^(ROUTE|ECO) } $line]} {
     continue
   }
-  if {[string match "ROUTE router violations*" $line]} {
-    if {![regexp {^ROUTE router violations (\d+)\M} $line -> violations]} {
+  if {[regexp {^(ROUTE|ECO) router violations} $line]} {
+    if {![regexp {^(?:ROUTE|ECO) router violations (\d+)\M} $line -> violations]} {
       puts "CHECK violations FAIL  unreadable line: $line"
       incr failures
       set violations ""
     }
-  } elseif {[regexp {^ROUTE routed (\S+) (setup|hold) worst slack (\S+) ps$} $line -> scene kind value]} {
+  } elseif {[regexp {^(?:ROUTE|ECO) routed (\S+) (setup|hold) worst slack (\S+) ps$} $line -> scene kind value]} {
     if {![string is double -strict $value]} {
       puts "CHECK slack     FAIL  unreadable slack in: $line"
       incr failures

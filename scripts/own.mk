@@ -3,7 +3,7 @@
 include tools/own.mk
 
 OWN_BUILD    ?= build/own
-OWN_NETLIST  ?= $(BUILD)/route.v
+OWN_NETLIST  ?= $(BUILD)/eco.v
 SRAM_MODELS  := $(wildcard rtl/models/*.sv)
 KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 CELL_GROUPS  := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
@@ -120,7 +120,7 @@ check-scan-cases: check-scan
 # runs in a session of its own, since a generated clock's latency mixes
 # corners within one. Each run passes only with a zero exit and a last line
 # with no failures.
-CLOCK_DEF   ?= $(BUILD)/route.def
+CLOCK_DEF   ?= $(BUILD)/eco.def
 CLOCK_CASES  = func:slow capture:slow func:fast capture:fast
 CLOCK_RUN = CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_CORNER=$(4) CLOCK_CONSTRAINTS=$(or $(6),constraints) CLOCK_WORK=$(OWN_BUILD)/clock \
 	$(VIEW_RUN) -threads 1 scripts/clock_figures.tcl > $(5) 2>&1 && status=0 || status=$$?; \
