@@ -7,7 +7,7 @@
 # default goal.
 EQUIV_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-EQUIV_STAGE      ?= route
+EQUIV_STAGE      ?= eco
 EQUIV_NETLIST    ?= $(BUILD)/$(EQUIV_STAGE).v
 EQUIV_DIR        ?= $(BUILD)/equiv
 EQUIV_CASE_DIR   ?= $(BUILD)/equiv-case
