@@ -1,5 +1,4 @@
 include tools/tools.mk
-include scripts/own.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
@@ -34,6 +33,9 @@ export NETLIST_FILE = $(CURDIR)/$(NETLIST)
 .PHONY: all synth floorplan place ir early check-floorplan check-cases picture picture-route bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases ci-route ci-route-cases check-route check-route-cases check-floorplan-routed check-cases-routed tool-versions clean-flow FORCE
 
 all: place
+
+# The own checks name the flow's results, so they follow BUILD.
+include scripts/own.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs changes: each stamp
