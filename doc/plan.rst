@@ -688,6 +688,15 @@ From west to east:
 
 Macros are placed in R0 or MY only, on the manufacturing grid, with a halo and
 a pin channel of at least 5 um on the pin side.
+The staging SRAMs' M4 pins are 24 nm squares, only 24 nm from the ends of the
+SRAMs' M4 supply rails.
+Where an M5 track crosses such a pin, the router drops a via on it whose M4
+pad comes within 13 nm of a rail.
+Each pin edge is therefore placed 4 nm inside an M5 track that runs just
+outside the SRAM, and the router reaches the pins on M4 from the channel.
+The FC-1 pins stand 0.1 um inside the notch's edges, because the router keeps
+the notch as an obstruction and a pin that touches it breaks the end-of-line
+spacing.
 Over a macro only M5 to M7 are free for signals, because the LEFs block M1 to
 M4, which is why the staging band has channels of its own.
 Signals use M1 to M7.
@@ -880,8 +889,11 @@ Main sizes
      - 8,005 um2
      - kit LEF sizes
    * - outline
-     - about 240 x 120 um (estimate)
-     - macro sketch, or utilization if larger
+     - 270 x 135 um, notch 67.5 x 45.09 um
+     - utilization at the first synthesis, larger than the sketch's 240 x 120
+   * - die and core area
+     - 33,406 um2 and 32,536 um2
+     - core 1.08 um inside every edge, the notch's included
    * - drain rate
      - 46 GB/s at four engines
      - 4 x 8 B x 1.445 GHz

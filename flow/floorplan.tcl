@@ -104,8 +104,20 @@ set notch_w [expr {round($die_w / 4.0 / $site_width) * $site_width}]
 set notch_h [expr {round($die_h / 3.0 / $row_height) * $row_height}]
 set notch_x [expr {$die_w - $notch_w}]
 set notch_y [expr {$die_h - $notch_h}]
-puts "FLOORPLAN die [format %.3f $die_w] x [format %.3f $die_h] um, notch [format %.3f $notch_w] x [format %.3f $notch_h] um"
+puts "FLOORPLAN derived die [format %.3f $die_w] x [format %.3f $die_h] um"
 puts "FLOORPLAN sketch needs [format %.1f $sketch_w] x [format %.1f $sketch_h] um of core"
+
+# FROZEN OUTLINE
+# The outline was frozen with the RTL at the size derived above from the
+# frozen netlist. It no longer follows the netlist, and the floorplan check
+# holds the utilization that a later netlist gives to its target.
+set die_w 270.0
+set die_h 135.0
+set notch_w 67.5
+set notch_h 45.09
+set notch_x [expr {$die_w - $notch_w}]
+set notch_y [expr {$die_h - $notch_h}]
+puts "FLOORPLAN die [format %.3f $die_w] x [format %.3f $die_h] um, notch [format %.3f $notch_w] x [format %.3f $notch_h] um"
 
 # OUTLINE
 # The die is the 2:1 rectangle less its northeast notch, so no cell, wire or
