@@ -10,18 +10,17 @@ read_scenes
 # LAST ROUTER VIOLATIONS
 # The routing stage's call stops once its rounds stop gaining, with the
 # violations left at supply vias and dense pins. Each further call on the
-# routed wires starts again from those places. Calls go on while they gain,
-# three at most.
+# routed wires starts again from those places. A call that gains nothing can
+# still be followed by one that gains much, once the router spends its time
+# on new starts, so three calls are made unless one leaves no violation.
 set violations -1
 foreach pass {1 2 3} {
   detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 900 -verbose 1
   set report [open $build/eco_drc.rpt]
-  set count [regexp -all -line {^violation type} [read $report]]
+  set violations [regexp -all -line {^violation type} [read $report]]
   close $report
-  puts "ECO pass $pass leaves $count violations"
-  set gained [expr {$violations < 0 || $count < $violations}]
-  set violations $count
-  if {$count == 0 || !$gained} break
+  puts "ECO pass $pass leaves $violations violations"
+  if {$violations == 0} break
 }
 puts "ECO router violations $violations in the router's report"
 
