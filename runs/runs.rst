@@ -9,17 +9,25 @@ route-0692-b  ``d7cadd4``  routed     +22.1 ps  +54.9 ps  0         +5.6 ps   5 
 route-0692-c  ``d7cadd4``  routed     +48.4 ps  +56.7 ps  0         +5.9 ps   1         3,515  21,478 um2  103,920    ``runs/route-0692-c.rst``
 route-0692-d  ``d7cadd4``  routed     +41.5 ps  +54.4 ps  0         +6.4 ps   9         3,334  21,478 um2  103,711    ``runs/route-0692-c.rst``
 route-0692-e  ``d7cadd4``  routed     +49.6 ps  +44.3 ps  0         +6.8 ps   1         3,341  21,461 um2  103,909    ``runs/route-0692-c.rst``
+route-0692-f  ``e4e9775``  routed     +58.4 ps  +66.8 ps  0         +3.4 ps   4         315    21,355 um2  103,047    ``runs/route-0692-f.rst``
+route-0692-g  trial        ECO        +53.9 ps  +66.0 ps  0         +5.6 ps   4         150    21,402 um2  102,726    ``runs/route-0692-f.rst``
+route-0692-h  trial        ECO        +50.2 ps  +64.8 ps  0         +6.0 ps   4         117    21,351 um2  102,644    ``runs/route-0692-f.rst``
+route-0692-i  ``3f85d91``  ECO        +58.4 ps  +61.4 ps  0         +7.7 ps   4         48     21,355 um2  103,047    ``runs/signoff-full-b.rst``
+route-0692-j  ``149cf34``  ECO        +43.7 ps  +64.8 ps  0         +2.5 ps   4         101    21,378 um2  102,879    ``runs/route-0692-j.rst``
 ============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
 fabric_out_valid. Cell area includes the SRAMs. Hold is left blank until
 hold is repaired behind a clock tree. ``runs/place.png`` is the picture of
 place-0692-b, and ``runs/route.png`` (``make picture-route``) that of
-route-0692-b.
+route-0692-j.
 
 The routed runs start from the placed database of ``d7cadd4``, whose
 placement gave link +46.4 ps and fab +57.9 ps with 98,853 instances. Their
 WNS and hold are at SS and FF on extracted wires, the worst of all three
 modes, and route-0692-a gives only the worst setup slack of both domains.
+From route-0692-f on, the runs start from synthesis on the RTL of
+``b5d0b10``, and from route-0692-i on the figures are those after the ECO
+stage, whose DRC column is the router's count after its last call.
 Overflow is in tracks after repair on the global routes. The instance count
 is the plan's (taps, tree, hold and repair buffers, SRAMs; no fill).
