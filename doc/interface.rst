@@ -7,7 +7,7 @@ the block asks the host DMA for the data one frame at a time, and the DMA return
 the data as completion beats.
 This note gives everything that is seen at the ports, fully enough to build a
 checker from.
-The derivation of sizes and budgets is in the plan (doc/plan.rst).
+The derivation of sizes and budgets is in the *Plan of fctx*.
 
 Conventions
 -----------

@@ -560,7 +560,9 @@ scanned.
      - as func, because the domains pulse in separate windows
 
 The 32 scan chains are split between the domains in proportion to their flops
-(about 19 link and 13 fab at four engines) and balanced within each domain.
+and balanced within each domain.
+At four engines the domains hold about as many flops each (8,764 link and
+8,748 fab scan flops in run route-0692-j), so each takes 16 chains.
 Clock gates take scan_en on their test enable, and the SRAM enables are
 blocked while scan_en is high.
 
