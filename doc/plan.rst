@@ -561,8 +561,8 @@ scanned.
 
 The 32 scan chains are split between the domains in proportion to their flops
 and balanced within each domain.
-At four engines the domains hold about as many flops each (8,764 link and
-8,748 fab scan flops in run route-0692-j), so each takes 16 chains.
+At four engines the domains hold about as many flops each (8,760 link and
+8,744 fab scan flops in run route-0692-j), so each takes 16 chains.
 Clock gates take scan_en on their test enable, and the SRAM enables are
 blocked while scan_en is high.
 
