@@ -68,7 +68,7 @@ early sign-off of the two placement runs.
      - The figure counts every accepted beat (completions and configuration
        packets) under fixed workload conditions, completion_share_pct is
        printed beside it, and a second run holds tx_ready at line rate.
-     - Bench run ``workload`` (FIGURE intake_rate_pct, 97.74% against the
+     - Bench run ``workload`` (FIGURE intake_rate_pct, 97.83% against the
        goal of 99, see DR-31) and bench run ``linerate``.
    * - DR-4
      - Verify and strip at 4096 bytes needs 106 bits of send state
@@ -384,7 +384,7 @@ early sign-off of the two placement runs.
      - A port's frames stay on the one engine that holds any of them, and a
        port with none takes an idle engine, the one whose index is the port
        first (*Plan of fctx*, section Engine choice).
-     - Bench run ``workload`` (intake rate 97.74% at 128 ns).
+     - Bench run ``workload`` (intake rate 97.83% at 128 ns).
    * - DR-30
      - The testbench pulls ``link_rst_n`` low at the same instant as a
        link_clk edge and counts that edge as in reset, although the design's
@@ -395,10 +395,15 @@ early sign-off of the two placement runs.
        before it.
      - Bench run ``reset_both``.
    * - DR-31
-     - The workload's intake rate is 97.74% at a read latency of 128 ns,
+     - The workload's intake rate is 97.83% at a read latency of 128 ns,
        under the goal of 99 (99.43% at 64 ns, 91.02% at 200 ns).
+       The slots' round trip of about 495 ns binds (run record *Intake rate
+       of the workload run*).
      - serious
      - None yet.
+       A request before a slot's read-out ends reached 99.19% on a trial, but
+       lets one port's flow control hold the whole fabric input and changes
+       the plan's slot rule, so it waits for its own review.
        The miss stays open and listed.
      - Bench run ``workload``.
    * - DR-32
