@@ -22,8 +22,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 both run east to west and M7 carries signals, so the M5 straps
 # take the mesh down. Stacked V6 and V7 cuts need 78 nm pitch for the via
 # spacing rule. A stack over the whole 1.6 um M8 strap leaves M6 pads taller
-# than the 640 nm that the rules allow, so each stack has six rows of cuts.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+# than the 640 nm that the rules allow. Eight rows of cuts make a 600 nm pad,
+# and six rows raised the static drop on VDD over 3%.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 # V8 cuts need 114 nm pitch to keep the via spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -34,9 +35,9 @@ define_pdn_grid -name staging -macro -cells fakeregfile_128x64 -voltage_domains 
 add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid staging -layers {M4 M5}
 add_pdn_connect -grid staging -layers {M5 M6}
-# Stacked V6 and V7 cuts need 78 nm pitch for the via spacing rule, and six
-# rows keep the M6 pads within 640 nm.
-add_pdn_connect -grid staging -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+# Stacked V6 and V7 cuts need 78 nm pitch for the via spacing rule, and
+# eight rows keep the M6 pads within 640 nm.
+add_pdn_connect -grid staging -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # OTHER SRAMS
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
