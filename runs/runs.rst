@@ -14,13 +14,14 @@ route-0692-g  trial        ECO        +53.9 ps  +66.0 ps  0         +5.6 ps   4 
 route-0692-h  trial        ECO        +50.2 ps  +64.8 ps  0         +6.0 ps   4         117    21,351 um2  102,644    ``runs/route-0692-f.rst``
 route-0692-i  ``3f85d91``  ECO        +58.4 ps  +61.4 ps  0         +7.7 ps   4         48     21,355 um2  103,047    ``runs/signoff-full-b.rst``
 route-0692-j  ``149cf34``  ECO        +43.7 ps  +64.8 ps  0         +2.5 ps   4         101    21,378 um2  102,879    ``runs/route-0692-j.rst``
+route-0692-k  ``f14198a``  ECO        +60.6 ps  +61.4 ps  0         +5.9 ps   4         87     21,367 um2  103,068    ``runs/signoff-full-c.rst``
 ============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
 fabric_out_valid. Cell area includes the SRAMs. Hold is left blank until
 hold is repaired behind a clock tree. ``runs/place.png`` is the picture of
 place-0692-b, and ``runs/route.png`` (``make picture-route``) that of
-route-0692-j.
+route-0692-k.
 
 The routed runs start from the placed database of ``d7cadd4``, whose
 placement gave link +46.4 ps and fab +57.9 ps with 98,853 instances. Their
