@@ -97,3 +97,10 @@ macro_mw.fakeram7_256x32 = 2.5
 [[goal]]
 figure = "bench_intake_rate_pct"   # FIGURE intake_rate_pct from the workload run
 min = 99
+
+# OUTLINE
+# Frozen with the RTL: 270 x 135 um, 2:1, from 63% starting utilization over
+# the notched core. The figure is the outline's bounding box, notch included.
+[[goal]]
+figure = "die_area_um2"
+max = 36450
