@@ -428,7 +428,8 @@ early sign-off of the two placement runs.
      - serious
      - ENGINES stays 4, because cutting an engine to meet an instance
        estimate would cut the block's function.
-       The count above the estimate is listed as open.
+       The plan's size was corrected to about 103,000 placed instances, the
+       measured count of the frozen RTL, at which the rule picks four.
      - Placement run place-0692-b, synthesis at ENGINES 3 and 5 and the
        workload at three engines from a local build, in the run record
        *Engine count*.

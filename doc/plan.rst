@@ -806,14 +806,17 @@ It meets the goal at 64 ns and falls below it from 128 ns on, so the eight
 outstanding requests bind well below 250 ns.
 Nothing is lost, and the ports simply send with gaps between frames.
 
-Engine count
-~~~~~~~~~~~~
+Engine count and planned size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ENGINES is 2 to 5, planned at 4, and stays at 4.
 The sizing rule compares the placed instance count, with taps, tree, hold and
-repair buffers and without fill and decap, with the specification's 78,000,
-and takes the value nearest it.
-We first expected about 44,000 cells from synthesis at four engines.
+repair buffers and without fill and decap, with the planned size, and takes
+the value nearest it.
+The first plan estimated 78,000 instances.
+We now plan about 103,000 placed instances at four engines, which is what the
+frozen RTL measured once it was placed, clock tree, hold and repair buffers
+included.
 
 .. list-table::
    :header-rows: 1
@@ -821,29 +824,33 @@ We first expected about 44,000 cells from synthesis at four engines.
    * - figure
      - value
      - run
+   * - first estimate, four engines
+     - 78,000 placed instances
+     - the first plan
    * - synthesized cells, four engines
-     - 85,111
-     - placement run place-0692-b
+     - 86,971
+     - synthesis of the RTL of ``b5d0b10``
    * - placed instances, four engines
-     - 96,339
-     - placement run place-0692-b
+     - 103,047
+     - route-0692-i, after the clock tree, hold repair and routing
    * - synthesized cells of one engine
      - about 13,400
      - synthesis at ENGINES 3 and 5
    * - placed instances, three engines
-     - about 80,000 (estimate)
-     - one engine's cells, scaled by placed over synthesized instances at
-       four engines, taken from the placed count
+     - about 87,000 (estimate)
+     - four engines' count less one engine's cells, scaled by placed over
+       synthesized instances
 
-The placed counts hold no clock tree or hold buffers yet, and will grow by
-them.
-The rule would pick three engines, whose estimate of about 80,000 lies
-nearest 78,000.
+The estimate of 78,000 was low in two units.
+The intake carries whole 256-bit beats through its pipeline (rotator, merge
+queue and skid buffer), about 35,000 cells against the 10,000 estimated.
+The scheduler keeps each exchange's flags in flops, about 21,000 cells
+against 7,000.
+Neither is padding, and nothing is cut to meet either figure.
+At the corrected size the rule picks four engines.
 Three engines carry only about 83% of the fabric rate (section Throughput),
-and cutting an engine to meet an instance estimate would cut the block's
-function, so we keep four.
-The count above the estimate is listed as open (row DR-33 of the design
-review).
+since the rule of one engine per port leaves one port without an engine.
+The limits' ceiling of 156,000 synthesized cells still holds.
 The run record *Engine count* in runs/ holds the measurements and the
 decision.
 

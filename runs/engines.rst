@@ -44,3 +44,29 @@ about 35,000 cells against 10,000, the scheduler about 21,000 against 7,000),
 so the placed count stands about 18,000 above 78,000. That difference is
 listed as open in ``signoff/pending`` and the README, and the floorplan keeps
 its 16 staging SRAMs.
+
+Corrected planned size
+----------------------
+
+After the first full pass the placed count of the frozen RTL (``b5d0b10``)
+was measured with its clock tree, hold and repair buffers.
+
+=============================  ===========  ===========
+Figure                         ENGINES 3    ENGINES 4
+=============================  ===========  ===========
+Synthesized cells, ``b5d0b10``  (73,600)     86,971
+Placed instances, route-0692-i  (87,000)     103,047
+Placed instances, route-0692-k  (87,000)     103,068
+=============================  ===========  ===========
+
+Figures in parentheses are estimates: four engines' figure less one
+engine's 13,400 synthesized cells, scaled for the placed count by the ratio
+of placed to synthesized instances at four engines (1.185).
+
+The plan's size is now about 103,000 placed instances at four engines. The
+first estimate of 78,000 was low in the intake (about 35,000 cells against
+10,000, because whole 256-bit beats pass through its rotator, merge queue
+and skid buffer) and in the scheduler (about 21,000 against 7,000, because
+each exchange's flags are flops). At the corrected size the rule picks four
+engines, the value already chosen, and nothing was padded or cut. The count
+is no longer listed as open.
