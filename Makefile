@@ -2,7 +2,7 @@ include tools/tools.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
-THREADS      ?= 4
+THREADS      ?= 12
 ENGINES      ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        ?= build/flow
@@ -168,21 +168,33 @@ signoff: gds
 	$(MAKE) check-floorplan check-floorplan-routed check-cases check-cases-routed check-own check-own-cases
 
 # CONTINUOUS INTEGRATION
-# Lock, design and bench checks, the flow at full size as far as it goes,
-# the early sign-off on the placed DEF and the floorplan and scan check. Every
-# step runs even after a failure, and any failure fails the whole.
-CI_STEPS = function place early check-floorplan check-cases route route-cases equiv
+# Lock, design, bench, coverage and mutation checks run in the background
+# beside the flow, which goes at full size as far as it goes, with the early
+# sign-off on the placed DEF, the floorplan and scan check, the routing check
+# and the equivalence proof. Every step runs even after a failure, and any
+# failure fails the whole. The flow keeps THREADS and the function checks
+# FUNCTION_THREADS, so both repeat exactly.
+FUNCTION_THREADS ?= 3
+CI_STEPS = place early check-floorplan check-cases route route-cases equiv
 ci:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/ci-function.status
 	failed=""; \
+	{ $(MAKE) --no-print-directory ci-function > $(BUILD)/ci-function.log 2>&1; echo $$? > $(BUILD)/ci-function.status; } & \
+	function_job=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory ci-$$step || failed="$$failed $$step"; \
 	done; \
+	wait $$function_job || true; \
+	echo "== function"; \
+	cat $(BUILD)/ci-function.log; \
+	test "$$(cat $(BUILD)/ci-function.status 2>/dev/null)" = 0 || failed="$$failed function"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 
 ci-function:
-	signoff run signoff/fctx.toml --only lock,design,bench,mutants --out $(BUILD)/ci-function -j $(THREADS)
+	signoff run signoff/fctx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci-function -j $(FUNCTION_THREADS)
 ci-place: place
 ci-early: early
 ci-check-floorplan: check-floorplan
