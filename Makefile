@@ -238,3 +238,91 @@ gds: $(BUILD)/fctx.gds
 $(BUILD)/fctx.gds: $(BUILD)/final.stamp
 	$(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
 	grep -h "^FINAL" $(BUILD)/final.log
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, Liberty models, netlists, SPEF and the constraints of
+# every mode, each at its corner in a session of its own, from the final
+# database. A view that cannot be written stops the target.
+HANDOFF      ?= build/handoff
+REPORTS      ?= build/reports
+VIEW_CORNERS := SS FF TT
+MODEL_CORNERS := SS FF TT
+export HANDOFF_DIR     = $(CURDIR)/$(HANDOFF)
+export REPORTS_DIR     = $(CURDIR)/$(REPORTS)
+export CONSTRAINTS_DIR = $(CURDIR)/constraints
+export HANDOFF_SOURCE  = commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+HANDOFF_STEP = $(PNR_RUN) $(1) > $(HANDOFF)/logs/$(2).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(2).log; echo "handoff: $(2) failed"; exit 1; }
+
+.PHONY: handoff check-views check-views-cases reports timing-summary pulse
+
+handoff: gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/gds
+	$(call HANDOFF_STEP,flow/abstract.tcl,abstract)
+	grep -h "^LEF" $(HANDOFF)/logs/abstract.log
+	klayout -zz -rd gds=$(BUILD)/fctx.gds -rd lef=$(HANDOFF)/lef/fctx.lef -r scripts/check_gds_notch.py > $(HANDOFF)/logs/gds.log 2>&1 || { cat $(HANDOFF)/logs/gds.log; echo "handoff: the GDS has shapes in the notch"; exit 1; }
+	grep -h "^GDS" $(HANDOFF)/logs/gds.log
+	cp $(BUILD)/fctx.gds $(HANDOFF)/gds/fctx.gds
+	$(call HANDOFF_STEP,flow/spef.tcl,spef)
+	for mode in $(SDC_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(call HANDOFF_STEP,flow/handoff_sdc.tcl,sdc_$${mode}_$$corner); \
+	  grep -h "^SDC" $(HANDOFF)/logs/sdc_$${mode}_$$corner.log; \
+	done; done
+	for corner in $(MODEL_CORNERS); do \
+	  VIEW_CORNER=$$corner $(call HANDOFF_STEP,flow/timing_model.tcl,model_$$corner); \
+	done
+	$(call HANDOFF_STEP,flow/netlists.tcl,netlists)
+	grep -h "^NETLIST" $(HANDOFF)/logs/netlists.log
+	$(MAKE) --no-print-directory check-views
+
+# Each view is held to the final netlist's ports, and each constraint file
+# is read back at its corner, where any warning fails it.
+check-views:
+	tclsh scripts/check_views.tcl $(HANDOFF) $(BUILD)/final.v
+	failed=0; \
+	for mode in $(SDC_MODES); do for corner in $(VIEW_CORNERS); do \
+	  log=$(HANDOFF)/logs/check_sdc_$${mode}_$$corner.log; \
+	  CHECK_MODE=$$mode CHECK_SDC=$(HANDOFF)/sdc/fctx_$${mode}_$$corner.sdc VIEW_CORNER=$$corner $(PNR_RUN) scripts/check_sdc.tcl > $$log 2>&1 || failed=1; \
+	  grep -h "^VIEWS" $$log || { echo "VIEWS sdc read $$mode $$corner FAIL  no result"; failed=1; }; \
+	  if grep -h "WARNING STA\|ERROR" $$log; then echo "VIEWS sdc read $$mode $$corner FAIL  warnings"; failed=1; fi; \
+	done; done; \
+	test $$failed -eq 0
+
+# One case removes a pin and fills the notch in a copy of the abstract, one
+# names a port that does not exist in a copy of the func constraints. Both
+# must fail the check on the named item.
+check-views-cases:
+	rm -rf $(HANDOFF)/cases
+	mkdir -p $(HANDOFF)/cases/views
+	cp -r $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/sdc $(HANDOFF)/spef $(HANDOFF)/netlist $(HANDOFF)/cases/views/
+	CASE_LEF=$(HANDOFF)/cases/views/lef/fctx.lef tclsh tests/cases/filled_notch_lef.tcl
+	tclsh scripts/check_views.tcl $(HANDOFF)/cases/views $(BUILD)/final.v > $(HANDOFF)/cases/filled_notch_lef.log 2>&1 && { echo "case filled_notch_lef passed the check"; exit 1; } || true
+	grep -q "^VIEWS finished with [1-9]" $(HANDOFF)/cases/filled_notch_lef.log || { echo "case filled_notch_lef: the check did not run to the end"; exit 1; }
+	grep -q "^VIEWS lef ports *FAIL" $(HANDOFF)/cases/filled_notch_lef.log && grep -q "^VIEWS lef notched obstructions *FAIL" $(HANDOFF)/cases/filled_notch_lef.log || { echo "case filled_notch_lef: no failure on the pins and the notch"; exit 1; }
+	@echo "case filled_notch_lef fails on the pins and the notch as it must"
+	sed 's/fc\*_tx_ready/fc*_tx_go/' $(HANDOFF)/sdc/fctx_func_SS.sdc > $(HANDOFF)/cases/unknown_port.sdc
+	CHECK_MODE=func CHECK_SDC=$(HANDOFF)/cases/unknown_port.sdc VIEW_CORNER=SS $(PNR_RUN) scripts/check_sdc.tcl > $(HANDOFF)/cases/unknown_port.log 2>&1 || true
+	grep -q "WARNING STA" $(HANDOFF)/cases/unknown_port.log || { echo "case unknown_port passed the check"; exit 1; }
+	@echo "case unknown_port fails on $$(grep -m1 -o 'port .* not found' $(HANDOFF)/cases/unknown_port.log) as it must"
+
+# TIMING REPORTS
+# Setup and hold of every mode at every sign-off corner on the final
+# database, from the project's constraints, with the hand-off parasitics.
+reports: handoff
+	mkdir -p $(REPORTS)
+	for mode in $(SDC_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_RUN) flow/reports.tcl > $(REPORTS)/$${mode}_$$corner.log 2>&1 || { tail -20 $(REPORTS)/$${mode}_$$corner.log; echo "reports: $$mode $$corner failed"; exit 1; }; \
+	  grep -h "worst" $(REPORTS)/$${mode}_$$corner.summary; \
+	done; done
+
+# The run record of the reports. RUN names the routed run and RUN_COMMIT
+# the commit that built it.
+RUN ?= route-0692-k
+RUN_COMMIT ?= f14198a
+timing-summary:
+	tclsh scripts/timing_summary.tcl $(REPORTS) $(RUN) $(RUN_COMMIT) "$$(git rev-parse --short HEAD)" > runs/timing-reports.rst.new
+	mv runs/timing-reports.rst.new runs/timing-reports.rst
+
+# CONTROLLER PULSES ON THE FINAL NETLIST
+pulse:
+	$(MAKE) --no-print-directory check-pulse OWN_NETLIST=$(BUILD)/final.v
