@@ -39,6 +39,21 @@ south        M5     69    scan and test (section Scan and test)
 
 Each FC-1 port keeps its pins together in the edge's direction: tx_valid,
 tx_ready, tx_credit, tx_ctrl[0] to [7] and tx_data[0] to [63].
+The pins are 24 nm wide and 200 nm deep, centred on routing tracks.
+
+====================  =====  ==============================  =========================
+Notch edge            Layer  First and last pin              Pitch
+====================  =====  ==============================  =========================
+west, x = 202.4 um    M4     fc0_tx_valid at y = 133.644 um  0.288 um, north to south
+                             fc1_tx_data[63] at y = 90.732
+                             link_clk at y = 90.444
+south, y = 89.81 um   M5     link_rst_n at x = 203.004 um    0.432 um, west to east
+                             fc2_tx_valid at x = 203.436
+                             fc3_tx_data[63] at x = 267.804
+====================  =====  ==============================  =========================
+
+The LEF abstract (``make handoff``) gives every pin shape as the layout has
+it.
 
 The router keeps the notch as an obstruction, and a pin that touches it
 breaks the end-of-line spacing there.
@@ -73,8 +88,19 @@ The SRAMs are counted at the specification's figures: 3 mW per staging SRAM
 (16), 4 mW per context SRAM (4) and 2.5 mW per tag SRAM (2).
 The logic takes the workload's activity on the routed netlist.
 On run route-0692-b the sign-off IR check gave 2.22% on VDD and 2.03% on VSS
-against 3% per rail (run record *First whole sign-off run*), an estimate
-because the SRAM views are typical only.
+against 3% per rail (run record *First whole sign-off run*), and on the
+current layout route-0692-k 2.96% (run record *Third whole sign-off run and the supply via stacks*).
+Both are estimates because the SRAM views are typical only.
+
+The 3% is the block's own share of the static drop, counted from the
+crossings of its M9 straps with the HBA's supply lines to the cells' rails.
+The drop in the HBA's grid down to those crossings adds to it, so the chip's
+budget must hold its own part on top of the block's 3%.
+Because route-0692-k uses 2.96%, the crossings must be kept at the 20 um
+spacing given above, and a wider spacing needs a new IR run of the block.
+
+The LEF abstract gives VDD and VSS as M9 pins (the straps above, 1.6 um wide)
+and the M8 straps as obstructions.
 
 Clocks and modes
 ----------------
@@ -123,6 +149,23 @@ Each reset must be held low for at least 32 fab_clk cycles (*Interface of
 fctx*, section Resets), which is 46 link_clk cycles.
 A port may take a transfer in the cycle after its domain's reset ends.
 
+=================  ==========================================================
+Reset              What it does alone
+=================  ==========================================================
+link_rst_n         clears the link side: exchanges become inactive, credit
+                   is zero, a frame on the wire is cut off without EOF, and
+                   the fab side drops its slots and every tag's valid bit
+fab_rst_n          clears the fab side with the tag valid bits and the
+                   message FIFO; a frame on the wire ends with EOFa, every
+                   exchange with a frame requested or in flight stops with
+                   its unsent credit returned, and a beat accepted in the
+                   cycle in which the reset takes effect is lost
+both               as link_rst_n alone
+=================  ==========================================================
+
+Each reset is followed by ``RESET`` on fabric_out and the flush handshake of
+section DMA obligations (*Interface of fctx*, section Resets).
+
 A link reset must also restart the FC link, so that no R_RDY of a frame sent
 before it returns, and software writes ``PORT_CREDIT`` after the new login
 (*Design review*, row DR-26).
@@ -155,8 +198,27 @@ scan_en, test_mode             none         static, set by the mode
 The FC-1 output budget is written as an output delay of 292 ps.
 Every timed port has a minimum delay of 0, and the FC-1 and fabric ports keep
 their budgets in shift, where each scan port is timed on its chain's domain.
-The interface constraints take the mean-arrival edge from a procedure of the
-sign-off command, so a chip timing run needs that procedure or its own.
+
+The mean clock arrival is the insertion delay from the clock pin to the
+block's registers, averaged over them, controller and derates included.
+On the final database of route-0692-k it is:
+
+=======  ======  =====================  =====================
+Mode     Corner  link_occ from its pin  fab_occ from its pin
+=======  ======  =====================  =====================
+func     SS      225.5 ps               233.5 ps
+func     FF      139.0 ps               153.7 ps
+func     TT      169.5 ps               181.4 ps
+capture  all     as func                as func
+shift    SS      252.3 ps               252.8 ps
+shift    FF      159.7 ps               163.2 ps
+shift    TT      192.2 ps               194.3 ps
+=======  ======  =====================  =====================
+
+In shift both trees carry scan_clk, so the arrival is counted from the
+scan_clk pin.
+The chip's tree must deliver the PCS's and the fabric neighbour's clocks at
+the same mean arrival, so that a budget holds at both ends.
 
 In func and capture on run route-0692-i, ``make check-own`` measured these
 sink arrivals from the clock pin, controller included and without derates
@@ -197,27 +259,106 @@ Clock gates take it on their test enable, and the SRAM enables are blocked
 while it is high.
 The controllers' trigger flops and the reset synchronizers are not scanned.
 
+DMA obligations
+---------------
+
+The HBA's DMA serves the block's frame requests.
+What it must do is specified in *Interface of fctx*; in short:
+
+* Tag entries.
+  Before the first beat of a host read the DMA writes that read's tag entry
+  with a configuration packet (opcode 3), giving the source offset of the
+  first valid byte, its byte lane and the read length.
+  The tag write follows the frame request whose range holds the read, and a
+  tag is never written again while its earlier read still has beats to
+  deliver (sections Host tag entry and Configuration packets).
+* Every beat is delivered exactly once.
+  A duplicate beat is not detected (section Completion beats).
+* Split frame requests.
+  A frame of at least 1,280 source bytes is requested in two parts, cut at
+  source byte 1,016, and a shorter frame in one.
+  A read lies inside one request's range, so no read crosses the cut, and
+  no read is taken for a request id after its ``FRAME_CANCEL`` (section
+  Frame requests and the DMA).
+* Alignment and rate.
+  Each frame is stored at a slot offset set by the first tag write that the
+  block takes for it.
+  Reads at that alignment, which a contiguous host buffer gives, are taken at
+  one beat a cycle in any order.
+  Reads at another alignment are taken at one beat a cycle in order and at
+  60 to 70% of the cycles when fully shuffled (sections Slot offset and
+  Completion beats).
+* Flush handshake.
+  After either reset the block sends ``RESET`` and then holds every other
+  message and ignores tag and register writes until a configuration packet
+  with opcode 4 (flush done).
+  The DMA drops every frame request received before ``RESET`` before it
+  sends flush done, and software sets up or restarts exchanges only after it
+  (section Resets).
+
 Hand-off
 --------
 
-* GDS from ``make gds``, merged from the routed DEF and the cells' layouts.
-  The three SRAM masters are empty, because the kit's SRAMs have no layout.
-* The routed netlist and DEF from the final stage, and the synthesized
-  netlist from ``make synth``.
-* Constraints per mode (``func.sdc``, ``shift.sdc`` and ``capture.sdc`` in
-  ``constraints/``), each sourcing the shared clock, controller, interface
-  and variation files.
-* Timing reports from the routed stage's log (worst setup and hold slack of
-  every mode at SS and FF, and the worst paths) and from the sign-off slack
-  check per mode and corner.
-* The controller pulse simulation on the routed netlist (``make check-own``).
+``make handoff`` writes the views into ``build/handoff`` from the final
+database of the flow, and ``make check-views`` holds them to the final
+netlist's ports.
+A view that cannot be written stops the target.
 
-The Makefile does not yet build LEF, Liberty or SPEF views, and it writes no
-SDC beyond the constraint files.
-The routed stage extracts parasitics only for its own timing.
+============================  =================================================
+File                          Content
+============================  =================================================
+``gds/fctx.gds``              merged GDS, checked to hold no shape in the notch
+``lef/fctx.lef``              abstract: pins, M9 supply pins, obstructions on
+                              M1 to M7 as the notched outline, M8 straps
+``lib/fctx_CORNER.lib``       timing models of func at SS, FF and TT, each
+                              written in a session of its own, without port
+                              drivers
+``netlist/fctx.v``            final netlist without fill and taps
+``netlist/fctx_physical.v``   final netlist with fill and taps
+``spef/fctx_CORNER.spef``     parasitics of the final extraction
+``sdc/fctx_MODE_CORNER.sdc``  constraints of func, shift and capture at each
+                              corner
+============================  =================================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+extraction.
+The SRAMs have no layout in the kit, so their cells in the GDS are empty.
+
+The hand-off constraints are the mode's constraint files written out as one
+file, with every exception and its reason, sourcing nothing.
+In place of the sign-off command's mean-arrival procedure each port budget
+carries the mean arrival of its corner as a number, on the port clock that
+the controller passes in that mode (link_clk and fab_clk, or scan_clk in
+shift).
+They rely on the following:
+
+* the clocks are propagated through the block's built trees, which the file
+  sets;
+* the corner's SPEF is read, because the arrivals were measured with it;
+* the block is timed flat or with its own Liberty model, by pins and ports,
+  never by a module's pins;
+* the case analysis of the mode holds at the pins (test_mode, scan_en and,
+  in shift and capture, both resets high).
+
+Read back at their corners, the func files give the same worst setup slack
+as the project's constraints at SS (60.6 ps) and TT; at FF a port path reads
+196.2 ps against 185.9 ps, because the sign-off procedure counts from one
+register's clock pin with its derates and the number does not.
+The Liberty models leave out exceptions with ``-through`` or ``-to``, so
+they can be tighter than the block.
+
+``make reports`` writes setup and hold reports of every mode at SS, FF and TT
+into ``build/reports``, and ``make timing-summary`` their run record
+(run record *Timing reports of route-0692-k*).
+``make pulse`` runs the controller pulse simulation on the final netlist
+(run record *Controller pulses on the final netlist of route-0692-k*).
+
+The project's own constraints (``constraints/``) stay the source of the
+hand-off files, and the routed DEF and the synthesized netlist stay in
+``build/flow``.
 
 The block is not signed off yet.
-On run route-0692-b setup and hold are met in all three modes at sign-off,
-but routing and LVS fail with router markers, eight shorts and one open net
-(run record *First whole sign-off run*).
+The views come from route-0692-k, whose routing, DRC and LVS checks have not
+run; the run before it failed them at the router's last violations (run
+record *Third whole sign-off run and the supply via stacks*).
 The open items are listed with the sign-off configuration.
