@@ -289,11 +289,17 @@ check-views:
 	test $$failed -eq 0
 
 # One case removes a pin and fills the notch in a copy of the abstract, one
-# names a port that does not exist in a copy of the func constraints. Both
-# must fail the check on the named item.
+# names a port that does not exist in a copy of the func constraints, and one
+# draws a box in the notch of a copy of the GDS. Each must fail its check on
+# the named item.
 check-views-cases:
 	rm -rf $(HANDOFF)/cases
 	mkdir -p $(HANDOFF)/cases/views
+	klayout -zz -rd gds=$(HANDOFF)/gds/fctx.gds -rd out=$(HANDOFF)/cases/notch_shape.gds -r tests/cases/notch_shape_gds.py
+	klayout -zz -rd gds=$(HANDOFF)/cases/notch_shape.gds -rd lef=$(HANDOFF)/lef/fctx.lef -r scripts/check_gds_notch.py > $(HANDOFF)/cases/notch_shape.log 2>&1 && { echo "case notch_shape passed the check"; exit 1; } || true
+	grep -q "^GDS top fctx, .* [1-9][0-9]* shapes in it" $(HANDOFF)/cases/notch_shape.log || { echo "case notch_shape: no shape found in the notch"; exit 1; }
+	@echo "case notch_shape fails with $$(grep -o '[0-9]* shapes in it' $(HANDOFF)/cases/notch_shape.log) as it must"
+	rm $(HANDOFF)/cases/notch_shape.gds
 	cp -r $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/sdc $(HANDOFF)/spef $(HANDOFF)/netlist $(HANDOFF)/cases/views/
 	CASE_LEF=$(HANDOFF)/cases/views/lef/fctx.lef tclsh tests/cases/filled_notch_lef.tcl
 	tclsh scripts/check_views.tcl $(HANDOFF)/cases/views $(BUILD)/final.v > $(HANDOFF)/cases/filled_notch_lef.log 2>&1 && { echo "case filled_notch_lef passed the check"; exit 1; } || true
