@@ -289,7 +289,7 @@ check-views:
 	test $$failed -eq 0
 
 # One case removes a pin and fills the notch in a copy of the abstract, one
-# names a port that does not exist in a copy of the func constraints, and one
+# swaps two FC-1 pins in it, one names a port that does not exist in a copy of the func constraints, and one
 # draws a box in the notch of a copy of the GDS. Each must fail its check on
 # the named item.
 check-views-cases:
@@ -306,6 +306,12 @@ check-views-cases:
 	grep -q "^VIEWS finished with [1-9]" $(HANDOFF)/cases/filled_notch_lef.log || { echo "case filled_notch_lef: the check did not run to the end"; exit 1; }
 	grep -q "^VIEWS lef ports *FAIL" $(HANDOFF)/cases/filled_notch_lef.log && grep -q "^VIEWS lef notched obstructions *FAIL" $(HANDOFF)/cases/filled_notch_lef.log || { echo "case filled_notch_lef: no failure on the pins and the notch"; exit 1; }
 	@echo "case filled_notch_lef fails on the pins and the notch as it must"
+	cp $(HANDOFF)/lef/fctx.lef $(HANDOFF)/cases/views/lef/fctx.lef
+	CASE_LEF=$(HANDOFF)/cases/views/lef/fctx.lef tclsh tests/cases/swapped_lef_pins.tcl
+	tclsh scripts/check_views.tcl $(HANDOFF)/cases/views $(BUILD)/final.v > $(HANDOFF)/cases/swapped_lef_pins.log 2>&1 && { echo "case swapped_lef_pins passed the check"; exit 1; } || true
+	grep -q "^VIEWS finished with [1-9]" $(HANDOFF)/cases/swapped_lef_pins.log || { echo "case swapped_lef_pins: the check did not run to the end"; exit 1; }
+	grep -q "^VIEWS lef notch west order *FAIL" $(HANDOFF)/cases/swapped_lef_pins.log || { echo "case swapped_lef_pins: no failure on the pin order"; exit 1; }
+	@echo "case swapped_lef_pins fails on the notch west order as it must"
 	sed 's/fc\*_tx_ready/fc*_tx_go/' $(HANDOFF)/sdc/fctx_func_SS.sdc > $(HANDOFF)/cases/unknown_port.sdc
 	CHECK_MODE=func CHECK_SDC=$(HANDOFF)/cases/unknown_port.sdc VIEW_CORNER=SS $(PNR_RUN) scripts/check_sdc.tcl > $(HANDOFF)/cases/unknown_port.log 2>&1 || true
 	grep -q "WARNING STA" $(HANDOFF)/cases/unknown_port.log || { echo "case unknown_port passed the check"; exit 1; }

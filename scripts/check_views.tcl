@@ -56,9 +56,60 @@ foreach supply {VDD VSS} {
   set layers [lsort -unique [lmap {- layer} [regexp -all -inline {LAYER (\S+) ;} $section] {set layer}]]
   item "lef $supply pin" [expr {$layers eq "M9" && [regexp {USE (POWER|GROUND)} $section]}] "layers: $layers"
 }
-foreach {- name x0 y0 x1 y1} [regexp -all -inline {PIN (fc\d_tx_\w+(?:\[\d+\])?)\n.*?RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $lef] {
-  dict set fc_box $name [list $x0 $y0 $x1 $y1]
+
+# PIN EDGES AND ORDER
+# FC-1 pins on the notch's inner edges in the plan's order, fabric pins on
+# the west edge and scan and test pins on the south edge.
+set box [dict create]
+foreach {- name x0 y0 x1 y1} [regexp -all -inline {\n  PIN (\S+)\n(?:(?!\n  END ).)*?RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $lef] {
+  dict set box $name [list $x0 $y0 $x1 $y1]
 }
+set notch_x ""
+set notch_y ""
+if {[regexp {POLYGON ([-0-9. ]+);} $obs -> points]} {
+  set xs [lsort -real -unique [lmap {x y} $points {set x}]]
+  set ys [lsort -real -unique [lmap {x y} $points {set y}]]
+  if {[llength $xs] == 3 && [llength $ys] == 3} {
+    set notch_x [lindex $xs 1]
+    set notch_y [lindex $ys 1]
+  }
+}
+proc fc_pins {port} {
+  set names [list ${port}_tx_valid ${port}_tx_ready ${port}_tx_credit]
+  for {set bit 0} {$bit < 8} {incr bit} { lappend names "${port}_tx_ctrl\[$bit\]" }
+  for {set bit 0} {$bit < 64} {incr bit} { lappend names "${port}_tx_data\[$bit\]" }
+  return $names
+}
+proc edge_order {names axis direction edge_index edge_value} {
+  global box
+  set previous ""
+  foreach name $names {
+    if {![dict exists $box $name] || $edge_value eq ""} { return "no shape for $name" }
+    set shape [dict get $box $name]
+    if {abs([lindex $shape $edge_index] - $edge_value) > 0.15} { return "$name is off its edge" }
+    set position [expr {$axis eq "x" ? ([lindex $shape 0] + [lindex $shape 2]) / 2 : ([lindex $shape 1] + [lindex $shape 3]) / 2}]
+    if {$previous ne "" && ($direction > 0 ? $position <= $previous : $position >= $previous)} { return "$name is out of order" }
+    set previous $position
+  }
+  return ""
+}
+set west [concat [fc_pins fc0] [fc_pins fc1] link_clk]
+set fault [edge_order $west y -1 2 $notch_x]
+item "lef notch west order" [expr {$fault eq ""}] [expr {$fault eq "" ? "[llength $west] pins, fc0 then fc1 north to south, link_clk last" : $fault}]
+set south [concat link_rst_n [fc_pins fc2] [fc_pins fc3]]
+set fault [edge_order $south x 1 3 $notch_y]
+item "lef notch south order" [expr {$fault eq ""}] [expr {$fault eq "" ? "[llength $south] pins, link_rst_n first, then fc2 and fc3 west to east" : $fault}]
+set off {}
+foreach port $ports {
+  if {![dict exists $box $port]} continue
+  lassign [dict get $box $port] x0 y0 x1 y1
+  if {[string match fabric_* $port] || $port in {fab_clk fab_rst_n}} {
+    if {$x0 != 0} { lappend off $port }
+  } elseif {[string match scan_* $port] || [string match test_* $port]} {
+    if {$y0 != 0} { lappend off $port }
+  }
+}
+item "lef west and south pins" [expr {[llength $off] == 0}] "off their edge: [lrange $off 0 4]"
 
 # LIBERTY MODELS
 foreach corner {SS FF} {
