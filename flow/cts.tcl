@@ -27,7 +27,7 @@ set_mode func
 source $platform/setRC.tcl
 # Clock wires are estimated on M5, where they will be routed.
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_layers
 
 # CONTROLLERS AT THE CENTROID OF THEIR SINKS
 # Each controller's cells move to the centroid of the domain's register and

@@ -7,7 +7,7 @@ read_db $build/cts.odb
 set block [ord::get_db_block]
 set constraints [file dirname $::env(SDC_FILE)]
 read_scenes
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_layers
 
 # GLOBAL ROUTE
 # M2 and M3 carry the pin access of dense cells, and the supply straps

@@ -96,9 +96,11 @@ proc report_scenes {prefix stage} {
   report_tns
 }
 
-# SIGNAL LAYERS
+# ROUTING LAYERS
+# Clock nets are estimated and routed on M5 and above, the same in every
+# stage.
 proc set_layers {} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_layers -signal M2-M7 -clock M5-M7
 }
 
 # TIMING SETTINGS
