@@ -239,6 +239,13 @@ foreach inst [concat $tags $staging $contexts] {
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 
+# NOTCH CORNER
+# The port mux and the output buffers gather at the notch's inner corner,
+# where the gcells are cut by the notch. Cells there are held to half
+# density, so that the corner keeps tracks for the wires that pass it.
+set corner_room 8.0
+create_blockage -region [list [expr {$cx - $corner_room}] [expr {$cy - $corner_room}] $cx $cy] -max_density 50
+
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $pin_halo -halo_width_y $side_halo
 

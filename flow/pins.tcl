@@ -13,6 +13,12 @@ set m5_pitch 0.048
 set m4_offset 0.012
 set m5_offset 0.012
 
+# The gcells at the notch's inner corner lose most of their tracks to the
+# notch. With pins down to 0.5 um from the corner, the wires to the last
+# pins of both edges crossed there and overflowed M3 by one to four tracks.
+# Both pin rows therefore end this far from the corner.
+set corner_gap 4.0
+
 # FC-1 PORT ORDER
 # Along each notch edge the ports follow the SerDes block's lanes, and the
 # pins of one port stay together.
@@ -34,7 +40,7 @@ proc fc_port_pins {port} {
 # fc0 then fc1 from north to south on M4, link_clk last, at the corner.
 set west_pins [concat [fc_port_pins fc0] [fc_port_pins fc1] link_clk]
 set top_track [expr {floor(($die_h - 0.5 - $m4_offset) / $m4_pitch)}]
-set bottom_track [expr {ceil(($notch_y + 0.5 - $m4_offset) / $m4_pitch)}]
+set bottom_track [expr {ceil(($notch_y + $corner_gap - $m4_offset) / $m4_pitch)}]
 set step [expr {floor(($top_track - $bottom_track) / ([llength $west_pins] - 1))}]
 set track [expr {$bottom_track + ([llength $west_pins] - 1) * $step}]
 foreach name $west_pins {
@@ -46,7 +52,7 @@ foreach name $west_pins {
 # NOTCH SOUTH EDGE
 # link_rst_n first, at the corner, then fc2 and fc3 from west to east on M5.
 set south_pins [concat link_rst_n [fc_port_pins fc2] [fc_port_pins fc3]]
-set first_track [expr {ceil(($notch_x + 0.5 - $m5_offset) / $m5_pitch)}]
+set first_track [expr {ceil(($notch_x + $corner_gap - $m5_offset) / $m5_pitch)}]
 set last_track [expr {floor(($die_w - 0.5 - $m5_offset) / $m5_pitch)}]
 set step [expr {floor(($last_track - $first_track) / ([llength $south_pins] - 1))}]
 set track $first_track
