@@ -8,6 +8,36 @@ foreach master {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
   read_lef $platform/lef/$master.lef
 }
 read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTER MARKERS
+# Each marker of a router report is drawn as an M9 obstruction, above
+# every wire and cell, widened to 0.4 um so that it shows at the scale of
+# the picture.
+if {[info exists ::env(PICTURE_MARKERS)]} {
+  set report [open $::env(PICTURE_MARKERS)]
+  set text [read $report]
+  close $report
+  set marker_layer [[[ord::get_db] getTech] findLayer M9]
+  set count 0
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    set xm [expr {($x0 + $x1) / 2.0}]
+    set ym [expr {($y0 + $y1) / 2.0}]
+    odb::dbObstruction_create $block $marker_layer [expr {round(($xm - 0.2) * $dbu)}] [expr {round(($ym - 0.2) * $dbu)}] [expr {round(($xm + 0.2) * $dbu)}] [expr {round(($ym + 0.2) * $dbu)}]
+    incr count
+  }
+  puts "PICTURE $count markers"
+}
 
 # Supply wires hide the cells, so the picture leaves them out.
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set options [list -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+# A marker picture also leaves out the signal wires, which hide the
+# markers.
+if {[info exists ::env(PICTURE_MARKERS)]} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+save_image {*}$options $::env(PICTURE_PNG)
