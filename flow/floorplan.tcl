@@ -251,6 +251,23 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/pins.tcl
 source $::env(FLOW_DIR)/power.tcl
+
+# STAGING PIN ACCESS
+# The one M5 track just outside each staging SRAM's pin edge drew the
+# router's vias onto the pins from above, where neighbouring pins' wires met
+# end to end on that track and their cuts came close to the supply vias.
+# That track is blocked along the pin edge, so the pins are reached on M4
+# from the channel and rise to M5 on the tracks further out.
+set m5_layer [[[ord::get_db] getTech] findLayer M5]
+foreach inst $staging {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set track [expr {[microns [$box xMax]] + $pin_edge_gap}]
+  } else {
+    set track [expr {[microns [$box xMin]] - $pin_edge_gap}]
+  }
+  odb::dbObstruction_create $block $m5_layer [expr {round(($track - 0.012) * $dbu)}] [$box yMin] [expr {round(($track + 0.012) * $dbu)}] [$box yMax]
+}
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 save_stage floorplan
