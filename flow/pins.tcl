@@ -16,8 +16,9 @@ set m5_offset 0.012
 # The gcells at the notch's inner corner lose most of their tracks to the
 # notch. With pins down to 0.5 um from the corner, the wires to the last
 # pins of both edges crossed there and overflowed M3 by one to four tracks.
-# Both pin rows therefore end this far from the corner.
-set corner_gap 4.0
+# Both pin rows therefore end this far from the corner, which still keeps
+# link_clk and link_rst_n within 3 um of it.
+set corner_gap 2.5
 
 # FC-1 PORT ORDER
 # Along each notch edge the ports follow the SerDes block's lanes, and the
