@@ -75,3 +75,12 @@ channels just below and between their rows; and 8 M6, M7 and V6 markers on
 port nets at (202.3, 88.7), in the margin just below the notch's corner
 (``runs/route-0692-l-corner.png``).
 IR, DRC and LVS were not run on this layout.
+
+The floorplan and scan check (``make check-floorplan``) failed on the
+placed design of this pin placement::
+
+   CHECK pins         FAIL  link_clk not at the notch corner, link_rst_n not at the notch corner
+
+It holds both pins within 3 um of the corner, and a gap of 4 um put them
+4.0 um away.
+Route-0692-n therefore ends the rows 2.5 um from the corner.

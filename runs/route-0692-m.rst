@@ -53,4 +53,5 @@ lie over the upper staging row near y = 74 um, at x = 71 to 74 and 124 to
 between the rows at x = 96 to 98 um.
 Their cause has not been found yet.
 The whole picture with every marker is ``runs/route-0692-m-markers.png``.
-IR, DRC and LVS were not run on this layout.
+IR, DRC and LVS were not run on this layout, and its pins fail the floorplan
+check as those of route-0692-l do.
