@@ -239,11 +239,35 @@ foreach inst [concat $tags $staging $contexts] {
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 
+# NOTCH CORNER
+# The port mux and the output buffers gather at the notch's inner corner,
+# where the gcells are cut by the notch. Cells there are held to half
+# density, so that the corner keeps tracks for the wires that pass it.
+set corner_room 8.0
+create_blockage -region [list [expr {$cx - $corner_room}] [expr {$cy - $corner_room}] $cx $cy] -max_density 50
+
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $pin_halo -halo_width_y $side_halo
 
 source $::env(FLOW_DIR)/pins.tcl
 source $::env(FLOW_DIR)/power.tcl
+
+# STAGING PIN ACCESS
+# The one M5 track just outside each staging SRAM's pin edge drew the
+# router's vias onto the pins from above, where neighbouring pins' wires met
+# end to end on that track and their cuts came close to the supply vias.
+# That track is blocked along the pin edge, so the pins are reached on M4
+# from the channel and rise to M5 on the tracks further out.
+set m5_layer [[[ord::get_db] getTech] findLayer M5]
+foreach inst $staging {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set track [expr {[microns [$box xMax]] + $pin_edge_gap}]
+  } else {
+    set track [expr {[microns [$box xMin]] - $pin_edge_gap}]
+  }
+  odb::dbObstruction_create $block $m5_layer [expr {round(($track - 0.012) * $dbu)}] [$box yMin] [expr {round(($track + 0.012) * $dbu)}] [$box yMax]
+}
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 save_stage floorplan
