@@ -15,11 +15,12 @@ set_layers
 # of overflow on M4 and M6. With none above M3, cuts from 0.30 to 0.10 on M2
 # left 20 to 5 tracks, all on M2 near the south test pins and at the
 # staging SRAMs' pin edges, where the router still finds free tracks.
-# A cut of 0.10 on M3 left one vertical track over after repair, in the gcell
-# at the south end of the east lower staging SRAM's pin edge, which the SRAM
-# cuts. Its read and write wires turn there to the engine logic below the row.
+# A cut of 0.10 on M3 leaves one vertical track over after repair, in the gcell
+# at the south end of the east lower staging SRAM's pin edge, where its read
+# and write wires turn to the engine logic below the row. A cut of 0.05 only
+# moved that track into the engine logic (route-0692-o).
 set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4-M7 0.0
 global_route -congestion_report_file $build/route_congestion.rpt -congestion_iterations 100 -verbose
 
@@ -40,10 +41,10 @@ foreach mode {func shift capture} {
 set_mode func
 estimate_parasitics -global_routing
 repair_timing -setup -skip_vt_swap
-# Hold is repaired here for the last time, on global route estimates. The
-# extracted wires took about 3 ps more from the worst shift path at FF, so the
-# margin is wider than the clock stage's.
-repair_timing -hold -hold_margin 10
+# Hold is repaired here for the last time, on global route estimates. A margin
+# of 10 ps added 1,722 buffers, 51 router violations and 10 ps of setup loss
+# for 1.6 ps on the worst shift path at FF (route-0692-o), so it stays at 3.
+repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/route_congestion.rpt -congestion_iterations 100 -verbose
