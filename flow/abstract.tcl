@@ -1,6 +1,3 @@
-# LEF abstract of fctx: the signal pins and the M9 supply pins as the
-# layout has them, signal obstructions over the notched outline on M1 to M7,
-# and the M8 supply straps. The notch stays free for the SerDes PCS.
 set build $::env(FLOW_BUILD)
 set handoff $::env(HANDOFF_DIR)
 

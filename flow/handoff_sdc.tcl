@@ -1,8 +1,3 @@
-# Hand-off constraints of one mode (VIEW_MODE) at one corner: the mode's
-# constraint files written out as one file that sources nothing. The port
-# budgets count from the mean clock arrival at the registers, which the
-# constraints take from the sign-off command. Here that arrival is measured
-# on the final database and written as a number into each budget.
 source $::env(FLOW_DIR)/view_setup.tcl
 
 set mode $::env(VIEW_MODE)
@@ -12,6 +7,8 @@ set ::clock_tree_built 1
 read_sdc $constraints/$mode.sdc
 
 # MEAN CLOCK ARRIVAL
+# The constraints take it from the sign-off helper. The hand-off files get
+# the number measured on this database instead.
 set arrival [dict create]
 foreach clock {link_occ fab_occ} {
   dict set arrival $clock [format %.1f [mean_clock_arrival $clock]]

@@ -1,4 +1,3 @@
-# Final netlist with the physical cells (fill and taps) and without them.
 set build $::env(FLOW_BUILD)
 set handoff $::env(HANDOFF_DIR)
 

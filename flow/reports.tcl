@@ -1,6 +1,3 @@
-# Setup and hold reports of one mode (VIEW_MODE) at one corner on the final
-# database with its extracted parasitics, timed on the mode's constraints as
-# sign-off reads them.
 source $::env(FLOW_DIR)/view_setup.tcl
 
 set mode $::env(VIEW_MODE)

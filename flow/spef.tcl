@@ -1,5 +1,3 @@
-# Parasitics of the final database, one SPEF for each corner. ASAP7 has one
-# set of extraction rules, so the corners' files hold the same extraction.
 set platform $::env(PLATFORM_DIR)
 set build $::env(FLOW_BUILD)
 set handoff $::env(HANDOFF_DIR)
@@ -8,6 +6,7 @@ read_db $build/final.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 file mkdir $handoff/spef
+# ASAP7 has one set of extraction rules, so every corner gets the same file.
 foreach corner {SS FF TT} {
   write_spef $handoff/spef/fctx_$corner.spef
 }

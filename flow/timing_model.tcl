@@ -1,5 +1,3 @@
-# Liberty timing model of fctx in func at one corner, from the hand-off
-# constraints without port drivers.
 source $::env(FLOW_DIR)/view_setup.tcl
 
 read_spef $handoff/spef/fctx_$corner.spef

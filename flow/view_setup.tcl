@@ -1,6 +1,3 @@
-# The final database with the libraries of one corner (VIEW_CORNER: SS, FF
-# or TT). A session loads one corner only: with two loaded, a written view
-# takes the slow corner's delays on generated clocks.
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)
@@ -10,6 +7,8 @@ set corner $::env(VIEW_CORNER)
 set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32}
 
 # CORNER LIBRARIES
+# One corner a session: with two loaded, a written view takes the slow
+# corner's delays on generated clocks.
 if {$corner ni {SS FF TT}} {
   error "unknown corner $corner"
 }

@@ -1,5 +1,3 @@
-# Shapes of the GDS inside the notch, which the outline in the LEF abstract
-# gives. Any shape, on any layer and at any depth, fails the check.
 import re
 import sys
 import klayout.db as kdb

@@ -1,5 +1,3 @@
-# One hand-off constraint file read back at its corner and timed on the
-# final database. The last line says whether it was read whole.
 source $::env(FLOW_DIR)/view_setup.tcl
 
 set mode $::env(CHECK_MODE)

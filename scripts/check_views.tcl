@@ -1,6 +1,3 @@
-# Hand-off views against the final netlist's ports. Each item prints PASS or
-# FAIL, and the last line counts the failures.
-# Arguments: hand-off folder, final netlist.
 lassign $argv handoff netlist
 set failures 0
 proc item {name ok detail} {

@@ -1,7 +1,3 @@
-# Run record of the timing reports, from the summary lines that
-# flow/reports.tcl writes for each mode and corner.
-# Arguments: reports folder, run name, commit of the run, commit of the
-# reports.
 lassign $argv reports run run_commit commit
 set paths [dict create]
 foreach mode {func shift capture} {
