@@ -5,8 +5,8 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-MESSAGE_MUTANTS := 1 2 3 4 5 6 7 8 9 10 11
-PIPELINE_MUTANTS := 1 2 3 6
+MESSAGE_MUTANTS := 1 2 3 4 5 8 9 10 11 12 13 14 15 16 17 18 19
+PIPELINE_MUTANTS := 1 2 3 6 7
 
 CHECKS := message_one_engine message_two_engines pipeline
 MUTANTS := $(MESSAGE_MUTANTS:%=message_mutant%) $(PIPELINE_MUTANTS:%=pipeline_mutant%)

@@ -1,13 +1,14 @@
 const
   NX: 2;        -- exchanges
   NE: 1;        -- engines, two slots each
-  NF: 2;        -- frames of an exchange
+  NF: 3;        -- frames of exchange 0, which are split
+  NG: 2;        -- frames of exchange 1, which are short
   LOGIN: 2;     -- login credit of the one port
   MQ: 2;        -- message FIFO, link to fab
   CQ: 2;        -- configuration FIFO, fab to link
   DQ: 3;        -- messages received by the DMA, not yet acted on
   PQ: 1;        -- partial-word queue entries per engine
-  RUNS: 2;      -- starts of each exchange
+  RUNS: 1;      -- starts of each exchange
   RESETS: 1;    -- reset events of any kind
   PI_FAILS: 1;  -- frames ended by a failed PI check
 
@@ -20,13 +21,22 @@ type
   count_t: 0..NF;
   gen_t: 0..RUNS-1;
   engine_t: 0..NE-1;
-  request_t: 0..2*NE-1;  -- request id, engine times two plus slot, also the host tag
-  word_t: 0..1;
+  slot_t: 0..2*NE-1;     -- engine times two plus slot
+  tag_t: 0..4*NE-1;      -- slot times two plus part, the request id and host tag
+  part_t: 0..1;
+  row_t: 0..1;
   half_t: 0..1;
   beat_t: 0..1;
+  rows_t: 0..2;
   ptr_t: 0..3;
   credit_t: 0..LOGIN;
-  bytes_t: 0..4;
+  cells_t: 0..4;
+
+  -- Slot layout of a frame.
+  -- SPLIT: first request row 0 half 0, second request row 1 and the wrapped
+  -- tail in row 0 half 1. FIT: row 0 alone, one request at the early point.
+  -- LONG: row 0 and half of row 1, one request at the read-out end.
+  shape_t: enum { SPLIT, FIT, LONG };
 
   data_t: record
     x: exch_t;
@@ -38,7 +48,7 @@ type
   message_t: record
     kind: kind_t;
     d: data_t;
-    r: request_t;
+    t: tag_t;
     link_reset: boolean;
     fab_reset: boolean;
   end;
@@ -54,7 +64,8 @@ type
 
   queue_entry_t: record
     valid: boolean;
-    r: request_t;
+    s: slot_t;
+    row: row_t;
     mask: array[half_t] of boolean;
     d: array[half_t] of data_t;
   end;
@@ -72,17 +83,20 @@ var
     queued: boolean;
     final_g: gen_t;
   end;
-  link_slot: array[request_t] of record
+  -- frame planned into a slot and not yet started
+  link_slot: array[slot_t] of record
     busy: boolean;
     discard: boolean;
-    sof: boolean;
+    unsent: boolean;  -- the second request, or a long frame's only one
     d: data_t;
   end;
   engine: array[engine_t] of record
     request_ptr: half_t;
     use_count: ptr_t;
     seen_count: ptr_t;
-    sending: boolean;
+    reading: boolean;   -- from SOF to the frame's end
+    rows: rows_t;       -- rows of the slot read so far
+    d: data_t;
   end;
   login: credit_t;
   available: credit_t;
@@ -95,15 +109,16 @@ var
   config_count: 0..CQ;
 
   -- FAB DOMAIN
-  fab_slot: array[request_t] of record
+  fab_slot: array[slot_t] of record
     wait: boolean;
     d: data_t;
-    bytes: bytes_t;
+    cells: cells_t;
+    filled: array[row_t] of array[half_t] of boolean;
   end;
-  staging: array[request_t] of array[word_t] of array[half_t] of data_t;
+  staging: array[slot_t] of array[row_t] of array[half_t] of data_t;
   release_count: array[engine_t] of ptr_t;
   partial: array[engine_t] of array[0..PQ-1] of queue_entry_t;
-  tag: array[request_t] of record
+  tag: array[tag_t] of record
     valid: boolean;
     d: data_t;
     aligned: boolean;
@@ -116,11 +131,11 @@ var
   -- DMA
   dma_inbox: array[0..DQ-1] of message_t;
   dma_inbox_count: 0..DQ;
-  held: array[request_t] of record
+  held: array[tag_t] of record
     valid: boolean;
     d: data_t;
   end;
-  in_flight: array[request_t] of record
+  in_flight: array[tag_t] of record
     beat: array[beat_t] of boolean;
     aligned: boolean;
     d: data_t;
@@ -144,12 +159,107 @@ var
 
   -- COVER
   repeated: boolean;
+  third_cancelled: boolean;
 
 -- HELPERS
 
-function owner(r: request_t): engine_t;
+function owner(s: slot_t): engine_t;
 begin
-  return r / 2;
+  return s / 2;
+end;
+
+function slot_of(t: tag_t): slot_t;
+begin
+  return t / 2;
+end;
+
+function part_of(t: tag_t): part_t;
+begin
+  return t % 2;
+end;
+
+function frames(x: exch_t): count_t;
+begin
+  if x = 0 then
+    return NF;
+  end;
+  return NG;
+end;
+
+function shape(d: data_t): shape_t;
+begin
+  if d.x = 0 then
+    return SPLIT;
+  elsif d.k % 2 = 0 then
+    return FIT;
+  end;
+  return LONG;
+end;
+
+function rows_of(sh: shape_t): rows_t;
+begin
+  if sh = FIT then
+    return 1;
+  end;
+  return 2;
+end;
+
+function cells_of(sh: shape_t): cells_t;
+begin
+  switch sh
+    case SPLIT: return 4;
+    case FIT: return 2;
+    else return 3;
+  end;
+end;
+
+function has_cell(sh: shape_t; row: row_t; h: half_t): boolean;
+begin
+  switch sh
+    case SPLIT: return true;
+    case FIT: return row = 0;
+    else return row = 0 | h = 0;
+  end;
+end;
+
+function beats_of(sh: shape_t; p: part_t): 1..2;
+begin
+  if sh = SPLIT & p = 0 then
+    return 1;
+  end;
+  return 2;
+end;
+
+-- Cells of one beat of a read
+function beat_has(sh: shape_t; p: part_t; b: beat_t; row: row_t; h: half_t): boolean;
+begin
+  switch sh
+    case SPLIT:
+      if p = 0 then
+        return b = 0 & row = 0 & h = 0;
+      end;
+      return (b = 0 & row = 1) | (b = 1 & row = 0 & h = 1);
+    case FIT:
+      return row = 0 & h = b;
+    else
+      return (b = 0 & row = 0) | (b = 1 & row = 1 & h = 0);
+  end;
+end;
+
+-- Cell of a beat that an unaligned read leaves in the partial-word queue
+function beat_queues(sh: shape_t; p: part_t; b: beat_t; row: row_t; h: half_t): boolean;
+begin
+  switch sh
+    case SPLIT:
+      if p = 0 then
+        return row = 0 & h = 0;
+      end;
+      return (b = 0 & row = 1 & h = 1) | (b = 1 & row = 0 & h = 1);
+    case FIT:
+      return row = 0 & h = b;
+    else
+      return (b = 0 & row = 0 & h = 1) | (b = 1 & row = 1 & h = 0);
+  end;
 end;
 
 function same(a: data_t; b: data_t): boolean;
@@ -157,33 +267,91 @@ begin
   return a.x = b.x & a.k = b.k & a.g = b.g;
 end;
 
+-- Slot that the engine reads now
+function read_slot(e: engine_t): slot_t;
+begin
+  return e*2 + engine[e].use_count % 2;
+end;
+
+-- Row of a slot that the engine still has to read for its frame
+function row_unread(s: slot_t; row: row_t): boolean;
+var e: engine_t;
+var first: rows_t;
+begin
+  e := owner(s);
+  if !engine[e].reading | read_slot(e) != s then
+    return false;
+  end;
+  if MUTANT = 15 then
+    -- wrapped word read last: row 1 comes first
+    first := 1 - row;
+  else
+    first := row;
+  end;
+  return first >= engine[e].rows & row < rows_of(shape(engine[e].d));
+end;
+
+-- The engine has read the rows that a first request can land in
+function early_point(s: slot_t): boolean;
+var e: engine_t;
+begin
+  e := owner(s);
+  if !engine[e].reading | read_slot(e) != s then
+    return true;
+  end;
+  return engine[e].rows >= 1 | MUTANT = 12;
+end;
+
+function readout_ended(s: slot_t): boolean;
+var e: engine_t;
+begin
+  e := owner(s);
+  if !engine[e].reading | read_slot(e) != s then
+    return true;
+  end;
+  return engine[e].rows = rows_of(shape(engine[e].d));
+end;
+
 function reserved(): credit_t;
 var n: credit_t;
 begin
   n := 0;
-  for r: request_t do
-    if link_slot[r].busy & !link_slot[r].discard & !link_slot[r].sof then
+  for s: slot_t do
+    if link_slot[s].busy & !link_slot[s].discard then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function frames_of(x: exch_t): 0..2*NE;
-var n: 0..2*NE;
+function frames_of(x: exch_t): 0..3*NE;
+var n: 0..3*NE;
 begin
   n := 0;
-  for r: request_t do
-    if link_slot[r].busy & !link_slot[r].discard & link_slot[r].d.x = x then
+  for s: slot_t do
+    if link_slot[s].busy & !link_slot[s].discard & link_slot[s].d.x = x then
+      n := n + 1;
+    end;
+  end;
+  for e: engine_t do
+    if engine[e].reading & engine[e].d.x = x then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+function bound_to(x: exch_t; e: engine_t): boolean;
+begin
+  return (engine[e].reading & engine[e].d.x = x)
+         | exists h: half_t do
+             link_slot[e*2 + h].busy & !link_slot[e*2 + h].discard & link_slot[e*2 + h].d.x = x
+           end;
 end;
 
 function port_busy(): boolean;
 begin
-  return exists e: engine_t do engine[e].sending end;
+  return exists e: engine_t do engine[e].reading end;
 end;
 
 procedure push_message(m: message_t);
@@ -234,74 +402,108 @@ begin
   dma_inbox_count := dma_inbox_count - 1;
 end;
 
-procedure clear_link_slot(r: request_t);
+procedure send_request(s: slot_t; p: part_t);
+var m: message_t;
 begin
-  link_slot[r].busy := false;
-  link_slot[r].discard := false;
-  link_slot[r].sof := false;
-  undefine link_slot[r].d;
+  m.kind := M_REQUEST;
+  m.d := link_slot[s].d;
+  m.t := s*2 + p;
+  m.link_reset := false;
+  m.fab_reset := false;
+  push_message(m);
 end;
 
-procedure clear_fab_slot(r: request_t);
+procedure clear_link_slot(s: slot_t);
 begin
-  fab_slot[r].wait := false;
-  fab_slot[r].bytes := 0;
-  undefine fab_slot[r].d;
+  link_slot[s].busy := false;
+  link_slot[s].discard := false;
+  link_slot[s].unsent := false;
+  undefine link_slot[s].d;
+end;
+
+procedure stop_engine(e: engine_t);
+begin
+  engine[e].reading := false;
+  engine[e].rows := 0;
+  undefine engine[e].d;
+end;
+
+procedure clear_fab_slot(s: slot_t);
+begin
+  fab_slot[s].wait := false;
+  fab_slot[s].cells := 0;
+  undefine fab_slot[s].d;
+  for row: row_t do
+    for h: half_t do
+      fab_slot[s].filled[row][h] := false;
+    end;
+  end;
 end;
 
 -- Write one half word into staging and count its bytes.
-procedure write_half(r: request_t; w: word_t; h: half_t; d: data_t);
+procedure write_half(s: slot_t; row: row_t; h: half_t; d: data_t);
 begin
-  if !fab_slot[r].wait then
+  if !fab_slot[s].wait then
     error "write to a slot that waits for no bytes";
   end;
-  assert isundefined(staging[r][w][h].x) "byte written twice in one slot";
-  assert same(d, fab_slot[r].d) "old data written into a slot";
-  staging[r][w][h] := d;
-  fab_slot[r].bytes := fab_slot[r].bytes + 1;
+  assert !fab_slot[s].filled[row][h] "byte written twice in one slot";
+  assert same(d, fab_slot[s].d) "old data written into a slot";
+  assert !row_unread(s, row) "fabric write to a row that the engine has not read";
+  staging[s][row][h] := d;
+  fab_slot[s].filled[row][h] := true;
+  fab_slot[s].cells := fab_slot[s].cells + 1;
 end;
 
 -- Slot that waits for the bytes of a tag, or 2*NE for none
-function beat_slot(r: request_t): 0..2*NE;
+function beat_slot(t: tag_t): 0..2*NE;
 begin
-  if tag[r].valid then
-    for t: request_t do
-      if fab_slot[t].wait & fab_slot[t].d.x = tag[r].d.x & fab_slot[t].d.k = tag[r].d.k then
-        return t;
+  if tag[t].valid then
+    for s: slot_t do
+      if fab_slot[s].wait & fab_slot[s].d.x = tag[t].d.x & fab_slot[s].d.k = tag[t].d.k then
+        return s;
       end;
     end;
   end;
   return 2*NE;
 end;
 
--- Can the partial half of a beat go into its engine's queue?
-function queue_takes(s: request_t): boolean;
+-- Can a partial word of this slot and row go into its engine's queue?
+function queue_takes(s: slot_t; row: row_t): boolean;
 var e: engine_t;
 begin
   e := owner(s);
   return exists i: 0..PQ-1 do
-           !partial[e][i].valid | partial[e][i].r = s
+           !partial[e][i].valid | (partial[e][i].s = s & partial[e][i].row = row)
          end;
 end;
 
-function beat_fits(r: request_t): boolean;
+function beat_fits(t: tag_t; b: beat_t): boolean;
 var s: 0..2*NE;
+var sh: shape_t;
 begin
-  s := beat_slot(r);
-  if s = 2*NE | tag[r].aligned then
+  s := beat_slot(t);
+  if s = 2*NE | tag[t].aligned then
     return true;
   end;
-  return queue_takes(s);
+  sh := shape(tag[t].d);
+  for row: row_t do
+    for h: half_t do
+      if beat_queues(sh, part_of(t), b, row, h) & !queue_takes(s, row) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
-procedure queue_put(r: request_t; h: half_t; d: data_t);
+procedure queue_put(s: slot_t; row: row_t; h: half_t; d: data_t);
 var e: engine_t;
 var done: boolean;
 begin
-  e := owner(r);
+  e := owner(s);
   done := false;
   for i: 0..PQ-1 do
-    if !done & partial[e][i].valid & partial[e][i].r = r then
+    if !done & partial[e][i].valid & partial[e][i].s = s & partial[e][i].row = row then
       assert !partial[e][i].mask[h] "partial half queued twice";
       partial[e][i].mask[h] := true;
       partial[e][i].d[h] := d;
@@ -311,7 +513,8 @@ begin
   for i: 0..PQ-1 do
     if !done & !partial[e][i].valid then
       partial[e][i].valid := true;
-      partial[e][i].r := r;
+      partial[e][i].s := s;
+      partial[e][i].row := row;
       partial[e][i].mask[0] := false;
       partial[e][i].mask[1] := false;
       partial[e][i].mask[h] := true;
@@ -325,7 +528,8 @@ end;
 procedure clear_queue_entry(e: engine_t; i: 0..PQ-1);
 begin
   partial[e][i].valid := false;
-  undefine partial[e][i].r;
+  undefine partial[e][i].s;
+  undefine partial[e][i].row;
   undefine partial[e][i].mask;
   undefine partial[e][i].d;
 end;
@@ -333,12 +537,14 @@ end;
 -- Fab side state cleared by either reset.
 procedure clear_fab_side();
 begin
-  for r: request_t do
-    clear_fab_slot(r);
-    undefine staging[r];
-    tag[r].valid := false;
-    undefine tag[r].d;
-    undefine tag[r].aligned;
+  for s: slot_t do
+    clear_fab_slot(s);
+    undefine staging[s];
+  end;
+  for t: tag_t do
+    tag[t].valid := false;
+    undefine tag[t].d;
+    undefine tag[t].aligned;
   end;
   for e: engine_t do
     release_count[e] := 0;
@@ -356,31 +562,43 @@ begin
   reset_pending := true;
 end;
 
+procedure stop_exchange(x: exch_t; f: final_t);
+begin
+  exchange[x].active := false;
+  exchange[x].final := f;
+  exchange[x].final_g := exchange[x].g;
+end;
+
 -- Link side sweep when the fab reset is seen.
 procedure sweep_link_side();
 var x: exch_t;
 begin
-  for r: request_t do
-    if link_slot[r].busy then
-      x := link_slot[r].d.x;
-      if !link_slot[r].discard then
+  for s: slot_t do
+    if link_slot[s].busy then
+      x := link_slot[s].d.x;
+      if !link_slot[s].discard then
         if exchange[x].active then
-          exchange[x].active := false;
-          exchange[x].final := F_STOPPED;
-          exchange[x].final_g := exchange[x].g;
+          stop_exchange(x, F_STOPPED);
         end;
-        if !link_slot[r].sof & MUTANT != 4 then
+        if MUTANT != 4 then
           available := available + 1;
         end;
       end;
-      clear_link_slot(r);
+      clear_link_slot(s);
     end;
   end;
   for e: engine_t do
+    -- the frame on the wire ends with EOFa and keeps its credit
+    if engine[e].reading then
+      x := engine[e].d.x;
+      if exchange[x].active then
+        stop_exchange(x, F_STOPPED);
+      end;
+    end;
+    stop_engine(e);
     engine[e].request_ptr := 0;
     engine[e].use_count := 0;
     engine[e].seen_count := 0;
-    engine[e].sending := false;
   end;
   for y: exch_t do
     if MUTANT != 5 then
@@ -400,14 +618,14 @@ begin
     exchange[x].queued := false;
     undefine exchange[x].final_g;
   end;
-  for r: request_t do
-    clear_link_slot(r);
+  for s: slot_t do
+    clear_link_slot(s);
   end;
   for e: engine_t do
+    stop_engine(e);
     engine[e].request_ptr := 0;
     engine[e].use_count := 0;
     engine[e].seen_count := 0;
-    engine[e].sending := false;
   end;
   login := 0;
   available := 0;
@@ -430,19 +648,21 @@ begin
     software[x].repeat_ok := false;
     software[x].resend := false;
   end;
-  for r: request_t do
-    clear_link_slot(r);
-    clear_fab_slot(r);
-    tag[r].valid := false;
-    held[r].valid := false;
-    in_flight[r].beat[0] := false;
-    in_flight[r].beat[1] := false;
+  for s: slot_t do
+    clear_link_slot(s);
+    clear_fab_slot(s);
+  end;
+  for t: tag_t do
+    tag[t].valid := false;
+    held[t].valid := false;
+    in_flight[t].beat[0] := false;
+    in_flight[t].beat[1] := false;
   end;
   for e: engine_t do
+    stop_engine(e);
     engine[e].request_ptr := 0;
     engine[e].use_count := 0;
     engine[e].seen_count := 0;
-    engine[e].sending := false;
     release_count[e] := 0;
     for i: 0..PQ-1 do
       partial[e][i].valid := false;
@@ -464,41 +684,61 @@ begin
   resets := 0;
   pi_fails := 0;
   repeated := false;
+  third_cancelled := false;
 end;
 
--- LINK DOMAIN: FRAME PLANNING
+-- LINK DOMAIN: FRAME PLANNING AT THE FIRST REQUEST
 
+-- A long frame is planned at the early point too, and its one request waits
+-- for the read-out end like a second request.
 ruleset x: exch_t; e: engine_t do
   rule "plan frame"
     exchange[x].active
-    & exchange[x].fetch < NF
+    & exchange[x].fetch < frames(x)
     & available > 0
     & message_count < MQ
     & !link_slot[e*2 + engine[e].request_ptr].busy
-    & (frames_of(x) = 0
-       | exists r: request_t do
-           link_slot[r].busy & !link_slot[r].discard & link_slot[r].d.x = x & owner(r) = e
-         end)
+    & early_point(e*2 + engine[e].request_ptr)
+    & (frames_of(x) = 0 | bound_to(x, e))
   ==>
-  var r: request_t;
-  var m: message_t;
+  var s: slot_t;
+  var sh: shape_t;
   begin
-    r := e*2 + engine[e].request_ptr;
-    link_slot[r].busy := true;
-    link_slot[r].discard := false;
-    link_slot[r].sof := false;
-    link_slot[r].d.x := x;
-    link_slot[r].d.k := exchange[x].fetch;
-    link_slot[r].d.g := exchange[x].g;
+    s := e*2 + engine[e].request_ptr;
+    link_slot[s].busy := true;
+    link_slot[s].discard := false;
+    link_slot[s].d.x := x;
+    link_slot[s].d.k := exchange[x].fetch;
+    link_slot[s].d.g := exchange[x].g;
     available := available - 1;
     exchange[x].fetch := exchange[x].fetch + 1;
     engine[e].request_ptr := 1 - engine[e].request_ptr;
-    m.kind := M_REQUEST;
-    m.d := link_slot[r].d;
-    m.r := r;
-    m.link_reset := false;
-    m.fab_reset := false;
-    push_message(m);
+    sh := shape(link_slot[s].d);
+    if sh = LONG & MUTANT != 14 then
+      link_slot[s].unsent := true;
+    else
+      send_request(s, 0);
+      link_slot[s].unsent := sh = SPLIT;
+    end;
+  end;
+end;
+
+-- LINK DOMAIN: SECOND REQUEST AT THE READ-OUT END
+
+ruleset s: slot_t do
+  rule "second request"
+    link_slot[s].busy
+    & link_slot[s].unsent
+    & (readout_ended(s) | MUTANT = 13)
+    & message_count < MQ
+  ==>
+  begin
+    if shape(link_slot[s].d) = SPLIT then
+      send_request(s, 1);
+    else
+      send_request(s, 0);
+    end;
+    link_slot[s].unsent := false;
   end;
 end;
 
@@ -517,79 +757,110 @@ end;
 
 ruleset e: engine_t do
   rule "frame start"
-    !engine[e].sending
+    !engine[e].reading
     & engine[e].use_count != engine[e].seen_count
     & !port_busy()
   ==>
-  var r: request_t;
+  var s: slot_t;
   var x: exch_t;
   begin
-    r := e*2 + engine[e].use_count % 2;
-    if !link_slot[r].busy then
+    s := read_slot(e);
+    if !link_slot[s].busy then
       error "release of a slot that holds no request";
     end;
-    x := link_slot[r].d.x;
-    if link_slot[r].discard then
-      clear_link_slot(r);
+    x := link_slot[s].d.x;
+    if link_slot[s].discard then
+      clear_link_slot(s);
+      undefine staging[s];
       engine[e].use_count := (engine[e].use_count + 1) % 4;
     else
-      assert exchange[x].active & exchange[x].g = link_slot[r].d.g "frame of an exchange that is not running";
-      assert exchange[x].send = link_slot[r].d.k "frames of an exchange out of offset order";
-      for w: word_t do
-        for h: half_t do
-          assert !isundefined(staging[r][w][h].x) "slot released with bytes missing";
-          assert same(staging[r][w][h], link_slot[r].d) "slot holds data of another frame";
-        end;
-      end;
-      link_slot[r].sof := true;
+      assert exchange[x].active & exchange[x].g = link_slot[s].d.g "frame of an exchange that is not running";
+      assert exchange[x].send = link_slot[s].d.k "frames of an exchange out of offset order";
+      engine[e].reading := true;
+      engine[e].rows := 0;
+      engine[e].d := link_slot[s].d;
+      clear_link_slot(s);
       on_wire := on_wire + 1;
-      engine[e].sending := true;
     end;
+  end;
+
+  -- The engine reads the slot's row 0 first, wrapped tail included, and
+  -- holds it for the frame's end.
+  rule "engine reads a row"
+    engine[e].reading & engine[e].rows < rows_of(shape(engine[e].d))
+  ==>
+  var s: slot_t;
+  var row: row_t;
+  var sh: shape_t;
+  begin
+    s := read_slot(e);
+    sh := shape(engine[e].d);
+    if MUTANT = 15 then
+      row := 1 - engine[e].rows;
+    else
+      row := engine[e].rows;
+    end;
+    for h: half_t do
+      if has_cell(sh, row, h) then
+        assert !isundefined(staging[s][row][h].x) "slot released with bytes missing";
+        assert same(staging[s][row][h], engine[e].d) "slot holds data of another frame";
+      end;
+    end;
+    undefine staging[s][row];
+    engine[e].rows := engine[e].rows + 1;
   end;
 
   rule "frame end"
-    engine[e].sending
+    engine[e].reading & engine[e].rows = rows_of(shape(engine[e].d))
   ==>
-  var r: request_t;
   var x: exch_t;
   begin
-    r := e*2 + engine[e].use_count % 2;
-    x := link_slot[r].d.x;
+    x := engine[e].d.x;
     exchange[x].send := exchange[x].send + 1;
-    if exchange[x].send = NF then
-      exchange[x].active := false;
-      exchange[x].final := F_DONE;
-      exchange[x].final_g := exchange[x].g;
+    if exchange[x].send = frames(x) then
+      stop_exchange(x, F_DONE);
     end;
-    clear_link_slot(r);
+    stop_engine(e);
     engine[e].use_count := (engine[e].use_count + 1) % 4;
-    engine[e].sending := false;
   end;
 
+  -- The check can fail from the first row on. The rest of the slot is not
+  -- read, so its read-out ends here.
   rule "frame end with failed PI check"
-    engine[e].sending & pi_fails < PI_FAILS
+    engine[e].reading & engine[e].rows > 0 & pi_fails < PI_FAILS
   ==>
-  var r: request_t;
+  var s: slot_t;
   var x: exch_t;
   begin
     pi_fails := pi_fails + 1;
-    r := e*2 + engine[e].use_count % 2;
-    x := link_slot[r].d.x;
-    exchange[x].active := false;
-    exchange[x].final := F_PI_ERROR;
-    exchange[x].final_g := exchange[x].g;
-    clear_link_slot(r);
-    for o: request_t do
-      if link_slot[o].busy & !link_slot[o].discard & link_slot[o].d.x = x then
+    s := read_slot(e);
+    x := engine[e].d.x;
+    stop_exchange(x, F_PI_ERROR);
+    for row: row_t do
+      if row_unread(s, row) then
+        undefine staging[s][row];
+      end;
+    end;
+    for o: slot_t do
+      if link_slot[o].busy & !link_slot[o].discard & link_slot[o].d.x = x
+         & !(MUTANT = 17 & link_slot[o].unsent) then
+        if link_slot[o].unsent then
+          third_cancelled := true;
+        end;
         link_slot[o].discard := true;
-        available := available + 1;
+        if MUTANT != 18 then
+          available := available + 1;
+        end;
+        if MUTANT = 19 then
+          link_slot[o].unsent := false;
+        end;
         if MUTANT = 8 then
           clear_link_slot(o);
         end;
       end;
     end;
+    stop_engine(e);
     engine[e].use_count := (engine[e].use_count + 1) % 4;
-    engine[e].sending := false;
   end;
 end;
 
@@ -609,7 +880,7 @@ ruleset x: exch_t do
     m.d.x := x;
     m.d.k := 0;
     m.d.g := exchange[x].final_g;
-    m.r := 0;
+    m.t := 0;
     m.link_reset := false;
     m.fab_reset := false;
     push_message(m);
@@ -668,7 +939,7 @@ var m: message_t;
 begin
   m.kind := M_RESET;
   undefine m.d;
-  undefine m.r;
+  undefine m.t;
   m.link_reset := reset_link_bit;
   m.fab_reset := reset_fab_bit;
   reset_pending := false;
@@ -697,21 +968,30 @@ begin
   end;
 end;
 
+-- The first request of a frame sets up the slot's descriptor with the
+-- frame's whole length, and a second request only lets the DMA read the rest.
 rule "fabric_out sends a frame request"
   !reset_pending & (!flushing | MUTANT = 1) & message_count > 0
   & message_fifo[0].kind = M_REQUEST & dma_inbox_count < DQ
 ==>
 var m: message_t;
+var s: slot_t;
 begin
   m := message_fifo[0];
   pop_message();
-  if fab_slot[m.r].wait then
-    error "frame request for a slot that still waits";
+  s := slot_of(m.t);
+  if part_of(m.t) = 0 then
+    if fab_slot[s].wait then
+      error "frame request for a slot that still waits";
+    end;
+    clear_fab_slot(s);
+    fab_slot[s].wait := true;
+    fab_slot[s].d := m.d;
+  else
+    if !fab_slot[s].wait | !same(fab_slot[s].d, m.d) then
+      error "second request for a slot that waits for another frame";
+    end;
   end;
-  fab_slot[m.r].wait := true;
-  fab_slot[m.r].d := m.d;
-  fab_slot[m.r].bytes := 0;
-  undefine staging[m.r];
   push_dma(m);
 end;
 
@@ -753,20 +1033,22 @@ end;
 ruleset e: engine_t do
   rule "slot released"
     fab_slot[e*2 + release_count[e] % 2].wait
-    & fab_slot[e*2 + release_count[e] % 2].bytes = 4
+    & (fab_slot[e*2 + release_count[e] % 2].cells = cells_of(shape(fab_slot[e*2 + release_count[e] % 2].d))
+       | (MUTANT = 16 & fab_slot[e*2 + release_count[e] % 2].cells = 1
+          & shape(fab_slot[e*2 + release_count[e] % 2].d) = SPLIT))
   ==>
   begin
-    fab_slot[e*2 + release_count[e] % 2].wait := false;
+    clear_fab_slot(e*2 + release_count[e] % 2);
     release_count[e] := (release_count[e] + 1) % 4;
   end;
 
   rule "slot released out of order"
     MUTANT = 2
     & fab_slot[e*2 + 1 - release_count[e] % 2].wait
-    & fab_slot[e*2 + 1 - release_count[e] % 2].bytes = 4
+    & fab_slot[e*2 + 1 - release_count[e] % 2].cells = cells_of(shape(fab_slot[e*2 + 1 - release_count[e] % 2].d))
   ==>
   begin
-    fab_slot[e*2 + 1 - release_count[e] % 2].wait := false;
+    clear_fab_slot(e*2 + 1 - release_count[e] % 2);
     release_count[e] := (release_count[e] + 1) % 4;
   end;
 end;
@@ -780,7 +1062,7 @@ ruleset e: engine_t; i: 0..PQ-1 do
   begin
     for h: half_t do
       if partial[e][i].mask[h] then
-        write_half(partial[e][i].r, 1, h, partial[e][i].d[h]);
+        write_half(partial[e][i].s, partial[e][i].row, h, partial[e][i].d[h]);
       end;
     end;
     clear_queue_entry(e, i);
@@ -798,18 +1080,18 @@ begin
   pop_dma();
   if m.kind = M_RESET then
     if MUTANT != 11 then
-      for r: request_t do
-        held[r].valid := false;
-        undefine held[r].d;
+      for t: tag_t do
+        held[t].valid := false;
+        undefine held[t].d;
       end;
     end;
     flush_due := true;
   else
-    if held[m.r].valid then
+    if held[m.t].valid then
       error "frame request for an id that the DMA still holds";
     end;
-    held[m.r].valid := true;
-    held[m.r].d := m.d;
+    held[m.t].valid := true;
+    held[m.t].d := m.d;
   end;
 end;
 
@@ -823,52 +1105,55 @@ begin
 end;
 
 -- The DMA writes a tag only when no beat of its earlier read is still coming.
-ruleset r: request_t; aligned: boolean do
+ruleset t: tag_t; aligned: boolean do
   rule "DMA writes the tag and issues the read"
-    held[r].valid & !in_flight[r].beat[0] & !in_flight[r].beat[1]
+    held[t].valid & !in_flight[t].beat[0] & !in_flight[t].beat[1]
   ==>
   begin
     if !flushing | MUTANT = 10 then
-      tag[r].valid := true;
-      tag[r].d := held[r].d;
-      tag[r].aligned := aligned;
+      tag[t].valid := true;
+      tag[t].d := held[t].d;
+      tag[t].aligned := aligned;
     end;
-    in_flight[r].beat[0] := true;
-    in_flight[r].beat[1] := true;
-    in_flight[r].aligned := aligned;
-    in_flight[r].d := held[r].d;
-    held[r].valid := false;
-    undefine held[r].d;
+    in_flight[t].beat[0] := true;
+    in_flight[t].beat[1] := beats_of(shape(held[t].d), part_of(t)) = 2;
+    in_flight[t].aligned := aligned;
+    in_flight[t].d := held[t].d;
+    held[t].valid := false;
+    undefine held[t].d;
   end;
 end;
 
 -- FAB DOMAIN: COMPLETION BEATS, ANY ORDER
 
-ruleset r: request_t; b: beat_t do
+ruleset t: tag_t; b: beat_t do
   rule "completion beat"
-    in_flight[r].beat[b] & beat_fits(r)
+    in_flight[t].beat[b] & beat_fits(t, b)
   ==>
   var d: data_t;
   var s: 0..2*NE;
+  var sh: shape_t;
   begin
-    d := in_flight[r].d;
-    in_flight[r].beat[b] := false;
-    if !in_flight[r].beat[0] & !in_flight[r].beat[1] then
-      undefine in_flight[r].d;
-      undefine in_flight[r].aligned;
+    d := in_flight[t].d;
+    in_flight[t].beat[b] := false;
+    if !in_flight[t].beat[0] & !in_flight[t].beat[1] then
+      undefine in_flight[t].d;
+      undefine in_flight[t].aligned;
     end;
 
-    s := beat_slot(r);
+    s := beat_slot(t);
     if s != 2*NE then
-      if tag[r].aligned then
-        write_half(s, b, 0, d);
-        write_half(s, b, 1, d);
-      elsif b = 0 then
-        write_half(s, 0, 0, d);
-        write_half(s, 0, 1, d);
-        queue_put(s, 0, d);
-      else
-        queue_put(s, 1, d);
+      sh := shape(tag[t].d);
+      for row: row_t do
+        for h: half_t do
+          if beat_has(sh, part_of(t), b, row, h) then
+            if !tag[t].aligned & beat_queues(sh, part_of(t), b, row, h) then
+              queue_put(s, row, h, d);
+            else
+              write_half(s, row, h, d);
+            end;
+          end;
+        end;
       end;
     end;
   end;
@@ -978,17 +1263,33 @@ end;
 cover "final message repeated after a fab reset"
   repeated;
 
-cover "frame discarded after a failed PI check"
-  exists r: request_t do link_slot[r].busy & link_slot[r].discard end;
+cover "three frames of one exchange in one engine"
+  exists e: engine_t do
+    engine[e].reading
+    & forall h: half_t do
+        link_slot[e*2 + h].busy & link_slot[e*2 + h].d.x = engine[e].d.x
+      end
+  end;
+
+cover "first request written while the slot is read"
+  exists s: slot_t do
+    fab_slot[s].wait & fab_slot[s].cells > 0
+    & engine[owner(s)].reading & read_slot(owner(s)) = s
+  end;
+
+cover "failed check cancels a frame with its second request unsent"
+  third_cancelled;
 
 cover "beat held by a full partial-word queue"
-  exists r: request_t do (in_flight[r].beat[0] | in_flight[r].beat[1]) & !beat_fits(r) end;
+  exists t: tag_t do
+    exists b: beat_t do in_flight[t].beat[b] & !beat_fits(t, b) end
+  end;
 
 cover "every run of both exchanges ends"
   forall x: exch_t do software[x].starts = RUNS & software[x].state = SW_FINAL end;
 
 cover "old beat dropped after a reset"
-  resets > 0 & exists r: request_t do (in_flight[r].beat[0] | in_flight[r].beat[1]) & !tag[r].valid end;
+  resets > 0 & exists t: tag_t do (in_flight[t].beat[0] | in_flight[t].beat[1]) & !tag[t].valid end;
 
 invariant "credit conserved"
   login = available + reserved() + on_wire;

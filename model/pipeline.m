@@ -48,9 +48,16 @@ var
     k: frame_t;
   end;
   request_ptr: array[engine_t] of half_t;
+  release_ptr: array[engine_t] of half_t;
   use_ptr: array[engine_t] of half_t;
   stage: array[engine_t] of engine_stage_t;
   read_value: array[engine_t] of count_t;
+  -- frame being read, moved out of its slot at frame start
+  frame: array[engine_t] of record
+    x: exch_t;
+    k: frame_t;
+    early: boolean;  -- row 0 read, so the slot takes its next frame's first request
+  end;
 
   -- DONE REGISTER AND WRITE-BACK OF EACH ENGINE
   write_back: array[engine_t] of record
@@ -75,6 +82,9 @@ var
 function bound_engine(x: exch_t): 0..NE;
 begin
   for e: engine_t do
+    if stage[e] != E_IDLE & frame[e].x = x then
+      return e;
+    end;
     for h: half_t do
       if slot[e][h].busy & !slot[e][h].discard & slot[e][h].x = x then
         return e;
@@ -84,19 +94,29 @@ begin
   return NE;
 end;
 
+-- The slot at the request pointer takes a frame: it holds none, and the
+-- engine is not reading it or has read its row 0 (the first request's point).
+function slot_free(e: engine_t): boolean;
+begin
+  if slot[e][request_ptr[e]].busy then
+    return false;
+  end;
+  return stage[e] = E_IDLE | use_ptr[e] != request_ptr[e] | frame[e].early;
+end;
+
 -- Engine that takes the next frame of an exchange, or NE for none
 function target_engine(x: exch_t): 0..NE;
 var b: 0..NE;
 begin
   b := bound_engine(x);
   if b != NE & MUTANT != 6 then
-    if slot[b][request_ptr[b]].busy then
+    if !slot_free(b) then
       return NE;
     end;
     return b;
   end;
   for e: engine_t do
-    if !slot[e][request_ptr[e]].busy then
+    if slot_free(e) then
       return e;
     end;
   end;
@@ -107,13 +127,20 @@ end;
 function port_busy(e: engine_t; x: exch_t): boolean;
 begin
   return exists o: engine_t do
-           o != e & stage[o] != E_IDLE & slot[o][use_ptr[o]].x % NP = x % NP
+           o != e & stage[o] != E_IDLE & frame[o].x % NP = x % NP
          end;
 end;
 
 function all_done(): boolean;
 begin
   return forall x: exch_t do final_sent[x] end;
+end;
+
+procedure clear_frame(e: engine_t);
+begin
+  undefine frame[e].x;
+  undefine frame[e].k;
+  frame[e].early := false;
 end;
 
 procedure clear_slot(e: engine_t; h: half_t);
@@ -145,8 +172,10 @@ begin
       clear_slot(e, h);
     end;
     request_ptr[e] := 0;
+    release_ptr[e] := 0;
     use_ptr[e] := 0;
     stage[e] := E_IDLE;
+    clear_frame(e);
     write_back[e].valid := false;
   end;
   config_valid := false;
@@ -154,9 +183,19 @@ begin
   toggle := false;
 end;
 
+-- The fab side releases an engine's slots in request order, and never a slot
+-- that the engine still reads, since the rest of that frame is requested only
+-- at the read-out end.
+function releasable(e: engine_t): boolean;
+var h: half_t;
+begin
+  h := release_ptr[e];
+  return slot[e][h].busy & !slot[e][h].released & (stage[e] = E_IDLE | use_ptr[e] != h);
+end;
+
 -- Inputs that can change the cycle's outcome, so that no two rules give the same step
-function useful(pick: 0..NX; releases: 0..3; ends: 0..8; config: 0..2*NX): boolean;
-var code: 0..8;
+function useful(pick: 0..NX; releases: 0..3; ends: 0..15; config: 0..2*NX): boolean;
+var code: 0..15;
 begin
   if pick != NX then
     if fetch_stage != F_IDLE | !active[pick] | fetch_done[pick] | target_engine(pick) = NE then
@@ -165,17 +204,23 @@ begin
   end;
   for e: engine_t do
     if (releases / (e + 1)) % 2 = 1 then
-      if !(exists g: half_t do slot[e][g].busy & !slot[e][g].released end) then
+      if !releasable(e) then
         return false;
       end;
     end;
   end;
   code := ends;
   for e: engine_t do
-    if code % 3 != 0 & stage[e] != E_SEND then
+    if code % 4 != 0 & stage[e] != E_SEND then
       return false;
     end;
-    code := code / 3;
+    if code % 4 = 1 & frame[e].early then
+      return false;
+    end;
+    if code % 4 >= 2 & !frame[e].early then
+      return false;
+    end;
+    code := code / 4;
   end;
   if config != 0 & (config_valid | config_reads = READS) then
     return false;
@@ -185,7 +230,9 @@ end;
 
 -- ONE LINK_CLK CYCLE
 -- The rule's parameters are what the world around the scheduler does in the cycle.
-ruleset pick: 0..NX; releases: 0..3; ends: 0..8; config: 0..2*NX do
+-- Each engine's end code is 0 (nothing), 1 (row 0 read), 2 (frame end) or 3
+-- (frame end with a failed check).
+ruleset pick: 0..NX; releases: 0..3; ends: 0..15; config: 0..2*NX do
   rule "cycle"
     !all_done() & useful(pick, releases, ends, config)
   ==>
@@ -196,11 +243,10 @@ ruleset pick: 0..NX; releases: 0..3; ends: 0..8; config: 0..2*NX do
   var e2: engine_t;
   var h: half_t;
   var x: exch_t;
-  var end_code: 0..2;
-  var code: 0..8;
+  var end_code: 0..3;
+  var code: 0..15;
   var next_stage: array[engine_t] of engine_stage_t;
   var next_write_back: array[engine_t] of boolean;
-  var released_one: boolean;
   begin
     send_user := U_NONE;
     fetch_user := U_NONE;
@@ -236,6 +282,10 @@ ruleset pick: 0..NX; releases: 0..3; ends: 0..8; config: 0..2*NX do
           send_user := U_START;
           read_value[e] := send_word[x];
           write_back_pending[x] := true;
+          frame[e].x := x;
+          frame[e].k := slot[e][h].k;
+          frame[e].early := false;
+          clear_slot(e, h);
           next_stage[e] := E_DATA;
         end;
       end;
@@ -244,11 +294,11 @@ ruleset pick: 0..NX; releases: 0..3; ends: 0..8; config: 0..2*NX do
     -- DESCRIPTOR TO THE ENGINE
     for e: engine_t do
       if stage[e] = E_DATA then
-        h := use_ptr[e];
-        x := slot[e][h].x;
-        assert read_value[e] = slot[e][h].k "frame started from stale send state";
-        assert started[x] = slot[e][h].k "frames of an exchange out of order";
-        assert fetch_word[x] > slot[e][h].k "frame started ahead of the fetch state";
+        x := frame[e].x;
+        assert active[x] "frame started for a stopped exchange";
+        assert read_value[e] = frame[e].k "frame started from stale send state";
+        assert started[x] = frame[e].k "frames of an exchange out of order";
+        assert fetch_word[x] > frame[e].k "frame started ahead of the fetch state";
         started[x] := started[x] + 1;
         next_stage[e] := E_SEND;
       end;
@@ -257,32 +307,34 @@ ruleset pick: 0..NX; releases: 0..3; ends: 0..8; config: 0..2*NX do
     -- FRAME END, FROM THE ENGINE
     code := ends;
     for e: engine_t do
-      end_code := code % 3;
-      code := code / 3;
-      if stage[e] = E_SEND & end_code != 0 then
+      end_code := code % 4;
+      code := code / 4;
+      if stage[e] = E_SEND & end_code = 1 then
+        frame[e].early := true;
+      elsif stage[e] = E_SEND & end_code >= 2 then
         h := use_ptr[e];
-        x := slot[e][h].x;
+        x := frame[e].x;
         assert !next_write_back[e] "write-back register overrun";
         next_write_back[e] := true;
         write_back[e].ready := false;
         write_back[e].x := x;
-        write_back[e].value := slot[e][h].k + 1;
-        write_back[e].failed := end_code = 2;
-        if MUTANT = 3 & (slot[e][h].k + 1 = NF | end_code = 2) then
+        write_back[e].value := frame[e].k + 1;
+        write_back[e].failed := end_code = 3;
+        if MUTANT = 3 & (frame[e].k + 1 = NF | end_code = 3) then
           final_pending[x] := true;
         end;
-        if end_code = 2 then
-          -- failed PI check: stop and drop the exchange's other frame
+        if end_code = 3 then
+          -- failed PI check: stop the exchange and drop every other frame of
+          -- it, the one planned into the slot being read included
           active[x] := false;
           for o: engine_t do
             for g: half_t do
-              if slot[o][g].busy & slot[o][g].x = x & !(o = e & g = h) then
+              if slot[o][g].busy & slot[o][g].x = x & !(MUTANT = 7 & o = e & g = h) then
                 slot[o][g].discard := true;
               end;
             end;
           end;
         end;
-        clear_slot(e, h);
         use_ptr[e] := 1 - h;
         next_stage[e] := E_IDLE;
       end;
@@ -375,15 +427,9 @@ ruleset pick: 0..NX; releases: 0..3; ends: 0..8; config: 0..2*NX do
 
     -- SLOT RELEASES FROM THE FAB SIDE, IN REQUEST ORDER
     for e: engine_t do
-      released_one := false;
-      if (releases / (e + 1)) % 2 = 1 then
-        for g: half_t do
-          if !released_one & slot[e][g].busy & !slot[e][g].released
-             & (g = use_ptr[e] | slot[e][use_ptr[e]].released) then
-            slot[e][g].released := true;
-            released_one := true;
-          end;
-        end;
+      if (releases / (e + 1)) % 2 = 1 & releasable(e) then
+        slot[e][release_ptr[e]].released := true;
+        release_ptr[e] := 1 - release_ptr[e];
       end;
     end;
 
@@ -401,6 +447,7 @@ ruleset pick: 0..NX; releases: 0..3; ends: 0..8; config: 0..2*NX do
       end;
       if stage[e] = E_IDLE then
         undefine read_value[e];
+        clear_frame(e);
       end;
     end;
   end;
@@ -416,5 +463,11 @@ end;
 invariant "fetch state never behind send state"
   forall x: exch_t do fetch_word[x] >= send_word[x] end;
 
-invariant "at most two frames of an exchange in flight"
+cover "three frames of an exchange in one engine"
+  exists e: engine_t do
+    stage[e] = E_SEND
+    & forall h: half_t do slot[e][h].busy & !slot[e][h].discard & slot[e][h].x = frame[e].x end
+  end;
+
+invariant "at most two frames of an exchange wait to start"
   forall x: exch_t do planned[x] <= started[x] + 2 end;
