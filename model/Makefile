@@ -5,11 +5,18 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-MESSAGE_MUTANTS := 1 2 3 4 5 8 9 10 11 12 13 14 15 16 17 18 19
+# The message model runs in three configurations, each with one engine.
+# cancel: a failed PI check, two runs of each exchange and no reset.
+# reset: one reset of any kind, one run of each exchange and no failed check.
+# restart: as reset with two runs, but fewer frames and aligned reads only.
+CANCEL_MUTANTS := 2 8 12 13 14 15 16 17 18 19 20 21 22 23 24
+RESET_MUTANTS := 1 3 4 5 9 11
+RESTART_MUTANTS := 6 7 10
 PIPELINE_MUTANTS := 1 2 3 6 7
 
-CHECKS := message_one_engine message_two_engines pipeline
-MUTANTS := $(MESSAGE_MUTANTS:%=message_mutant%) $(PIPELINE_MUTANTS:%=pipeline_mutant%)
+CHECKS := message_cancel message_reset message_restart pipeline
+MUTANTS := $(CANCEL_MUTANTS:%=message_cancel_mutant%) $(RESET_MUTANTS:%=message_reset_mutant%) \
+  $(RESTART_MUTANTS:%=message_restart_mutant%) $(PIPELINE_MUTANTS:%=pipeline_mutant%)
 
 .PHONY: all checks mutants FORCE
 .SECONDARY:
@@ -24,17 +31,32 @@ $(BUILD):
 	mkdir -p $@
 
 # MODEL SIZES
-$(BUILD)/message_one_engine.m: message.m | $(BUILD)
-	cp $< $@
+# Covers of the events that a configuration leaves out are deleted with them.
+CANCEL_SIZE := -e 's/^  RESETS: 1;/  RESETS: 0;/' -e 's/^  RUNS: 1;/  RUNS: 2;/' -e '/^cover "final message repeated/d' -e '/^cover "old beat dropped/d'
+RESET_SIZE := -e 's/^  PI_FAILS: 1;/  PI_FAILS: 0;/' -e '/^cover "failed check cancels/d' -e '/^cover "beat of a cancelled/d'
+RESTART_SIZE := $(RESET_SIZE) -e 's/^  RUNS: 1;/  RUNS: 2;/' -e 's/^  NF: 3;/  NF: 2;/' -e 's/^  NG: 2;/  NG: 1;/' \
+  -e 's/^  UNALIGNED: true;/  UNALIGNED: false;/' -e '/^cover "three frames/d' -e '/^cover "beat held/d'
 
-$(BUILD)/message_two_engines.m: message.m | $(BUILD)
-	sed -e 's/^  NE: 1;/  NE: 2;/' -e 's/^  RUNS: 2;/  RUNS: 1;/' -e 's/^  DQ: 3;/  DQ: 5;/' $< > $@
+$(BUILD)/message_cancel.m: message.m | $(BUILD)
+	sed $(CANCEL_SIZE) $< > $@
+
+$(BUILD)/message_reset.m: message.m | $(BUILD)
+	sed $(RESET_SIZE) $< > $@
+
+$(BUILD)/message_restart.m: message.m | $(BUILD)
+	sed $(RESTART_SIZE) $< > $@
 
 $(BUILD)/pipeline.m: pipeline.m | $(BUILD)
 	cp $< $@
 
-$(BUILD)/message_mutant%.m: message.m | $(BUILD)
-	sed 's/^  MUTANT: 0;/  MUTANT: $*;/' $< > $@
+$(BUILD)/message_cancel_mutant%.m: message.m | $(BUILD)
+	sed $(CANCEL_SIZE) -e 's/^  MUTANT: 0;/  MUTANT: $*;/' $< > $@
+
+$(BUILD)/message_reset_mutant%.m: message.m | $(BUILD)
+	sed $(RESET_SIZE) -e 's/^  MUTANT: 0;/  MUTANT: $*;/' $< > $@
+
+$(BUILD)/message_restart_mutant%.m: message.m | $(BUILD)
+	sed $(RESTART_SIZE) -e 's/^  MUTANT: 0;/  MUTANT: $*;/' $< > $@
 
 $(BUILD)/pipeline_mutant%.m: pipeline.m | $(BUILD)
 	sed 's/^  MUTANT: 0;/  MUTANT: $*;/' $< > $@
@@ -44,7 +66,9 @@ $(BUILD)/pipeline_mutant%.m: pipeline.m | $(BUILD)
 $(BUILD)/message%: DEADLOCK := stuck
 $(BUILD)/pipeline%: DEADLOCK := stuttering
 $(BUILD)/%: SEARCH_THREADS = $(THREADS)
-$(BUILD)/message_mutant%: SEARCH_THREADS = 1
+$(BUILD)/message_cancel_mutant%: SEARCH_THREADS = 1
+$(BUILD)/message_reset_mutant%: SEARCH_THREADS = 1
+$(BUILD)/message_restart_mutant%: SEARCH_THREADS = 1
 $(BUILD)/pipeline_mutant%: SEARCH_THREADS = 1
 
 $(BUILD)/%: $(BUILD)/%.m
@@ -54,6 +78,7 @@ $(BUILD)/%: $(BUILD)/%.m
 # RUNS
 # A run that times out or crashes fails, and so does a mutant that is not caught.
 $(BUILD)/%.pass: $(BUILD)/% FORCE
+	rm -f $@
 	timeout $(TIMEOUT) $< > $<.log 2>&1
 	grep -q "No error found" $<.log
 	@echo "$*: $$(grep 'states,' $<.log | tr -s ' \t' ' ')"
@@ -64,7 +89,7 @@ $(BUILD)/%.caught: $(BUILD)/% FORCE
 	rm -f $@
 	timeout $(TIMEOUT) $< > $<.log 2>&1; test $$? -eq 1
 	grep -q "1 error(s) found" $<.log
-	@echo "$*: $$(grep -m1 -A2 'error trace' $<.log | tail -1 | sed 's/^[ \t]*//')"
+	@echo "$*: $$(grep -m1 -A2 'error trace' $<.log | tail -1 | sed 's/^[ \t]*//') ($$(grep 'states,' $<.log | tr -s ' \t' ' ' | sed 's/^ //'))"
 	touch $@
 
 FORCE:

@@ -11,6 +11,7 @@ const
   RUNS: 1;      -- starts of each exchange
   RESETS: 1;    -- reset events of any kind
   PI_FAILS: 1;  -- frames ended by a failed PI check
+  UNALIGNED: true;  -- the DMA may read at another alignment than the slot's
 
   -- 0 is the design, and each other value breaks one rule and must fail
   MUTANT: 0;
@@ -34,8 +35,8 @@ type
 
   -- Slot layout of a frame.
   -- SPLIT: first request row 0 half 0, second request row 1 and the wrapped
-  -- tail in row 0 half 1. FIT: row 0 alone, one request at the early point.
-  -- LONG: row 0 and half of row 1, one request at the read-out end.
+  -- tail in row 0 half 1. FIT: row 0 alone, planned at the early point.
+  -- LONG: row 0 and half of row 1, planned when the slot is freed.
   shape_t: enum { SPLIT, FIT, LONG };
 
   data_t: record
@@ -44,7 +45,7 @@ type
     g: gen_t;
   end;
 
-  kind_t: enum { M_REQUEST, M_DONE, M_PI_ERROR, M_STOPPED, M_RESET };
+  kind_t: enum { M_REQUEST, M_CANCEL, M_DONE, M_PI_ERROR, M_STOPPED, M_RESET };
   message_t: record
     kind: kind_t;
     d: data_t;
@@ -87,7 +88,8 @@ var
   link_slot: array[slot_t] of record
     busy: boolean;
     discard: boolean;
-    unsent: boolean;  -- the second request, or a long frame's only one
+    unsent: boolean;  -- second request
+    cancel: boolean;  -- FRAME_CANCEL owed
     d: data_t;
   end;
   engine: array[engine_t] of record
@@ -137,7 +139,7 @@ var
   end;
   in_flight: array[tag_t] of record
     beat: array[beat_t] of boolean;
-    aligned: boolean;
+    cancelled: boolean;  -- a FRAME_CANCEL of its id has reached the DMA
     d: data_t;
   end;
   flush_due: boolean;
@@ -186,14 +188,19 @@ begin
   return NG;
 end;
 
-function shape(d: data_t): shape_t;
+function shape_of(x: exch_t; k: frame_t): shape_t;
 begin
-  if d.x = 0 then
+  if x = 0 then
     return SPLIT;
-  elsif d.k % 2 = 0 then
+  elsif k % 2 = 0 then
     return FIT;
   end;
   return LONG;
+end;
+
+function shape(d: data_t): shape_t;
+begin
+  return shape_of(d.x, d.k);
 end;
 
 function rows_of(sh: shape_t): rows_t;
@@ -302,14 +309,17 @@ begin
   return engine[e].rows >= 1 | MUTANT = 12;
 end;
 
-function readout_ended(s: slot_t): boolean;
+-- The slot's previous frame is freed
+function slot_freed(s: slot_t): boolean;
 var e: engine_t;
 begin
   e := owner(s);
-  if !engine[e].reading | read_slot(e) != s then
-    return true;
-  end;
-  return engine[e].rows = rows_of(shape(engine[e].d));
+  return !engine[e].reading | read_slot(e) != s;
+end;
+
+function cancel_owed(): boolean;
+begin
+  return exists s: slot_t do link_slot[s].cancel end;
 end;
 
 function reserved(): credit_t;
@@ -418,6 +428,7 @@ begin
   link_slot[s].busy := false;
   link_slot[s].discard := false;
   link_slot[s].unsent := false;
+  link_slot[s].cancel := false;
   undefine link_slot[s].d;
 end;
 
@@ -447,6 +458,7 @@ begin
     error "write to a slot that waits for no bytes";
   end;
   assert !fab_slot[s].filled[row][h] "byte written twice in one slot";
+  assert fab_slot[s].cells < cells_of(shape(fab_slot[s].d)) "byte written into a full slot";
   assert same(d, fab_slot[s].d) "old data written into a slot";
   assert !row_unread(s, row) "fabric write to a row that the engine has not read";
   staging[s][row][h] := d;
@@ -454,12 +466,14 @@ begin
   fab_slot[s].cells := fab_slot[s].cells + 1;
 end;
 
--- Slot that waits for the bytes of a tag, or 2*NE for none
+-- Slot that waits for the bytes of a tag, or 2*NE for none. A full slot,
+-- which a cancelled one counts as, waits for none.
 function beat_slot(t: tag_t): 0..2*NE;
 begin
   if tag[t].valid then
     for s: slot_t do
-      if fab_slot[s].wait & fab_slot[s].d.x = tag[t].d.x & fab_slot[s].d.k = tag[t].d.k then
+      if fab_slot[s].wait & fab_slot[s].cells < cells_of(shape(fab_slot[s].d))
+         & fab_slot[s].d.x = tag[t].d.x & fab_slot[s].d.k = tag[t].d.k then
         return s;
       end;
     end;
@@ -567,6 +581,9 @@ begin
   exchange[x].active := false;
   exchange[x].final := f;
   exchange[x].final_g := exchange[x].g;
+  undefine exchange[x].g;
+  exchange[x].fetch := 0;
+  exchange[x].send := 0;
 end;
 
 -- Link side sweep when the fab reset is seen.
@@ -657,6 +674,7 @@ begin
     held[t].valid := false;
     in_flight[t].beat[0] := false;
     in_flight[t].beat[1] := false;
+    in_flight[t].cancelled := false;
   end;
   for e: engine_t do
     stop_engine(e);
@@ -689,16 +707,18 @@ end;
 
 -- LINK DOMAIN: FRAME PLANNING AT THE FIRST REQUEST
 
--- A long frame is planned at the early point too, and its one request waits
--- for the read-out end like a second request.
+-- A long frame is planned only when the slot's previous frame is freed.
 ruleset x: exch_t; e: engine_t do
   rule "plan frame"
     exchange[x].active
     & exchange[x].fetch < frames(x)
     & available > 0
     & message_count < MQ
+    & !cancel_owed()
     & !link_slot[e*2 + engine[e].request_ptr].busy
-    & early_point(e*2 + engine[e].request_ptr)
+    & (slot_freed(e*2 + engine[e].request_ptr)
+       | (early_point(e*2 + engine[e].request_ptr)
+          & (shape_of(x, exchange[x].fetch) != LONG | MUTANT = 14)))
     & (frames_of(x) = 0 | bound_to(x, e))
   ==>
   var s: slot_t;
@@ -714,31 +734,42 @@ ruleset x: exch_t; e: engine_t do
     exchange[x].fetch := exchange[x].fetch + 1;
     engine[e].request_ptr := 1 - engine[e].request_ptr;
     sh := shape(link_slot[s].d);
-    if sh = LONG & MUTANT != 14 then
-      link_slot[s].unsent := true;
-    else
-      send_request(s, 0);
-      link_slot[s].unsent := sh = SPLIT;
-    end;
+    send_request(s, 0);
+    link_slot[s].unsent := sh = SPLIT;
+    link_slot[s].cancel := false;
   end;
 end;
 
--- LINK DOMAIN: SECOND REQUEST AT THE READ-OUT END
+-- LINK DOMAIN: SECOND REQUEST WHEN THE SLOT IS FREED
 
 ruleset s: slot_t do
   rule "second request"
-    link_slot[s].busy
-    & link_slot[s].unsent
-    & (readout_ended(s) | MUTANT = 13)
+    link_slot[s].unsent
+    & (slot_freed(s) | MUTANT = 13)
     & message_count < MQ
+    & !cancel_owed()
   ==>
   begin
-    if shape(link_slot[s].d) = SPLIT then
-      send_request(s, 1);
-    else
-      send_request(s, 0);
-    end;
+    send_request(s, 1);
     link_slot[s].unsent := false;
+  end;
+end;
+
+-- LINK DOMAIN: FRAME_CANCEL, AHEAD OF EVERY OTHER MESSAGE
+
+ruleset s: slot_t do
+  rule "cancel sent"
+    link_slot[s].cancel & message_count < MQ
+  ==>
+  var m: message_t;
+  begin
+    m.kind := M_CANCEL;
+    m.d := link_slot[s].d;
+    m.t := s*2;
+    m.link_reset := false;
+    m.fab_reset := false;
+    push_message(m);
+    link_slot[s].cancel := false;
   end;
 end;
 
@@ -774,7 +805,8 @@ ruleset e: engine_t do
       undefine staging[s];
       engine[e].use_count := (engine[e].use_count + 1) % 4;
     else
-      assert exchange[x].active & exchange[x].g = link_slot[s].d.g "frame of an exchange that is not running";
+      assert exchange[x].active "frame of an exchange that is not running";
+      assert exchange[x].g = link_slot[s].d.g "frame of an earlier run";
       assert exchange[x].send = link_slot[s].d.k "frames of an exchange out of offset order";
       engine[e].reading := true;
       engine[e].rows := 0;
@@ -816,6 +848,7 @@ ruleset e: engine_t do
   var x: exch_t;
   begin
     x := engine[e].d.x;
+    assert exchange[x].active "frame ended for a stopped exchange";
     exchange[x].send := exchange[x].send + 1;
     if exchange[x].send = frames(x) then
       stop_exchange(x, F_DONE);
@@ -851,9 +884,10 @@ ruleset e: engine_t do
         if MUTANT != 18 then
           available := available + 1;
         end;
-        if MUTANT = 19 then
+        if MUTANT != 20 then
           link_slot[o].unsent := false;
         end;
+        link_slot[o].cancel := MUTANT != 19;
         if MUTANT = 8 then
           clear_link_slot(o);
         end;
@@ -869,6 +903,7 @@ end;
 ruleset x: exch_t do
   rule "final message queued"
     exchange[x].final != F_NONE & !exchange[x].queued & message_count < MQ
+    & (!cancel_owed() | MUTANT = 21)
   ==>
   var m: message_t;
   begin
@@ -995,9 +1030,38 @@ begin
   push_dma(m);
 end;
 
+-- A cancel stops a slot that still waits: the tracker counts it full, so it
+-- is released in order, and drops its partial words.
+rule "fabric_out sends a FRAME_CANCEL"
+  !reset_pending & !flushing & message_count > 0
+  & message_fifo[0].kind = M_CANCEL & dma_inbox_count < DQ
+==>
+var m: message_t;
+var s: slot_t;
+begin
+  m := message_fifo[0];
+  pop_message();
+  s := slot_of(m.t);
+  if fab_slot[s].wait then
+    assert same(fab_slot[s].d, m.d) "cancel for a slot that waits for another frame";
+    if MUTANT != 23 then
+      fab_slot[s].cells := cells_of(shape(m.d));
+    end;
+    for i: 0..PQ-1 do
+      if partial[owner(s)][i].valid & MUTANT != 22 then
+        if partial[owner(s)][i].s = s then
+          clear_queue_entry(owner(s), i);
+        end;
+      end;
+    end;
+  end;
+  push_dma(m);
+end;
+
 rule "fabric_out sends a final message"
   !reset_pending & (!flushing | MUTANT = 1) & message_count > 0
-  & message_fifo[0].kind != M_REQUEST & config_count < CQ
+  & message_fifo[0].kind != M_REQUEST & message_fifo[0].kind != M_CANCEL
+  & config_count < CQ
 ==>
 var m: message_t;
 var c: config_t;
@@ -1006,6 +1070,8 @@ begin
   m := message_fifo[0];
   pop_message();
   x := m.d.x;
+  assert !exists s: slot_t do link_slot[s].cancel & link_slot[s].d.x = x end
+    "final message ahead of a FRAME_CANCEL of its exchange";
   c.kind := C_ACK;
   c.x := x;
   c.g := m.d.g;
@@ -1086,6 +1152,14 @@ begin
       end;
     end;
     flush_due := true;
+  elsif m.kind = M_CANCEL then
+    for p: part_t do
+      held[m.t + p].valid := false;
+      undefine held[m.t + p].d;
+      if in_flight[m.t + p].beat[0] | in_flight[m.t + p].beat[1] then
+        in_flight[m.t + p].cancelled := true;
+      end;
+    end;
   else
     if held[m.t].valid then
       error "frame request for an id that the DMA still holds";
@@ -1108,6 +1182,7 @@ end;
 ruleset t: tag_t; aligned: boolean do
   rule "DMA writes the tag and issues the read"
     held[t].valid & !in_flight[t].beat[0] & !in_flight[t].beat[1]
+    & (aligned | UNALIGNED)
   ==>
   begin
     if !flushing | MUTANT = 10 then
@@ -1117,7 +1192,6 @@ ruleset t: tag_t; aligned: boolean do
     end;
     in_flight[t].beat[0] := true;
     in_flight[t].beat[1] := beats_of(shape(held[t].d), part_of(t)) = 2;
-    in_flight[t].aligned := aligned;
     in_flight[t].d := held[t].d;
     held[t].valid := false;
     undefine held[t].d;
@@ -1136,10 +1210,6 @@ ruleset t: tag_t; b: beat_t do
   begin
     d := in_flight[t].d;
     in_flight[t].beat[b] := false;
-    if !in_flight[t].beat[0] & !in_flight[t].beat[1] then
-      undefine in_flight[t].d;
-      undefine in_flight[t].aligned;
-    end;
 
     s := beat_slot(t);
     if s != 2*NE then
@@ -1156,6 +1226,15 @@ ruleset t: tag_t; b: beat_t do
         end;
       end;
     end;
+
+    -- A tag whose read has ended is never used again before its next write.
+    if !in_flight[t].beat[0] & !in_flight[t].beat[1] then
+      undefine in_flight[t].d;
+      in_flight[t].cancelled := false;
+      tag[t].valid := false;
+      undefine tag[t].d;
+      undefine tag[t].aligned;
+    end;
   end;
 end;
 
@@ -1169,7 +1248,23 @@ begin
   end;
 end;
 
--- Software starts an exchange again only after reading its final message as confirmed.
+-- The DMA has a FRAME_CANCEL of the exchange to take, or a cancelled read
+-- of it still delivering beats
+function cancel_pending_at_host(x: exch_t): boolean;
+begin
+  return exists t: tag_t do
+           (in_flight[t].beat[0] | in_flight[t].beat[1]) & in_flight[t].cancelled & in_flight[t].d.x = x
+         end
+         | exists i: 0..DQ-1 do
+             i < dma_inbox_count & dma_inbox[i].kind = M_CANCEL & dma_inbox[i].d.x = x
+           end;
+end;
+
+-- Software starts an exchange again only after reading its final message as
+-- confirmed. Beats of a cancelled read still carry a valid tag with the
+-- exchange and offset of a frame that the new run requests again, so the
+-- host also waits until the DMA has taken the exchange's FRAME_CANCELs and
+-- delivered every beat of the reads that they cancel.
 ruleset x: exch_t do
   rule "software starts an exchange"
     software[x].state != SW_RUN
@@ -1178,6 +1273,7 @@ ruleset x: exch_t do
     & !flush_wait
     & config_count < CQ
     & (exchange[x].final = F_NONE | MUTANT = 6)
+    & (!cancel_pending_at_host(x) | MUTANT = 24)
   ==>
   var c: config_t;
   begin
@@ -1260,16 +1356,9 @@ end;
 
 -- INVARIANTS
 
-cover "final message repeated after a fab reset"
-  repeated;
+cover "final message repeated after a fab reset" repeated;
 
-cover "three frames of one exchange in one engine"
-  exists e: engine_t do
-    engine[e].reading
-    & forall h: half_t do
-        link_slot[e*2 + h].busy & link_slot[e*2 + h].d.x = engine[e].d.x
-      end
-  end;
+cover "three frames of one exchange in one engine" exists e: engine_t do engine[e].reading & forall h: half_t do link_slot[e*2 + h].busy & link_slot[e*2 + h].d.x = engine[e].d.x end end;
 
 cover "first request written while the slot is read"
   exists s: slot_t do
@@ -1277,19 +1366,16 @@ cover "first request written while the slot is read"
     & engine[owner(s)].reading & read_slot(owner(s)) = s
   end;
 
-cover "failed check cancels a frame with its second request unsent"
-  third_cancelled;
+cover "failed check cancels a frame with its second request unsent" third_cancelled;
 
-cover "beat held by a full partial-word queue"
-  exists t: tag_t do
-    exists b: beat_t do in_flight[t].beat[b] & !beat_fits(t, b) end
-  end;
+cover "beat held by a full partial-word queue" exists t: tag_t do exists b: beat_t do in_flight[t].beat[b] & !beat_fits(t, b) end end;
 
 cover "every run of both exchanges ends"
   forall x: exch_t do software[x].starts = RUNS & software[x].state = SW_FINAL end;
 
-cover "old beat dropped after a reset"
-  resets > 0 & exists t: tag_t do (in_flight[t].beat[0] | in_flight[t].beat[1]) & !tag[t].valid end;
+cover "beat of a cancelled read finds no slot" exists t: tag_t do (in_flight[t].beat[0] | in_flight[t].beat[1]) & tag[t].valid & beat_slot(t) = 2*NE end;
+
+cover "old beat dropped after a reset" resets > 0 & exists t: tag_t do (in_flight[t].beat[0] | in_flight[t].beat[1]) & !tag[t].valid end;
 
 invariant "credit conserved"
   login = available + reserved() + on_wire;

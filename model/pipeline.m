@@ -94,29 +94,39 @@ begin
   return NE;
 end;
 
+-- Frames of exchange 0 are split, and those of exchange 1 alternate between
+-- one that fits the slot's first rows and one that does not.
+function long_frame(x: exch_t; k: frame_t): boolean;
+begin
+  return x = 1 & k % 2 = 1;
+end;
+
 -- The slot at the request pointer takes a frame: it holds none, and the
--- engine is not reading it or has read its row 0 (the first request's point).
-function slot_free(e: engine_t): boolean;
+-- engine is not reading it or, for a frame that is not long, has read its
+-- first rows (the first request's point).
+function slot_free(e: engine_t; long: boolean): boolean;
 begin
   if slot[e][request_ptr[e]].busy then
     return false;
   end;
-  return stage[e] = E_IDLE | use_ptr[e] != request_ptr[e] | frame[e].early;
+  return stage[e] = E_IDLE | use_ptr[e] != request_ptr[e] | (frame[e].early & !long);
 end;
 
 -- Engine that takes the next frame of an exchange, or NE for none
 function target_engine(x: exch_t): 0..NE;
 var b: 0..NE;
+var long: boolean;
 begin
+  long := long_frame(x, fetch_word[x] % NF);
   b := bound_engine(x);
   if b != NE & MUTANT != 6 then
-    if !slot_free(b) then
+    if !slot_free(b, long) then
       return NE;
     end;
     return b;
   end;
   for e: engine_t do
-    if slot_free(e) then
+    if slot_free(e, long) then
       return e;
     end;
   end;
@@ -377,7 +387,8 @@ ruleset pick: 0..NX; releases: 0..3; ends: 0..15; config: 0..2*NX do
           -- stopped while the plan was in flight: nothing is written or requested
           fetch_stage := F_IDLE;
         elsif target_engine(x) = NE then
-          error "fetch planned without a free slot";
+          -- the slot is freed in this cycle, so the commit waits for the next
+          fetch_stage := F_WRITE;
         else
           assert active[x] "frame requested for a stopped exchange";
           fetch_user := U_FETCH;
