@@ -9,7 +9,7 @@ CFLAGS ?= -O2 -mcx16
 # cancel: a failed PI check, two runs of each exchange and no reset.
 # reset: one reset of any kind, one run of each exchange and no failed check.
 # restart: as reset with two runs, but fewer frames and aligned reads only.
-CANCEL_MUTANTS := 2 8 12 13 14 15 16 17 18 19 20 21 22 23 24
+CANCEL_MUTANTS := 2 8 12 13 14 15 16 17 18 19 20 21 22 23 24 25
 RESET_MUTANTS := 1 3 4 5 9 11
 RESTART_MUTANTS := 6 7 10
 PIPELINE_MUTANTS := 1 2 3 6 7

@@ -472,7 +472,7 @@ function beat_slot(t: tag_t): 0..2*NE;
 begin
   if tag[t].valid then
     for s: slot_t do
-      if fab_slot[s].wait & fab_slot[s].cells < cells_of(shape(fab_slot[s].d))
+      if fab_slot[s].wait & (fab_slot[s].cells < cells_of(shape(fab_slot[s].d)) | MUTANT = 25)
          & fab_slot[s].d.x = tag[t].d.x & fab_slot[s].d.k = tag[t].d.k then
         return s;
       end;
