@@ -903,36 +903,39 @@ Main sizes
 Protocol models
 ---------------
 
-The slot, credit, reset and final-message protocol and the scheduler's context
-pipeline were model-checked in Murphi before the scheduler and tracker RTL.
+The slot, credit, reset, cancellation and final-message protocol and the
+scheduler's context pipeline are model-checked in Murphi.
 ``make model`` builds both models with rumur, compiles each verifier with
 ``cc -O2 -mcx16`` and runs it on four threads.
 Each model also has mutants, each breaking one rule of this plan, and the
 run fails unless every mutant is caught.
 Mutants run on one thread, so the search is breadth first and each
 counterexample is the shortest there is.
-A run that takes more than five minutes fails.
-The times below are from one ``make model`` on this plan's models, which took
-7 minutes in all with the compiles.
+A run that takes more than five minutes fails, a mutant run included.
+The figures below are from one ``make model`` on these models, which took
+13 minutes in all with the compiles.
 
 Message model
 ~~~~~~~~~~~~~
 
 The message model (model/message.m) holds the link side (exchange table, slot
-table, credit, final-pending bits), the two FIFOs, the fab side (slot
-descriptors, staging bytes, tracker, partial-word queue, tag memory, flush
-state), the DMA with its inbox, and software.
+table with the second-request and cancel bits, credit, final-pending bits),
+the two FIFOs, the fab side (slot descriptors, staging bytes, tracker,
+partial-word queue, tag memory, flush state), the DMA with its inbox, and
+software.
 A message that a state does not expect is an error.
 It checks these properties:
 
 * Ownership.
-  The fab side writes only a slot that waits, the link side reads only a
-  released slot, and a request never meets a slot that still waits.
+  The fab side writes only a slot that waits and is not full, never a row
+  that the engine has still to read, the link side reads only a released
+  slot, and a request never meets a slot that still waits.
 * Data.
   No old data reaches a slot, every byte is written exactly once, and a slot
   is released only with every byte.
 * Order.
-  The frames of an exchange start in offset order.
+  The frames of an exchange start in offset order, and a FRAME_CANCEL
+  reaches the host before its exchange's final message.
 * Credit.
   The available credit, the reserved credit and the frames on the wire always
   add up to the login credit.
@@ -942,37 +945,75 @@ It checks these properties:
 * Deadlock.
   No state other than the end of every run is stuck.
 
-The sizes are two exchanges of two frames each, one port with a login credit
-of 2, a one-entry partial-word queue, FIFOs of two entries and at most one
-reset (link, fab or both) and one failed check.
-Each frame has two beats and two words, and the DMA picks an aligned read or
-an unaligned one whose middle word is split between the beats.
+Every configuration has one engine of two slots, one port with a login credit
+of 2, a one-entry partial-word queue, FIFOs of two entries and a DMA inbox of
+three.
+Each slot has two rows of two halves.
+Exchange 0 sends split frames, whose first request covers row 0's first half
+and whose second request covers row 1 and the wrapped tail in row 0's second
+half.
+Exchange 1 alternates a frame that fits row 0, which may be planned once the
+engine has read row 0, and a long frame, which is planned only when the slot
+is freed.
+A read has one or two beats, and the DMA picks, per read, the slot's
+alignment or another one that leaves a half word in the partial-word queue.
+The smallest size at which requests collide is thus one engine with three
+frames of one exchange (one being read, one in the other slot and one whose
+first request is out), since the first request then meets the read-out of
+the same slot.
+With a reset, a failed check and two runs in one configuration, the search
+passed 110 million states in 20 minutes on four threads without finishing,
+so the model runs as three configurations.
 
 .. list-table::
    :header-rows: 1
 
-   * - size
+   * - configuration
+     - frames of exchange 0 and 1
+     - runs
+     - events
      - states
      - time (4 threads)
-   * - one engine, two runs of each exchange
-     - 17,952,436
-     - 87 s
-   * - two engines, one run of each exchange
-     - 22,689,430
-     - 162 s
+   * - cancel
+     - 3 and 2
+     - 2
+     - one failed PI check, no reset
+     - 7,827,045
+     - 70 s
+   * - reset
+     - 3 and 2
+     - 1
+     - one reset (link, fab or both), no failed check
+     - 5,075,773
+     - 52 s
+   * - restart
+     - 2 and 1
+     - 2
+     - one reset, no failed check, aligned reads only
+     - 3,445,452
+     - 24 s
 
-It leaves out the stop command, configuration writes other than start and
-credit, more than one read per frame request, slots longer than two words and
-a second reset.
+The model leaves out a second engine (the pipeline model covers the binding
+of an exchange to one engine), a reset and a failed check in one run, the
+stop command, configuration writes other than start and credit, more than
+one read per request part, the count of dropped beats, slots longer than two
+rows and a second reset.
+Message priority is modelled only where a rule rests on it: a FRAME_CANCEL
+goes ahead of every other message, and other messages may leave in any
+order, which is more permissive than the message register.
 Reset is one step, in which assertion, the sweep and release happen at once,
 so the windows inside a reset are left to the bench.
 A stalled beat does not hold up the beats behind it, which makes the model
 more permissive than the intake.
 A link reset is taken to restart the FC link as well, so no R_RDY of an
 earlier frame returns after it.
+A tag whose read has delivered its last beat is cleared in the model, which
+changes nothing that a beat can see and keeps the states down.
 
 The model found two faults in the protocol as first written (rows DR-19 and
 DR-20 of the design review).
+With split requests and cancellation it found two more, both in the restart
+of an exchange after a failed check (next section).
 Writing it also fixed these rules:
 
 * Register writes are dropped during a flush, and software sets up again
@@ -982,6 +1023,52 @@ Writing it also fixed these rules:
 * A discarded frame keeps its slot until the slot's release.
 * Either reset clears the partial-word queue.
 * A link reset restarts the FC link (row DR-26).
+* The engine reads the slot's row 0, which holds the wrapped tail, first, so
+  the first request of the slot's next frame may land there once row 0 is
+  read.
+* The first request sets the slot's descriptor with the frame's whole
+  length, and a second request only lets the DMA read the rest.
+* A cancelled frame's unsent second request is dropped, not sent.
+* A FRAME_CANCEL makes the tracker count its slot full, so the slot is
+  released in order and its partial words are dropped.
+  A beat for a full slot finds no waiting slot and is dropped, also while
+  the slot waits for its release.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Both counterexamples below are found in the cancel configuration when the
+host rule that they led to is left out (mutant 24).
+Exchange 1 is started, and its frames 0 (fits row 0) and 1 (long) are
+planned into slots 0 and 1, whose request ids are 0 and 1.
+The DMA takes both requests and issues both reads.
+Frame 0's beats arrive, the slot is released, the frame starts, and its PI
+check fails in row 0.
+Frame 1 is cancelled, its credit returns, and FRAME_CANCEL of id 1 and then
+PI_ERROR leave.
+The fab side counts slot 1 full, software reads PI_ERROR, its acknowledge
+clears the final-pending bit, slot 1 is released and freed unread.
+Software starts exchange 1 again, and its frames 0 and 1 are planned into
+slots 0 and 1 once more.
+
+* The cancelled read of id 1 is still delivering.
+  Its beat carries a valid tag with exchange 1 and the source offset of
+  frame 1, slot 1 waits for the new run's frame 1, and the beat is written
+  there.
+  The frame leaves with the earlier run's bytes and a good CRC.
+* The DMA has not yet taken the FRAME_CANCEL, which waits in its inbox
+  behind the request of id 1.
+  It takes the request, writes the tag and issues the read after the
+  restart, and the beat lands in the new frame 1 as above.
+
+So beats of a cancelled read are dropped only until the exchange is started
+again.
+The host must therefore start an exchange again only after the DMA has
+taken the exchange's FRAME_CANCELs and has delivered every beat of the reads
+that it had issued for the cancelled ids.
+This order becomes a case of the bench's ``pi_error`` run (planned), in which
+the cancelled read's last beat comes after the restart, and the new frame
+must leave with its own bytes once the host waits.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -991,23 +1078,32 @@ time: the send-state and fetch-state memories with their fixed-priority
 arbiter, the fetch read-modify-write, the frame-start read, the engine's done
 register and write-back, the final-message read and configuration reads, two
 engines of two slots and two ports.
-The world around it (the fetch arbiter's pick, slot releases, frame ends with
-or without a failed check, configuration reads) is a free choice every cycle.
+The world around it (the fetch arbiter's pick, slot releases, the engine's
+report that it has read a slot's first rows, frame ends with or without a
+failed check, configuration reads) is a free choice every cycle.
+A commit may take the slot that the engine still reads once the engine has
+reported its first rows, except for a long frame of exchange 1.
+A failed check discards every other frame of the exchange, and a commit of
+the exchange in that cycle is dropped.
 It checks that no frame starts from stale send state, that the fetch state is
-never behind the send state, that frames start in order and never run more
-than two ahead, that no frame is requested for a stopped exchange, that a
-final message reads its exchange's last write-back, and that every exchange
-ends.
+never behind the send state, that frames start in order and no more than two
+of an exchange wait to start, that no frame is requested or started for a
+stopped exchange, that a final message reads its exchange's last write-back,
+and that every exchange ends.
 
 With two exchanges of three frames and two configuration reads it explores
-392,359 states in 34 s.
-It leaves out credit, resets and the stop command, which the message model
-covers.
+905,553 states in 154 s on four threads.
+It leaves out credit, resets, messages, the part 2 register and the stop
+command, which the message model covers.
 It found the need for the write-back pending bit with the done register in
 the path (DR-23), the commit's check of the active bit (DR-24) and the point
 at which a final message becomes pending (DR-25).
 The RTL keeps the write-back order through the engine binding of section
 Engine choice instead of the bit.
+A commit in the cycle in which the engine frees the slot ahead of the target
+slot waits one cycle in the model, since the model moves the engine's slot
+pointer before its stage, and the plan commits in the cycle after the
+freeing.
 
 Mutants
 ~~~~~~~
@@ -1016,54 +1112,129 @@ Mutants
    :header-rows: 1
 
    * - mutant
+     - configuration
      - broken rule
      - caught as
    * - message 1
+     - reset
      - messages are not held during a flush
-     - deadlock: a request served before flush done has its tag write
-       ignored, and its slot never fills
+     - deadlock: a request served before flush done has its tag write ignored, and its slot never fills
    * - message 2
+     - cancel
      - slots are released in any order
      - slot released with bytes missing
    * - message 3
+     - reset
      - the partial-word queue survives a reset
      - write to a slot that waits for no bytes
    * - message 4
+     - reset
      - the fab-reset sweep keeps reserved credit
      - credit not conserved
    * - message 5
+     - reset
      - final messages are not sent again after a fab reset
      - deadlock: software waits for a final message
    * - message 6
+     - restart
      - software restarts without reading the final message as confirmed
      - final message of an earlier run
    * - message 7
+     - restart
      - the block takes a start while a final message is pending
      - acknowledge of an exchange with no final message pending
    * - message 8
+     - cancel
      - a discarded frame frees its slot at once
-     - release of a slot that holds no request
+     - frame request for a slot that still waits
    * - message 9
+     - reset
      - register writes are taken during a flush
      - final message for an exchange that software did not start
    * - message 10
+     - restart
      - tag writes are taken during a flush
      - old data written into a slot
    * - message 11
+     - reset
      - the DMA keeps its requests across ``RESET``
      - frame request for an id that the DMA still holds
+   * - message 12
+     - cancel
+     - the first request goes before the engine has read row 0
+     - fabric write to a row that the engine has not read
+   * - message 13
+     - cancel
+     - the second request goes before the slot is freed
+     - fabric write to a row that the engine has not read
+   * - message 14
+     - cancel
+     - a long frame is planned once row 0 is read
+     - fabric write to a row that the engine has not read
+   * - message 15
+     - cancel
+     - the engine reads the wrapped word last
+     - fabric write to a row that the engine has not read
+   * - message 16
+     - cancel
+     - the tracker releases a split slot after its first part
+     - second request for a slot that waits for another frame
+   * - message 17
+     - cancel
+     - a failed check keeps a frame whose second request is unsent
+     - fetch state out of step with the send state and the frames in flight
+   * - message 18
+     - cancel
+     - a cancelled frame keeps its credit
+     - credit not conserved
+   * - message 19
+     - cancel
+     - no FRAME_CANCEL is sent
+     - deadlock: the cancelled slot waits for bytes that never come
+   * - message 20
+     - cancel
+     - a cancelled frame's second request is still sent
+     - second request for a slot that waits for another frame
+   * - message 21
+     - cancel
+     - the final message may go ahead of a FRAME_CANCEL
+     - final message ahead of a FRAME_CANCEL of its exchange
+   * - message 22
+     - cancel
+     - a FRAME_CANCEL leaves the slot's partial words
+     - byte written into a full slot
+   * - message 23
+     - cancel
+     - the fab side ignores a FRAME_CANCEL
+     - deadlock: the cancelled slot waits for bytes that never come
+   * - message 24
+     - cancel
+     - software restarts an exchange while the DMA still has cancelled reads of it
+     - old data written into a slot
+   * - message 25
+     - cancel
+     - a beat for a full slot is written
+     - byte written into a full slot
    * - pipeline 1
+     - pipeline
      - no wait for the previous write-back
      - frame started from stale send state
    * - pipeline 2
+     - pipeline
      - the fetch commit ignores a stop
      - frame requested for a stopped exchange
    * - pipeline 3
+     - pipeline
      - final message pending at done
      - final message read before the last write-back
    * - pipeline 6
+     - pipeline
      - an exchange is not bound to its engine
-     - more than two frames of an exchange in flight
+     - more than two frames of an exchange wait to start
+   * - pipeline 7
+     - pipeline
+     - a failed check keeps the frame planned into the slot being read
+     - frame started for a stopped exchange
 
-Each counterexample is a bench case in the ``review`` run or the reset runs,
-or a planned one, as the design review lists.
+Each counterexample is a bench case in the ``review`` run, the ``pi_error``
+run or the reset runs, or a planned one, as the design review lists.
