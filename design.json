@@ -84,7 +84,12 @@
       "+test=reset_both",
       "+test=review",
       "+test=unaligned +seed=2",
-      "+test=pi_error +seed=2"
+      "+test=pi_error +seed=2",
+      "+test=slot_offset",
+      "+test=scatter",
+      "+test=cancel",
+      "+test=short_latency",
+      "+test=shuffled"
     ]
   },
   "spec": "doc/plan.rst",

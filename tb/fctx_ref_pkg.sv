@@ -138,6 +138,14 @@ package fctx_ref_pkg;
     int frame_sector [$];
     int frame_word [$];
 
+    // REQUESTS
+    // A frame of at least split_minimum source bytes is fetched as two requests cut at split_cut.
+    int split_minimum;
+    int split_cut;
+    int request_src_off [$];
+    int request_src_len [$];
+    int request_of_frame [$];    // frame of each request
+
     // EXPECTED PROTECTION FAILURE
     int fail_sector;
     int fail_frame;
@@ -149,6 +157,8 @@ package fctx_ref_pkg;
       fail_checks = 0;
       frames = 0;
       host_base = 0;
+      split_minimum = 1280;
+      split_cut = 1024;
     endfunction
 
     function int data_bytes();
@@ -275,6 +285,32 @@ package fctx_ref_pkg;
       return failed;
     endfunction
 
+    // REQUEST PLANNING
+    function void plan_requests();
+      request_src_off.delete();
+      request_src_len.delete();
+      request_of_frame.delete();
+      for (int frame = 0; frame < frames; frame++) begin
+        if (frame_src_len[frame] >= split_minimum) begin
+          request_src_off.push_back(frame_src_off[frame]);
+          request_src_len.push_back(split_cut);
+          request_of_frame.push_back(frame);
+          request_src_off.push_back(frame_src_off[frame] + split_cut);
+          request_src_len.push_back(frame_src_len[frame] - split_cut);
+          request_of_frame.push_back(frame);
+        end
+        else begin
+          request_src_off.push_back(frame_src_off[frame]);
+          request_src_len.push_back(frame_src_len[frame]);
+          request_of_frame.push_back(frame);
+        end
+      end
+    endfunction
+
+    function int requests_of_frame(int frame);
+      return frame_src_len[frame] >= split_minimum ? 2 : 1;
+    endfunction
+
     // FRAME PLANNING
     function void plan();
       int words_per_sector = data_bytes() / 8;
@@ -314,6 +350,7 @@ package fctx_ref_pkg;
         frame_wire_len.push_back(wire_bytes);
         frames++;
       end
+      plan_requests();
       fail_sector = -1;
       fail_frame = -1;
       fail_checks = 0;

@@ -106,7 +106,12 @@ module fctx_tb;
     int uid;
     bit started;                 // start packet accepted
     bit closed;                  // nothing more expected
-    int requests_seen;
+    int requests_seen;           // frames with their first request
+    int request_messages;        // FRAME_REQUEST messages
+    int piece_break;             // source bytes from here lie in a second host buffer
+    int piece_host;              // host address of that buffer
+    int hold_frame;              // reads of this frame wait for the final message
+    bit cancelled_reads;         // held reads released after the final message
     int wire_frames;
     bit aborted;                 // a frame ended with EOFa
     bit reset_abort;             // that EOFa came from a fab reset
@@ -133,6 +138,7 @@ module fctx_tb;
 
   // HOST READ
   class host_read;
+    bit cancelled;               // read of a frame cancelled by a failed check
     bench_exchange exchange;
     int request_index;
     int request_id;
@@ -299,6 +305,16 @@ module fctx_tb;
   int traffic_sectors_512;
   int traffic_sectors_4k;
   int traffic_misalign;
+
+  // SPLIT REQUESTS AND SCATTER-GATHER
+  int split_minimum;
+  int split_cut;
+  int dma_realign_percent;       // pieces after a request's first at another host alignment
+  int dma_piece_lane;            // lane of the next read, or -1 for the exchange's alignment
+  longint cancelled_beats;       // completions of cancelled reads accepted
+  longint realigned_reads;       // reads at another alignment than their slot's first
+  bit fault_piece_byte;          // fault switch: the DMA flips the first byte of a second host buffer
+  longint requests_total;        // FRAME_REQUEST messages of every exchange
   int traffic_mode_shift;
 
   // CAPTURE STATE
@@ -435,6 +451,13 @@ module fctx_tb;
     exchange.started = 0;
     exchange.closed = 0;
     exchange.requests_seen = 0;
+    exchange.request_messages = 0;
+    exchange.piece_break = -1;
+    exchange.piece_host = 0;
+    exchange.hold_frame = -1;
+    exchange.cancelled_reads = 0;
+    exchange.split_minimum = split_minimum;
+    exchange.split_cut = split_cut;
     exchange.wire_frames = 0;
     exchange.aborted = 0;
     exchange.reset_abort = 0;
@@ -517,6 +540,18 @@ module fctx_tb;
     exchange.final_count = 1;
     exchange.final_kind = kind;
     exchange.final_epoch = fab_reset_epoch;
+    if (exchange.hold_frame >= 0) begin
+      host_read kept [$];
+      foreach (held_reads[index])
+        if (held_reads[index].exchange == exchange && held_reads[index].cancelled) begin
+          held_reads[index].ready_cycle = fab_cycle;
+          waiting_reads.push_back(held_reads[index]);
+          exchange.cancelled_reads = 1;
+        end
+        else
+          kept.push_back(held_reads[index]);
+      held_reads = kept;
+    end
     exchange.final_time = $realtime;
     mark_ended(exchange);
     case (kind)
@@ -610,28 +645,43 @@ module fctx_tb;
           fail($sformatf("FRAME_REQUEST for ended exchange %0d", number));
           return;
         end
-        if (exchange.requests_seen >= exchange.frames) begin
-          fail($sformatf("exchange %0d: FRAME_REQUEST beyond its %0d frames", number, exchange.frames));
+        if (exchange.request_messages >= exchange.request_src_off.size()) begin
+          fail($sformatf("exchange %0d: FRAME_REQUEST beyond its %0d requests for %0d frames", number,
+                         exchange.request_src_off.size(), exchange.frames));
           return;
         end
-        if (exchange.fail_frame >= 0 && exchange.requests_seen > exchange.fail_frame + 2)
-          fail($sformatf("exchange %0d: FRAME_REQUEST %0d after its failing frame %0d", number,
-                         exchange.requests_seen, exchange.fail_frame));
-        if (offset != exchange.frame_src_off[exchange.requests_seen] || length != exchange.frame_src_len[exchange.requests_seen])
-          fail($sformatf("exchange %0d frame %0d: FRAME_REQUEST offset %0d length %0d, expected %0d %0d",
-                         number, exchange.requests_seen, offset, length,
-                         exchange.frame_src_off[exchange.requests_seen], exchange.frame_src_len[exchange.requests_seen]));
-        if (request_id > 9)
-          fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
-        else if (request_busy[request_id] > 0 && request_owner[request_id] != null) begin
-          bench_exchange owner = request_owner[request_id];
-          if (owner.fail_frame < 0 && !owner.stop_sent && !owner.reset_hit && !owner.link_killed)
-            fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d before frame %0d of exchange %0d in it is filled",
-                           number, exchange.requests_seen, request_id, request_frame[request_id], owner.number));
+        begin
+          int index = exchange.request_messages;
+          int frame = exchange.request_of_frame[index];
+          bit first = (index == 0) || (exchange.request_of_frame[index - 1] != frame);
+          if (exchange.fail_frame >= 0 && frame > exchange.fail_frame + 2)
+            fail($sformatf("exchange %0d: FRAME_REQUEST for frame %0d after its failing frame %0d", number,
+                           frame, exchange.fail_frame));
+          if (offset != exchange.request_src_off[index] || length != exchange.request_src_len[index])
+            fail($sformatf("exchange %0d request %0d (frame %0d): FRAME_REQUEST offset %0d length %0d, expected %0d %0d",
+                           number, index, frame, offset, length,
+                           exchange.request_src_off[index], exchange.request_src_len[index]));
+          if (request_id > 9)
+            fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
+          else if (!first) begin
+            if (exchange.request_ids.size() == 0 || exchange.request_ids[$] != request_id)
+              fail($sformatf("exchange %0d frame %0d: second FRAME_REQUEST names slot %0d, its first named %0d", number,
+                             frame, request_id, exchange.request_ids.size() ? exchange.request_ids[$] : -1));
+          end
+          else if (request_busy[request_id] > 0 && request_owner[request_id] != null) begin
+            bench_exchange owner = request_owner[request_id];
+            if (owner.fail_frame < 0 && !owner.stop_sent && !owner.reset_hit && !owner.link_killed)
+              fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d before frame %0d of exchange %0d in it is filled",
+                             number, frame, request_id, request_frame[request_id], owner.number));
+          end
+          dma_add_request(exchange, frame, request_id, offset, length);
+          if (first) begin
+            exchange.request_ids.push_back(request_id);
+            exchange.requests_seen++;
+          end
+          exchange.request_messages++;
+          requests_total++;
         end
-        dma_add_request(exchange, exchange.requests_seen, request_id, offset, length);
-        exchange.request_ids.push_back(request_id);
-        exchange.requests_seen++;
         exchange.last_request_fab_cycle = fab_cycle;
       end
       MSG_EXCHANGE_DONE, MSG_PI_ERROR, MSG_EXCHANGE_STOPPED: begin
@@ -671,6 +721,52 @@ module fctx_tb;
       default: fail($sformatf("message with unknown type %0d", kind));
     endcase
   endfunction
+
+  // STAGING ROW PROBE
+  // A staging write may land only on a row that the engine has finished reading, in each of the four
+  // engines that the bench instantiates. A read-out of a slot
+  // runs from its first read to the engine's slot_free pulse, and its rows are read in order.
+  longint probed_writes;
+  bit probe_fault_keep;          // fault switch: read-outs never end
+  for (genvar probe_engine = 0; probe_engine < 4; probe_engine++) begin : gen_probe
+    bit reading;
+    bit reading_slot;
+    int rows_read [4];
+    for (genvar probe_bank = 0; probe_bank < 4; probe_bank++) begin : gen_probe_bank
+      always @(posedge dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.rd_clk)
+        if (dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.rd_en === 1'b1) begin
+          logic [6:0] address;
+          address = dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.rd_addr;
+          if (!reading || reading_slot != address[6]) begin
+            reading = 1;
+            reading_slot = address[6];
+            for (int bank = 0; bank < 4; bank++)
+              rows_read[bank] = 0;
+          end
+          if (int'(address[5:0]) + 1 > rows_read[probe_bank])
+            rows_read[probe_bank] = int'(address[5:0]) + 1;
+        end
+
+      always @(posedge dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.wr_clk)
+        if (dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.wr_en === 1'b1) begin
+          logic [6:0] address;
+          int finished;
+          address = dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.wr_addr;
+          probed_writes++;
+          finished = 64;
+          for (int bank = 0; bank < 4; bank++)
+            if (rows_read[bank] < finished)
+              finished = rows_read[bank];
+          if (reading && address[6] == reading_slot && int'(address[5:0]) >= finished)
+            fail($sformatf("engine %0d bank %0d: staging write to slot %0d row %0d, the engine has finished only %0d rows of it",
+                           probe_engine, probe_bank, address[6], address[5:0], finished));
+        end
+    end
+
+    always @(posedge dut.link_clk)
+      if (dut.slot_free[probe_engine] === 1'b1 && !probe_fault_keep)
+        reading = 0;
+  end
 
   // DMA
   function automatic int take_tag();
@@ -722,13 +818,16 @@ module fctx_tb;
     read.request_id = request_id;
     read.offset = offset;
     read.length = length;
-    read.lane = (exchange.host_base + offset) % 32;
+    read.lane = dma_piece_lane >= 0 ? dma_piece_lane : (exchange.host_base + offset) % 32;
+    if (read.lane % 8 != exchange.host_base % 8)
+      realigned_reads++;
     read.overrun = overrun;
     read.beats = (read.lane + length + overrun + 31) / 32;
     read.tag = -1;
     read.next = 0;
     read.tag_sent = 0;
-    read.held = dma_hold_next;
+    read.held = dma_hold_next || (exchange.hold_frame == request_index);
+    read.cancelled = (exchange.hold_frame == request_index);
     dma_hold_next = 0;
     read.stale = 0;
     read.limit = read.beats;
@@ -747,6 +846,21 @@ module fctx_tb;
     int pieces = 1;
     int start = offset;
     int remaining = length;
+    if (exchange.piece_break >= 0) begin
+      int cut = exchange.piece_break;
+      if (offset < cut && offset + length > cut) begin
+        dma_add_read(exchange, request_index, request_id, offset, cut - offset, 0);
+        dma_piece_lane = (exchange.piece_host) % 32;
+        dma_add_read(exchange, request_index, request_id, cut, offset + length - cut, 0);
+      end
+      else begin
+        if (offset >= cut)
+          dma_piece_lane = (exchange.piece_host + offset - cut) % 32;
+        dma_add_read(exchange, request_index, request_id, offset, length, 0);
+      end
+      dma_piece_lane = -1;
+      return;
+    end
     if (dma_split && length >= 64)
       pieces = 1 + ($urandom % 3);
     for (int piece = 0; piece < pieces; piece++) begin
@@ -756,13 +870,18 @@ module fctx_tb;
         part = 1 + ($urandom % (remaining - (pieces - piece - 1)));
       if (piece < pieces - 1 && part > remaining / 2 + 1)
         part = remaining / 2 + 1;
+      dma_piece_lane = -1;
+      if (piece > 0 && ($urandom % 100) < dma_realign_percent)
+        dma_piece_lane = (((exchange.host_base + start) % 32) + 1 + $urandom % 7) % 32;
+
       // The bytes past the end share the beat of the request's last byte.
       if (piece == pieces - 1 && ($urandom % 100) < dma_overrun_percent) begin
-        int end_lane = (exchange.host_base + start + part) % 32;
+        int end_lane = ((dma_piece_lane >= 0 ? dma_piece_lane : (exchange.host_base + start) % 32) + part) % 32;
         if (end_lane != 0)
           overrun = 1 + ($urandom % ((32 - end_lane) < 4 ? (32 - end_lane) : 4));
       end
       dma_add_read(exchange, request_index, request_id, start, part, overrun);
+      dma_piece_lane = -1;
       start += part;
       remaining -= part;
     end
@@ -803,6 +922,8 @@ module fctx_tb;
       int position = 32 * beat + lane - read.lane;
       if (position >= 0 && position < read.length)
         value[8 * lane +: 8] = read.exchange.source[read.offset + position];
+      if (fault_piece_byte && position == 0 && read.offset == read.exchange.piece_break)
+        value[8 * lane +: 8] = value[8 * lane +: 8] ^ 8'h01;
       else if (position >= 0 && position < read.length + read.overrun && read.offset + position < read.exchange.source.size())
         value[8 * lane +: 8] = read.exchange.source[read.offset + position];
       else
@@ -895,6 +1016,8 @@ module fctx_tb;
       total_completions++;
       if (stat_window)
         window_completions++;
+      if (read.cancelled)
+        cancelled_beats++;
       if (read.stale && stale_counting && flush_accept_cycle >= 0)
         stale_beats_after_flush++;
       if (!read.stale)
@@ -1572,6 +1695,9 @@ module fctx_tb;
         MSG_EXCHANGE_DONE: begin
           if (exchange.wire_frames != exchange.frames || exchange.aborted)
             fail($sformatf("%s: EXCHANGE_DONE after %0d of %0d frames", where, exchange.wire_frames, exchange.frames));
+          if (!exchange.reset_hit && exchange.request_messages != exchange.request_src_off.size())
+            fail($sformatf("%s: EXCHANGE_DONE after %0d FRAME_REQUESTs, expected %0d", where, exchange.request_messages,
+                           exchange.request_src_off.size()));
         end
         MSG_PI_ERROR: begin
           if (exchange.wire_frames != exchange.fail_frame + 1 || !exchange.aborted)
@@ -1688,6 +1814,14 @@ module fctx_tb;
     dma_order_mode = 0;
     dma_window = 4;
     dma_split = 0;
+    dma_realign_percent = 0;
+    dma_piece_lane = -1;
+    probe_fault_keep = $test$plusargs("probe_fault_keep");
+    fault_piece_byte = $test$plusargs("fault_piece_byte");
+    if (!$value$plusargs("split_minimum=%d", split_minimum))
+      split_minimum = 1280;
+    if (!$value$plusargs("split_cut=%d", split_cut))
+      split_cut = 1024;
     dma_hold_next = 0;
     dma_hold_stale = 0;
     dma_round_robin = 0;
@@ -2088,6 +2222,161 @@ module fctx_tb;
       run_traffic(128 * 1024, 2000000, $sformatf("unaligned order %0d", phase));
       finish_phase($sformatf("unaligned order %0d", phase), 1);
     end
+  endtask
+
+  // SPLIT REQUESTS AND SLOT OFFSET
+  // Every slot offset b with frame sizes 1024, 2048 and 2112, checking the data and the number of requests.
+  task automatic test_slot_offset();
+    int sizes [3] = '{1024, 2048, 2112};
+    power_up(2048, 8);
+    for (int port = 0; port < 3; port++)
+      set_port_frame(port, sizes[port]);
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    for (int offset = 0; offset < 8; offset++) begin
+      bench_exchange group [$];
+      longint first_request = requests_total;
+      int expected = 0;
+      int split = 0;
+      int whole = 0;
+      for (int port = 0; port < 3; port++)
+        for (int mode = PI_NONE; mode <= PI_STRIP; mode++) begin
+          bench_exchange exchange = make_exchange(port, mode, 0, 6 + $urandom % 4, 8 * ($urandom % 4) + offset);
+          group.push_back(exchange);
+          start_exchange(exchange);
+          expected += exchange.request_src_off.size();
+          split += exchange.request_src_off.size() - exchange.frames;
+          whole += 2 * exchange.frames - exchange.request_src_off.size();
+        end
+      finish_phase($sformatf("slot offset %0d", offset), 1);
+      if (split == 0 || whole == 0)
+        fail($sformatf("slot offset %0d: the model plans %0d split and %0d whole frames, both are needed", offset, split, whole));
+      if (requests_total - first_request != expected)
+        fail($sformatf("slot offset %0d: %0d FRAME_REQUESTs, expected %0d", offset, requests_total - first_request, expected));
+      $display("NOTE slot offset %0d: %0d exchanges, %0d FRAME_REQUESTs for %0d split and %0d whole frames", offset,
+               group.size(), requests_total - first_request, split, whole);
+    end
+  endtask
+
+  // SCATTER-GATHER PIECES
+  // A frame from host buffers of different alignment, completions shuffled, checking every byte.
+  task automatic test_scatter();
+    int modes [3] = '{PI_INSERT, PI_PASS, PI_STRIP};
+    power_up(2048, 8);
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    foreach (modes[index]) begin
+      bench_exchange exchange = make_exchange(index, modes[index], 0, 8, 0);
+      exchange.host_base = 32'h1003;
+      exchange.piece_break = 1000;
+      exchange.piece_host = 32'h8000;
+      start_exchange(exchange);
+    end
+    finish_phase("scatter 1000 bytes at 0x1003 then 0x8000", 1);
+    dma_split = 1;
+    dma_realign_percent = 100;
+    traffic_per_port = 2;
+    traffic_sectors_512 = 8;
+    traffic_sectors_4k = 1;
+    traffic_profile = 2;
+    run_traffic(128 * 1024, 2000000, "scatter traffic");
+    finish_phase("scatter traffic", 1);
+    if (realigned_reads == 0)
+      fail("scatter: no read at another alignment");
+    $display("NOTE scatter: %0d frames checked, %0d reads at another alignment than their slot", frames_checked, realigned_reads);
+  endtask
+
+  // CANCELLED FRAMES
+  // Frame 0 fails in its third sector, after the first request of frame 2 in the same engine.
+  task automatic test_cancel();
+    bench_exchange exchange;
+    longint first_cancelled;
+    power_up(2048, 8);
+    dma_order_mode = 3;
+    for (int trial = 0; trial < 4; trial++) begin
+      int mode = trial % 2 ? PI_STRIP : PI_PASS;
+      exchange = make_exchange(trial, mode, 0, 16, 8 * trial + 3);
+      exchange.generate_source();
+      exchange.corrupt_sector(2, trial % 3);
+      exchange.hold_frame = 2;
+      first_cancelled = cancelled_beats;
+      start_exchange(exchange);
+      if (exchange.fail_frame != 0 || exchange.frames < 4)
+        fail($sformatf("cancel %0d: model puts the failure in frame %0d of %0d", trial, exchange.fail_frame, exchange.frames));
+      finish_phase($sformatf("cancel %0d", trial), 1);
+      if (exchange.final_kind != MSG_PI_ERROR)
+        fail($sformatf("cancel %0d: final message type %0d, expected PI_ERROR", trial, exchange.final_kind));
+      if (exchange.requests_seen < 3)
+        fail($sformatf("cancel %0d: the failure came with %0d frames requested, before the first request of frame 2",
+                       trial, exchange.requests_seen));
+      if (!exchange.cancelled_reads || cancelled_beats == first_cancelled)
+        fail($sformatf("cancel %0d: no completion of a cancelled read was delivered", trial));
+      $display("NOTE cancel %0d: %0d requests for %0d frames, %0d completions of cancelled reads delivered", trial,
+               exchange.request_messages, exchange.requests_seen, cancelled_beats - first_cancelled);
+    end
+  endtask
+
+  // SHORT READ LATENCY
+  // Reversed beats at 32 ns, with the staging row probe active.
+  task automatic test_short_latency();
+    power_up(2048, 8);
+    dma_latency = 32;
+    dma_order_mode = 1;
+    dma_interleave = 4;
+    traffic_per_port = 3;
+    traffic_sectors_512 = 16;
+    traffic_sectors_4k = 2;
+    traffic_misalign = -1;
+    run_traffic(256 * 1024, 2000000, "short latency");
+    finish_phase("short latency", 1);
+    $display("NOTE short latency: %0d frames checked, %0d staging writes probed", frames_checked, probed_writes);
+  endtask
+
+  // SHUFFLED READS OF ONE ALIGNMENT
+  task automatic measure_shuffled(string label, int realign, output real rate);
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    dma_latency = 128;
+    dma_split = realign > 0;
+    dma_realign_percent = realign;
+    traffic_per_port = 3;
+    traffic_sectors_512 = 12;
+    traffic_sectors_4k = 2;
+    traffic_profile = 0;
+    traffic_misalign = -1;
+    window_cycles = 0;
+    window_valid = 0;
+    window_accepted = 0;
+    fork
+      run_traffic(384 * 1024, 2000000, label);
+      begin
+        longint start = source_bytes_delivered;
+        while (source_bytes_delivered < start + 64 * 1024)
+          @(posedge fab_clk);
+        stat_window = 1;
+        while (source_bytes_delivered < start + 320 * 1024 && traffic_on && !traffic_hold)
+          @(posedge fab_clk);
+        stat_window = 0;
+      end
+    join
+    finish_phase(label, 1);
+    rate = 0.0;
+    if (window_valid < 1000)
+      fail($sformatf("%s: too few beats in the window", label));
+    else
+      rate = 100.0 * window_accepted / window_valid;
+  endtask
+
+  // Accepted beats over offered beats, fully shuffled, reads at alignment b and then mixed.
+  task automatic test_shuffled();
+    real rate;
+    power_up(2048, 16);
+    measure_shuffled("shuffled aligned", 0, rate);
+    $display("FIGURE shuffled_aligned_intake_pct %0.2f", rate);
+    if (rate < 99.9)
+      fail($sformatf("shuffled aligned: beats accepted in %0.2f%% of the cycles that offered one, expected one a cycle", rate));
+    measure_shuffled("shuffled mixed", 100, rate);
+    $display("FIGURE shuffled_mixed_intake_pct %0.2f", rate);
   endtask
 
   // RESET TRIALS
@@ -2495,6 +2784,11 @@ module fctx_tb;
       "reset_link": test_reset_link();
       "reset_both": test_reset_both();
       "review": test_review();
+      "slot_offset": test_slot_offset();
+      "scatter": test_scatter();
+      "cancel": test_cancel();
+      "short_latency": test_short_latency();
+      "shuffled": test_shuffled();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
