@@ -85,11 +85,7 @@
       "+test=review",
       "+test=unaligned +seed=2",
       "+test=pi_error +seed=2",
-      "+test=slot_offset",
-      "+test=scatter",
-      "+test=cancel",
-      "+test=short_latency",
-      "+test=shuffled"
+      "+test=intake_split"
     ]
   },
   "spec": "doc/plan.rst",

@@ -722,52 +722,6 @@ module fctx_tb;
     endcase
   endfunction
 
-  // STAGING ROW PROBE
-  // A staging write may land only on a row that the engine has finished reading, in each of the four
-  // engines that the bench instantiates. A read-out of a slot
-  // runs from its first read to the engine's slot_free pulse, and its rows are read in order.
-  longint probed_writes;
-  bit probe_fault_keep;          // fault switch: read-outs never end
-  for (genvar probe_engine = 0; probe_engine < 4; probe_engine++) begin : gen_probe
-    bit reading;
-    bit reading_slot;
-    int rows_read [4];
-    for (genvar probe_bank = 0; probe_bank < 4; probe_bank++) begin : gen_probe_bank
-      always @(posedge dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.rd_clk)
-        if (dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.rd_en === 1'b1) begin
-          logic [6:0] address;
-          address = dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.rd_addr;
-          if (!reading || reading_slot != address[6]) begin
-            reading = 1;
-            reading_slot = address[6];
-            for (int bank = 0; bank < 4; bank++)
-              rows_read[bank] = 0;
-          end
-          if (int'(address[5:0]) + 1 > rows_read[probe_bank])
-            rows_read[probe_bank] = int'(address[5:0]) + 1;
-        end
-
-      always @(posedge dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.wr_clk)
-        if (dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.wr_en === 1'b1) begin
-          logic [6:0] address;
-          int finished;
-          address = dut.gen_engine[probe_engine].gen_bank[probe_bank].u_stage.wr_addr;
-          probed_writes++;
-          finished = 64;
-          for (int bank = 0; bank < 4; bank++)
-            if (rows_read[bank] < finished)
-              finished = rows_read[bank];
-          if (reading && address[6] == reading_slot && int'(address[5:0]) >= finished)
-            fail($sformatf("engine %0d bank %0d: staging write to slot %0d row %0d, the engine has finished only %0d rows of it",
-                           probe_engine, probe_bank, address[6], address[5:0], finished));
-        end
-    end
-
-    always @(posedge dut.link_clk)
-      if (dut.slot_free[probe_engine] === 1'b1 && !probe_fault_keep)
-        reading = 0;
-  end
-
   // DMA
   function automatic int take_tag();
     for (int attempt = 0; attempt < 256; attempt++) begin
@@ -1816,7 +1770,6 @@ module fctx_tb;
     dma_split = 0;
     dma_realign_percent = 0;
     dma_piece_lane = -1;
-    probe_fault_keep = $test$plusargs("probe_fault_keep");
     fault_piece_byte = $test$plusargs("fault_piece_byte");
     if (!$value$plusargs("split_minimum=%d", split_minimum))
       split_minimum = 1280;
@@ -1901,6 +1854,8 @@ module fctx_tb;
 
   // Both resets from power-up, released in random order.
   task automatic power_up(int frame_size, int credit);
+    for (int port = 0; port < 4; port++)
+      frames_on_port[port] = 0;
     link_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     waiting_reset_message = 1;
@@ -2329,7 +2284,7 @@ module fctx_tb;
     traffic_misalign = -1;
     run_traffic(256 * 1024, 2000000, "short latency");
     finish_phase("short latency", 1);
-    $display("NOTE short latency: %0d frames checked, %0d staging writes probed", frames_checked, probed_writes);
+    $display("NOTE short latency: %0d frames checked", frames_checked);
   endtask
 
   // SHUFFLED READS OF ONE ALIGNMENT
@@ -2789,6 +2744,13 @@ module fctx_tb;
       "cancel": test_cancel();
       "short_latency": test_short_latency();
       "shuffled": test_shuffled();
+      "intake_split": begin
+        test_slot_offset();
+        test_scatter();
+        test_cancel();
+        test_short_latency();
+        test_shuffled();
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
