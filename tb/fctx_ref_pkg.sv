@@ -139,7 +139,7 @@ package fctx_ref_pkg;
     int frame_word [$];
 
     // REQUESTS
-    // A frame of at least split_minimum source bytes is fetched as two requests cut at split_cut.
+    // A frame of at least split_minimum source bytes is fetched as two requests, cut at frame byte split_cut.
     int split_minimum;
     int split_cut;
     int request_src_off [$];
@@ -158,7 +158,7 @@ package fctx_ref_pkg;
       frames = 0;
       host_base = 0;
       split_minimum = 1280;
-      split_cut = 1024;
+      split_cut = 1016;
     endfunction
 
     function int data_bytes();

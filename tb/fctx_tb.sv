@@ -1774,7 +1774,7 @@ module fctx_tb;
     if (!$value$plusargs("split_minimum=%d", split_minimum))
       split_minimum = 1280;
     if (!$value$plusargs("split_cut=%d", split_cut))
-      split_cut = 1024;
+      split_cut = 1016;
     dma_hold_next = 0;
     dma_hold_stale = 0;
     dma_round_robin = 0;
