@@ -24,6 +24,7 @@ package fctx_ref_pkg;
   localparam int MSG_READ_DATA = 5;
   localparam int MSG_RESET = 6;
   localparam int MSG_ERROR = 7;
+  localparam int MSG_FRAME_CANCEL = 8;
 
   // CONFIGURATION OPCODES
   localparam int OP_WRITE = 1;
@@ -145,6 +146,7 @@ package fctx_ref_pkg;
     int request_src_off [$];
     int request_src_len [$];
     int request_of_frame [$];    // frame of each request
+    int request_part [$];        // 0 whole frame, 1 first part, 2 second part
 
     // EXPECTED PROTECTION FAILURE
     int fail_sector;
@@ -290,19 +292,23 @@ package fctx_ref_pkg;
       request_src_off.delete();
       request_src_len.delete();
       request_of_frame.delete();
+      request_part.delete();
       for (int frame = 0; frame < frames; frame++) begin
         if (frame_src_len[frame] >= split_minimum) begin
           request_src_off.push_back(frame_src_off[frame]);
           request_src_len.push_back(split_cut);
           request_of_frame.push_back(frame);
+          request_part.push_back(1);
           request_src_off.push_back(frame_src_off[frame] + split_cut);
           request_src_len.push_back(frame_src_len[frame] - split_cut);
           request_of_frame.push_back(frame);
+          request_part.push_back(2);
         end
         else begin
           request_src_off.push_back(frame_src_off[frame]);
           request_src_len.push_back(frame_src_len[frame]);
           request_of_frame.push_back(frame);
+          request_part.push_back(0);
         end
       end
     endfunction

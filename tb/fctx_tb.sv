@@ -110,8 +110,14 @@ module fctx_tb;
     int request_messages;        // FRAME_REQUEST messages
     int piece_break;             // source bytes from here lie in a second host buffer
     int piece_host;              // host address of that buffer
-    int hold_frame;              // reads of this frame wait for the final message
-    bit cancelled_reads;         // held reads released after the final message
+    int hold_frame;              // reads of this frame start at once and wait for its FRAME_CANCEL
+    int hold_percent;            // share of those reads' beats sent before the FRAME_CANCEL
+    bit cancelled_reads;         // a completion of a cancelled read was accepted
+    int part2_due [int];         // frame with its first part seen, to its request id
+    longint cancel_cycle [int];  // cancelled frame, to the fab cycle of its FRAME_CANCEL
+    realtime first_request_time [int];
+    realtime part2_time [int];
+    realtime abort_time;         // EOFa of the failed frame at the sink
     int wire_frames;
     bit aborted;                 // a frame ended with EOFa
     bit reset_abort;             // that EOFa came from a fab reset
@@ -138,7 +144,11 @@ module fctx_tb;
 
   // HOST READ
   class host_read;
-    bit cancelled;               // read of a frame cancelled by a failed check
+    bit cancelled;               // its frame's FRAME_CANCEL has come
+    bit hold_for_cancel;         // beats past hold_beats wait for the FRAME_CANCEL
+    int hold_beats;
+    bit loose;                   // released without a FRAME_CANCEL; its beats are not counted as drops
+    longint release_cycle;       // beats flow again after the FRAME_CANCEL from here
     bench_exchange exchange;
     int request_index;
     int request_id;
@@ -312,6 +322,14 @@ module fctx_tb;
   int dma_realign_percent;       // pieces after a request's first at another host alignment
   int dma_piece_lane;            // lane of the next read, or -1 for the exchange's alignment
   longint cancelled_beats;       // completions of cancelled reads accepted
+  longint cancels_total;         // FRAME_CANCEL messages
+  bench_exchange part2_owner [16];  // request id with a part 2 still to come
+  longint slot_drops;            // cancelled completions that no slot can wait for
+  longint slot_drops_unsure;     // cancelled completions taken while the cancel may still be on its way
+  logic [15:0] drops_mark;       // FAB_DROPS [31:16] at the last phase end
+  bit drops_mark_valid;
+  int drops_mark_fab_epoch;
+  int drops_mark_link_epoch;
   longint realigned_reads;       // reads at another alignment than their slot's first
   bit fault_piece_byte;          // fault switch: the DMA flips the first byte of a second host buffer
   longint requests_total;        // FRAME_REQUEST messages of every exchange
@@ -455,7 +473,9 @@ module fctx_tb;
     exchange.piece_break = -1;
     exchange.piece_host = 0;
     exchange.hold_frame = -1;
+    exchange.hold_percent = 0;
     exchange.cancelled_reads = 0;
+    exchange.abort_time = 0;
     exchange.split_minimum = split_minimum;
     exchange.split_cut = split_cut;
     exchange.wire_frames = 0;
@@ -527,6 +547,21 @@ module fctx_tb;
   endfunction
 
   // MESSAGES
+  // At PI_ERROR every frame of the exchange that was requested after the failed one has had its FRAME_CANCEL.
+  function automatic void check_cancels(bench_exchange exchange);
+    for (int frame = exchange.fail_frame + 1; frame < exchange.requests_seen; frame++)
+      if (!exchange.cancel_cycle.exists(frame))
+        fail($sformatf("exchange %0d: PI_ERROR without a FRAME_CANCEL for its requested frame %0d (request id %0d)",
+                       exchange.number, frame, exchange.request_ids[frame]));
+  endfunction
+
+  function automatic int first_request_index(bench_exchange exchange, int frame);
+    foreach (exchange.request_of_frame[index])
+      if (exchange.request_of_frame[index] == frame)
+        return index;
+    return -1;
+  endfunction
+
   function automatic void final_message(bench_exchange exchange, int kind, logic [127:0] message);
     if (exchange.final_count > 0) begin
       if (exchange.final_epoch == fab_reset_epoch)
@@ -540,18 +575,12 @@ module fctx_tb;
     exchange.final_count = 1;
     exchange.final_kind = kind;
     exchange.final_epoch = fab_reset_epoch;
-    if (exchange.hold_frame >= 0) begin
-      host_read kept [$];
-      foreach (held_reads[index])
-        if (held_reads[index].exchange == exchange && held_reads[index].cancelled) begin
-          held_reads[index].ready_cycle = fab_cycle;
-          waiting_reads.push_back(held_reads[index]);
-          exchange.cancelled_reads = 1;
-        end
-        else
-          kept.push_back(held_reads[index]);
-      held_reads = kept;
-    end
+    // Reads still held for a FRAME_CANCEL that never came are let go, so that the run can end.
+    foreach (active_reads[index])
+      if (active_reads[index].exchange == exchange && active_reads[index].hold_for_cancel && !active_reads[index].cancelled) begin
+        active_reads[index].hold_for_cancel = 0;
+        active_reads[index].loose = 1;
+      end
     exchange.final_time = $realtime;
     mark_ended(exchange);
     case (kind)
@@ -565,6 +594,8 @@ module fctx_tb;
         int unsigned reference = message[95:64];
         if (exchange.fail_frame < 0)
           fail($sformatf("exchange %0d: unexpected PI_ERROR checks %0d sector %0d", exchange.number, checks, sector));
+        else if (!exchange.reset_hit)
+          check_cancels(exchange);
         else if (checks != exchange.fail_checks || sector != exchange.fail_sector
                  || reference != exchange.ref_tag0 + exchange.fail_sector)
           fail($sformatf("exchange %0d: PI_ERROR checks %0d sector %0d ref 0x%08h, expected %0d %0d 0x%08h",
@@ -635,6 +666,9 @@ module fctx_tb;
         int request_id = message[19:16];
         int offset = message[63:32];
         int length = message[75:64];
+        int whole = message[91:80];
+        int part = message[97:96];
+        int frame = -1;
         event_request_cycle = fab_cycle;
         if (!exchange_by_number.exists(number)) begin
           fail($sformatf("FRAME_REQUEST for unknown exchange %0d", number));
@@ -645,44 +679,105 @@ module fctx_tb;
           fail($sformatf("FRAME_REQUEST for ended exchange %0d", number));
           return;
         end
-        if (exchange.request_messages >= exchange.request_src_off.size()) begin
-          fail($sformatf("exchange %0d: FRAME_REQUEST beyond its %0d requests for %0d frames", number,
-                         exchange.request_src_off.size(), exchange.frames));
+        if (request_id > 9) begin
+          fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
           return;
         end
-        begin
-          int index = exchange.request_messages;
-          int frame = exchange.request_of_frame[index];
-          bit first = (index == 0) || (exchange.request_of_frame[index - 1] != frame);
-          if (exchange.fail_frame >= 0 && frame > exchange.fail_frame + 2)
-            fail($sformatf("exchange %0d: FRAME_REQUEST for frame %0d after its failing frame %0d", number,
-                           frame, exchange.fail_frame));
-          if (offset != exchange.request_src_off[index] || length != exchange.request_src_len[index])
-            fail($sformatf("exchange %0d request %0d (frame %0d): FRAME_REQUEST offset %0d length %0d, expected %0d %0d",
-                           number, index, frame, offset, length,
-                           exchange.request_src_off[index], exchange.request_src_len[index]));
-          if (request_id > 9)
-            fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
-          else if (!first) begin
-            if (exchange.request_ids.size() == 0 || exchange.request_ids[$] != request_id)
-              fail($sformatf("exchange %0d frame %0d: second FRAME_REQUEST names slot %0d, its first named %0d", number,
-                             frame, request_id, exchange.request_ids.size() ? exchange.request_ids[$] : -1));
+        if (part == 2) begin
+          foreach (exchange.part2_due[index])
+            if (exchange.frame_src_off[index] + split_cut == offset)
+              frame = index;
+          if (frame < 0) begin
+            if (exchange.cancel_cycle.size() > 0)
+              fail($sformatf("exchange %0d: FRAME_REQUEST part 2 at offset %0d, with no part 1 waiting for it, after a FRAME_CANCEL",
+                             number, offset));
+            else
+              fail($sformatf("exchange %0d: FRAME_REQUEST part 2 at offset %0d, with no part 1 waiting for it", number, offset));
+            return;
           end
+          if (request_id != exchange.part2_due[frame])
+            fail($sformatf("exchange %0d frame %0d: part 2 names request id %0d, part 1 named %0d", number, frame,
+                           request_id, exchange.part2_due[frame]));
+          exchange.part2_due.delete(frame);
+          exchange.part2_time[frame] = $realtime;
+          part2_owner[request_id] = null;
+        end
+        else begin
+          frame = exchange.requests_seen;
+          if (part == 3) begin
+            fail($sformatf("exchange %0d: FRAME_REQUEST with part 3", number));
+            return;
+          end
+          if (frame >= exchange.frames) begin
+            fail($sformatf("exchange %0d: FRAME_REQUEST beyond its %0d frames", number, exchange.frames));
+            return;
+          end
+          if (part2_owner[request_id] != null)
+            fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d names request id %0d, whose frame of exchange %0d still waits for its part 2",
+                           number, frame, request_id, part2_owner[request_id].number));
           else if (request_busy[request_id] > 0 && request_owner[request_id] != null) begin
             bench_exchange owner = request_owner[request_id];
             if (owner.fail_frame < 0 && !owner.stop_sent && !owner.reset_hit && !owner.link_killed)
               fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d before frame %0d of exchange %0d in it is filled",
                              number, frame, request_id, request_frame[request_id], owner.number));
           end
-          dma_add_request(exchange, frame, request_id, offset, length);
-          if (first) begin
-            exchange.request_ids.push_back(request_id);
-            exchange.requests_seen++;
+          exchange.request_ids.push_back(request_id);
+          exchange.requests_seen++;
+          exchange.first_request_time[frame] = $realtime;
+          if (part == 1) begin
+            exchange.part2_due[frame] = request_id;
+            part2_owner[request_id] = exchange;
           end
+        end
+        begin
+          int index = first_request_index(exchange, frame) + (part == 2 ? 1 : 0);
+          if (exchange.fail_frame >= 0 && frame > exchange.fail_frame + 2)
+            fail($sformatf("exchange %0d: FRAME_REQUEST for frame %0d after its failing frame %0d", number,
+                           frame, exchange.fail_frame));
+          if (part != exchange.request_part[index] || offset != exchange.request_src_off[index]
+              || length != exchange.request_src_len[index] || whole != exchange.frame_src_len[frame])
+            fail($sformatf("exchange %0d frame %0d: FRAME_REQUEST part %0d offset %0d length %0d of %0d, expected part %0d offset %0d length %0d of %0d",
+                           number, frame, part, offset, length, whole, exchange.request_part[index],
+                           exchange.request_src_off[index], exchange.request_src_len[index], exchange.frame_src_len[frame]));
+          dma_add_request(exchange, frame, request_id, offset, length, part != 1);
           exchange.request_messages++;
           requests_total++;
         end
         exchange.last_request_fab_cycle = fab_cycle;
+      end
+      MSG_FRAME_CANCEL: begin
+        int request_id = message[19:16];
+        int frame = -1;
+        cancels_total++;
+        if (!exchange_by_number.exists(number)) begin
+          fail($sformatf("FRAME_CANCEL for unknown exchange %0d", number));
+          return;
+        end
+        exchange = exchange_by_number[number];
+        if (exchange.link_killed)
+          return;
+        if (exchange.final_count > 0 && exchange.final_epoch == fab_reset_epoch) begin
+          fail($sformatf("exchange %0d: FRAME_CANCEL for request id %0d after its final message", number, request_id));
+          return;
+        end
+        if (exchange.fail_frame < 0) begin
+          fail($sformatf("exchange %0d: FRAME_CANCEL for request id %0d, but no sector of it fails", number, request_id));
+          return;
+        end
+        for (int index = exchange.fail_frame + 1; index < exchange.requests_seen; index++)
+          if (exchange.request_ids[index] == request_id && !exchange.cancel_cycle.exists(index) && frame < 0)
+            frame = index;
+        if (frame < 0) begin
+          fail($sformatf("exchange %0d: FRAME_CANCEL for request id %0d, which holds no frame of it requested after its failing frame %0d",
+                         number, request_id, exchange.fail_frame));
+          return;
+        end
+        exchange.cancel_cycle[frame] = fab_cycle;
+        if (exchange.part2_due.exists(frame)) begin
+          exchange.part2_due.delete(frame);
+          part2_owner[request_id] = null;
+        end
+        dma_cancel(exchange, frame, request_id);
       end
       MSG_EXCHANGE_DONE, MSG_PI_ERROR, MSG_EXCHANGE_STOPPED: begin
         if (!exchange_by_number.exists(number)) begin
@@ -780,23 +875,60 @@ module fctx_tb;
     read.tag = -1;
     read.next = 0;
     read.tag_sent = 0;
-    read.held = dma_hold_next || (exchange.hold_frame == request_index);
-    read.cancelled = (exchange.hold_frame == request_index);
+    read.held = dma_hold_next;
+    read.cancelled = 0;
+    read.hold_for_cancel = (exchange.hold_frame == request_index);
+    read.hold_beats = read.beats * exchange.hold_percent / 100;
+    read.loose = 0;
+    read.release_cycle = 0;
     dma_hold_next = 0;
     read.stale = 0;
     read.limit = read.beats;
-    read.ready_cycle = fab_cycle + dma_latency;
+    read.ready_cycle = read.hold_for_cancel ? fab_cycle : fab_cycle + dma_latency;
     shuffle_order(read);
     request_busy[request_id]++;
     request_owner[request_id] = exchange;
     request_frame[request_id] = request_index;
     if (read.held)
       held_reads.push_back(read);
+    else if (read.hold_for_cancel)
+      waiting_reads.push_front(read);
     else
       waiting_reads.push_back(read);
   endfunction
 
-  function automatic void dma_add_request(bench_exchange exchange, int request_index, int request_id, int offset, int length);
+  // The DMA takes no further read of a cancelled frame; reads already started run to their end.
+  function automatic void dma_cancel(bench_exchange exchange, int frame, int request_id);
+    host_read kept [$];
+    foreach (waiting_reads[index])
+      if (waiting_reads[index].exchange == exchange && waiting_reads[index].request_index == frame)
+        request_busy[request_id]--;
+      else
+        kept.push_back(waiting_reads[index]);
+    waiting_reads = kept;
+    kept.delete();
+    foreach (active_reads[index]) begin
+      host_read read = active_reads[index];
+      if (read.exchange != exchange || read.request_index != frame)
+        kept.push_back(read);
+      else if (!read.tag_sent) begin
+        tag_busy[read.tag] = 0;
+        request_busy[request_id]--;
+      end
+      else begin
+        read.cancelled = 1;
+        read.release_cycle = fab_cycle + 8;
+        kept.push_back(read);
+      end
+    end
+    active_reads = kept;
+    if (request_busy[request_id] < 0)
+      request_busy[request_id] = 0;
+  endfunction
+
+  // Only a request that ends at its frame's end gets reads that run past it.
+  function automatic void dma_add_request(bench_exchange exchange, int request_index, int request_id, int offset, int length,
+                                          bit frame_end);
     int pieces = 1;
     int start = offset;
     int remaining = length;
@@ -829,7 +961,7 @@ module fctx_tb;
         dma_piece_lane = (((exchange.host_base + start) % 32) + 1 + $urandom % 7) % 32;
 
       // The bytes past the end share the beat of the request's last byte.
-      if (piece == pieces - 1 && ($urandom % 100) < dma_overrun_percent) begin
+      if (piece == pieces - 1 && frame_end && ($urandom % 100) < dma_overrun_percent) begin
         int end_lane = ((dma_piece_lane >= 0 ? dma_piece_lane : (exchange.host_base + start) % 32) + part) % 32;
         if (end_lane != 0)
           overrun = 1 + ($urandom % ((32 - end_lane) < 4 ? (32 - end_lane) : 4));
@@ -867,6 +999,7 @@ module fctx_tb;
     for (int index = 0; index < 16; index++) begin
       request_busy[index] = 0;
       request_owner[index] = null;
+      part2_owner[index] = null;
     end
   endfunction
 
@@ -888,6 +1021,10 @@ module fctx_tb;
 
   function automatic bit read_eligible(host_read read);
     if (dma_hold_stale && read.stale)
+      return 0;
+    if (read.tag_sent && read.hold_for_cancel && !read.cancelled && read.next >= read.hold_beats)
+      return 0;
+    if (read.tag_sent && read.cancelled && fab_cycle < read.release_cycle)
       return 0;
     if (read.tag_sent && read.next >= read.limit)
       return 0;
@@ -970,8 +1107,17 @@ module fctx_tb;
       total_completions++;
       if (stat_window)
         window_completions++;
-      if (read.cancelled)
+      // A beat taken within eight cycles of the FRAME_CANCEL may still meet a waiting slot.
+      if (read.cancelled) begin
         cancelled_beats++;
+        read.exchange.cancelled_reads = 1;
+        if (fab_cycle > read.release_cycle)
+          slot_drops++;
+        else
+          slot_drops_unsure++;
+      end
+      else if (read.loose)
+        slot_drops_unsure++;
       if (read.stale && stale_counting && flush_accept_cycle >= 0)
         stale_beats_after_flush++;
       if (!read.stale)
@@ -1209,6 +1355,7 @@ module fctx_tb;
       void'(compare_words(port, count, words, controls, 0, where));
       exchange.aborted = 1;
       exchange.reset_abort = 0;
+      exchange.abort_time = $realtime;
     end
     else if (got_abort) begin
       if (!reset_window)
@@ -1752,7 +1899,18 @@ module fctx_tb;
     for (int index = 0; index < 16; index++) begin
       request_busy[index] = 0;
       request_owner[index] = null;
+      part2_owner[index] = null;
     end
+    cancels_total = 0;
+    cancelled_beats = 0;
+    realigned_reads = 0;
+    requests_total = 0;
+    slot_drops = 0;
+    slot_drops_unsure = 0;
+    drops_mark = 16'd0;
+    drops_mark_valid = 0;
+    drops_mark_fab_epoch = 0;
+    drops_mark_link_epoch = 0;
     out_ready_percent = 100;
     out_stalls = 0;
     out_stall_left = 0;
@@ -1856,6 +2014,12 @@ module fctx_tb;
   task automatic power_up(int frame_size, int credit);
     for (int port = 0; port < 4; port++)
       frames_on_port[port] = 0;
+    drops_mark = 16'd0;
+    drops_mark_valid = 1;
+    drops_mark_fab_epoch = fab_reset_epoch;
+    drops_mark_link_epoch = link_reset_epoch;
+    slot_drops = 0;
+    slot_drops_unsure = 0;
     link_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     waiting_reset_message = 1;
@@ -1947,11 +2111,31 @@ module fctx_tb;
     end
   endtask
 
+  // Beats that no slot waits for are exactly the completions of cancelled reads taken after their FRAME_CANCEL,
+  // within the beats taken close to it. A reset between two phase ends clears the count, so that span is not judged.
+  task automatic check_slot_drops(string label);
+    logic [63:0] value;
+    register_read(ADDR_FAB_DROPS, value);
+    if (drops_mark_valid && drops_mark_fab_epoch == fab_reset_epoch && drops_mark_link_epoch == link_reset_epoch) begin
+      longint counted = 16'(value[31:16] - drops_mark);
+      if (counted < slot_drops || counted > slot_drops + slot_drops_unsure)
+        fail($sformatf("%s: FAB_DROPS [31:16] counts %0d beats that no slot waits for, the bench sent %0d completions of cancelled reads after their FRAME_CANCEL and %0d close to it",
+                       label, counted, slot_drops, slot_drops_unsure));
+    end
+    drops_mark = value[31:16];
+    drops_mark_valid = 1;
+    drops_mark_fab_epoch = fab_reset_epoch;
+    drops_mark_link_epoch = link_reset_epoch;
+    slot_drops = 0;
+    slot_drops_unsure = 0;
+  endtask
+
   task automatic finish_phase(string label, bit check_sent);
     drain(25000, label);
     check_exchange_ends(label);
     check_credit(label, check_sent);
     check_confirmed(label);
+    check_slot_drops(label);
   endtask
 
   task automatic wait_final(bench_exchange exchange, int limit_cycles, string label);
@@ -2242,32 +2426,46 @@ module fctx_tb;
   endtask
 
   // CANCELLED FRAMES
-  // Frame 0 fails in its third sector, after the first request of frame 2 in the same engine.
+  // A failed check in the last sector of frame k comes after the first request of frame k + 2, in the same slot.
+  // Frame k + 2 is held by the DMA, with its tag written and none or half of its beats sent, until its FRAME_CANCEL.
+  // With k = 1 the part 2 of frame k + 1 has already left when the check fails.
   task automatic test_cancel();
-    bench_exchange exchange;
-    longint first_cancelled;
     power_up(2048, 8);
     dma_order_mode = 3;
     for (int trial = 0; trial < 4; trial++) begin
+      bench_exchange exchange;
       int mode = trial % 2 ? PI_STRIP : PI_PASS;
+      int failed = trial / 2;
+      int held;
+      longint first_cancelled = cancelled_beats;
+      string label = $sformatf("cancel %0d", trial);
       exchange = make_exchange(trial, mode, 0, 16, 8 * trial + 3);
-      exchange.generate_source();
-      exchange.corrupt_sector(2, trial % 3);
-      exchange.hold_frame = 2;
-      first_cancelled = cancelled_beats;
+      exchange.corrupt_sector(3 * failed + 2, trial % 3);
+      held = exchange.fail_frame + 2;
+      exchange.hold_frame = held;
+      exchange.hold_percent = (trial == 1 || trial == 2) ? 50 : 0;
       start_exchange(exchange);
-      if (exchange.fail_frame != 0 || exchange.frames < 4)
-        fail($sformatf("cancel %0d: model puts the failure in frame %0d of %0d", trial, exchange.fail_frame, exchange.frames));
-      finish_phase($sformatf("cancel %0d", trial), 1);
+      if (exchange.fail_frame != failed || exchange.frames < held + 2 || exchange.requests_of_frame(held) != 2)
+        fail($sformatf("%s: model puts the failure in frame %0d of %0d, with frame %0d in %0d requests", label,
+                       exchange.fail_frame, exchange.frames, held, exchange.requests_of_frame(held)));
+      finish_phase(label, 1);
       if (exchange.final_kind != MSG_PI_ERROR)
-        fail($sformatf("cancel %0d: final message type %0d, expected PI_ERROR", trial, exchange.final_kind));
-      if (exchange.requests_seen < 3)
-        fail($sformatf("cancel %0d: the failure came with %0d frames requested, before the first request of frame 2",
-                       trial, exchange.requests_seen));
+        fail($sformatf("%s: final message type %0d, expected PI_ERROR", label, exchange.final_kind));
+      if (!exchange.first_request_time.exists(held))
+        fail($sformatf("%s: the failure came before the first request of frame %0d", label, held));
+      else if (exchange.abort_time == 0 || exchange.first_request_time[held] > exchange.abort_time)
+        fail($sformatf("%s: frame %0d was first requested at %0.1f ns, after the EOFa of frame %0d at %0.1f ns", label,
+                       held, exchange.first_request_time[held], exchange.fail_frame, exchange.abort_time));
+      if (exchange.part2_time.exists(held))
+        note($sformatf("%s: part 2 of frame %0d left at %0.1f ns, before its FRAME_CANCEL", label, held,
+                       exchange.part2_time[held]));
+      if (failed == 1 && !(exchange.part2_time.exists(held - 1) && exchange.part2_time[held - 1] < exchange.abort_time))
+        fail($sformatf("%s: part 2 of frame %0d had not left when frame %0d ended with EOFa", label, held - 1, failed));
       if (!exchange.cancelled_reads || cancelled_beats == first_cancelled)
-        fail($sformatf("cancel %0d: no completion of a cancelled read was delivered", trial));
-      $display("NOTE cancel %0d: %0d requests for %0d frames, %0d completions of cancelled reads delivered", trial,
-               exchange.request_messages, exchange.requests_seen, cancelled_beats - first_cancelled);
+        fail($sformatf("%s: no completion of a cancelled read was taken after its FRAME_CANCEL", label));
+      $display("NOTE %s: frame %0d fails, %0d requests for %0d frames, %0d FRAME_CANCEL, %0d completions of cancelled reads after it",
+               label, exchange.fail_frame, exchange.request_messages, exchange.requests_seen, exchange.cancel_cycle.size(),
+               cancelled_beats - first_cancelled);
     end
   endtask
 
