@@ -168,6 +168,11 @@ Lanes outside the read are ignored and never written to staging.
 
 Beats of one read and of different reads may arrive in any order, one in every
 fab_clk cycle.
+Reads whose alignment equals their slot's offset *b* (section Slot offset) are
+taken at one beat a cycle in any order.
+Reads of another alignment are taken at one beat a cycle while their beats
+arrive in order, and at 60 to 70% of the cycles when they are fully shuffled
+(*Plan of fctx*, section Intake rate).
 A beat is dropped, and counted in ``FAB_DROPS``, when its tag is not valid, or
 when no slot waits for its bytes.
 A beat that holds no valid byte of its read, and a beat for a slot that
@@ -242,7 +247,10 @@ Every message has its type in bits ``[3:0]``.
    * - 1
      - ``FRAME_REQUEST``
      - ``[15:8]`` exchange, ``[19:16]`` request id (engine times 2 plus slot),
-       ``[63:32]`` source offset, ``[75:64]`` source length in bytes (8 to 2048)
+       ``[63:32]`` source offset of the request's first byte, ``[75:64]``
+       source length of the request in bytes (8 to 2048), ``[91:80]`` source
+       length of the whole frame in bytes (8 to 2048), ``[97:96]`` part (0
+       whole frame, 1 first part, 2 second part)
    * - 2
      - ``EXCHANGE_DONE``
      - ``[15:8]`` exchange
@@ -265,6 +273,9 @@ Every message has its type in bits ``[3:0]``.
      - ``[15:8]`` code (1 completion past the slot length, 2 configuration write
        to an active exchange, 3 unknown opcode, 4 tag write during flush),
        ``[63:32]`` detail (the tag, the address or the opcode)
+   * - 8
+     - ``FRAME_CANCEL``
+     - ``[15:8]`` exchange, ``[19:16]`` request id of the cancelled frame
 
 The detail of codes 1 and 4 holds the host tag in its bits ``[7:0]``.
 Up to four ``ERROR`` messages wait to be sent, and any beyond four waiting are
@@ -280,10 +291,50 @@ Frame requests and the DMA
 
 Each ``FRAME_REQUEST`` asks the DMA to read the given source range of the
 exchange and return it with one or more host reads.
-Each read needs a tag write before its first beat.
-The block sends at most eight frame requests that are not yet filled, two for
-each engine.
-The DMA may serve them in any order and interleave their beats.
+Each read needs a tag write before its first beat, and that tag write must
+follow the ``FRAME_REQUEST`` whose range holds the read.
+A frame has one request id, the staging slot that it fills, and is fetched
+with one request (part 0) or with two (parts 1 and 2).
+A frame whose source length *L* is at least 1,280 bytes is always split at the
+cut, source byte 1,016 of the frame.
+Part 1 covers frame bytes 0 to 1,015 and part 2 covers bytes 1,016 to
+*L* - 1, so part 2 holds at least 264 bytes.
+Both parts carry the frame's request id and its whole length in ``[91:80]``,
+and part 2 carries the frame's source offset plus 1,016 in ``[63:32]``.
+A frame under 1,280 bytes goes as one request, part 0, whose two lengths are
+equal.
+
+Part 2 of a frame is sent after part 1, and no other frame of that request id
+is requested in between.
+Requests of different ids may come in any order between them.
+The block has at most one frame that is not yet filled for each request id,
+so at most two for each engine, and it sends part 2 only after the engine has
+read out the slot's previous frame.
+The first request of a frame (part 0 or 1) may come while the engine is still
+reading the slot's previous frame, in the rows that the request cannot reach.
+The DMA may serve requests in any order and interleave their beats, but a read
+must lie inside one request's range, so no read crosses the cut.
+The DMA takes no further read for a request id after its ``FRAME_CANCEL``.
+
+Slot offset
+~~~~~~~~~~~
+
+Each frame is stored in its slot at an offset *b* of 0 to 7 bytes, and source
+byte *f* of the frame lands at slot byte (*f* + *b*) mod 2048.
+The block sets *b* from the first tag write that it takes for the frame after
+the frame's first request.
+*b* is the host address of frame byte 0 modulo 8, which the tag entry gives
+as (lane - source offset) mod 8.
+A tag write belongs to a frame when its exchange is the frame's and its source
+offset lies inside the part of the frame that has been requested.
+Later tag writes and part 2 do not change *b*.
+*b* is not seen at the ports, and the frame on the wire does not depend on
+it.
+A frame whose host buffer is contiguous is read at one alignment, so every
+beat of it goes to staging at the full rate.
+A read of another alignment, for example a scatter-gather piece at another
+host offset, still lands at slot byte *f* + *b*, at the lower rate of section
+Completion beats.
 
 Configuration registers
 -----------------------
@@ -322,7 +373,8 @@ Fields not listed read as zero.
    * - ``0x300``
      - ``FAB_DROPS``
      - r
-     - ``[15:0]`` beats to invalid tags, ``[31:16]`` beats that no slot waits for,
+     - ``[15:0]`` beats to invalid tags, ``[31:16]`` beats that no slot waits for
+       (beats of cancelled frames included),
        ``[47:32]`` tag writes ignored during a flush, ``[63:48]`` register
        writes ignored during a flush.
        Each field is a 16-bit counter that wraps, cleared by ``fab_rst_n``
@@ -607,8 +659,17 @@ The EOFa word leaves at most four ``tx_ready``-high cycles after the tuple word
 enters the engine.
 Only the first failed sector of a frame is reported.
 The exchange then stops and reports ``PI_ERROR``.
-Its other frame, if one is requested or waiting in staging, is discarded
-without being sent, and its credit is returned.
+Every other frame of the exchange that is planned, requested or waiting in
+staging (at most two, in the engine of the failed frame) is cancelled.
+It is never sent, its credit is returned at once, and the block sends one
+``FRAME_CANCEL`` for it, before the exchange's ``PI_ERROR``.
+A part 2 that is not yet sent when the frame is cancelled is never sent.
+Where part 2 had already left, ``FRAME_CANCEL`` follows it.
+The slot of a cancelled frame stops waiting for bytes when the fab side takes
+the ``FRAME_CANCEL``.
+Beats of its reads that arrive after that are dropped and counted in
+``FAB_DROPS`` bits ``[31:16]``, as beats that no slot waits for.
+No frame of the stopped exchange leaves after the failed frame's EOFa.
 
 Buffer-to-buffer credit
 -----------------------
@@ -641,6 +702,23 @@ Where requests meet
   The beats that follow the write are taken with the new entry.
 * Credit pulses during a link reset are lost.
   Credit pulses during a fab reset alone are counted.
+* Messages wait for ``fabric_out`` in this fixed order: ``FRAME_CANCEL``, a
+  frame's first request, part 2 requests (lowest request id first), messages
+  of configuration accesses, final messages.
+  A lower one waits while a higher one is ready.
+* A tag write and a completion never meet in the tag stage, because each beat
+  is one or the other.
+  A completion that follows the tag write that sets its slot's *b* is placed
+  with the new *b*.
+* The first request of a frame meets the read-out of the slot's previous
+  frame only on rows that are already read, so the order of their accesses is
+  free.
+  The previous frame's last bytes in word 0 (where it wraps) were read first
+  and are held by the engine.
+* A ``FRAME_CANCEL`` for a slot that has already received all its bytes has
+  no effect on that slot.
+  Beats of a cancelled frame that were taken before the ``FRAME_CANCEL`` may
+  still be written to its slot, which is then dropped.
 
 Resets
 ------

@@ -115,16 +115,25 @@ Staging
 
 Each engine owns four staging SRAMs (banks 0 to 3) that hold its two 2 KB
 slots.
-Source word *w* (0 to 255) of slot *s* holds the slot's source bytes 8w to
-8w+7 and lives in bank ``w[1:0]``, row ``{s, w[7:2]}``.
-A 32-byte beat at any byte position therefore touches at most five words in
-four banks, and an engine reads one word a cycle from the banks in turn.
+Word *w* (0 to 255) of slot *s* holds slot bytes 8w to 8w+7 and lives in bank
+``w[1:0]``, row ``{s, w[7:2]}``.
+A frame is stored at the slot's offset *b* (0 to 7), so source byte *f* of the
+frame is slot byte (*f* + *b*) mod 2048.
+Where *b* is not zero, the last *b* bytes of a 2048-byte frame wrap into word
+0, beside the frame's first 8 - *b* bytes.
+A 32-byte beat at any byte position touches at most five words in four
+banks, and an engine reads one word a cycle from the banks in turn.
 Writes carry a byte mask, so a partial word is written without its
 neighbours.
 
-The fabric side writes a slot only after a request for it, and the link side
-sends that request only after the engine has read the slot out.
-A slot is therefore never read and written at once, and the two clocks never
+The fabric side writes a slot only after a request for it.
+The link side sends the first request of a frame (section Split requests) only
+after the engine has read, for the slot's previous frame, every row that the
+request's bytes can reach, and the second only after that frame's read-out
+has ended.
+Both go through the message FIFO, so the fab side sees a request only after
+those reads.
+A row is therefore never read and written at once, and the two clocks never
 meet on one row.
 
 Exchange context
@@ -199,7 +208,7 @@ ready falls.
 
 A completion reads its tag entry, finds the slot whose range holds its first
 valid byte, and rotates the beat by the difference between its host lane and
-its slot position.
+its slot position, which includes the slot's offset *b*.
 Whole words go straight to their banks.
 A beat whose slot position is not a multiple of 8 leaves a partial word at
 each end.
@@ -243,6 +252,36 @@ filled (row DR-27 of the design review).
 A beat can only arrive after its ``FRAME_REQUEST`` and tag write, so the rule
 loses no legal beat.
 
+Slot offset
+~~~~~~~~~~~
+
+The tracker keeps *b* and a set bit for each slot, and clears both at the
+frame's first request (part 0 or 1).
+A tag write goes down the intake pipeline like a completion, with its own
+entry in place of the tag memory's read data and beat 0.
+At the slot match stage it matches a slot by the completion rule (exchange,
+offset inside the requested range, slot waiting throughout), and where the
+slot's set bit is clear it sets *b* to the entry's (lane - offset) mod 8.
+A completion reads *b* at the same stage, so the completion behind that tag
+write already uses the new *b*.
+The beat's slot position is its source position plus *b*, modulo 2048, and
+the byte rotator and the row and bank selection take it from there.
+The slot's range check (bytes past the requested part, bytes past the frame)
+stays in source bytes.
+
+A read whose alignment equals *b* rotates by whole words, so its beats have
+whole words only, apart from the read's first and last bytes.
+Those two partial words go through the partial-word queue, which takes two
+entries a read.
+A read of another alignment gives two partial words a beat, as every
+unaligned beat did before the offset was added.
+
+*b* reaches the engine beside the release pointer.
+It is stable from the frame's first tag write until the slot is requested
+again, which is after the engine has loaded it at the frame's start, so the
+link side reads it without a synchronizer, as it reads a FIFO word.
+The path is bounded by the crossing constraint of section Clocks and modes.
+
 Intake rate
 ~~~~~~~~~~~
 
@@ -279,9 +318,16 @@ The table gives the share of cycles that took a beat while one was offered.
      - 100%
      - 60 to 70%
 
-A fully shuffled unaligned read is taken at only 60 to 70% of the fabric
-rate, so it does not meet the specification's one completion a cycle in any
-order.
+With the slot offset, a read at its slot's alignment *b* behaves as the
+"8-byte lanes" column and a read of another alignment as the "any lane"
+column, since the rotation is then by whole words or not.
+The table was measured before the offset was added, and the bench's runs with
+the offset give the figures that stand.
+A host buffer that is contiguous across a frame is read at one alignment, so
+its reads take the first columns.
+A fully shuffled read of another alignment is taken at only 60 to 70% of the
+fabric rate, so it does not meet the specification's one completion a cycle in
+any order.
 This stays open and listed (row DR-32 of the design review).
 The bench's ``review`` run measures 93.16% (``FIGURE shuffled_intake_pct``)
 for unaligned reads shuffled within windows of four with both slots of one
@@ -306,6 +352,27 @@ Frame engine
    * - E2
      - SOF, header, 4-byte realignment, CRC-32 fold, CRC and EOF.
        This register drives the port mux.
+
+Read alignment
+~~~~~~~~~~~~~~
+
+The engine reads the slot's words in order from word 0 and shifts by *b*
+bytes.
+Source word *j* is bytes *b* to 7 of slot word *j* and bytes 0 to *b* - 1 of
+word *j* + 1.
+The engine keeps the last word that it took in a register beside E0, so each
+entry needs only its own word and the register, and the staging read stays at
+one word a cycle.
+Where *b* is not zero, the frame's first entry reads word 0 alone and only
+loads that register and a copy of word 0, which is one entry more and one
+cycle more before the SOF.
+A 2048-byte frame at *b* not zero needs word 0 again for its last source
+word, and takes it from the copy, without a read.
+Word 0 is therefore read once, first, so the first request of the slot's next
+frame may overwrite it.
+The shift is one byte mux level on the path from the staging output to E0.
+No register is added between E0 and the port, so the abort budget is
+unchanged.
 
 Insert mode stops the staging read for one cycle a sector to make room for the
 tuple.
@@ -394,6 +461,83 @@ A frame whose SOF was sent gets its credit back only from the far port,
 also when it ended with EOFa.
 With these two rules the available credit, the credits reserved by planned
 frames and the frames on the wire always add up to the login credit.
+
+Split requests
+~~~~~~~~~~~~~~
+
+A frame of 1,280 source bytes or more is fetched with two requests, cut at
+frame source byte 1,016 (127 words).
+Its bytes before the cut land in slot bytes *b* to 1,022, rows 0 to 31 of the
+slot, for every *b*.
+A frame under 1,280 bytes goes as one request, because a part 2 under 264
+bytes (8 beats) would cost a tag beat and a partial beat for little gain.
+
+The frame is planned at its first request: the fetch read-modify-write, the
+credit and the slot are taken at that commit, as before.
+The commit may take the engine's next slot while the engine still reads that
+slot's previous frame, once the engine reports that it has issued the reads
+of words 0 to 127 of it (``rows_read``), and only for a frame that is split or
+is at most 1,016 bytes long.
+A frame of 1,024 to 1,272 bytes waits for the slot's read-out to end, as every
+frame did before.
+The engine raises ``rows_read`` the cycle after it issues a read beyond word
+127, so the SRAM has done the reads of rows 0 to 31 before the request leaves
+the message register.
+It clears it when the slot is freed and when it takes a new frame.
+
+An engine's slots can then hold three frames: one being read, one waiting in
+the other slot, and one whose first request is out.
+The slot counts of the scheduler count requests, releases, starts and frees
+modulo 4 as before, and an engine holds up to three requested frames.
+Each engine has one part 2 register (exchange, slot, offset, lengths).
+A split frame loads it at its commit, and it is sent once the slot's previous
+frame has been freed, which is at once where the slot was already free.
+The part 2 register of an engine is free again before its next split commit,
+because that commit needs the slot of the frame in flight to be freed.
+
+The message register takes, in this fixed order: a ``FRAME_CANCEL``, the
+planner's commit, a part 2 (lowest engine first), a configuration message and
+a final message.
+The part 2 comes after the commit so that the commit's grant stays one gate
+deep.
+
+The fab side sets a slot's descriptor at the first request: exchange, frame
+offset, frame length and the requested length (part 1 or the whole frame).
+Part 2 extends the requested length to the frame length.
+A beat matches only the requested part, and the slot is full and released at
+the frame length.
+
+Cancellation
+~~~~~~~~~~~~
+
+A failed check cancels every other frame of its exchange that is requested or
+waiting.
+By the engine binding these are the entries of the failed frame's engine that
+are not started, at most two.
+At the retire step the scheduler marks them discarded, returns their credits,
+clears the engine's part 2 register where it holds one of them, and sets a
+cancel bit for each.
+A part 2 still in its register is dropped rather than sent.
+Sending it would only make the DMA read bytes that are thrown away, and the
+slot no longer waits for them.
+Each cancel bit sends one ``FRAME_CANCEL`` with the slot's request id, ahead of
+any other message, and so ahead of the exchange's ``PI_ERROR``, which becomes
+pending in the same step and needs a context read first.
+The planner cannot request the slot again before its cancel is sent, since
+the cancel comes first in the message register.
+
+When the fab side takes a ``FRAME_CANCEL`` for a slot that still waits, the
+tracker marks the slot full, which stops its waiting and releases it in
+order, and each partial-word queue entry of that slot is cleared.
+Beats of the cancelled reads then find no waiting slot and are counted in
+``FAB_DROPS`` bits ``[31:16]``.
+Beats already past the slot match are still written into the slot, which is
+harmless since the frame is discarded.
+The link side treats the released slot as any discarded frame: the engine
+frees it without reading it, and nothing is sent.
+A cancel for a slot that has already received all its bytes changes nothing.
+A fab reset clears the cancel bits and the part 2 registers together with the
+slot table.
 
 Final messages
 ~~~~~~~~~~~~~~
@@ -879,8 +1023,14 @@ Main sizes
      - 2 beats
      - round trip of the registered ready
    * - frame requests outstanding
-     - 2 per engine
-     - one per slot
+     - 2 frames per engine, up to 2 requests each
+     - one frame per slot, split at the cut
+   * - request cut
+     - frame source byte 1,016
+     - the first part stays in rows 0 to 31 for every *b*
+   * - split threshold
+     - 1,280 source bytes
+     - a second part of at least 8 beats
    * - abort budget
      - 4 ready-high cycles
      - E0 to port with no spare register
