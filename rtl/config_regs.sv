@@ -25,6 +25,11 @@ module config_regs (
   output logic [7:0]         req_exchange,
   output logic [31:0]        req_offset,
   output logic [11:0]        req_length,
+  output logic [11:0]        req_frame_length,
+  output logic [1:0]         req_part,
+  output logic               cancel_valid,
+  output logic [2:0]         cancel_engine,
+  output logic               cancel_slot,
   // link domain
   input  logic               link_clk,
   input  logic               link_rst,
@@ -62,6 +67,7 @@ module config_regs (
   localparam logic [3:0] TYPE_READ_DATA     = 4'd5;
   localparam logic [3:0] TYPE_RESET         = 4'd6;
   localparam logic [3:0] TYPE_ERROR         = 4'd7;
+  localparam logic [3:0] TYPE_FRAME_CANCEL  = 4'd8;
 
   localparam int CFG_WIDTH = 90;
   localparam int RSP_WIDTH = 120;
@@ -112,6 +118,7 @@ module config_regs (
   logic [127:0]         out_data;
   logic                 out_is_reset;
   logic                 out_is_request;
+  logic                 out_is_cancel;
   logic                 out_is_final;
   logic                 out_accept;
   logic                 out_free;
@@ -333,6 +340,7 @@ module config_regs (
       out_data       <= load_data;
       out_is_reset   <= load_reset;
       out_is_request <= load_message & (msg_fifo_rd_data[3:0] == TYPE_FRAME_REQUEST);
+      out_is_cancel  <= load_message & (msg_fifo_rd_data[3:0] == TYPE_FRAME_CANCEL);
       out_is_final   <= load_message & head_is_final;
     end
   end
@@ -356,6 +364,25 @@ module config_regs (
       req_exchange <= out_data[15:8];
       req_offset   <= out_data[63:32];
       req_length   <= out_data[75:64];
+      req_frame_length <= out_data[91:80];
+      req_part     <= out_data[97:96];
+    end
+  end
+
+  // FRAME CANCEL TO THE TRACKER
+  // The slot stops waiting when the DMA takes the cancel, as the request took effect when taken.
+  always_ff @(posedge fab_clk) begin
+    if (fab_xrst) begin
+      cancel_valid <= 1'b0;
+    end else begin
+      cancel_valid <= out_accept & out_is_cancel;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (out_accept & out_is_cancel) begin
+      cancel_engine <= out_data[19:17];
+      cancel_slot   <= out_data[16];
     end
   end
 

@@ -7,6 +7,7 @@ module engine_prefetch (
   // FRAME
   input  logic             load,               // start reading the frame below
   input  logic             slot,
+  input  logic [2:0]       shift,              // slot offset b of the frame
   input  logic [8:0]       src_words,
   input  logic [1:0]       mode,
   input  logic             sector_4k,
@@ -17,6 +18,7 @@ module engine_prefetch (
   input  logic             run,                // E0 takes entries (framer)
   output logic             head_valid,
   output logic             reading,
+  output logic             rows_read,          // words 0 to 127 of the slot are read
   output logic [15:0]      end_sector_index,
   output logic [8:0]       end_data_word,
 
@@ -46,7 +48,12 @@ module engine_prefetch (
   localparam logic [1:0] KIND_DATA_TUPLE = 2'd3;
 
   // READ POSITION
-  logic [7:0]  word;                 // next source word of the slot
+  // With an offset b the source word j is made of slot words j and j + 1.
+  // A first entry then reads word 0 alone into the held word and its copy,
+  // and each later entry reads one word ahead. Word 256 is word 0 again,
+  // which the next frame may have overwritten, so it comes from the copy.
+  logic [8:0]  word;                 // next slot word to read
+  logic        prime;                // word 0 still to be read for the held word
   logic [8:0]  remaining;            // source words not yet read
   logic [9:0]  position;             // data word in the sector, or the tuple
   logic [15:0] sector;
@@ -73,6 +80,8 @@ module engine_prefetch (
   logic [1:0]  kind;
   logic [1:0]  consumed;
   logic        entry_last;
+  logic        head_wrap;
+  logic        side_wrap;
 
   assign last_data = sector_4k ? 10'd511 : 10'd63;
   assign verify = mode[1];
@@ -84,7 +93,9 @@ module engine_prefetch (
   always_comb begin
     kind = KIND_DATA;
     consumed = 2'd1;
-    if (insert_pending) begin
+    if (prime) begin
+      consumed = 2'd0;
+    end else if (insert_pending) begin
       kind = KIND_MARK;
       consumed = 2'd0;
     end else if (mode == MODE_PASS && at_tuple) begin
@@ -94,10 +105,13 @@ module engine_prefetch (
       consumed = 2'd2;
     end
     entry_last = remaining == 9'(consumed);
-    if (mode == MODE_INSERT && kind == KIND_DATA && at_last_data) begin
+    if (prime || (mode == MODE_INSERT && kind == KIND_DATA && at_last_data)) begin
       entry_last = 1'b0;
     end
   end
+
+  assign head_wrap = word[8];
+  assign side_wrap = kind == KIND_DATA_TUPLE && word == 9'd255;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -111,13 +125,17 @@ module engine_prefetch (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      word <= 8'd0;
+      word <= 9'd0;
+      prime <= shift != 3'd0;
       remaining <= src_words;
       position <= {1'b0, first_word};
       sector <= first_sector;
       insert_pending <= 1'b0;
+    end else if (issue && prime) begin
+      word <= 9'd1;
+      prime <= 1'b0;
     end else if (issue) begin
-      word <= word + 8'(consumed);
+      word <= word + 9'(consumed);
       remaining <= remaining - 9'(consumed);
       insert_pending <= 1'b0;
       if (kind != KIND_DATA) begin
@@ -137,6 +155,18 @@ module engine_prefetch (
   assign end_sector_index = sector;
   assign end_data_word = position[8:0];
 
+  // ROWS READ
+  // Raised the cycle after a read beyond word 127 is issued, so the reads of
+  // rows 0 to 31 are done before a request for them can leave. Cleared when
+  // the read-out ends, which frees the slot, and when the next frame loads.
+  always_ff @(posedge clk) begin
+    if (rst || load || !reading) begin
+      rows_read <= 1'b0;
+    end else if (issue && word >= 9'd128) begin
+      rows_read <= 1'b1;
+    end
+  end
+
   // STAGING READ
   // Bank b holds the word of the read window that starts at the current
   // word, so its row is one further where b lies below the first bank.
@@ -146,11 +176,11 @@ module engine_prefetch (
   always_comb begin
     first_bank = 4'b0001 << word[1:0];
     read_banks = '0;
-    if (kind != KIND_MARK) begin
+    if (kind != KIND_MARK && !head_wrap) begin
       read_banks = first_bank;
     end
-    if (kind == KIND_DATA_TUPLE) begin
-      read_banks = first_bank | {first_bank[2:0], first_bank[3]};
+    if (kind == KIND_DATA_TUPLE && !side_wrap) begin
+      read_banks = read_banks | {first_bank[2:0], first_bank[3]};
     end
   end
 
@@ -165,7 +195,7 @@ module engine_prefetch (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (issue && read_banks[b]) begin
-        rd_addr[b] <= {slot, word[7:2] + 6'(2'(b) < word[1:0])};
+        rd_addr[b] <= {slot, word[7:2] + 6'(2'(b) < word[1:0])};   // row 64 never read, as it wraps
       end
     end
   end
@@ -175,10 +205,16 @@ module engine_prefetch (
   logic [3:0][3:0] tag_bank;
   logic [3:0]      tag_sector_start;
   logic [3:0]      tag_last;
+  logic [3:0]      tag_prime;
+  logic [3:0]      tag_head_wrap;
+  logic [3:0]      tag_side_wrap;
 
   always_ff @(posedge clk) begin
     if (issue) begin
       tag_kind[issue_pointer] <= kind;
+      tag_prime[issue_pointer] <= prime;
+      tag_head_wrap[issue_pointer] <= head_wrap;
+      tag_side_wrap[issue_pointer] <= side_wrap;
       tag_bank[issue_pointer] <= first_bank;
       tag_sector_start[issue_pointer] <= position == 10'd0;
       tag_last[issue_pointer] <= entry_last;
@@ -198,25 +234,64 @@ module engine_prefetch (
     end
   end
 
-  assign head_valid = arrive_pointer != take_pointer;
+  // The first entry of an offset frame is taken as it arrives, before the
+  // framer starts, so the frame's words reach E1 without a gap.
+  logic        entry_valid;
+  logic        head_prime;
+
+  assign entry_valid = arrive_pointer != take_pointer;
+  assign head_prime = tag_prime[take_pointer];
+  assign head_valid = entry_valid && !head_prime;
 
   // E0 REGISTER
   logic        take;
   logic [3:0]  head_bank;
-  logic [3:0]  side_bank;
+  logic [4:0]  head_source;          // banks, then the copy of word 0
+  logic [4:0]  side_source;
   logic [63:0] head_data;
   logic [63:0] side_data;
+  logic [63:0] held;                 // last slot word taken, E0 clock
+  logic [63:0] first_copy;           // slot word 0 of the frame, E0 clock
+  logic [7:0]  shift_select;         // one-hot, 8 for no offset
 
-  assign take = run && head_valid;
+  assign take = entry_valid && (run || head_prime);
   assign head_bank = tag_bank[take_pointer];
-  assign side_bank = {head_bank[2:0], head_bank[3]};
+  assign head_source = tag_head_wrap[take_pointer] ? 5'b10000 : {1'b0, head_bank};
+  assign side_source = tag_side_wrap[take_pointer] ? 5'b10000 : {1'b0, head_bank[2:0], head_bank[3]};
 
   always_comb begin
-    head_data = '0;
-    side_data = '0;
+    head_data = {64{head_source[4]}} & first_copy;
+    side_data = {64{side_source[4]}} & first_copy;
     for (int b = 0; b < 4; b++) begin
-      head_data = head_data | ({64{head_bank[b]}} & rd_data[b]);
-      side_data = side_data | ({64{side_bank[b]}} & rd_data[b]);
+      head_data = head_data | ({64{head_source[b]}} & rd_data[b]);
+      side_data = side_data | ({64{side_source[b]}} & rd_data[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      shift_select <= 8'd1 << (shift == 3'd0 ? 3'd7 : shift - 3'd1);
+    end
+  end
+
+  // BYTE SHIFT
+  // Source byte i is byte i + b of the held word followed by the new one.
+  logic [63:0] head_shifted;
+  logic [63:0] side_shifted;
+
+  always_comb begin
+    head_shifted = '0;
+    side_shifted = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 1; k <= 8; k++) begin
+        if (i + k < 8) begin
+          head_shifted[8*i +: 8] = head_shifted[8*i +: 8] | ({8{shift_select[k-1]}} & held[8*(i+k) +: 8]);
+          side_shifted[8*i +: 8] = side_shifted[8*i +: 8] | ({8{shift_select[k-1]}} & head_data[8*(i+k) +: 8]);
+        end else begin
+          head_shifted[8*i +: 8] = head_shifted[8*i +: 8] | ({8{shift_select[k-1]}} & head_data[8*(i+k-8) +: 8]);
+          side_shifted[8*i +: 8] = side_shifted[8*i +: 8] | ({8{shift_select[k-1]}} & side_data[8*(i+k-8) +: 8]);
+        end
+      end
     end
   end
 
@@ -235,10 +310,10 @@ module engine_prefetch (
       e0_tuple <= 1'b0;
     end else begin
       take_pointer <= take_pointer + 2'(take);
-      e0_valid <= take;
-      e0_fold <= take && (head_kind == KIND_DATA || head_kind == KIND_DATA_TUPLE);
-      e0_mark <= take && head_kind == KIND_MARK;
-      e0_tuple <= take && (head_kind == KIND_TUPLE || head_kind == KIND_DATA_TUPLE);
+      e0_valid <= take && !head_prime;
+      e0_fold <= take && !head_prime && (head_kind == KIND_DATA || head_kind == KIND_DATA_TUPLE);
+      e0_mark <= take && !head_prime && head_kind == KIND_MARK;
+      e0_tuple <= take && !head_prime && (head_kind == KIND_TUPLE || head_kind == KIND_DATA_TUPLE);
     end
   end
 
@@ -246,8 +321,20 @@ module engine_prefetch (
     e0_tuple_side <= head_kind == KIND_DATA_TUPLE;
     e0_sector_start <= tag_sector_start[take_pointer];
     e0_last <= tag_last[take_pointer];
-    e0_data <= head_data;
-    e0_side <= side_data;
+    e0_data <= head_shifted;
+    e0_side <= side_shifted;
+  end
+
+  // HELD WORD
+  always_ff @(posedge stage_clk) begin
+    if (take && head_prime) begin
+      first_copy <= head_data;
+    end
+    if (take && head_kind == KIND_DATA_TUPLE && !head_prime) begin
+      held <= side_data;
+    end else if (take && head_kind != KIND_MARK) begin
+      held <= head_data;
+    end
   end
 
 endmodule

@@ -29,7 +29,15 @@ module fabric_intake #(
   input  logic [2*ENGINES-1:0][7:0]      slot_exchange,
   input  logic [2*ENGINES-1:0][31:0]     slot_offset,
   input  logic [2*ENGINES-1:0][11:0]     slot_length,
+  input  logic [2*ENGINES-1:0][2:0]      slot_shift,
   output logic [2*ENGINES-1:0][5:0]      slot_bytes,
+  output logic [2*ENGINES-1:0]           shift_set,
+  output logic [2:0]                     shift_value,
+
+  // frame cancel
+  input  logic                           cancel_valid,
+  input  logic [2:0]                     cancel_engine,
+  input  logic                           cancel_slot,
 
   // staging writes
   output logic [ENGINES-1:0][3:0]        stage_wr_en,
@@ -192,6 +200,7 @@ module fabric_intake #(
   // TAG READ STAGE
   logic          s1_valid;
   logic          s1_read;
+  logic          s1_tag_write;
   logic          s1_tag_ok;
   logic [6:0]    s1_beat;
   logic [255:0]  s1_data;
@@ -222,8 +231,9 @@ module fabric_intake #(
   always_ff @(posedge clk) begin
     if (advance) begin
       s1_read <= head_completion;
+      s1_tag_write <= op_tag & ~flush_hold;
       s1_tag_ok <= tag_valid[head_tag];
-      s1_beat <= head_beat;
+      s1_beat <= head_completion ? head_beat : 7'd0;
       s1_data <= head_data;
       if (op_unknown) begin
         s1_error <= 3'd3;
@@ -248,6 +258,8 @@ module fabric_intake #(
   // TAG ENTRY STAGE
   logic                     s2_valid;
   logic                     s2_read;
+  logic                     s2_tag_write;
+  logic [2:0]               s2_shift;
   logic                     s2_tag_ok;
   logic [6:0]               s2_beat;
   logic [255:0]             s2_data;
@@ -263,7 +275,16 @@ module fabric_intake #(
   logic [SLOTS-1:0][31:0]   s2_base;         // 32 * beat - slot offset
   logic [SLOTS-1:0]         s2_live;         // slot waited since the offset was taken
 
-  assign entry_in = shadow_valid ? shadow : tag_rdata;
+  // A tag write goes down the pipeline as its own entry at beat 0, to set its slot's offset
+  always_comb begin
+    if (s1_tag_write) begin
+      entry_in = s1_data[127:64];
+    end else if (shadow_valid) begin
+      entry_in = shadow;
+    end else begin
+      entry_in = tag_rdata;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -286,6 +307,8 @@ module fabric_intake #(
   always_ff @(posedge clk) begin
     if (advance) begin
       s2_read <= s1_read;
+      s2_tag_write <= s1_valid & s1_tag_write;
+      s2_shift <= entry_in[34:32] - entry_in[2:0];
       s2_tag_ok <= s1_tag_ok;
       s2_beat <= s1_beat;
       s2_data <= s1_data;
@@ -310,6 +333,8 @@ module fabric_intake #(
 
   logic                     s3_valid;
   logic                     s3_read;
+  logic                     s3_tag_write;
+  logic [2:0]               s3_shift;
   logic                     s3_tag_ok;
   logic [255:0]             s3_data;
   logic [2:0]               s3_error;
@@ -355,6 +380,8 @@ module fabric_intake #(
   always_ff @(posedge clk) begin
     if (advance) begin
       s3_read <= s2_read;
+      s3_tag_write <= s2_tag_write;
+      s3_shift <= s2_shift;
       s3_tag_ok <= s2_tag_ok;
       s3_data <= s2_data;
       s3_error <= s2_error;
@@ -370,6 +397,7 @@ module fabric_intake #(
 
   // SLOT MATCH STAGE
   logic [SLOTS-1:0][12:0]   room;
+  logic [SLOTS-1:0][10:0]   place;           // slot byte, source byte plus the slot's offset
   logic [SLOTS-1:0][4:0]    rotate;
   logic [SLOTS-1:0]         hit;
   logic                     take;
@@ -391,7 +419,8 @@ module fabric_intake #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_match
     assign room[s] = {1'b0, slot_length[s]} - {1'b0, s3_position[s][11:0]};
-    assign rotate[s] = s3_position[s][4:0] - s3_lane_first;
+    assign place[s] = s3_position[s][10:0] + {8'd0, slot_shift[s]};
+    assign rotate[s] = place[s][4:0] - s3_lane_first;
     assign hit[s] = slot_wait[s] & s3_live[s] & s3_exchange_hit[s] & (s3_position[s][31:12] == 20'd0) & ~room[s][12] & (room[s] != 13'd0);
   end
 
@@ -406,6 +435,11 @@ module fabric_intake #(
       end
     end
   end
+
+  // SLOT OFFSET
+  // The tracker keeps the first offset of each frame, so later tag writes only repeat it.
+  assign shift_set = (advance & s3_valid & s3_tag_write) ? hit : '0;
+  assign shift_value = s3_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -422,7 +456,7 @@ module fabric_intake #(
       s4_drop_tag <= s3_read & ~s3_tag_ok;
       s4_drop_slot <= s3_read & s3_tag_ok & ~matched;
       s4_slot <= choice;
-      s4_position <= s3_position[choice][10:0];
+      s4_position <= place[choice];
       s4_room <= room[choice][11:0];
       s4_rotate <= rotate[choice];
       s4_count <= s3_count;
@@ -588,6 +622,8 @@ module fabric_intake #(
     partial_queue u_queue (
       .clk        (clk),
       .xrst       (xrst),
+      .clear      (cancel_valid && cancel_engine == 3'(e)),
+      .clear_slot (cancel_slot),
       .in_valid   (engine_valid[e]),
       .in_take    (engine_valid[e] & advance),
       .drain_all  (drain_all),

@@ -121,6 +121,14 @@ module fctx #(
   logic [SLOTS-1:0][31:0]        slot_offset;
   logic [SLOTS-1:0][11:0]        slot_length;
   logic [SLOTS-1:0][5:0]         slot_bytes;
+  logic [SLOTS-1:0][2:0]         slot_shift;
+  logic [SLOTS-1:0]              shift_set;
+  logic [2:0]                    shift_value;
+  logic [11:0]                   req_frame_length;
+  logic [1:0]                    req_part;
+  logic                          cancel_valid;
+  logic [2:0]                    cancel_engine;
+  logic                          cancel_slot;
   logic [E-1:0][3:0]             stage_wr_en;
   logic [E-1:0][3:0][6:0]        stage_wr_addr;
   logic [E-1:0][3:0][63:0]       stage_wr_data;
@@ -161,7 +169,13 @@ module fctx #(
     .slot_exchange   (slot_exchange),
     .slot_offset     (slot_offset),
     .slot_length     (slot_length),
+    .slot_shift      (slot_shift),
     .slot_bytes      (slot_bytes),
+    .shift_set       (shift_set),
+    .shift_value     (shift_value),
+    .cancel_valid    (cancel_valid),
+    .cancel_engine   (cancel_engine),
+    .cancel_slot     (cancel_slot),
     .stage_wr_en     (stage_wr_en),
     .stage_wr_addr   (stage_wr_addr),
     .stage_wr_data   (stage_wr_data),
@@ -183,6 +197,14 @@ module fctx #(
     .req_exchange  (req_exchange),
     .req_offset    (req_offset),
     .req_length    (req_length),
+    .req_frame_length (req_frame_length),
+    .req_part      (req_part),
+    .cancel_valid  (cancel_valid),
+    .cancel_engine (cancel_engine),
+    .cancel_slot   (cancel_slot),
+    .shift_set     (shift_set),
+    .shift_value   (shift_value),
+    .slot_shift    (slot_shift),
     .slot_bytes    (slot_bytes),
     .slot_wait     (slot_wait),
     .slot_exchange (slot_exchange),
@@ -241,6 +263,11 @@ module fctx #(
     .req_exchange     (req_exchange),
     .req_offset       (req_offset),
     .req_length       (req_length),
+    .req_frame_length (req_frame_length),
+    .req_part         (req_part),
+    .cancel_valid     (cancel_valid),
+    .cancel_engine    (cancel_engine),
+    .cancel_slot      (cancel_slot),
     .link_clk         (link_occ),
     .link_rst         (link_rst),
     .link_xrst        (link_xrst),
@@ -291,6 +318,7 @@ module fctx #(
   logic [E-1:0][191:0]           frame_header;
   logic [E-1:0]                  sof_sent;
   logic [E-1:0]                  slot_free;
+  logic [E-1:0]                  rows_read;
   logic [E-1:0]                  done_valid;
   logic [E-1:0]                  done_abort;
   logic [E-1:0][2:0]             done_checks;
@@ -356,6 +384,7 @@ module fctx #(
     .frame_header       (frame_header),
     .sof_sent           (sof_sent),
     .slot_free          (slot_free),
+    .rows_read          (rows_read),
     .done_valid         (done_valid),
     .done_abort         (done_abort),
     .done_checks        (done_checks),
@@ -434,6 +463,7 @@ module fctx #(
       .frame_header       (frame_header[e]),
       .sof_sent           (sof_sent[e]),
       .slot_free          (slot_free[e]),
+      .rows_read          (rows_read[e]),
       .done_valid         (done_valid[e]),
       .done_abort         (done_abort[e]),
       .done_checks        (done_checks[e]),
@@ -443,6 +473,7 @@ module fctx #(
       .done_fail_sector   (done_fail_sector[e]),
       .done_fail_ref      (done_fail_ref[e]),
       .abort              (abort[e]),
+      .slot_shift         (slot_shift[2*e +: 2]),
       .rd_en              (rd_en),
       .rd_addr            (rd_addr),
       .rd_data            (rd_data),

@@ -24,10 +24,12 @@ module frame_engine (
   input  logic                frame_last,
   input  logic [191:0]        frame_header,
   input  logic                abort,
+  input  logic [1:0][2:0]     slot_shift,         // offset b of each slot, stable once released
 
   // STATUS
   output logic                sof_sent,
   output logic                slot_free,
+  output logic                rows_read,
   output logic                done_valid,
   output logic                done_abort,
   output logic [2:0]          done_checks,
@@ -93,6 +95,7 @@ module frame_engine (
   logic         check_app;
   logic         check_ref;
   logic         slot;
+  logic [2:0]   shift;
   logic [8:0]   src_words;
   logic [1:0]   mode;
   logic         sector_4k;
@@ -116,6 +119,7 @@ module frame_engine (
       check_app <= frame_check_app && frame_pi_mode[1];
       check_ref <= frame_check_ref && frame_pi_mode[1];
       slot <= frame_slot;
+      shift <= slot_shift[frame_slot];
       src_words <= frame_src_words;
       mode <= frame_pi_mode;
       sector_4k <= frame_sector_4k;
@@ -252,6 +256,7 @@ module frame_engine (
     .rst                (rst),
     .load               (load),
     .slot               (slot),
+    .shift              (shift),
     .src_words          (src_words),
     .mode               (mode),
     .sector_4k          (sector_4k),
@@ -262,6 +267,7 @@ module frame_engine (
     .run                (run),
     .head_valid         (head_valid),
     .reading            (reading),
+    .rows_read          (rows_read),
     .end_sector_index   (end_sector_index),
     .end_data_word      (end_data_word),
     .rd_en              (rd_en),

@@ -12,6 +12,7 @@ module frame_planner #(parameter int ENGINES = 4) (
   input  logic [3:0][11:0]         port_frame,
 
   input  logic [ENGINES-1:0]       engine_room,
+  input  logic [ENGINES-1:0]       engine_early,    // its slot in flight has rows 0 to 31 read
   input  logic [ENGINES-1:0]       engine_idle,     // no frame requested or in flight
   input  logic [ENGINES-1:0]       engine_reading,  // its slot in flight is not yet read out
   input  logic [ENGINES-1:0][3:0]  engine_ports,    // ports of its frames
@@ -38,7 +39,9 @@ module frame_planner #(parameter int ENGINES = 4) (
   output logic [2:0]               commit_engine,
   output logic [1:0]               commit_port,
   output logic                     commit_last,
-  output logic [8:0]               commit_words);
+  output logic [8:0]               commit_words,
+  output logic                     commit_split,
+  output logic [31:0]              commit_offset);
 
   localparam logic [3:0] IDLE = 4'd0;
   localparam logic [3:0] PICK = 4'd1;
@@ -93,7 +96,11 @@ module frame_planner #(parameter int ENGINES = 4) (
   logic [2:0]   choice;
   logic [1:0]   candidate_port;
   logic         chosen_room;
+  logic         chosen_early;
   logic         chosen_slot;
+  logic         split;
+  logic         early_fit;
+  logic         slot_open;
 
   assign candidate_port = port[exchange];
 
@@ -149,10 +156,12 @@ module frame_planner #(parameter int ENGINES = 4) (
 
   always_comb begin
     chosen_room = 1'b0;
+    chosen_early = 1'b0;
     chosen_slot = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       if (engine == 3'(e)) begin
         chosen_room = engine_room[e];
+        chosen_early = engine_early[e];
         chosen_slot = engine_next_slot[e];
       end
     end
@@ -213,8 +222,17 @@ module frame_planner #(parameter int ENGINES = 4) (
 
   assign query_exchange = exchange;
   assign check_ok = fetch_pending[exchange];
-  assign still_wanted = wanted && credit_ready[exchange_port] && chosen_room && !hold;
-  assign give_up = !wanted || !credit_ready[exchange_port] || (!chosen_room && any_now);
+  // SPLIT REQUESTS
+  // A frame of 160 words or more goes as two requests cut at word 127. Such
+  // a frame, or one of at most 127 words, may take a slot whose previous
+  // frame has had rows 0 to 31 read, since its first request reaches no row
+  // beyond them.
+  assign split = total >= 9'd160;
+  assign early_fit = split || total <= 9'd127;
+
+  assign slot_open = chosen_room || (chosen_early && early_fit);
+  assign still_wanted = wanted && credit_ready[exchange_port] && slot_open && !hold;
+  assign give_up = !wanted || !credit_ready[exchange_port] || (!slot_open && any_now);
   // A retiring frame of the same exchange may fail and discard the frames
   // behind it in the same cycle, so the commit waits for that step. A stop
   // command of the exchange in the commit cycle wins in the same way.
@@ -370,7 +388,9 @@ module frame_planner #(parameter int ENGINES = 4) (
     message[15:8] = exchange;
     message[19:16] = {engine, chosen_slot};
     message[63:32] = offset;
-    message[75:64] = {total, 3'd0};
+    message[75:64] = split ? 12'd1016 : {total, 3'd0};
+    message[91:80] = {total, 3'd0};
+    message[97:96] = split ? 2'd1 : 2'd0;
   end
 
   assign commit_exchange = exchange;
@@ -378,5 +398,7 @@ module frame_planner #(parameter int ENGINES = 4) (
   assign commit_port = exchange_port;
   assign commit_last = last;
   assign commit_words = total;
+  assign commit_split = split;
+  assign commit_offset = offset;
 
 endmodule

@@ -2,6 +2,8 @@
 module partial_queue (
   input  logic                  clk,
   input  logic                  xrst,
+  input  logic                  clear,           // the slot's frame is cancelled
+  input  logic                  clear_slot,
 
   // beat in the last intake stage
   input  logic                  in_valid,
@@ -52,6 +54,7 @@ module partial_queue (
   logic [3:0][6:0]              drain_addr;
   logic [3:0][63:0]             drain_data;
   logic [3:0][7:0]              drain_mask;
+  logic [DEPTH-1:0]             cleared;
 
   // INCOMING PARTIAL WORDS
   for (genvar p = 0; p < 2; p++) begin : gen_part
@@ -131,11 +134,15 @@ module partial_queue (
   assign alloc[1] = in_take & need[1] ? (need[0] ? second_free : first_free) : '0;
 
   // ENTRY UPDATE
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_clear
+    assign cleared[i] = clear & (entry_addr[i][8] == clear_slot);
+  end
+
   always_ff @(posedge clk) begin
     if (xrst) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= alloc[0] | alloc[1] | (entry_valid & ~drain);
+      entry_valid <= alloc[0] | alloc[1] | (entry_valid & ~drain & ~cleared);
     end
   end
 

@@ -12,6 +12,16 @@ module reorder_tracker #(
   input  logic [7:0]                  req_exchange,
   input  logic [31:0]                 req_offset,
   input  logic [11:0]                 req_length,
+  input  logic [11:0]                 req_frame_length,
+  input  logic [1:0]                  req_part,
+  input  logic                        cancel_valid,
+  input  logic [2:0]                  cancel_engine,
+  input  logic                        cancel_slot,
+
+  // slot offsets, from the first tag write of each frame
+  input  logic [2*ENGINES-1:0]        shift_set,
+  input  logic [2:0]                  shift_value,
+  output logic [2*ENGINES-1:0][2:0]   slot_shift,
 
   // intake
   input  logic [2*ENGINES-1:0][5:0]   slot_bytes,
@@ -31,13 +41,19 @@ module reorder_tracker #(
   logic [SLOTS-1:0][12:0]   count;
   logic [SLOTS-1:0][12:0]   count_next;
   logic [SLOTS-1:0]         request;
+  logic [SLOTS-1:0]         extend;          // part 2 of the slot's frame
+  logic [SLOTS-1:0]         cancel;
   logic [SLOTS-1:0]         release_now;
+  logic [SLOTS-1:0][11:0]   frame_length;
+  logic [SLOTS-1:0]         shift_known;
 
   assign slot_wait = busy & ~full;
 
   // SLOT DESCRIPTORS
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
-    assign request[s] = req_valid && req_engine == 3'(s / 2) && req_slot == s[0];
+    assign request[s] = req_valid && req_engine == 3'(s / 2) && req_slot == s[0] && req_part != 2'd2;
+    assign extend[s] = req_valid && req_engine == 3'(s / 2) && req_slot == s[0] && req_part == 2'd2;
+    assign cancel[s] = cancel_valid && cancel_engine == 3'(s / 2) && cancel_slot == s[0];
     assign count_next[s] = count[s] + {7'd0, slot_bytes[s]};
   end
 
@@ -47,6 +63,27 @@ module reorder_tracker #(
         slot_exchange[s] <= req_exchange;
         slot_offset[s] <= req_offset;
         slot_length[s] <= req_length;
+        frame_length[s] <= req_frame_length;
+      end else if (extend[s]) begin
+        slot_length[s] <= frame_length[s];
+      end
+    end
+  end
+
+  // SLOT OFFSETS
+  always_ff @(posedge clk) begin
+    if (xrst) begin
+      shift_known <= '0;
+      slot_shift <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (request[s]) begin
+          shift_known[s] <= 1'b0;
+          slot_shift[s] <= 3'd0;
+        end else if (shift_set[s] && !shift_known[s]) begin
+          shift_known[s] <= 1'b1;
+          slot_shift[s] <= shift_value;
+        end
       end
     end
   end
@@ -67,7 +104,7 @@ module reorder_tracker #(
           busy[s] <= 1'b0;
         end else if (busy[s]) begin
           count[s] <= count_next[s];
-          full[s] <= count_next[s] >= {1'b0, slot_length[s]};
+          full[s] <= full[s] || cancel[s] || count_next[s] >= {1'b0, frame_length[s]};
         end
       end
     end

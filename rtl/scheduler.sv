@@ -51,6 +51,7 @@ module scheduler #(parameter int ENGINES = 4) (
   output logic [ENGINES-1:0][191:0]  frame_header,
   input  logic [ENGINES-1:0]         sof_sent,
   input  logic [ENGINES-1:0]         slot_free,
+  input  logic [ENGINES-1:0]         rows_read,
   input  logic [ENGINES-1:0]         done_valid,
   input  logic [ENGINES-1:0]         done_abort,
   input  logic [ENGINES-1:0][2:0]    done_checks,
@@ -106,6 +107,8 @@ module scheduler #(parameter int ENGINES = 4) (
   logic [1:0]         plan_port;
   logic               plan_last;
   logic [8:0]         plan_words;
+  logic               plan_split;
+  logic [31:0]        plan_offset;
 
   exchange_table u_table (
     .clk                   (clk),
@@ -240,6 +243,9 @@ module scheduler #(parameter int ENGINES = 4) (
   // ENGINE SLOTS
   // Slots of an engine are requested, released, started and freed in turn,
   // so four two-bit counts describe them. Entry k holds the frame of slot k.
+  // An engine holds up to three requested frames, the third in the slot in
+  // flight once that slot's rows 0 to 31 are read, and its entry is then
+  // rewritten while the flight registers keep the frame being sent.
   logic [E-1:0][1:0]       request_count;
   logic [E-1:0][1:0]       release_count;
   logic [E-1:0][1:0]       start_count;
@@ -262,6 +268,8 @@ module scheduler #(parameter int ENGINES = 4) (
   logic [E-1:0][1:0]       released;
   logic [E-1:0][1:0]       held;
   logic [E-1:0]            engine_room;
+  logic [E-1:0]            engine_early;
+  logic [E-1:0]            part2_valid;
   logic [E-1:0]            engine_next_slot;
   logic [E-1:0]            head_ready;
   logic [E-1:0][1:0]       not_started;
@@ -272,12 +280,13 @@ module scheduler #(parameter int ENGINES = 4) (
       queued[e] = request_count[e] - start_count[e];
       released[e] = release_count[e] - start_count[e];
       held[e] = request_count[e] - free_count[e];
-      engine_room[e] = !held[e][1];
+      engine_room[e] = !held[e][1] && !part2_valid[e];
+      engine_early[e] = held[e] == 2'd2 && start_count[e] != free_count[e] && rows_read[e] && !part2_valid[e];
       engine_next_slot[e] = request_count[e][0];
       head_ready[e] = released[e] != 2'd0 && queued[e] != 2'd0;
       for (int k = 0; k < 2; k++) begin
         not_started[e][k] = queued[e] == 2'd2 || (queued[e] == 2'd1 && start_count[e][0] == 1'(k));
-        in_use[e][k] = held[e] == 2'd2 || (held[e] == 2'd1 && free_count[e][0] == 1'(k));
+        in_use[e][k] = held[e] >= 2'd2 || (held[e] == 2'd1 && free_count[e][0] == 1'(k));
       end
     end
   end
@@ -376,17 +385,34 @@ module scheduler #(parameter int ENGINES = 4) (
   logic         final_message_grant;
   logic [127:0] final_message;
   logic         message_free;
+  logic         plan_message_grant;
+  logic         cancel_any;
+  logic         cancel_grant;
+  logic [127:0] cancel_message;
+  logic         part2_any;
+  logic         part2_grant;
+  logic [127:0] part2_message;
 
+  // Order: cancels, the planner's commit, part 2 requests, configuration, final messages
   assign message_free = !msg_valid && !fab_reset;
-  assign cfg_message_grant = message_free && !plan_message_request;
-  assign final_message_grant = message_free && !plan_message_request && !cfg_message_request;
+  assign cancel_grant = message_free && cancel_any;
+  assign plan_message_grant = message_free && !cancel_any;
+  assign part2_grant = message_free && !cancel_any && !plan_message_request && part2_any;
+  assign cfg_message_grant = message_free && !cancel_any && !plan_message_request && !part2_any;
+  assign final_message_grant = message_free && !cancel_any && !plan_message_request && !part2_any && !cfg_message_request;
 
   always_ff @(posedge clk) begin
     if (rst || fab_reset) begin
       msg_valid <= 1'b0;
+    end else if (cancel_grant) begin
+      msg_valid <= 1'b1;
+      msg_data <= cancel_message;
     end else if (plan_commit) begin
       msg_valid <= 1'b1;
       msg_data <= plan_message;
+    end else if (part2_grant) begin
+      msg_valid <= 1'b1;
+      msg_data <= part2_message;
     end else if (cfg_message_request && cfg_message_grant) begin
       msg_valid <= 1'b1;
       msg_data <= cfg_message;
@@ -412,6 +438,7 @@ module scheduler #(parameter int ENGINES = 4) (
     .credit_ready     (credit_ready),
     .port_frame       (port_frame),
     .engine_room      (engine_room),
+    .engine_early     (engine_early),
     .engine_idle      (engine_idle),
     .engine_ports     (engine_ports),
     .port_room        (port_room),
@@ -428,14 +455,16 @@ module scheduler #(parameter int ENGINES = 4) (
     .protection       (ram_read[1][12:10]),
     .fetch_word       (ram_read[3][40:0]),
     .message_request  (plan_message_request),
-    .message_grant    (message_free),
+    .message_grant    (plan_message_grant),
     .message          (plan_message),
     .commit           (plan_commit),
     .commit_exchange  (plan_exchange),
     .commit_engine    (plan_engine),
     .commit_port      (plan_port),
     .commit_last      (plan_last),
-    .commit_words     (plan_words));
+    .commit_words     (plan_words),
+    .commit_split     (plan_split),
+    .commit_offset    (plan_offset));
 
   // FINAL MESSAGES
   final_sweeper u_sweeper (
@@ -607,6 +636,120 @@ module scheduler #(parameter int ENGINES = 4) (
           writeback_data[40:25] = done_crc[e];
           writeback_data[24:16] = done_data_word[e];
           writeback_data[15:0] = done_sector_index[e];
+        end
+      end
+    end
+  end
+
+  // PART 2 REQUESTS
+  // One register per engine holds the second request of a split frame. It
+  // is sent once the slot's previous frame is freed, which leaves at most
+  // two frames held, and no commit takes the engine while it is full.
+  logic [E-1:0]            part2_ready;
+  logic [E-1:0]            part2_pick;
+  logic [E-1:0][7:0]       part2_exchange;
+  logic [E-1:0]            part2_slot;
+  logic [E-1:0][31:0]      part2_offset;
+  logic [E-1:0][8:0]       part2_words;
+  logic [E-1:0][1:0]       retire_drop_engine;
+
+  always_comb begin
+    part2_pick = '0;
+    for (int e = E - 1; e >= 0; e--) begin
+      part2_ready[e] = part2_valid[e] && held[e] != 2'd3;
+      if (part2_ready[e]) begin
+        part2_pick = '0;
+        part2_pick[e] = 1'b1;
+      end
+    end
+  end
+
+  assign part2_any = |part2_ready;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < E; e++) begin
+      if (rst || fab_reset) begin
+        part2_valid[e] <= 1'b0;
+      end else if (plan_commit && plan_split && plan_engine == 3'(e)) begin
+        part2_valid[e] <= 1'b1;
+      end else if ((part2_grant && part2_pick[e]) || retire_drop_engine[e][part2_slot[e]]) begin
+        part2_valid[e] <= 1'b0;
+      end
+      if (plan_commit && plan_split && plan_engine == 3'(e)) begin
+        part2_exchange[e] <= plan_exchange;
+        part2_slot[e] <= request_count[e][0];
+        part2_offset[e] <= plan_offset + 32'd1016;
+        part2_words[e] <= plan_words;
+      end
+    end
+  end
+
+  always_comb begin
+    part2_message = 128'd0;
+    part2_message[3:0] = 4'd1;
+    for (int e = E - 1; e >= 0; e--) begin
+      if (part2_pick[e]) begin
+        part2_message[15:8] = part2_exchange[e];
+        part2_message[19:16] = {3'(e), part2_slot[e]};
+        part2_message[63:32] = part2_offset[e];
+        part2_message[75:64] = {part2_words[e], 3'd0} - 12'd1016;
+        part2_message[91:80] = {part2_words[e], 3'd0};
+        part2_message[97:96] = 2'd2;
+      end
+    end
+  end
+
+  // FRAME CANCELS
+  // A failed check cancels the engine's frames of its exchange that have
+  // not started. Each cancel bit sends one FRAME_CANCEL ahead of every other
+  // message, so the slot cannot be requested again before it.
+  logic [E-1:0][1:0]       cancel_pending;
+  logic [E-1:0][1:0]       cancel_pick;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        retire_drop_engine[e][k] = retire_drop[k] && retire_engine == 3'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    cancel_pick = '0;
+    for (int e = E - 1; e >= 0; e--) begin
+      for (int k = 1; k >= 0; k--) begin
+        if (cancel_pending[e][k]) begin
+          cancel_pick = '0;
+          cancel_pick[e][k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign cancel_any = |cancel_pending;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < E; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (rst || fab_reset) begin
+          cancel_pending[e][k] <= 1'b0;
+        end else if (retire_drop_engine[e][k]) begin
+          cancel_pending[e][k] <= 1'b1;
+        end else if (cancel_grant && cancel_pick[e][k]) begin
+          cancel_pending[e][k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    cancel_message = 128'd0;
+    cancel_message[3:0] = 4'd8;
+    for (int e = 0; e < E; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (cancel_pick[e][k]) begin
+          cancel_message[15:8] = entry_exchange[e][k];
+          cancel_message[19:16] = {3'(e), 1'(k)};
         end
       end
     end
