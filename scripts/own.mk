@@ -9,10 +9,10 @@ KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 CELL_GROUPS  := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
 CELL_MODELS  := $(foreach flavour,L SL,$(foreach group,$(CELL_GROUPS) empty,$(OWN_BUILD)/models/cells_$(flavour)_$(group).v))
 
-.PHONY: check-own check-own-cases check-pulse check-pulse-cases check-reset-unknown check-reset-unknown-cases check-scan check-scan-cases check-clocks check-clocks-cases
+.PHONY: check-own check-own-cases check-pulse check-pulse-cases check-reset-unknown check-reset-unknown-cases check-staging-rows check-staging-rows-cases check-scan check-scan-cases check-clocks check-clocks-cases
 
-check-own: check-pulse check-reset-unknown check-scan check-clocks
-check-own-cases: check-pulse-cases check-reset-unknown-cases check-scan-cases check-clocks-cases
+check-own: check-pulse check-reset-unknown check-staging-rows check-scan check-clocks
+check-own-cases: check-pulse-cases check-reset-unknown-cases check-staging-rows-cases check-scan-cases check-clocks-cases
 
 # CELL MODELS
 # The kit models its cells in one threshold flavour only. Copies renamed to
@@ -79,6 +79,30 @@ check-reset-unknown-cases: $(CELL_MODELS)
 	  grep -q "ERROR.*RESETX .*: $$item is" $(OWN_BUILD)/reset/$$name.log || { echo "case $$name: no failure on $$item"; exit 1; }; \
 	  echo "case $$name fails on $$item as it must"; \
 	done
+
+# STAGING ROWS UNDER SPLIT REQUESTS, RTL
+# The testbench's short_latency test (32 ns reads, beats reversed) with a
+# probe on the staging ports beside it, which fails any write to a row that
+# the engine has not finished reading. The probe names signals inside the
+# design, so it runs here and not in the sign-off bench. Passes only with a
+# zero exit, BENCH PASS and a last line ROWS PASS.
+ROWS_BENCH = tb/fctx_ref_pkg.sv tb/fctx_tb.sv tb/own/staging_row_probe.sv
+ROWS_RUN = $(RTL_SIM_RUN) --top fctx_tb --top staging_row_probe $(CELL_MODELS) $(DESIGN_FILES) $(SRAM_MODELS) $(ROWS_BENCH) +test=short_latency $(1) > $(2) 2>&1 && status=0 || status=$$?
+check-staging-rows: $(CELL_MODELS)
+	mkdir -p $(OWN_BUILD)/rows
+	$(call ROWS_RUN,,$(OWN_BUILD)/rows/rows.log); \
+	grep -E "^(ROWS|BENCH)" $(OWN_BUILD)/rows/rows.log; \
+	test $$status -eq 0 && grep -q "^BENCH PASS" $(OWN_BUILD)/rows/rows.log && tail -1 $(OWN_BUILD)/rows/rows.log | grep -q "^ROWS PASS"
+
+# The fault switch keeps every read-out open, so the probe must fail on a
+# staging write.
+check-staging-rows-cases: $(CELL_MODELS)
+	mkdir -p $(OWN_BUILD)/rows
+	$(call ROWS_RUN,+probe_fault_keep,$(OWN_BUILD)/rows/probe_fault_keep.log); \
+	test $$status -ne 0 || { echo "case probe_fault_keep passed the row probe"; exit 1; }; \
+	tail -1 $(OWN_BUILD)/rows/probe_fault_keep.log | grep -q "^ROWS FAIL" || { echo "case probe_fault_keep: the bench did not run to the end"; exit 1; }; \
+	grep -q "ERROR.*ROWS engine [0-9] bank [0-9]: staging write" $(OWN_BUILD)/rows/probe_fault_keep.log || { echo "case probe_fault_keep: no failure on a staging write"; exit 1; }; \
+	echo "case probe_fault_keep fails on a staging write as it must"
 
 # SCAN SHIFT THROUGH EVERY CHAIN ON THE NETLIST
 # The chain table gives each chain's length and polarity, traced from
