@@ -326,6 +326,8 @@ module fctx_tb;
   bench_exchange part2_owner [16];  // request id with a part 2 still to come
   longint slot_drops;            // cancelled completions that no slot can wait for
   longint slot_drops_unsure;     // cancelled completions taken while the cancel may still be on its way
+  host_read recent_reads [$];    // reads of the completions taken in the last sixteen cycles
+  longint recent_cycles [$];
   logic [15:0] drops_mark;       // FAB_DROPS [31:16] at the last phase end
   bit drops_mark_valid;
   int drops_mark_fab_epoch;
@@ -924,6 +926,12 @@ module fctx_tb;
     active_reads = kept;
     if (request_busy[request_id] < 0)
       request_busy[request_id] = 0;
+
+    // Beats taken just before the FRAME_CANCEL may still be in the intake pipeline when the slot stops waiting.
+    foreach (recent_reads[index])
+      if (recent_reads[index].exchange == exchange && recent_reads[index].request_index == frame
+          && recent_cycles[index] >= fab_cycle - 16)
+        slot_drops_unsure++;
   endfunction
 
   // Only a request that ends at its frame's end gets reads that run past it.
@@ -1107,6 +1115,12 @@ module fctx_tb;
       total_completions++;
       if (stat_window)
         window_completions++;
+      recent_reads.push_back(read);
+      recent_cycles.push_back(fab_cycle);
+      while (recent_cycles.size() > 0 && recent_cycles[0] < fab_cycle - 16) begin
+        void'(recent_reads.pop_front());
+        void'(recent_cycles.pop_front());
+      end
       // A beat taken within eight cycles of the FRAME_CANCEL may still meet a waiting slot.
       if (read.cancelled) begin
         cancelled_beats++;
@@ -2426,7 +2440,7 @@ module fctx_tb;
   endtask
 
   // CANCELLED FRAMES
-  // A failed check in the last sector of frame k comes after the first request of frame k + 2, in the same slot.
+  // A failed check near word 195 of frame k comes after the first request of frame k + 2, in the same slot.
   // Frame k + 2 is held by the DMA, with its tag written and none or half of its beats sent, until its FRAME_CANCEL.
   // With k = 1 the part 2 of frame k + 1 has already left when the check fails.
   task automatic test_cancel();
@@ -2436,12 +2450,13 @@ module fctx_tb;
       bench_exchange exchange;
       int mode = trial % 2 ? PI_STRIP : PI_PASS;
       int failed = trial / 2;
-      int held;
+      int held = failed + 2;
       longint first_cancelled = cancelled_beats;
       string label = $sformatf("cancel %0d", trial);
+
+      // Sectors 2 and 6 end in words 194 and 198 of frames 0 and 1.
       exchange = make_exchange(trial, mode, 0, 16, 8 * trial + 3);
-      exchange.corrupt_sector(3 * failed + 2, trial % 3);
-      held = exchange.fail_frame + 2;
+      exchange.corrupt_sector(failed ? 6 : 2, trial % 3);
       exchange.hold_frame = held;
       exchange.hold_percent = (trial == 1 || trial == 2) ? 50 : 0;
       start_exchange(exchange);
@@ -2456,9 +2471,14 @@ module fctx_tb;
       else if (exchange.abort_time == 0 || exchange.first_request_time[held] > exchange.abort_time)
         fail($sformatf("%s: frame %0d was first requested at %0.1f ns, after the EOFa of frame %0d at %0.1f ns", label,
                        held, exchange.first_request_time[held], exchange.fail_frame, exchange.abort_time));
-      if (exchange.part2_time.exists(held))
-        note($sformatf("%s: part 2 of frame %0d left at %0.1f ns, before its FRAME_CANCEL", label, held,
-                       exchange.part2_time[held]));
+      if (exchange.part2_time.exists(held) && exchange.part2_time[held] < exchange.abort_time)
+        fail($sformatf("%s: part 2 of frame %0d left at %0.1f ns, before the EOFa of frame %0d at %0.1f ns", label, held,
+                       exchange.part2_time[held], exchange.fail_frame, exchange.abort_time));
+      else if (exchange.part2_time.exists(held))
+        note($sformatf("%s: part 2 of frame %0d left at %0.1f ns, after the EOFa at %0.1f ns and before its FRAME_CANCEL",
+                       label, held, exchange.part2_time[held], exchange.abort_time));
+      else
+        note($sformatf("%s: part 2 of frame %0d was never sent", label, held));
       if (failed == 1 && !(exchange.part2_time.exists(held - 1) && exchange.part2_time[held - 1] < exchange.abort_time))
         fail($sformatf("%s: part 2 of frame %0d had not left when frame %0d ended with EOFa", label, held - 1, failed));
       if (!exchange.cancelled_reads || cancelled_beats == first_cancelled)
