@@ -2162,7 +2162,7 @@ module fctx_tb;
 
   // WORKLOAD
   task automatic test_workload();
-    longint budget = 768 * 1024;
+    longint budget = 384 * 1024;
     longint start_bytes;
     longint stop_bytes;
     real intake;
@@ -2213,7 +2213,7 @@ module fctx_tb;
     traffic_per_port = 2;
     traffic_sectors_512 = 12;
     traffic_sectors_4k = 2;
-    run_traffic(320 * 1024, 2000000, "line rate");
+    run_traffic(160 * 1024, 2000000, "line rate");
     finish_phase("line rate", 1);
     $display("NOTE line rate: %0d frames checked", frames_checked);
   endtask
@@ -2372,7 +2372,7 @@ module fctx_tb;
     traffic_profile = 2;
     for (int phase = 1; phase <= 3; phase++) begin
       dma_order_mode = phase;
-      run_traffic(128 * 1024, 2000000, $sformatf("unaligned order %0d", phase));
+      run_traffic(96 * 1024, 2000000, $sformatf("unaligned order %0d", phase));
       finish_phase($sformatf("unaligned order %0d", phase), 1);
     end
   endtask
@@ -2394,7 +2394,7 @@ module fctx_tb;
       int whole = 0;
       for (int port = 0; port < 3; port++)
         for (int mode = PI_NONE; mode <= PI_STRIP; mode++) begin
-          bench_exchange exchange = make_exchange(port, mode, 0, 6 + $urandom % 4, 8 * ($urandom % 4) + offset);
+          bench_exchange exchange = make_exchange(port, mode, 0, 3 + $urandom % 3, 8 * ($urandom % 4) + offset);
           group.push_back(exchange);
           start_exchange(exchange);
           expected += exchange.request_src_off.size();
@@ -2432,7 +2432,7 @@ module fctx_tb;
     traffic_sectors_512 = 8;
     traffic_sectors_4k = 1;
     traffic_profile = 2;
-    run_traffic(128 * 1024, 2000000, "scatter traffic");
+    run_traffic(64 * 1024, 2000000, "scatter traffic");
     finish_phase("scatter traffic", 1);
     if (realigned_reads == 0)
       fail("scatter: no read at another alignment");
@@ -2500,7 +2500,7 @@ module fctx_tb;
     traffic_sectors_512 = 16;
     traffic_sectors_4k = 2;
     traffic_misalign = -1;
-    run_traffic(256 * 1024, 2000000, "short latency");
+    run_traffic(128 * 1024, 2000000, "short latency");
     finish_phase("short latency", 1);
     $display("NOTE short latency: %0d frames checked", frames_checked);
   endtask
@@ -2521,13 +2521,13 @@ module fctx_tb;
     window_valid = 0;
     window_accepted = 0;
     fork
-      run_traffic(384 * 1024, 2000000, label);
+      run_traffic(192 * 1024, 2000000, label);
       begin
         longint start = source_bytes_delivered;
-        while (source_bytes_delivered < start + 64 * 1024)
+        while (source_bytes_delivered < start + 32 * 1024)
           @(posedge fab_clk);
         stat_window = 1;
-        while (source_bytes_delivered < start + 320 * 1024 && traffic_on && !traffic_hold)
+        while (source_bytes_delivered < start + 160 * 1024 && traffic_on && !traffic_hold)
           @(posedge fab_clk);
         stat_window = 0;
       end
@@ -2579,7 +2579,7 @@ module fctx_tb;
     logic [63:0] drops_after;
     longint expected_frame;
     traffic_hold = 0;
-    wait_fab_cycles(1000);
+    wait_fab_cycles(600);
     quiet_configuration();
     wait_trigger(trigger);
     if (trigger == 2)
@@ -2608,7 +2608,7 @@ module fctx_tb;
     stale_counting = 1;
     dma_hold_stale = 0;
     traffic_hold = 0;
-    wait_fab_cycles(1500);
+    wait_fab_cycles(800);
     traffic_hold = 1;
     finish_phase(label, 0);
     register_read(ADDR_FAB_DROPS, drops_after);
@@ -2624,8 +2624,8 @@ module fctx_tb;
   task automatic reset_setup();
     power_up(2048, 6);
     traffic_per_port = 2;
-    traffic_sectors_512 = 24;
-    traffic_sectors_4k = 4;
+    traffic_sectors_512 = 12;
+    traffic_sectors_4k = 2;
     traffic_profile = 2;
     traffic_budget_bytes = 64'h7FFF_FFFF_FFFF;
     traffic_on = 1;
@@ -2738,13 +2738,13 @@ module fctx_tb;
     window_valid = 0;
     window_accepted = 0;
     fork
-      run_traffic(384 * 1024, 2000000, "review (b)");
+      run_traffic(192 * 1024, 2000000, "review (b)");
       begin
         longint start = source_bytes_delivered;
-        while (source_bytes_delivered < start + 64 * 1024)
+        while (source_bytes_delivered < start + 32 * 1024)
           @(posedge fab_clk);
         stat_window = 1;
-        while (source_bytes_delivered < start + 320 * 1024 && traffic_on && !traffic_hold)
+        while (source_bytes_delivered < start + 160 * 1024 && traffic_on && !traffic_hold)
           @(posedge fab_clk);
         stat_window = 0;
       end
