@@ -181,6 +181,9 @@ Beats of the reserved kinds 2 and 3 are dropped without a count.
 The slot that holds a beat's first valid byte takes the beat.
 Bytes of the beat that lie past that slot's end are not written, and the beat
 is reported with an ``ERROR`` message.
+For a frame fetched in two parts, the end is the cut (frame byte 1,016) for a
+read whose first byte lies before the cut, whether or not part 2 has been
+requested, and the frame's end otherwise.
 The DMA must deliver every beat exactly once.
 A duplicate beat that arrives while its slot still misses other bytes is not
 detected, and the frame built from that slot carries wrong data with a good

@@ -268,6 +268,13 @@ The beat's slot position is its source position plus *b*, modulo 2048, and
 the byte rotator and the row and bank selection take it from there.
 The slot's range check (bytes past the requested part, bytes past the frame)
 stays in source bytes.
+A read of a split frame that starts before the cut ends at the cut, even once
+part 2 is requested, because part 2 is often requested before the reads of
+part 1 arrive.
+Its bytes past the cut would otherwise be written over bytes of part 2
+without an error.
+The tracker keeps a split bit for each slot, and the stage compares the read's
+first byte with the cut.
 
 A read whose alignment equals *b* rotates by whole words, so its beats have
 whole words only, apart from the read's first and last bytes.

@@ -30,6 +30,7 @@ module fabric_intake #(
   input  logic [2*ENGINES-1:0][31:0]     slot_offset,
   input  logic [2*ENGINES-1:0][11:0]     slot_length,
   input  logic [2*ENGINES-1:0][2:0]      slot_shift,
+  input  logic [2*ENGINES-1:0]           slot_split,
   output logic [2*ENGINES-1:0][5:0]      slot_bytes,
   output logic [2*ENGINES-1:0]           shift_set,
   output logic [2:0]                     shift_value,
@@ -343,6 +344,8 @@ module fabric_intake #(
   logic [5:0]               s3_count;
   logic [SLOTS-1:0][31:0]   s3_position;
   logic [SLOTS-1:0]         s3_exchange_hit;
+  logic [SLOTS-1:0]         s3_first_part;   // the read starts before the cut
+  logic [SLOTS-1:0][31:0]   read_start;
   logic [SLOTS-1:0]         s3_live;
 
   assign lane_remain = {2'd0, s2_entry_length} + {10'd0, s2_entry_lane} - {3'd0, s2_beat, 5'd0};
@@ -359,6 +362,7 @@ module fabric_intake #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_position
     assign position[s] = s2_entry_offset + s2_base[s] - {27'd0, s2_lane_shift};
+    assign read_start[s] = s2_entry_offset - slot_offset[s];
   end
 
   always_ff @(posedge clk) begin
@@ -391,6 +395,7 @@ module fabric_intake #(
       for (int s = 0; s < SLOTS; s++) begin
         s3_position[s] <= position[s];
         s3_exchange_hit[s] <= s2_entry_exchange == slot_exchange[s];
+        s3_first_part[s] <= read_start[s] < 32'd1016;
       end
     end
   end
@@ -418,7 +423,8 @@ module fabric_intake #(
   logic [7:0]               s4_detail;
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_match
-    assign room[s] = {1'b0, slot_length[s]} - {1'b0, s3_position[s][11:0]};
+    // A read of a split frame ends at the cut when it starts before it
+    assign room[s] = ((slot_split[s] && s3_first_part[s]) ? 13'd1016 : {1'b0, slot_length[s]}) - {1'b0, s3_position[s][11:0]};
     assign place[s] = s3_position[s][10:0] + {8'd0, slot_shift[s]};
     assign rotate[s] = place[s][4:0] - s3_lane_first;
     assign hit[s] = slot_wait[s] & s3_live[s] & s3_exchange_hit[s] & (s3_position[s][31:12] == 20'd0) & ~room[s][12] & (room[s] != 13'd0);
