@@ -722,6 +722,10 @@ Where requests meet
   no effect on that slot.
   Beats of a cancelled frame that were taken before the ``FRAME_CANCEL`` may
   still be written to its slot, which is then dropped.
+  They may also be dropped and counted in ``FAB_DROPS`` bits ``[31:16]``,
+  where they had not reached the slot match when the cancel took effect.
+  These are at most the seven beats taken last before the ``FRAME_CANCEL``
+  left ``fabric_out``.
 
 Resets
 ------

@@ -31,6 +31,7 @@ module fabric_intake #(
   input  logic [2*ENGINES-1:0][11:0]     slot_length,
   input  logic [2*ENGINES-1:0][2:0]      slot_shift,
   input  logic [2*ENGINES-1:0]           slot_split,
+  input  logic [2*ENGINES-1:0][31:0]     slot_cut,
   output logic [2*ENGINES-1:0][5:0]      slot_bytes,
   output logic [2*ENGINES-1:0]           shift_set,
   output logic [2:0]                     shift_value,
@@ -345,7 +346,6 @@ module fabric_intake #(
   logic [SLOTS-1:0][31:0]   s3_position;
   logic [SLOTS-1:0]         s3_exchange_hit;
   logic [SLOTS-1:0]         s3_first_part;   // the read starts before the cut
-  logic [SLOTS-1:0][31:0]   read_start;
   logic [SLOTS-1:0]         s3_live;
 
   assign lane_remain = {2'd0, s2_entry_length} + {10'd0, s2_entry_lane} - {3'd0, s2_beat, 5'd0};
@@ -362,7 +362,6 @@ module fabric_intake #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_position
     assign position[s] = s2_entry_offset + s2_base[s] - {27'd0, s2_lane_shift};
-    assign read_start[s] = s2_entry_offset - slot_offset[s];
   end
 
   always_ff @(posedge clk) begin
@@ -395,7 +394,7 @@ module fabric_intake #(
       for (int s = 0; s < SLOTS; s++) begin
         s3_position[s] <= position[s];
         s3_exchange_hit[s] <= s2_entry_exchange == slot_exchange[s];
-        s3_first_part[s] <= read_start[s] < 32'd1016;
+        s3_first_part[s] <= s2_entry_offset < slot_cut[s];
       end
     end
   end
