@@ -147,8 +147,7 @@ module fctx_tb;
     bit cancelled;               // its frame's FRAME_CANCEL has come
     bit hold_for_cancel;         // beats past hold_beats wait for the FRAME_CANCEL
     int hold_beats;
-    bit loose;                   // released without a FRAME_CANCEL; its beats are not counted as drops
-    longint release_cycle;       // beats flow again after the FRAME_CANCEL from here
+    bit loose;                   // released without a FRAME_CANCEL; its beats may or may not drop
     bench_exchange exchange;
     int request_index;
     int request_id;
@@ -326,8 +325,7 @@ module fctx_tb;
   bench_exchange part2_owner [16];  // request id with a part 2 still to come
   longint slot_drops;            // cancelled completions that no slot can wait for
   longint slot_drops_unsure;     // cancelled completions taken while the cancel may still be on its way
-  host_read recent_reads [$];    // reads of the completions taken in the last sixteen cycles
-  longint recent_cycles [$];
+  host_read recent_reads [$];    // reads of the last seven beats taken, null for a configuration packet
   logic [15:0] drops_mark;       // FAB_DROPS [31:16] at the last phase end
   bit drops_mark_valid;
   int drops_mark_fab_epoch;
@@ -741,7 +739,7 @@ module fctx_tb;
             fail($sformatf("exchange %0d frame %0d: FRAME_REQUEST part %0d offset %0d length %0d of %0d, expected part %0d offset %0d length %0d of %0d",
                            number, frame, part, offset, length, whole, exchange.request_part[index],
                            exchange.request_src_off[index], exchange.request_src_len[index], exchange.frame_src_len[frame]));
-          dma_add_request(exchange, frame, request_id, offset, length, part != 1);
+          dma_add_request(exchange, frame, request_id, offset, length);
           exchange.request_messages++;
           requests_total++;
         end
@@ -882,7 +880,6 @@ module fctx_tb;
     read.hold_for_cancel = (exchange.hold_frame == request_index);
     read.hold_beats = read.beats * exchange.hold_percent / 100;
     read.loose = 0;
-    read.release_cycle = 0;
     dma_hold_next = 0;
     read.stale = 0;
     read.limit = read.beats;
@@ -919,7 +916,6 @@ module fctx_tb;
       end
       else begin
         read.cancelled = 1;
-        read.release_cycle = fab_cycle + 8;
         kept.push_back(read);
       end
     end
@@ -927,16 +923,14 @@ module fctx_tb;
     if (request_busy[request_id] < 0)
       request_busy[request_id] = 0;
 
-    // Beats taken just before the FRAME_CANCEL may still be in the intake pipeline when the slot stops waiting.
+    // The last seven beats taken before the FRAME_CANCEL may still be in the intake pipeline when the slot stops waiting.
     foreach (recent_reads[index])
-      if (recent_reads[index].exchange == exchange && recent_reads[index].request_index == frame
-          && recent_cycles[index] >= fab_cycle - 16)
-        slot_drops_unsure++;
+      if (recent_reads[index] != null)
+        if (recent_reads[index].exchange == exchange && recent_reads[index].request_index == frame)
+          slot_drops_unsure++;
   endfunction
 
-  // Only a request that ends at its frame's end gets reads that run past it.
-  function automatic void dma_add_request(bench_exchange exchange, int request_index, int request_id, int offset, int length,
-                                          bit frame_end);
+  function automatic void dma_add_request(bench_exchange exchange, int request_index, int request_id, int offset, int length);
     int pieces = 1;
     int start = offset;
     int remaining = length;
@@ -969,7 +963,7 @@ module fctx_tb;
         dma_piece_lane = (((exchange.host_base + start) % 32) + 1 + $urandom % 7) % 32;
 
       // The bytes past the end share the beat of the request's last byte.
-      if (piece == pieces - 1 && frame_end && ($urandom % 100) < dma_overrun_percent) begin
+      if (piece == pieces - 1 && ($urandom % 100) < dma_overrun_percent) begin
         int end_lane = ((dma_piece_lane >= 0 ? dma_piece_lane : (exchange.host_base + start) % 32) + part) % 32;
         if (end_lane != 0)
           overrun = 1 + ($urandom % ((32 - end_lane) < 4 ? (32 - end_lane) : 4));
@@ -1031,8 +1025,6 @@ module fctx_tb;
     if (dma_hold_stale && read.stale)
       return 0;
     if (read.tag_sent && read.hold_for_cancel && !read.cancelled && read.next >= read.hold_beats)
-      return 0;
-    if (read.tag_sent && read.cancelled && fab_cycle < read.release_cycle)
       return 0;
     if (read.tag_sent && read.next >= read.limit)
       return 0;
@@ -1106,6 +1098,9 @@ module fctx_tb;
 
   function automatic void inbound_accepted(inbound_beat beat);
     stat_accepted++;
+    recent_reads.push_back(beat.kind == 2'd0 ? beat.read : null);
+    if (recent_reads.size() > 7)
+      void'(recent_reads.pop_front());
     last_progress_cycle = fab_cycle;
     if (stat_window)
       window_accepted++;
@@ -1115,20 +1110,10 @@ module fctx_tb;
       total_completions++;
       if (stat_window)
         window_completions++;
-      recent_reads.push_back(read);
-      recent_cycles.push_back(fab_cycle);
-      while (recent_cycles.size() > 0 && recent_cycles[0] < fab_cycle - 16) begin
-        void'(recent_reads.pop_front());
-        void'(recent_cycles.pop_front());
-      end
-      // A beat taken within eight cycles of the FRAME_CANCEL may still meet a waiting slot.
       if (read.cancelled) begin
         cancelled_beats++;
         read.exchange.cancelled_reads = 1;
-        if (fab_cycle > read.release_cycle)
-          slot_drops++;
-        else
-          slot_drops_unsure++;
+        slot_drops++;
       end
       else if (read.loose)
         slot_drops_unsure++;
@@ -2125,15 +2110,16 @@ module fctx_tb;
     end
   endtask
 
-  // Beats that no slot waits for are exactly the completions of cancelled reads taken after their FRAME_CANCEL,
-  // within the beats taken close to it. A reset between two phase ends clears the count, so that span is not judged.
+  // Beats that no slot waits for are the completions of cancelled reads taken after their FRAME_CANCEL, and
+  // may include those among the seven beats taken last before it. A reset between two phase ends clears the
+  // count, so that span is not judged.
   task automatic check_slot_drops(string label);
     logic [63:0] value;
     register_read(ADDR_FAB_DROPS, value);
     if (drops_mark_valid && drops_mark_fab_epoch == fab_reset_epoch && drops_mark_link_epoch == link_reset_epoch) begin
       longint counted = 16'(value[31:16] - drops_mark);
       if (counted < slot_drops || counted > slot_drops + slot_drops_unsure)
-        fail($sformatf("%s: FAB_DROPS [31:16] counts %0d beats that no slot waits for, the bench sent %0d completions of cancelled reads after their FRAME_CANCEL and %0d close to it",
+        fail($sformatf("%s: FAB_DROPS [31:16] counts %0d beats that no slot waits for, the bench sent %0d completions of cancelled reads after their FRAME_CANCEL and %0d among the seven beats before it",
                        label, counted, slot_drops, slot_drops_unsure));
     end
     drops_mark = value[31:16];
