@@ -345,7 +345,7 @@ module fabric_intake #(
   logic [5:0]               s3_count;
   logic [SLOTS-1:0][31:0]   s3_position;
   logic [SLOTS-1:0]         s3_exchange_hit;
-  logic [SLOTS-1:0]         s3_first_part;   // the read starts before the cut
+  logic [SLOTS-1:0][11:0]   s3_end;          // the cut where the read starts before it
   logic [SLOTS-1:0]         s3_live;
 
   assign lane_remain = {2'd0, s2_entry_length} + {10'd0, s2_entry_lane} - {3'd0, s2_beat, 5'd0};
@@ -394,7 +394,7 @@ module fabric_intake #(
       for (int s = 0; s < SLOTS; s++) begin
         s3_position[s] <= position[s];
         s3_exchange_hit[s] <= s2_entry_exchange == slot_exchange[s];
-        s3_first_part[s] <= s2_entry_offset < slot_cut[s];
+        s3_end[s] <= (slot_split[s] && s2_entry_offset < slot_cut[s]) ? 12'd1016 : slot_length[s];
       end
     end
   end
@@ -422,8 +422,10 @@ module fabric_intake #(
   logic [7:0]               s4_detail;
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_match
-    // A read of a split frame ends at the cut when it starts before it
-    assign room[s] = ((slot_split[s] && s3_first_part[s]) ? 13'd1016 : {1'b0, slot_length[s]}) - {1'b0, s3_position[s][11:0]};
+    // A read of a split frame ends at the cut when it starts before it. Part 2
+    // extends the length only before its own tag writes, so the end taken one
+    // stage early is never stale for a beat of part 2.
+    assign room[s] = {1'b0, s3_end[s]} - {1'b0, s3_position[s][11:0]};
     assign place[s] = s3_position[s][10:0] + {8'd0, slot_shift[s]};
     assign rotate[s] = place[s][4:0] - s3_lane_first;
     assign hit[s] = slot_wait[s] & s3_live[s] & s3_exchange_hit[s] & (s3_position[s][31:12] == 20'd0) & ~room[s][12] & (room[s] != 13'd0);

@@ -101,6 +101,8 @@ module frame_planner #(parameter int ENGINES = 4) (
   logic         split;
   logic         early_fit;
   logic         slot_open;
+  logic         open_held;
+  logic         settled;
 
   assign candidate_port = port[exchange];
 
@@ -231,8 +233,17 @@ module frame_planner #(parameter int ENGINES = 4) (
   assign early_fit = split || total <= 9'd127;
 
   assign slot_open = chosen_room || (chosen_early && early_fit);
-  assign still_wanted = wanted && credit_ready[exchange_port] && slot_open && !hold;
-  assign give_up = !wanted || !credit_ready[exchange_port] || (!slot_open && any_now);
+
+  // The room is taken one cycle late, from the second cycle of the commit
+  // state, to keep the slot counts out of the commit path. Room is only lost
+  // by a commit, which leaves this state, so the late value is never stale.
+  always_ff @(posedge clk) begin
+    settled <= state == COMMIT && !hold;
+    open_held <= state == COMMIT && slot_open;
+  end
+
+  assign still_wanted = wanted && credit_ready[exchange_port] && open_held && !hold;
+  assign give_up = !wanted || !credit_ready[exchange_port] || (settled && !open_held && any_now);
   // A retiring frame of the same exchange may fail and discard the frames
   // behind it in the same cycle, so the commit waits for that step. A stop
   // command of the exchange in the commit cycle wins in the same way.
