@@ -84,7 +84,8 @@
       "+test=reset_both",
       "+test=review",
       "+test=unaligned +seed=2",
-      "+test=pi_error +seed=2"
+      "+test=pi_error +seed=2",
+      "+test=intake_split"
     ]
   },
   "spec": "doc/plan.rst",

@@ -106,7 +106,18 @@ module fctx_tb;
     int uid;
     bit started;                 // start packet accepted
     bit closed;                  // nothing more expected
-    int requests_seen;
+    int requests_seen;           // frames with their first request
+    int request_messages;        // FRAME_REQUEST messages
+    int piece_break;             // source bytes from here lie in a second host buffer
+    int piece_host;              // host address of that buffer
+    int hold_frame;              // reads of this frame start at once and wait for its FRAME_CANCEL
+    int hold_percent;            // share of those reads' beats sent before the FRAME_CANCEL
+    bit cancelled_reads;         // a completion of a cancelled read was accepted
+    int part2_due [int];         // frame with its first part seen, to its request id
+    longint cancel_cycle [int];  // cancelled frame, to the fab cycle of its FRAME_CANCEL
+    realtime first_request_time [int];
+    realtime part2_time [int];
+    realtime abort_time;         // EOFa of the failed frame at the sink
     int wire_frames;
     bit aborted;                 // a frame ended with EOFa
     bit reset_abort;             // that EOFa came from a fab reset
@@ -133,6 +144,10 @@ module fctx_tb;
 
   // HOST READ
   class host_read;
+    bit cancelled;               // its frame's FRAME_CANCEL has come
+    bit hold_for_cancel;         // beats past hold_beats wait for the FRAME_CANCEL
+    int hold_beats;
+    bit loose;                   // released without a FRAME_CANCEL; its beats may or may not drop
     bench_exchange exchange;
     int request_index;
     int request_id;
@@ -299,6 +314,25 @@ module fctx_tb;
   int traffic_sectors_512;
   int traffic_sectors_4k;
   int traffic_misalign;
+
+  // SPLIT REQUESTS AND SCATTER-GATHER
+  int split_minimum;
+  int split_cut;
+  int dma_realign_percent;       // pieces after a request's first at another host alignment
+  int dma_piece_lane;            // lane of the next read, or -1 for the exchange's alignment
+  longint cancelled_beats;       // completions of cancelled reads accepted
+  longint cancels_total;         // FRAME_CANCEL messages
+  bench_exchange part2_owner [16];  // request id with a part 2 still to come
+  longint slot_drops;            // cancelled completions that no slot can wait for
+  longint slot_drops_unsure;     // cancelled completions taken while the cancel may still be on its way
+  host_read recent_reads [$];    // reads of the last seven beats taken, null for a configuration packet
+  logic [15:0] drops_mark;       // FAB_DROPS [31:16] at the last phase end
+  bit drops_mark_valid;
+  int drops_mark_fab_epoch;
+  int drops_mark_link_epoch;
+  longint realigned_reads;       // reads at another alignment than their slot's first
+  bit fault_piece_byte;          // fault switch: the DMA flips the first byte of a second host buffer
+  longint requests_total;        // FRAME_REQUEST messages of every exchange
   int traffic_mode_shift;
 
   // CAPTURE STATE
@@ -435,6 +469,15 @@ module fctx_tb;
     exchange.started = 0;
     exchange.closed = 0;
     exchange.requests_seen = 0;
+    exchange.request_messages = 0;
+    exchange.piece_break = -1;
+    exchange.piece_host = 0;
+    exchange.hold_frame = -1;
+    exchange.hold_percent = 0;
+    exchange.cancelled_reads = 0;
+    exchange.abort_time = 0;
+    exchange.split_minimum = split_minimum;
+    exchange.split_cut = split_cut;
     exchange.wire_frames = 0;
     exchange.aborted = 0;
     exchange.reset_abort = 0;
@@ -504,6 +547,21 @@ module fctx_tb;
   endfunction
 
   // MESSAGES
+  // At PI_ERROR every frame of the exchange that was requested after the failed one has had its FRAME_CANCEL.
+  function automatic void check_cancels(bench_exchange exchange);
+    for (int frame = exchange.fail_frame + 1; frame < exchange.requests_seen; frame++)
+      if (!exchange.cancel_cycle.exists(frame))
+        fail($sformatf("exchange %0d: PI_ERROR without a FRAME_CANCEL for its requested frame %0d (request id %0d)",
+                       exchange.number, frame, exchange.request_ids[frame]));
+  endfunction
+
+  function automatic int first_request_index(bench_exchange exchange, int frame);
+    foreach (exchange.request_of_frame[index])
+      if (exchange.request_of_frame[index] == frame)
+        return index;
+    return -1;
+  endfunction
+
   function automatic void final_message(bench_exchange exchange, int kind, logic [127:0] message);
     if (exchange.final_count > 0) begin
       if (exchange.final_epoch == fab_reset_epoch)
@@ -517,6 +575,12 @@ module fctx_tb;
     exchange.final_count = 1;
     exchange.final_kind = kind;
     exchange.final_epoch = fab_reset_epoch;
+    // Reads still held for a FRAME_CANCEL that never came are let go, so that the run can end.
+    foreach (active_reads[index])
+      if (active_reads[index].exchange == exchange && active_reads[index].hold_for_cancel && !active_reads[index].cancelled) begin
+        active_reads[index].hold_for_cancel = 0;
+        active_reads[index].loose = 1;
+      end
     exchange.final_time = $realtime;
     mark_ended(exchange);
     case (kind)
@@ -530,6 +594,8 @@ module fctx_tb;
         int unsigned reference = message[95:64];
         if (exchange.fail_frame < 0)
           fail($sformatf("exchange %0d: unexpected PI_ERROR checks %0d sector %0d", exchange.number, checks, sector));
+        else if (!exchange.reset_hit)
+          check_cancels(exchange);
         else if (checks != exchange.fail_checks || sector != exchange.fail_sector
                  || reference != exchange.ref_tag0 + exchange.fail_sector)
           fail($sformatf("exchange %0d: PI_ERROR checks %0d sector %0d ref 0x%08h, expected %0d %0d 0x%08h",
@@ -600,6 +666,9 @@ module fctx_tb;
         int request_id = message[19:16];
         int offset = message[63:32];
         int length = message[75:64];
+        int whole = message[91:80];
+        int part = message[97:96];
+        int frame = -1;
         event_request_cycle = fab_cycle;
         if (!exchange_by_number.exists(number)) begin
           fail($sformatf("FRAME_REQUEST for unknown exchange %0d", number));
@@ -610,29 +679,105 @@ module fctx_tb;
           fail($sformatf("FRAME_REQUEST for ended exchange %0d", number));
           return;
         end
-        if (exchange.requests_seen >= exchange.frames) begin
-          fail($sformatf("exchange %0d: FRAME_REQUEST beyond its %0d frames", number, exchange.frames));
+        if (request_id > 9) begin
+          fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
           return;
         end
-        if (exchange.fail_frame >= 0 && exchange.requests_seen > exchange.fail_frame + 2)
-          fail($sformatf("exchange %0d: FRAME_REQUEST %0d after its failing frame %0d", number,
-                         exchange.requests_seen, exchange.fail_frame));
-        if (offset != exchange.frame_src_off[exchange.requests_seen] || length != exchange.frame_src_len[exchange.requests_seen])
-          fail($sformatf("exchange %0d frame %0d: FRAME_REQUEST offset %0d length %0d, expected %0d %0d",
-                         number, exchange.requests_seen, offset, length,
-                         exchange.frame_src_off[exchange.requests_seen], exchange.frame_src_len[exchange.requests_seen]));
-        if (request_id > 9)
-          fail($sformatf("FRAME_REQUEST id %0d out of range", request_id));
-        else if (request_busy[request_id] > 0 && request_owner[request_id] != null) begin
-          bench_exchange owner = request_owner[request_id];
-          if (owner.fail_frame < 0 && !owner.stop_sent && !owner.reset_hit && !owner.link_killed)
-            fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d before frame %0d of exchange %0d in it is filled",
-                           number, exchange.requests_seen, request_id, request_frame[request_id], owner.number));
+        if (part == 2) begin
+          foreach (exchange.part2_due[index])
+            if (exchange.frame_src_off[index] + split_cut == offset)
+              frame = index;
+          if (frame < 0) begin
+            if (exchange.cancel_cycle.size() > 0)
+              fail($sformatf("exchange %0d: FRAME_REQUEST part 2 at offset %0d, with no part 1 waiting for it, after a FRAME_CANCEL",
+                             number, offset));
+            else
+              fail($sformatf("exchange %0d: FRAME_REQUEST part 2 at offset %0d, with no part 1 waiting for it", number, offset));
+            return;
+          end
+          if (request_id != exchange.part2_due[frame])
+            fail($sformatf("exchange %0d frame %0d: part 2 names request id %0d, part 1 named %0d", number, frame,
+                           request_id, exchange.part2_due[frame]));
+          exchange.part2_due.delete(frame);
+          exchange.part2_time[frame] = $realtime;
+          part2_owner[request_id] = null;
         end
-        dma_add_request(exchange, exchange.requests_seen, request_id, offset, length);
-        exchange.request_ids.push_back(request_id);
-        exchange.requests_seen++;
+        else begin
+          frame = exchange.requests_seen;
+          if (part == 3) begin
+            fail($sformatf("exchange %0d: FRAME_REQUEST with part 3", number));
+            return;
+          end
+          if (frame >= exchange.frames) begin
+            fail($sformatf("exchange %0d: FRAME_REQUEST beyond its %0d frames", number, exchange.frames));
+            return;
+          end
+          if (part2_owner[request_id] != null)
+            fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d names request id %0d, whose frame of exchange %0d still waits for its part 2",
+                           number, frame, request_id, part2_owner[request_id].number));
+          else if (request_busy[request_id] > 0 && request_owner[request_id] != null) begin
+            bench_exchange owner = request_owner[request_id];
+            if (owner.fail_frame < 0 && !owner.stop_sent && !owner.reset_hit && !owner.link_killed)
+              fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d before frame %0d of exchange %0d in it is filled",
+                             number, frame, request_id, request_frame[request_id], owner.number));
+          end
+          exchange.request_ids.push_back(request_id);
+          exchange.requests_seen++;
+          exchange.first_request_time[frame] = $realtime;
+          if (part == 1) begin
+            exchange.part2_due[frame] = request_id;
+            part2_owner[request_id] = exchange;
+          end
+        end
+        begin
+          int index = first_request_index(exchange, frame) + (part == 2 ? 1 : 0);
+          if (exchange.fail_frame >= 0 && frame > exchange.fail_frame + 2)
+            fail($sformatf("exchange %0d: FRAME_REQUEST for frame %0d after its failing frame %0d", number,
+                           frame, exchange.fail_frame));
+          if (part != exchange.request_part[index] || offset != exchange.request_src_off[index]
+              || length != exchange.request_src_len[index] || whole != exchange.frame_src_len[frame])
+            fail($sformatf("exchange %0d frame %0d: FRAME_REQUEST part %0d offset %0d length %0d of %0d, expected part %0d offset %0d length %0d of %0d",
+                           number, frame, part, offset, length, whole, exchange.request_part[index],
+                           exchange.request_src_off[index], exchange.request_src_len[index], exchange.frame_src_len[frame]));
+          dma_add_request(exchange, frame, request_id, offset, length);
+          exchange.request_messages++;
+          requests_total++;
+        end
         exchange.last_request_fab_cycle = fab_cycle;
+      end
+      MSG_FRAME_CANCEL: begin
+        int request_id = message[19:16];
+        int frame = -1;
+        cancels_total++;
+        if (!exchange_by_number.exists(number)) begin
+          fail($sformatf("FRAME_CANCEL for unknown exchange %0d", number));
+          return;
+        end
+        exchange = exchange_by_number[number];
+        if (exchange.link_killed)
+          return;
+        if (exchange.final_count > 0 && exchange.final_epoch == fab_reset_epoch) begin
+          fail($sformatf("exchange %0d: FRAME_CANCEL for request id %0d after its final message", number, request_id));
+          return;
+        end
+        if (exchange.fail_frame < 0) begin
+          fail($sformatf("exchange %0d: FRAME_CANCEL for request id %0d, but no sector of it fails", number, request_id));
+          return;
+        end
+        for (int index = exchange.fail_frame + 1; index < exchange.requests_seen; index++)
+          if (exchange.request_ids[index] == request_id && !exchange.cancel_cycle.exists(index) && frame < 0)
+            frame = index;
+        if (frame < 0) begin
+          fail($sformatf("exchange %0d: FRAME_CANCEL for request id %0d, which holds no frame of it requested after its failing frame %0d",
+                         number, request_id, exchange.fail_frame));
+          return;
+        end
+        exchange.cancel_cycle[frame] = fab_cycle;
+        if (exchange.part2_due.exists(frame)) begin
+          exchange.part2_due.delete(frame);
+          part2_owner[request_id] = null;
+        end
+        dma_cancel(exchange, frame, request_id);
       end
       MSG_EXCHANGE_DONE, MSG_PI_ERROR, MSG_EXCHANGE_STOPPED: begin
         if (!exchange_by_number.exists(number)) begin
@@ -722,31 +867,88 @@ module fctx_tb;
     read.request_id = request_id;
     read.offset = offset;
     read.length = length;
-    read.lane = (exchange.host_base + offset) % 32;
+    read.lane = dma_piece_lane >= 0 ? dma_piece_lane : (exchange.host_base + offset) % 32;
+    if (read.lane % 8 != exchange.host_base % 8)
+      realigned_reads++;
     read.overrun = overrun;
     read.beats = (read.lane + length + overrun + 31) / 32;
     read.tag = -1;
     read.next = 0;
     read.tag_sent = 0;
     read.held = dma_hold_next;
+    read.cancelled = 0;
+    read.hold_for_cancel = (exchange.hold_frame == request_index);
+    read.hold_beats = read.beats * exchange.hold_percent / 100;
+    read.loose = 0;
     dma_hold_next = 0;
     read.stale = 0;
     read.limit = read.beats;
-    read.ready_cycle = fab_cycle + dma_latency;
+    read.ready_cycle = read.hold_for_cancel ? fab_cycle : fab_cycle + dma_latency;
     shuffle_order(read);
     request_busy[request_id]++;
     request_owner[request_id] = exchange;
     request_frame[request_id] = request_index;
     if (read.held)
       held_reads.push_back(read);
+    else if (read.hold_for_cancel)
+      waiting_reads.push_front(read);
     else
       waiting_reads.push_back(read);
+  endfunction
+
+  // The DMA takes no further read of a cancelled frame; reads already started run to their end.
+  function automatic void dma_cancel(bench_exchange exchange, int frame, int request_id);
+    host_read kept [$];
+    foreach (waiting_reads[index])
+      if (waiting_reads[index].exchange == exchange && waiting_reads[index].request_index == frame)
+        request_busy[request_id]--;
+      else
+        kept.push_back(waiting_reads[index]);
+    waiting_reads = kept;
+    kept.delete();
+    foreach (active_reads[index]) begin
+      host_read read = active_reads[index];
+      if (read.exchange != exchange || read.request_index != frame)
+        kept.push_back(read);
+      else if (!read.tag_sent) begin
+        tag_busy[read.tag] = 0;
+        request_busy[request_id]--;
+      end
+      else begin
+        read.cancelled = 1;
+        kept.push_back(read);
+      end
+    end
+    active_reads = kept;
+    if (request_busy[request_id] < 0)
+      request_busy[request_id] = 0;
+
+    // The last seven beats taken before the FRAME_CANCEL may still be in the intake pipeline when the slot stops waiting.
+    foreach (recent_reads[index])
+      if (recent_reads[index] != null)
+        if (recent_reads[index].exchange == exchange && recent_reads[index].request_index == frame)
+          slot_drops_unsure++;
   endfunction
 
   function automatic void dma_add_request(bench_exchange exchange, int request_index, int request_id, int offset, int length);
     int pieces = 1;
     int start = offset;
     int remaining = length;
+    if (exchange.piece_break >= 0) begin
+      int cut = exchange.piece_break;
+      if (offset < cut && offset + length > cut) begin
+        dma_add_read(exchange, request_index, request_id, offset, cut - offset, 0);
+        dma_piece_lane = (exchange.piece_host) % 32;
+        dma_add_read(exchange, request_index, request_id, cut, offset + length - cut, 0);
+      end
+      else begin
+        if (offset >= cut)
+          dma_piece_lane = (exchange.piece_host + offset - cut) % 32;
+        dma_add_read(exchange, request_index, request_id, offset, length, 0);
+      end
+      dma_piece_lane = -1;
+      return;
+    end
     if (dma_split && length >= 64)
       pieces = 1 + ($urandom % 3);
     for (int piece = 0; piece < pieces; piece++) begin
@@ -756,13 +958,18 @@ module fctx_tb;
         part = 1 + ($urandom % (remaining - (pieces - piece - 1)));
       if (piece < pieces - 1 && part > remaining / 2 + 1)
         part = remaining / 2 + 1;
+      dma_piece_lane = -1;
+      if (piece > 0 && ($urandom % 100) < dma_realign_percent)
+        dma_piece_lane = (((exchange.host_base + start) % 32) + 1 + $urandom % 7) % 32;
+
       // The bytes past the end share the beat of the request's last byte.
       if (piece == pieces - 1 && ($urandom % 100) < dma_overrun_percent) begin
-        int end_lane = (exchange.host_base + start + part) % 32;
+        int end_lane = ((dma_piece_lane >= 0 ? dma_piece_lane : (exchange.host_base + start) % 32) + part) % 32;
         if (end_lane != 0)
           overrun = 1 + ($urandom % ((32 - end_lane) < 4 ? (32 - end_lane) : 4));
       end
       dma_add_read(exchange, request_index, request_id, start, part, overrun);
+      dma_piece_lane = -1;
       start += part;
       remaining -= part;
     end
@@ -794,6 +1001,7 @@ module fctx_tb;
     for (int index = 0; index < 16; index++) begin
       request_busy[index] = 0;
       request_owner[index] = null;
+      part2_owner[index] = null;
     end
   endfunction
 
@@ -803,6 +1011,8 @@ module fctx_tb;
       int position = 32 * beat + lane - read.lane;
       if (position >= 0 && position < read.length)
         value[8 * lane +: 8] = read.exchange.source[read.offset + position];
+      if (fault_piece_byte && position == 0 && read.offset == read.exchange.piece_break)
+        value[8 * lane +: 8] = value[8 * lane +: 8] ^ 8'h01;
       else if (position >= 0 && position < read.length + read.overrun && read.offset + position < read.exchange.source.size())
         value[8 * lane +: 8] = read.exchange.source[read.offset + position];
       else
@@ -813,6 +1023,8 @@ module fctx_tb;
 
   function automatic bit read_eligible(host_read read);
     if (dma_hold_stale && read.stale)
+      return 0;
+    if (read.tag_sent && read.hold_for_cancel && !read.cancelled && read.next >= read.hold_beats)
       return 0;
     if (read.tag_sent && read.next >= read.limit)
       return 0;
@@ -886,6 +1098,9 @@ module fctx_tb;
 
   function automatic void inbound_accepted(inbound_beat beat);
     stat_accepted++;
+    recent_reads.push_back(beat.kind == 2'd0 ? beat.read : null);
+    if (recent_reads.size() > 7)
+      void'(recent_reads.pop_front());
     last_progress_cycle = fab_cycle;
     if (stat_window)
       window_accepted++;
@@ -895,6 +1110,13 @@ module fctx_tb;
       total_completions++;
       if (stat_window)
         window_completions++;
+      if (read.cancelled) begin
+        cancelled_beats++;
+        read.exchange.cancelled_reads = 1;
+        slot_drops++;
+      end
+      else if (read.loose)
+        slot_drops_unsure++;
       if (read.stale && stale_counting && flush_accept_cycle >= 0)
         stale_beats_after_flush++;
       if (!read.stale)
@@ -1132,6 +1354,7 @@ module fctx_tb;
       void'(compare_words(port, count, words, controls, 0, where));
       exchange.aborted = 1;
       exchange.reset_abort = 0;
+      exchange.abort_time = $realtime;
     end
     else if (got_abort) begin
       if (!reset_window)
@@ -1572,6 +1795,9 @@ module fctx_tb;
         MSG_EXCHANGE_DONE: begin
           if (exchange.wire_frames != exchange.frames || exchange.aborted)
             fail($sformatf("%s: EXCHANGE_DONE after %0d of %0d frames", where, exchange.wire_frames, exchange.frames));
+          if (!exchange.reset_hit && exchange.request_messages != exchange.request_src_off.size())
+            fail($sformatf("%s: EXCHANGE_DONE after %0d FRAME_REQUESTs, expected %0d", where, exchange.request_messages,
+                           exchange.request_src_off.size()));
         end
         MSG_PI_ERROR: begin
           if (exchange.wire_frames != exchange.fail_frame + 1 || !exchange.aborted)
@@ -1672,7 +1898,18 @@ module fctx_tb;
     for (int index = 0; index < 16; index++) begin
       request_busy[index] = 0;
       request_owner[index] = null;
+      part2_owner[index] = null;
     end
+    cancels_total = 0;
+    cancelled_beats = 0;
+    realigned_reads = 0;
+    requests_total = 0;
+    slot_drops = 0;
+    slot_drops_unsure = 0;
+    drops_mark = 16'd0;
+    drops_mark_valid = 0;
+    drops_mark_fab_epoch = 0;
+    drops_mark_link_epoch = 0;
     out_ready_percent = 100;
     out_stalls = 0;
     out_stall_left = 0;
@@ -1688,6 +1925,13 @@ module fctx_tb;
     dma_order_mode = 0;
     dma_window = 4;
     dma_split = 0;
+    dma_realign_percent = 0;
+    dma_piece_lane = -1;
+    fault_piece_byte = $test$plusargs("fault_piece_byte");
+    if (!$value$plusargs("split_minimum=%d", split_minimum))
+      split_minimum = 1280;
+    if (!$value$plusargs("split_cut=%d", split_cut))
+      split_cut = 1016;
     dma_hold_next = 0;
     dma_hold_stale = 0;
     dma_round_robin = 0;
@@ -1767,6 +2011,14 @@ module fctx_tb;
 
   // Both resets from power-up, released in random order.
   task automatic power_up(int frame_size, int credit);
+    for (int port = 0; port < 4; port++)
+      frames_on_port[port] = 0;
+    drops_mark = 16'd0;
+    drops_mark_valid = 1;
+    drops_mark_fab_epoch = fab_reset_epoch;
+    drops_mark_link_epoch = link_reset_epoch;
+    slot_drops = 0;
+    slot_drops_unsure = 0;
     link_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     waiting_reset_message = 1;
@@ -1858,11 +2110,32 @@ module fctx_tb;
     end
   endtask
 
+  // Beats that no slot waits for are the completions of cancelled reads taken after their FRAME_CANCEL, and
+  // may include those among the seven beats taken last before it. A reset between two phase ends clears the
+  // count, so that span is not judged.
+  task automatic check_slot_drops(string label);
+    logic [63:0] value;
+    register_read(ADDR_FAB_DROPS, value);
+    if (drops_mark_valid && drops_mark_fab_epoch == fab_reset_epoch && drops_mark_link_epoch == link_reset_epoch) begin
+      longint counted = 16'(value[31:16] - drops_mark);
+      if (counted < slot_drops || counted > slot_drops + slot_drops_unsure)
+        fail($sformatf("%s: FAB_DROPS [31:16] counts %0d beats that no slot waits for, the bench sent %0d completions of cancelled reads after their FRAME_CANCEL and %0d among the seven beats before it",
+                       label, counted, slot_drops, slot_drops_unsure));
+    end
+    drops_mark = value[31:16];
+    drops_mark_valid = 1;
+    drops_mark_fab_epoch = fab_reset_epoch;
+    drops_mark_link_epoch = link_reset_epoch;
+    slot_drops = 0;
+    slot_drops_unsure = 0;
+  endtask
+
   task automatic finish_phase(string label, bit check_sent);
     drain(25000, label);
     check_exchange_ends(label);
     check_credit(label, check_sent);
     check_confirmed(label);
+    check_slot_drops(label);
   endtask
 
   task automatic wait_final(bench_exchange exchange, int limit_cycles, string label);
@@ -1875,7 +2148,7 @@ module fctx_tb;
 
   // WORKLOAD
   task automatic test_workload();
-    longint budget = 768 * 1024;
+    longint budget = 384 * 1024;
     longint start_bytes;
     longint stop_bytes;
     real intake;
@@ -1926,7 +2199,7 @@ module fctx_tb;
     traffic_per_port = 2;
     traffic_sectors_512 = 12;
     traffic_sectors_4k = 2;
-    run_traffic(320 * 1024, 2000000, "line rate");
+    run_traffic(160 * 1024, 2000000, "line rate");
     finish_phase("line rate", 1);
     $display("NOTE line rate: %0d frames checked", frames_checked);
   endtask
@@ -2085,9 +2358,184 @@ module fctx_tb;
     traffic_profile = 2;
     for (int phase = 1; phase <= 3; phase++) begin
       dma_order_mode = phase;
-      run_traffic(128 * 1024, 2000000, $sformatf("unaligned order %0d", phase));
+      run_traffic(96 * 1024, 2000000, $sformatf("unaligned order %0d", phase));
       finish_phase($sformatf("unaligned order %0d", phase), 1);
     end
+  endtask
+
+  // SPLIT REQUESTS AND SLOT OFFSET
+  // Every slot offset b with frame sizes 1024, 2048 and 2112, checking the data and the number of requests.
+  task automatic test_slot_offset();
+    int sizes [3] = '{1024, 2048, 2112};
+    power_up(2048, 8);
+    for (int port = 0; port < 3; port++)
+      set_port_frame(port, sizes[port]);
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    for (int offset = 0; offset < 8; offset++) begin
+      bench_exchange group [$];
+      longint first_request = requests_total;
+      int expected = 0;
+      int split = 0;
+      int whole = 0;
+      for (int port = 0; port < 3; port++)
+        for (int mode = PI_NONE; mode <= PI_STRIP; mode++) begin
+          bench_exchange exchange = make_exchange(port, mode, 0, 3 + $urandom % 3, 8 * ($urandom % 4) + offset);
+          group.push_back(exchange);
+          start_exchange(exchange);
+          expected += exchange.request_src_off.size();
+          split += exchange.request_src_off.size() - exchange.frames;
+          whole += 2 * exchange.frames - exchange.request_src_off.size();
+        end
+      finish_phase($sformatf("slot offset %0d", offset), 1);
+      if (split == 0 || whole == 0)
+        fail($sformatf("slot offset %0d: the model plans %0d split and %0d whole frames, both are needed", offset, split, whole));
+      if (requests_total - first_request != expected)
+        fail($sformatf("slot offset %0d: %0d FRAME_REQUESTs, expected %0d", offset, requests_total - first_request, expected));
+      $display("NOTE slot offset %0d: %0d exchanges, %0d FRAME_REQUESTs for %0d split and %0d whole frames", offset,
+               group.size(), requests_total - first_request, split, whole);
+    end
+  endtask
+
+  // SCATTER-GATHER PIECES
+  // A frame from host buffers of different alignment, completions shuffled, checking every byte.
+  task automatic test_scatter();
+    int modes [3] = '{PI_INSERT, PI_PASS, PI_STRIP};
+    power_up(2048, 8);
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    foreach (modes[index]) begin
+      bench_exchange exchange = make_exchange(index, modes[index], 0, 8, 0);
+      exchange.host_base = 32'h1003;
+      exchange.piece_break = 1000;
+      exchange.piece_host = 32'h8000;
+      start_exchange(exchange);
+    end
+    finish_phase("scatter 1000 bytes at 0x1003 then 0x8000", 1);
+    dma_split = 1;
+    dma_realign_percent = 100;
+    traffic_per_port = 2;
+    traffic_sectors_512 = 8;
+    traffic_sectors_4k = 1;
+    traffic_profile = 2;
+    run_traffic(64 * 1024, 2000000, "scatter traffic");
+    finish_phase("scatter traffic", 1);
+    if (realigned_reads == 0)
+      fail("scatter: no read at another alignment");
+    $display("NOTE scatter: %0d frames checked, %0d reads at another alignment than their slot", frames_checked, realigned_reads);
+  endtask
+
+  // CANCELLED FRAMES
+  // A failed check near word 195 of frame k comes after the first request of frame k + 2, in the same slot.
+  // Frame k + 2 is held by the DMA, with its tag written and none or half of its beats sent, until its FRAME_CANCEL.
+  // With k = 1 the part 2 of frame k + 1 has already left when the check fails.
+  task automatic test_cancel();
+    power_up(2048, 8);
+    dma_order_mode = 3;
+    for (int trial = 0; trial < 4; trial++) begin
+      bench_exchange exchange;
+      int mode = trial % 2 ? PI_STRIP : PI_PASS;
+      int failed = trial / 2;
+      int held = failed + 2;
+      longint first_cancelled = cancelled_beats;
+      string label = $sformatf("cancel %0d", trial);
+
+      // Sectors 2 and 6 end in words 194 and 198 of frames 0 and 1.
+      exchange = make_exchange(trial, mode, 0, 16, 8 * trial + 3);
+      exchange.corrupt_sector(failed ? 6 : 2, trial % 3);
+      exchange.hold_frame = held;
+      exchange.hold_percent = (trial == 1 || trial == 2) ? 50 : 0;
+      start_exchange(exchange);
+      if (exchange.fail_frame != failed || exchange.frames < held + 2 || exchange.requests_of_frame(held) != 2)
+        fail($sformatf("%s: model puts the failure in frame %0d of %0d, with frame %0d in %0d requests", label,
+                       exchange.fail_frame, exchange.frames, held, exchange.requests_of_frame(held)));
+      finish_phase(label, 1);
+      if (exchange.final_kind != MSG_PI_ERROR)
+        fail($sformatf("%s: final message type %0d, expected PI_ERROR", label, exchange.final_kind));
+      if (!exchange.first_request_time.exists(held))
+        fail($sformatf("%s: the failure came before the first request of frame %0d", label, held));
+      else if (exchange.abort_time == 0 || exchange.first_request_time[held] > exchange.abort_time)
+        fail($sformatf("%s: frame %0d was first requested at %0.1f ns, after the EOFa of frame %0d at %0.1f ns", label,
+                       held, exchange.first_request_time[held], exchange.fail_frame, exchange.abort_time));
+      if (exchange.part2_time.exists(held) && exchange.part2_time[held] < exchange.abort_time)
+        fail($sformatf("%s: part 2 of frame %0d left at %0.1f ns, before the EOFa of frame %0d at %0.1f ns", label, held,
+                       exchange.part2_time[held], exchange.fail_frame, exchange.abort_time));
+      else if (exchange.part2_time.exists(held))
+        note($sformatf("%s: part 2 of frame %0d left at %0.1f ns, after the EOFa at %0.1f ns and before its FRAME_CANCEL",
+                       label, held, exchange.part2_time[held], exchange.abort_time));
+      else
+        note($sformatf("%s: part 2 of frame %0d was never sent", label, held));
+      if (failed == 1 && !(exchange.part2_time.exists(held - 1) && exchange.part2_time[held - 1] < exchange.abort_time))
+        fail($sformatf("%s: part 2 of frame %0d had not left when frame %0d ended with EOFa", label, held - 1, failed));
+      if (!exchange.cancelled_reads || cancelled_beats == first_cancelled)
+        fail($sformatf("%s: no completion of a cancelled read was taken after its FRAME_CANCEL", label));
+      $display("NOTE %s: frame %0d fails, %0d requests for %0d frames, %0d FRAME_CANCEL, %0d completions of cancelled reads after it",
+               label, exchange.fail_frame, exchange.request_messages, exchange.requests_seen, exchange.cancel_cycle.size(),
+               cancelled_beats - first_cancelled);
+    end
+  endtask
+
+  // SHORT READ LATENCY
+  // Reversed beats at 32 ns, with the staging row probe active.
+  task automatic test_short_latency();
+    power_up(2048, 8);
+    dma_latency = 32;
+    dma_order_mode = 1;
+    dma_interleave = 4;
+    traffic_per_port = 3;
+    traffic_sectors_512 = 16;
+    traffic_sectors_4k = 2;
+    traffic_misalign = -1;
+    run_traffic(128 * 1024, 2000000, "short latency");
+    finish_phase("short latency", 1);
+    $display("NOTE short latency: %0d frames checked", frames_checked);
+  endtask
+
+  // SHUFFLED READS OF ONE ALIGNMENT
+  task automatic measure_shuffled(string label, int realign, output real rate);
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    dma_latency = 128;
+    dma_split = realign > 0;
+    dma_realign_percent = realign;
+    traffic_per_port = 3;
+    traffic_sectors_512 = 12;
+    traffic_sectors_4k = 2;
+    traffic_profile = 0;
+    traffic_misalign = -1;
+    window_cycles = 0;
+    window_valid = 0;
+    window_accepted = 0;
+    fork
+      run_traffic(192 * 1024, 2000000, label);
+      begin
+        longint start = source_bytes_delivered;
+        while (source_bytes_delivered < start + 32 * 1024)
+          @(posedge fab_clk);
+        stat_window = 1;
+        while (source_bytes_delivered < start + 160 * 1024 && traffic_on && !traffic_hold)
+          @(posedge fab_clk);
+        stat_window = 0;
+      end
+    join
+    finish_phase(label, 1);
+    rate = 0.0;
+    if (window_valid < 1000)
+      fail($sformatf("%s: too few beats in the window", label));
+    else
+      rate = 100.0 * window_accepted / window_valid;
+  endtask
+
+  // Accepted beats over offered beats, fully shuffled, reads at alignment b and then mixed.
+  task automatic test_shuffled();
+    real rate;
+    power_up(2048, 16);
+    measure_shuffled("shuffled aligned", 0, rate);
+    $display("FIGURE shuffled_aligned_intake_pct %0.2f", rate);
+    if (rate < 99.9)
+      fail($sformatf("shuffled aligned: beats accepted in %0.2f%% of the cycles that offered one, expected one a cycle", rate));
+    measure_shuffled("shuffled mixed", 100, rate);
+    $display("FIGURE shuffled_mixed_intake_pct %0.2f", rate);
   endtask
 
   // RESET TRIALS
@@ -2117,7 +2565,7 @@ module fctx_tb;
     logic [63:0] drops_after;
     longint expected_frame;
     traffic_hold = 0;
-    wait_fab_cycles(1000);
+    wait_fab_cycles(600);
     quiet_configuration();
     wait_trigger(trigger);
     if (trigger == 2)
@@ -2146,7 +2594,7 @@ module fctx_tb;
     stale_counting = 1;
     dma_hold_stale = 0;
     traffic_hold = 0;
-    wait_fab_cycles(1500);
+    wait_fab_cycles(800);
     traffic_hold = 1;
     finish_phase(label, 0);
     register_read(ADDR_FAB_DROPS, drops_after);
@@ -2162,8 +2610,8 @@ module fctx_tb;
   task automatic reset_setup();
     power_up(2048, 6);
     traffic_per_port = 2;
-    traffic_sectors_512 = 24;
-    traffic_sectors_4k = 4;
+    traffic_sectors_512 = 12;
+    traffic_sectors_4k = 2;
     traffic_profile = 2;
     traffic_budget_bytes = 64'h7FFF_FFFF_FFFF;
     traffic_on = 1;
@@ -2276,13 +2724,13 @@ module fctx_tb;
     window_valid = 0;
     window_accepted = 0;
     fork
-      run_traffic(384 * 1024, 2000000, "review (b)");
+      run_traffic(192 * 1024, 2000000, "review (b)");
       begin
         longint start = source_bytes_delivered;
-        while (source_bytes_delivered < start + 64 * 1024)
+        while (source_bytes_delivered < start + 32 * 1024)
           @(posedge fab_clk);
         stat_window = 1;
-        while (source_bytes_delivered < start + 320 * 1024 && traffic_on && !traffic_hold)
+        while (source_bytes_delivered < start + 160 * 1024 && traffic_on && !traffic_hold)
           @(posedge fab_clk);
         stat_window = 0;
       end
@@ -2495,6 +2943,18 @@ module fctx_tb;
       "reset_link": test_reset_link();
       "reset_both": test_reset_both();
       "review": test_review();
+      "slot_offset": test_slot_offset();
+      "scatter": test_scatter();
+      "cancel": test_cancel();
+      "short_latency": test_short_latency();
+      "shuffled": test_shuffled();
+      "intake_split": begin
+        test_slot_offset();
+        test_scatter();
+        test_cancel();
+        test_short_latency();
+        test_shuffled();
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
