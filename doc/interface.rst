@@ -312,12 +312,18 @@ is requested in between.
 Requests of different ids may come in any order between them.
 The block has at most one frame that is not yet filled for each request id,
 so at most two for each engine, and it sends part 2 only after the engine has
-read out the slot's previous frame.
+read out the slot's previous frame and freed the slot.
 The first request of a frame (part 0 or 1) may come while the engine is still
 reading the slot's previous frame, in the rows that the request cannot reach.
 The DMA may serve requests in any order and interleave their beats, but a read
 must lie inside one request's range, so no read crosses the cut.
 The DMA takes no further read for a request id after its ``FRAME_CANCEL``.
+Software starts an exchange again after its ``PI_ERROR`` only once the DMA
+has taken every ``FRAME_CANCEL`` of the exchange and has delivered or dropped
+every beat of the reads of the cancelled frames.
+The block cannot tell such a late beat from a beat of the new run, since its
+tag is still valid and names the same exchange and offset, so the new run's
+frame would carry the old bytes with a good CRC.
 
 Slot offset
 ~~~~~~~~~~~
