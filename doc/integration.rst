@@ -280,6 +280,11 @@ What it must do is specified in *Interface of fctx*; in short:
   A read lies inside one request's range, so no read crosses the cut, and
   no read is taken for a request id after its ``FRAME_CANCEL`` (section
   Frame requests and the DMA).
+* Restart after a cancel.
+  Software starts an exchange again after its ``PI_ERROR`` only once the DMA
+  has taken every ``FRAME_CANCEL`` of the exchange and delivered or dropped
+  every beat of the cancelled reads, since a late beat would land in the new
+  run's frame (section Frame requests and the DMA).
 * Alignment and rate.
   Each frame is stored at a slot offset set by the first tag write that the
   block takes for it.
