@@ -9,7 +9,8 @@ Rows DR-1 to DR-13 concern the first plan, DR-14 to DR-18 the slot and reset
 protocol that replaced parts of it, DR-19 to DR-26 the faults that the
 protocol models found (*Plan of fctx*, section Protocol models), and DR-27 to
 DR-33 what the integration of the RTL with the testbench and the first
-placements found.
+placements found, and DR-34 to DR-36 the review of the changes after the
+first full pass (split frame requests, slot offset and cancellation).
 No requirement was eased to fix a row.
 
 The model runs are made by ``make model``.
@@ -433,3 +434,53 @@ early sign-off of the two placement runs.
      - Placement run place-0692-b, synthesis at ENGINES 3 and 5 and the
        workload at three engines from a local build, in the run record
        *Engine count*.
+   * - DR-34
+     - A split by slot half with the wrapped tail puts source bytes 0 to 1020
+       and 2045 to 2047 of a 2 KB frame at b = 3 in the first half, two host
+       ranges that one read cannot cover.
+       A 1 KB frame leaves an empty or 3-byte second request, and a cut off a
+       32-byte host boundary costs an extra beat in 24 of 32 alignments.
+     - moderate
+     - The cut is by source range at frame byte 1,016, and only frames of at
+       least 1,280 bytes are split.
+       The first request waits for the rows its bytes can reach, and the
+       second carries the rest, wrapped tail included, once the slot is
+       freed (*Interface of fctx*, section Frame requests and the DMA).
+     - Bench run ``intake_split`` (every b from 0 to 7 at frame sizes 1024,
+       2048 and 2112, data and request counts), ``make check-staging-rows``
+       (no staging write on a row that the engine has not read, 32 ns
+       latency, reversed beats) and the message model's cancel and reset
+       configurations with split requests.
+   * - DR-35
+     - A frame from two scatter-gather pieces of different alignment
+       (1000 bytes at 0x1003, then 1048 bytes at 0x8000) with one rotation
+       per frame puts byte 1000 three bytes early, so insert mode sends a
+       good guard over wrong data.
+       The link side also had no way to learn b.
+     - serious
+     - b is set per slot from the first tag write taken for the frame and
+       travels with the slot's release, every beat is placed at f + b, and
+       reads of another alignment take the merge queue at a stated lower
+       rate.
+     - Bench run ``intake_split`` (the two-piece frame and random pieces of
+       other alignments, completions shuffled, in insert, pass and strip
+       mode, every byte checked, and the shuffled rates as figures).
+   * - DR-36
+     - With planning at the first request an engine holds three frames of
+       exchange X, and a guard failure in frame k left frame k+2, planned
+       with its credit reserved and its first read outstanding, under no
+       rule.
+     - serious
+     - A failed check cancels every other frame of the exchange, returns
+       their credit, drops an unsent second request and sends
+       ``FRAME_CANCEL`` ahead of ``PI_ERROR``.
+       Beats of cancelled reads are dropped and counted.
+       The message model then showed that a late beat lands in the frame of a
+       restarted run, so the interface gives the host a rule for restarting
+       an exchange after a cancel.
+     - Message model, cancel and restart configurations, with mutants 19 to
+       25 (*Plan of fctx*, section Protocol models); bench run
+       ``intake_split`` (a failure after the first request of the third
+       frame, credits counted back, cancelled-read beats against
+       ``FAB_DROPS``).
+       The restart counterexample is not yet a bench case.
