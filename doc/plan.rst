@@ -276,12 +276,19 @@ without an error.
 The tracker keeps a split bit for each slot, and the stage compares the read's
 first byte with the cut.
 
-A read whose alignment equals *b* rotates by whole words, so its beats have
-whole words only, apart from the read's first and last bytes.
-Those two partial words go through the partial-word queue, which takes two
-entries a read.
+A read whose alignment equals *b* rotates by whole words, so each word of a
+beat falls in its own bank, and only the read's first and last words are
+partial.
+The intake writes those two words at once with their byte masks, beside the
+beat's whole words, so such a read never takes a partial-word queue entry and
+never stalls, in any beat order.
+A beat counts as aligned when its rotation amount is a multiple of 8.
 A read of another alignment gives two partial words a beat, as every
 unaligned beat did before the offset was added.
+A masked direct write and a queue entry can hold bytes of one word, from two
+reads of one slot.
+Their masks never overlap, because the reads cover different bytes, so the
+order of the two writes does not matter.
 
 *b* reaches the engine beside the release pointer.
 It is stable from the frame's first tag write until the slot is requested
@@ -326,8 +333,8 @@ The table gives the share of cycles that took a beat while one was offered.
      - 60 to 70%
 
 With the slot offset, a read at its slot's alignment *b* behaves as the
-"8-byte lanes" column and a read of another alignment as the "any lane"
-column, since the rotation is then by whole words or not.
+"8-byte lanes" column, and better, since its two partial words are written
+directly, and a read of another alignment as the "any lane" column.
 The table was measured before the offset was added, and the bench's runs with
 the offset give the figures that stand.
 A host buffer that is contiguous across a frame is read at one alignment, so
@@ -1015,7 +1022,9 @@ Main sizes
      - one frame being read while the next fills
    * - partial-word queue
      - 8 entries per engine
-     - two entries per read in order, room for beats shuffled within four
+     - reads at the slot's alignment take none, and a read of another
+       alignment in order takes two, which leaves room for beats shuffled
+       within four
    * - configuration FIFO
      - 4 entries
      - register accesses and acknowledges come far less often than one in

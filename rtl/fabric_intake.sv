@@ -492,13 +492,16 @@ module fabric_intake #(
   logic [7:0]    last_mask;
   logic          first_partial;
   logic          last_partial;
+  logic          aligned;
   logic [3:0]    direct_en;
   logic [3:0][5:0] direct_row;
+  logic [3:0][7:0] direct_mask;
 
   logic                        s5_valid;
   logic [SLOT_BITS-1:0]        s5_slot;
   logic [3:0]                  s5_direct_en;
   logic [3:0][5:0]             s5_direct_row;
+  logic [3:0][7:0]             s5_direct_mask;
   logic [255:0]                s5_data;
   logic [1:0]                  s5_part_en;
   logic [1:0][1:0]             s5_part_bank;
@@ -526,11 +529,17 @@ module fabric_intake #(
     .rotated (rotated)
   );
 
+  // A beat rotated by whole words puts each of its words in its own bank, so
+  // its partial words are written at once with their byte masks and never
+  // take a queue entry.
+  assign aligned = s4_rotate[2:0] == 3'd0;
+
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     assign mask_low[b] = lane_low[8*b +: 8];
     assign mask_high[b] = lane_high[8*b +: 8];
-    assign direct_en[b] = (&mask_low[b]) | (&mask_high[b]);
-    assign direct_row[b] = (&mask_high[b]) ? row_high : row_low;
+    assign direct_en[b] = aligned ? (|mask_low[b]) | (|mask_high[b]) : (&mask_low[b]) | (&mask_high[b]);
+    assign direct_row[b] = (aligned ? |mask_high[b] : &mask_high[b]) ? row_high : row_low;
+    assign direct_mask[b] = mask_low[b] | mask_high[b];
   end
 
   // an unaligned beat leaves at most two partial words, at its start and its end
@@ -555,7 +564,8 @@ module fabric_intake #(
       s5_direct_en <= direct_en;
       s5_direct_row <= direct_row;
       s5_data <= rotated;
-      s5_part_en <= {last_partial, first_partial};
+      s5_direct_mask <= direct_mask;
+      s5_part_en <= aligned ? 2'b00 : {last_partial, first_partial};
       s5_part_bank[0] <= first_bank;
       s5_part_row[0] <= row_low;
       s5_part_mask[0] <= first_mask;
@@ -637,6 +647,7 @@ module fabric_intake #(
       .in_slot    (s5_slot[0]),
       .direct_en  (s5_direct_en),
       .direct_row (s5_direct_row),
+      .direct_mask (s5_direct_mask),
       .in_data    (s5_data),
       .part_en    (s5_part_en),
       .part_bank  (s5_part_bank),

@@ -12,6 +12,7 @@ module partial_queue (
   input  logic                  in_slot,
   input  logic [3:0]            direct_en,
   input  logic [3:0][5:0]       direct_row,
+  input  logic [3:0][7:0]       direct_mask,     // whole words, or the ends of a beat rotated by whole words
   input  logic [255:0]          in_data,
   input  logic [1:0]            part_en,
   input  logic [1:0][1:0]       part_bank,
@@ -211,7 +212,7 @@ module partial_queue (
       if (bank_busy[b]) begin
         wr_addr[b] <= {in_slot, direct_row[b]};
         wr_data[b] <= in_data[64*b +: 64];
-        wr_mask[b] <= 8'hff;
+        wr_mask[b] <= direct_mask[b];
       end else begin
         wr_addr[b] <= drain_addr[b];
         wr_data[b] <= drain_data[b];
