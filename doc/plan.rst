@@ -343,10 +343,28 @@ A fully shuffled read of another alignment is taken at only 60 to 70% of the
 fabric rate, so it does not meet the specification's one completion a cycle in
 any order.
 This stays open and listed (row DR-32 of the design review).
-The bench's ``review`` run measures 93.16% (``FIGURE shuffled_intake_pct``)
-for unaligned reads shuffled within windows of four with both slots of one
+The bench's ``review`` run measures ``FIGURE shuffled_intake_pct`` for
+unaligned reads shuffled within windows of four with both slots of one
 engine interleaved, and its ``unaligned`` run checks the data of reversed,
 window-shuffled and fully shuffled reads.
+Its ``intake_split`` run measures fully shuffled reads at the slot's
+alignment and then reads of mixed alignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, RTL of ``432d35e``
+     - sign-off bench run
+     - simulator, seed 1
+   * - ``shuffled_intake_pct``
+     - 100
+     - 100.00
+   * - ``shuffled_aligned_intake_pct``
+     - 99.93
+     - 100.00
+   * - ``shuffled_mixed_intake_pct``
+     - 98.45
+     - 98.94
 
 Frame engine
 ------------
@@ -932,10 +950,14 @@ each request after a read latency of 128 ns.
      - 4
      - 64 ns
      - 99.43%
-   * - bench ``workload``
+   * - bench ``workload``, RTL of ``432d35e``, sign-off bench run
      - 4
      - 128 ns
-     - 97.74%
+     - 99.38%
+   * - bench ``workload``, RTL of ``432d35e``, simulator seeds 1 to 6
+     - 4
+     - 128 ns
+     - 99.33 to 99.90%
    * - bench ``workload``
      - 4
      - 200 ns
@@ -945,8 +967,11 @@ each request after a read latency of 128 ns.
      - 128 ns
      - 83.09%
 
-The rate at 128 ns is under the goal of 99, and the miss stays open and
-listed (row DR-31 of the design review).
+The rows at 64 ns, 200 ns and three engines were measured before split
+requests and have not been repeated.
+At 128 ns the rate now meets the goal of 99 in these runs, but by less than
+half a point in the worst seed, so the goal stays listed (row DR-31 of the
+design review, run record *Intake rate with split requests*).
 The other latencies were set with the workload's ``latency_ns`` argument.
 
 Read latency
