@@ -74,5 +74,15 @@ The ``intake_split`` run counts no queued partial word of an aligned beat
 (21,461 aligned beats) against 1,564 before, and its shuffled mixed rate
 rose from 98.13 to 98.94% (simulator, seed 1).
 
-The goal of 99 is met in the six simulator seeds but with a margin of 0.33
-points in the worst, so it is not yet reliable, and the miss stays listed.
+In the sign-off's bench run on ``432d35e`` the workload gives 99.38
+(62 cycles in which the DMA had no beat ready, none held by
+``fabric_in_ready``), and ``shuffled_aligned_intake_pct`` gives 99.93.
+A build of that run's testbench with a monitor bound into the design (not
+kept) counts 3 cycles of 4,615 in which a beat was offered and not taken in
+the aligned window, with no queue overflow.
+Those cycles can only come from configuration packets that wait for the
+configuration FIFO, since the pipeline never stalled.
+
+The goal of 99 is met in the six simulator seeds and in the sign-off's
+run, but with a margin of 0.33 points in the worst seed, so it is not yet
+reliable, and the miss stays listed.
