@@ -276,12 +276,19 @@ without an error.
 The tracker keeps a split bit for each slot, and the stage compares the read's
 first byte with the cut.
 
-A read whose alignment equals *b* rotates by whole words, so its beats have
-whole words only, apart from the read's first and last bytes.
-Those two partial words go through the partial-word queue, which takes two
-entries a read.
+A read whose alignment equals *b* rotates by whole words, so each word of a
+beat falls in its own bank, and only the read's first and last words are
+partial.
+The intake writes those two words at once with their byte masks, beside the
+beat's whole words, so such a read never takes a partial-word queue entry and
+never stalls, in any beat order.
+A beat counts as aligned when its rotation amount is a multiple of 8.
 A read of another alignment gives two partial words a beat, as every
 unaligned beat did before the offset was added.
+A masked direct write and a queue entry can hold bytes of one word, from two
+reads of one slot.
+Their masks never overlap, because the reads cover different bytes, so the
+order of the two writes does not matter.
 
 *b* reaches the engine beside the release pointer.
 It is stable from the frame's first tag write until the slot is requested
@@ -326,8 +333,8 @@ The table gives the share of cycles that took a beat while one was offered.
      - 60 to 70%
 
 With the slot offset, a read at its slot's alignment *b* behaves as the
-"8-byte lanes" column and a read of another alignment as the "any lane"
-column, since the rotation is then by whole words or not.
+"8-byte lanes" column, and better, since its two partial words are written
+directly, and a read of another alignment as the "any lane" column.
 The table was measured before the offset was added, and the bench's runs with
 the offset give the figures that stand.
 A host buffer that is contiguous across a frame is read at one alignment, so
@@ -336,10 +343,28 @@ A fully shuffled read of another alignment is taken at only 60 to 70% of the
 fabric rate, so it does not meet the specification's one completion a cycle in
 any order.
 This stays open and listed (row DR-32 of the design review).
-The bench's ``review`` run measures 93.16% (``FIGURE shuffled_intake_pct``)
-for unaligned reads shuffled within windows of four with both slots of one
+The bench's ``review`` run measures ``FIGURE shuffled_intake_pct`` for
+unaligned reads shuffled within windows of four with both slots of one
 engine interleaved, and its ``unaligned`` run checks the data of reversed,
 window-shuffled and fully shuffled reads.
+Its ``intake_split`` run measures fully shuffled reads at the slot's
+alignment and then reads of mixed alignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, RTL of ``432d35e``
+     - sign-off bench run
+     - simulator, seed 1
+   * - ``shuffled_intake_pct``
+     - 100
+     - 100.00
+   * - ``shuffled_aligned_intake_pct``
+     - 99.93
+     - 100.00
+   * - ``shuffled_mixed_intake_pct``
+     - 98.45
+     - 98.94
 
 Frame engine
 ------------
@@ -925,10 +950,14 @@ each request after a read latency of 128 ns.
      - 4
      - 64 ns
      - 99.43%
-   * - bench ``workload``
+   * - bench ``workload``, RTL of ``432d35e``, sign-off bench run
      - 4
      - 128 ns
-     - 97.74%
+     - 99.38%
+   * - bench ``workload``, RTL of ``432d35e``, simulator seeds 1 to 6
+     - 4
+     - 128 ns
+     - 99.33 to 99.90%
    * - bench ``workload``
      - 4
      - 200 ns
@@ -938,8 +967,11 @@ each request after a read latency of 128 ns.
      - 128 ns
      - 83.09%
 
-The rate at 128 ns is under the goal of 99, and the miss stays open and
-listed (row DR-31 of the design review).
+The rows at 64 ns, 200 ns and three engines were measured before split
+requests and have not been repeated.
+At 128 ns the rate now meets the goal of 99 in these runs, but by less than
+half a point in the worst seed, so the goal stays listed (row DR-31 of the
+design review, run record *Intake rate with split requests*).
 The other latencies were set with the workload's ``latency_ns`` argument.
 
 Read latency
@@ -1022,7 +1054,9 @@ Main sizes
      - one frame being read while the next fills
    * - partial-word queue
      - 8 entries per engine
-     - two entries per read in order, room for beats shuffled within four
+     - reads at the slot's alignment take none, and a read of another
+       alignment in order takes two, which leaves room for beats shuffled
+       within four
    * - configuration FIFO
      - 4 entries
      - register accesses and acknowledges come far less often than one in
