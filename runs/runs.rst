@@ -19,13 +19,14 @@ route-0692-l  ``f5a7c0a``  ECO        +58.1 ps  +67.6 ps  0         +5.8 ps   0 
 route-0692-m  ``c5365c2``  ECO        +50.7 ps  +65.2 ps  0         +7.7 ps   0         36     -           102,722    ``runs/route-0692-m.rst``
 route-0692-n  ``2e4b35f``  ECO        +36.2 ps  +58.8 ps  0         +0.1 ps   1         26     -           102,641    ``runs/route-0692-n.rst``
 route-0692-o  ``ce6f32f``  ECO        +26.8 ps  +36.6 ps  0         +1.7 ps   1         77     21,324 um2  102,898    ``runs/route-0692-o.rst``
+route-0692-p  ``9bba7a5``  ECO        +36.2 ps  +58.8 ps  0         +0.1 ps   1         26     -           102,641    ``runs/signoff-full-d.rst``
 ============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
 fabric_out_valid. Cell area includes the SRAMs. Hold is left blank until
 hold is repaired behind a clock tree. ``runs/place.png`` is the picture of
 place-0692-b, and ``runs/route.png`` (``make picture-route``) that of
-route-0692-k.
+route-0692-p.
 
 The routed runs start from the placed database of ``d7cadd4``, whose
 placement gave link +46.4 ps and fab +57.9 ps with 98,853 instances. Their
