@@ -31,7 +31,6 @@ module fabric_intake #(
   input  logic [2*ENGINES-1:0][11:0]     slot_length,
   input  logic [2*ENGINES-1:0][2:0]      slot_shift,
   input  logic [2*ENGINES-1:0]           slot_split,
-  input  logic [2*ENGINES-1:0][31:0]     slot_cut,
   output logic [2*ENGINES-1:0][5:0]      slot_bytes,
   output logic [2*ENGINES-1:0]           shift_set,
   output logic [2:0]                     shift_value,
@@ -345,7 +344,7 @@ module fabric_intake #(
   logic [5:0]               s3_count;
   logic [SLOTS-1:0][31:0]   s3_position;
   logic [SLOTS-1:0]         s3_exchange_hit;
-  logic [SLOTS-1:0][11:0]   s3_end;          // the cut where the read starts before it
+  logic [SLOTS-1:0]         s3_before_cut;   // split frame, read starts before the cut
   logic [SLOTS-1:0]         s3_live;
 
   assign lane_remain = {2'd0, s2_entry_length} + {10'd0, s2_entry_lane} - {3'd0, s2_beat, 5'd0};
@@ -363,6 +362,15 @@ module fabric_intake #(
   for (genvar s = 0; s < SLOTS; s++) begin : gen_position
     assign position[s] = s2_entry_offset + s2_base[s] - {27'd0, s2_lane_shift};
   end
+
+  // CUT COMPARE
+  // The cut is frame byte 1016, so the read offset less 1016 is compared
+  // with each slot's offset and no slot keeps the cut's own offset.
+  logic        entry_early;
+  logic [31:0] entry_less_cut;
+
+  assign entry_early = s2_entry_offset < 32'd1016;
+  assign entry_less_cut = s2_entry_offset - 32'd1016;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -394,7 +402,7 @@ module fabric_intake #(
       for (int s = 0; s < SLOTS; s++) begin
         s3_position[s] <= position[s];
         s3_exchange_hit[s] <= s2_entry_exchange == slot_exchange[s];
-        s3_end[s] <= (slot_split[s] && s2_entry_offset < slot_cut[s]) ? 12'd1016 : slot_length[s];
+        s3_before_cut[s] <= slot_split[s] && (entry_early || entry_less_cut < slot_offset[s]);
       end
     end
   end
@@ -421,11 +429,12 @@ module fabric_intake #(
   logic [2:0]               s4_error;
   logic [7:0]               s4_detail;
 
+  logic [SLOTS-1:0][11:0]   slot_end;
+
   for (genvar s = 0; s < SLOTS; s++) begin : gen_match
-    // A read of a split frame ends at the cut when it starts before it. Part 2
-    // extends the length only before its own tag writes, so the end taken one
-    // stage early is never stale for a beat of part 2.
-    assign room[s] = {1'b0, s3_end[s]} - {1'b0, s3_position[s][11:0]};
+    // A read of a split frame ends at the cut when it starts before it.
+    assign slot_end[s] = s3_before_cut[s] ? 12'd1016 : slot_length[s];
+    assign room[s] = {1'b0, slot_end[s]} - {1'b0, s3_position[s][11:0]};
     assign place[s] = s3_position[s][10:0] + {8'd0, slot_shift[s]};
     assign rotate[s] = place[s][4:0] - s3_lane_first;
     assign hit[s] = slot_wait[s] & s3_live[s] & s3_exchange_hit[s] & (s3_position[s][31:12] == 20'd0) & ~room[s][12] & (room[s] != 13'd0);

@@ -123,7 +123,6 @@ module fctx #(
   logic [SLOTS-1:0][5:0]         slot_bytes;
   logic [SLOTS-1:0][2:0]         slot_shift;
   logic [SLOTS-1:0]              slot_split;
-  logic [SLOTS-1:0][31:0]        slot_cut;
   logic [SLOTS-1:0]              shift_set;
   logic [2:0]                    shift_value;
   logic [11:0]                   req_frame_length;
@@ -173,7 +172,6 @@ module fctx #(
     .slot_length     (slot_length),
     .slot_shift      (slot_shift),
     .slot_split      (slot_split),
-    .slot_cut        (slot_cut),
     .slot_bytes      (slot_bytes),
     .shift_set       (shift_set),
     .shift_value     (shift_value),
@@ -215,7 +213,6 @@ module fctx #(
     .slot_offset   (slot_offset),
     .slot_length   (slot_length),
     .slot_split    (slot_split),
-    .slot_cut      (slot_cut),
     .release_gray  (release_gray)
   );
 

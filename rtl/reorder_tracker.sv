@@ -30,7 +30,6 @@ module reorder_tracker #(
   output logic [2*ENGINES-1:0][31:0]  slot_offset,
   output logic [2*ENGINES-1:0][11:0]  slot_length,
   output logic [2*ENGINES-1:0]        slot_split,
-  output logic [2*ENGINES-1:0][31:0]  slot_cut,        // source offset of the cut
 
   // release pointers to the link domain
   output logic [ENGINES-1:0][1:0]     release_gray
@@ -67,7 +66,6 @@ module reorder_tracker #(
         slot_length[s] <= req_length;
         frame_length[s] <= req_frame_length;
         slot_split[s] <= req_part == 2'd1;
-        slot_cut[s] <= req_offset + 32'd1016;
       end else if (extend[s]) begin
         slot_length[s] <= frame_length[s];
       end
