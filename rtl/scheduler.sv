@@ -647,10 +647,8 @@ module scheduler #(parameter int ENGINES = 4) (
   // two frames held, and no commit takes the engine while it is full.
   logic [E-1:0]            part2_ready;
   logic [E-1:0]            part2_pick;
-  logic [E-1:0][7:0]       part2_exchange;
   logic [E-1:0]            part2_slot;
   logic [E-1:0][31:0]      part2_offset;
-  logic [E-1:0][8:0]       part2_words;
   logic [E-1:0][1:0]       retire_drop_engine;
 
   always_comb begin
@@ -676,11 +674,21 @@ module scheduler #(parameter int ENGINES = 4) (
         part2_valid[e] <= 1'b0;
       end
       if (plan_commit && plan_split && plan_engine == 3'(e)) begin
-        part2_exchange[e] <= plan_exchange;
         part2_slot[e] <= request_count[e][0];
         part2_offset[e] <= plan_offset + 32'd1016;
-        part2_words[e] <= plan_words;
       end
+    end
+  end
+
+  // The exchange and length come from the slot's entry, which no commit
+  // rewrites while the engine holds a second request.
+  logic [E-1:0][7:0]       part2_exchange;
+  logic [E-1:0][8:0]       part2_words;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      part2_exchange[e] = entry_exchange[e][part2_slot[e]];
+      part2_words[e] = entry_words[e][part2_slot[e]];
     end
   end
 
