@@ -24,7 +24,6 @@ module config_regs (
   output logic               req_slot,
   output logic [7:0]         req_exchange,
   output logic [31:0]        req_offset,
-  output logic [11:0]        req_length,
   output logic [11:0]        req_frame_length,
   output logic [1:0]         req_part,
   output logic               cancel_valid,
@@ -363,7 +362,6 @@ module config_regs (
       req_slot     <= out_data[16];
       req_exchange <= out_data[15:8];
       req_offset   <= out_data[63:32];
-      req_length   <= out_data[75:64];
       req_frame_length <= out_data[91:80];
       req_part     <= out_data[97:96];
     end

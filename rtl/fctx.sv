@@ -143,7 +143,6 @@ module fctx #(
   logic                          req_slot;
   logic [7:0]                    req_exchange;
   logic [31:0]                   req_offset;
-  logic [11:0]                   req_length;
   logic [E-1:0][1:0]             release_gray;
 
   fabric_intake #(
@@ -198,7 +197,6 @@ module fctx #(
     .req_slot      (req_slot),
     .req_exchange  (req_exchange),
     .req_offset    (req_offset),
-    .req_length    (req_length),
     .req_frame_length (req_frame_length),
     .req_part      (req_part),
     .cancel_valid  (cancel_valid),
@@ -265,7 +263,6 @@ module fctx #(
     .req_slot         (req_slot),
     .req_exchange     (req_exchange),
     .req_offset       (req_offset),
-    .req_length       (req_length),
     .req_frame_length (req_frame_length),
     .req_part         (req_part),
     .cancel_valid     (cancel_valid),

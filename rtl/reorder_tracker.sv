@@ -11,7 +11,6 @@ module reorder_tracker #(
   input  logic                        req_slot,
   input  logic [7:0]                  req_exchange,
   input  logic [31:0]                 req_offset,
-  input  logic [11:0]                 req_length,
   input  logic [11:0]                 req_frame_length,
   input  logic [1:0]                  req_part,
   input  logic                        cancel_valid,
@@ -46,9 +45,15 @@ module reorder_tracker #(
   logic [SLOTS-1:0]         cancel;
   logic [SLOTS-1:0]         release_now;
   logic [SLOTS-1:0][11:0]   frame_length;
+  logic [SLOTS-1:0]         first_part;      // part 1 of a split frame, part 2 not yet requested
   logic [SLOTS-1:0]         shift_known;
 
   assign slot_wait = busy & ~full;
+
+  // Part 1 of a split frame always ends at the cut, frame byte 1016
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_length
+    assign slot_length[s] = first_part[s] ? 12'd1016 : frame_length[s];
+  end
 
   // SLOT DESCRIPTORS
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
@@ -63,11 +68,11 @@ module reorder_tracker #(
       if (request[s]) begin
         slot_exchange[s] <= req_exchange;
         slot_offset[s] <= req_offset;
-        slot_length[s] <= req_length;
         frame_length[s] <= req_frame_length;
         slot_split[s] <= req_part == 2'd1;
+        first_part[s] <= req_part == 2'd1;
       end else if (extend[s]) begin
-        slot_length[s] <= frame_length[s];
+        first_part[s] <= 1'b0;
       end
     end
   end
