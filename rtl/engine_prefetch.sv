@@ -251,7 +251,7 @@ module engine_prefetch (
   logic [63:0] head_data;
   logic [63:0] side_data;
   logic [63:0] held;                 // last slot word taken, E0 clock
-  logic [63:0] first_copy;           // slot word 0 of the frame, E0 clock
+  logic [55:0] first_copy;           // slot word 0 of the frame, E0 clock
   logic [7:0]  shift_select;         // one-hot, 8 for no offset
 
   assign take = entry_valid && (run || head_prime);
@@ -259,9 +259,11 @@ module engine_prefetch (
   assign head_source = tag_head_wrap[take_pointer] ? 5'b10000 : {1'b0, head_bank};
   assign side_source = tag_side_wrap[take_pointer] ? 5'b10000 : {1'b0, head_bank[2:0], head_bank[3]};
 
+  // Word 256 supplies only the wrapped tail, bytes 0 to b - 1 of the copy,
+  // so its byte 7 is not kept.
   always_comb begin
-    head_data = {64{head_source[4]}} & first_copy;
-    side_data = {64{side_source[4]}} & first_copy;
+    head_data = {8'd0, {56{head_source[4]}} & first_copy};
+    side_data = {8'd0, {56{side_source[4]}} & first_copy};
     for (int b = 0; b < 4; b++) begin
       head_data = head_data | ({64{head_source[b]}} & rd_data[b]);
       side_data = side_data | ({64{side_source[b]}} & rd_data[b]);
@@ -328,7 +330,7 @@ module engine_prefetch (
   // HELD WORD
   always_ff @(posedge stage_clk) begin
     if (take && head_prime) begin
-      first_copy <= head_data;
+      first_copy <= head_data[55:0];
     end
     if (take && head_kind == KIND_DATA_TUPLE && !head_prime) begin
       held <= side_data;
