@@ -123,7 +123,6 @@ module fctx #(
   logic [SLOTS-1:0][5:0]         slot_bytes;
   logic [SLOTS-1:0][2:0]         slot_shift;
   logic [SLOTS-1:0]              slot_split;
-  logic [SLOTS-1:0][31:0]        slot_cut;
   logic [SLOTS-1:0]              shift_set;
   logic [2:0]                    shift_value;
   logic [11:0]                   req_frame_length;
@@ -144,7 +143,6 @@ module fctx #(
   logic                          req_slot;
   logic [7:0]                    req_exchange;
   logic [31:0]                   req_offset;
-  logic [11:0]                   req_length;
   logic [E-1:0][1:0]             release_gray;
 
   fabric_intake #(
@@ -173,7 +171,6 @@ module fctx #(
     .slot_length     (slot_length),
     .slot_shift      (slot_shift),
     .slot_split      (slot_split),
-    .slot_cut        (slot_cut),
     .slot_bytes      (slot_bytes),
     .shift_set       (shift_set),
     .shift_value     (shift_value),
@@ -200,7 +197,6 @@ module fctx #(
     .req_slot      (req_slot),
     .req_exchange  (req_exchange),
     .req_offset    (req_offset),
-    .req_length    (req_length),
     .req_frame_length (req_frame_length),
     .req_part      (req_part),
     .cancel_valid  (cancel_valid),
@@ -215,7 +211,6 @@ module fctx #(
     .slot_offset   (slot_offset),
     .slot_length   (slot_length),
     .slot_split    (slot_split),
-    .slot_cut      (slot_cut),
     .release_gray  (release_gray)
   );
 
@@ -268,7 +263,6 @@ module fctx #(
     .req_slot         (req_slot),
     .req_exchange     (req_exchange),
     .req_offset       (req_offset),
-    .req_length       (req_length),
     .req_frame_length (req_frame_length),
     .req_part         (req_part),
     .cancel_valid     (cancel_valid),
