@@ -184,6 +184,9 @@ is reported with an ``ERROR`` message.
 For a frame fetched in two parts, the end is the cut (frame byte 1,016) for a
 read whose first byte lies before the cut, whether or not part 2 has been
 requested, and the frame's end otherwise.
+A read whose first byte lies at or after the cut, arriving before part 2 has
+been requested, finds no slot waiting for its bytes, so its beats are
+dropped and counted.
 The DMA must deliver every beat exactly once.
 A duplicate beat that arrives while its slot still misses other bytes is not
 detected, and the frame built from that slot carries wrong data with a good
