@@ -276,6 +276,7 @@ module fctx_tb;
   longint window_accepted;
   longint window_completions;
   longint window_valid;
+  longint window_completions_offered;
   longint total_completions;
   longint source_bytes_delivered;
   longint frames_checked;
@@ -1194,6 +1195,8 @@ module fctx_tb;
         stat_presented++;
         if (stat_window)
           window_valid++;
+        if (stat_window && current_beat != null && current_beat.kind == 2'd0)
+          window_completions_offered++;
       end
       if (fabric_pause) begin
         fabric_in_valid = 1'b0;
@@ -2492,7 +2495,7 @@ module fctx_tb;
   endtask
 
   // SHUFFLED READS OF ONE ALIGNMENT
-  task automatic measure_shuffled(string label, int realign, output real rate);
+  task automatic measure_shuffled(string label, int realign, output real rate, output real all_beats);
     dma_order_mode = 3;
     dma_interleave = 4;
     dma_latency = 128;
@@ -2506,6 +2509,8 @@ module fctx_tb;
     window_cycles = 0;
     window_valid = 0;
     window_accepted = 0;
+    window_completions = 0;
+    window_completions_offered = 0;
     fork
       run_traffic(192 * 1024, 2000000, label);
       begin
@@ -2520,22 +2525,30 @@ module fctx_tb;
     join
     finish_phase(label, 1);
     rate = 0.0;
-    if (window_valid < 1000)
-      fail($sformatf("%s: too few beats in the window", label));
-    else
-      rate = 100.0 * window_accepted / window_valid;
+    all_beats = 0.0;
+    if (window_completions_offered < 1000)
+      fail($sformatf("%s: too few completion beats in the window", label));
+    else begin
+      rate = 100.0 * window_completions / window_completions_offered;
+      all_beats = 100.0 * window_accepted / window_valid;
+    end
   endtask
 
-  // Accepted beats over offered beats, fully shuffled, reads at alignment b and then mixed.
+  // Completions taken over cycles that offered one, fully shuffled, reads at alignment b and then mixed.
+  // The promise of one beat a cycle covers reads only, so configuration packets and tag writes
+  // are left out of the checked figure and printed beside it with every beat counted.
   task automatic test_shuffled();
     real rate;
+    real all_beats;
     power_up(2048, 16);
-    measure_shuffled("shuffled aligned", 0, rate);
+    measure_shuffled("shuffled aligned", 0, rate, all_beats);
     $display("FIGURE shuffled_aligned_intake_pct %0.2f", rate);
+    $display("FIGURE shuffled_aligned_all_beats_pct %0.2f", all_beats);
     if (rate < 99.9)
-      fail($sformatf("shuffled aligned: beats accepted in %0.2f%% of the cycles that offered one, expected one a cycle", rate));
-    measure_shuffled("shuffled mixed", 100, rate);
+      fail($sformatf("shuffled aligned: completions taken in %0.2f%% of the cycles that offered one, expected one a cycle", rate));
+    measure_shuffled("shuffled mixed", 100, rate, all_beats);
     $display("FIGURE shuffled_mixed_intake_pct %0.2f", rate);
+    $display("FIGURE shuffled_mixed_all_beats_pct %0.2f", all_beats);
   endtask
 
   // RESET TRIALS
