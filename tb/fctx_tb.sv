@@ -205,6 +205,7 @@ module fctx_tb;
   int out_ready_percent;
   bit out_stalls;                // fabric_out_ready also low for long stretches
   int out_stall_left;
+  bit out_hold;                  // fabric_out_ready held low by a test
 
   // RESET STATE
   int fab_reset_epoch;
@@ -1242,6 +1243,8 @@ module fctx_tb;
           fabric_out_ready = 1'b0;
         end
       end
+      if (out_hold)
+        fabric_out_ready = 1'b0;
       #1ps;
       sample_in_valid = fabric_in_valid;
       sample_in_ready = fabric_in_ready;
@@ -1916,6 +1919,7 @@ module fctx_tb;
     out_ready_percent = 100;
     out_stalls = 0;
     out_stall_left = 0;
+    out_hold = 0;
     next_uid = 1;
     next_number = 0;
     drain_generation = 1;
@@ -2476,6 +2480,57 @@ module fctx_tb;
                label, exchange.fail_frame, exchange.request_messages, exchange.requests_seen, exchange.cancel_cycle.size(),
                cancelled_beats - first_cancelled);
     end
+    cancel_unsent_part2();
+  endtask
+
+  // A part 2 still unsent when its frame is cancelled is dropped.
+  // From the first request of frame 2, fabric_out_ready is held low and six context writes to the
+  // active exchange fill the message path with ERROR messages (output register, four FIFO words and
+  // the message register), so the part 2 of frame 2 waits while frame 0 fails and retires.
+  task automatic cancel_unsent_part2();
+    bench_exchange exchange;
+    string label = "cancel 4";
+    int held = 2;
+    longint limit;
+    int unsigned address;
+    exchange = make_exchange(0, PI_PASS, 0, 16, 5);
+    exchange.corrupt_sector(2, 1);
+    exchange.hold_frame = held;
+    exchange.hold_percent = 0;
+    address = addr_context(exchange.number, 1);
+    start_exchange(exchange);
+    if (exchange.fail_frame != 0 || exchange.requests_of_frame(held) != 2)
+      fail($sformatf("%s: model puts the failure in frame %0d, with frame %0d in %0d requests", label,
+                     exchange.fail_frame, held, exchange.requests_of_frame(held)));
+    limit = fab_cycle + 200000;
+    while (!exchange.first_request_time.exists(held) && exchange.abort_time == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (!exchange.first_request_time.exists(held) || exchange.abort_time != 0)
+      fail($sformatf("%s: frame %0d was not requested before frame 0 ended with EOFa", label, held));
+    out_hold = 1;
+    for (int count = 0; count < 6; count++) begin
+      expect_error(2, address, 1);
+      register_write(address, 64'd0);
+    end
+    limit = fab_cycle + 20000;
+    while (exchange.abort_time == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (exchange.abort_time == 0)
+      fail($sformatf("%s: frame 0 did not end with EOFa while fabric_out was held", label));
+    wait_fab_cycles(300);
+    if (exchange.part2_time.exists(held) || exchange.cancel_cycle.size() > 0 || exchange.final_count > 0)
+      fail($sformatf("%s: a message of exchange %0d left while fabric_out_ready was low", label, exchange.number));
+    out_hold = 0;
+    finish_phase(label, 1);
+    if (exchange.final_kind != MSG_PI_ERROR)
+      fail($sformatf("%s: final message type %0d, expected PI_ERROR", label, exchange.final_kind));
+    if (exchange.part2_time.exists(held))
+      fail($sformatf("%s: part 2 of frame %0d was sent at %0.1f ns, after frame 0 failed at %0.1f ns", label, held,
+                     exchange.part2_time[held], exchange.abort_time));
+    if (!exchange.cancel_cycle.exists(held))
+      fail($sformatf("%s: no FRAME_CANCEL for frame %0d", label, held));
+    $display("NOTE %s: part 2 of frame %0d held back and never sent, %0d requests for %0d frames, %0d FRAME_CANCEL",
+             label, held, exchange.request_messages, exchange.requests_seen, exchange.cancel_cycle.size());
   endtask
 
   // SHORT READ LATENCY
