@@ -18,7 +18,7 @@ The bench runs ``workload``, ``linerate``, ``pi_error``, ``strip``,
 ``unaligned``, ``reset_fab``, ``reset_link``, ``reset_both`` and ``review``,
 with ``unaligned`` and ``pi_error`` also at seed 2, all pass on the current
 RTL.
-A passing run can still print a figure under its goal, as row DR-31 says.
+A passing run can still print a figure under its goal, as row DR-32 says.
 The placement runs place-0692-a and place-0692-b have their records in
 runs/.
 A bench case marked as planned is not yet in the testbench.
@@ -401,12 +401,13 @@ early sign-off of the two placement runs.
        The slots' round trip of about 495 ns binds (run record *Intake rate
        of the workload run*).
      - serious
-     - None yet.
-       A request before a slot's read-out ends reached 99.19% on a trial, but
-       lets one port's flow control hold the whole fabric input and changes
-       the plan's slot rule, so it waits for its own review.
-       The miss stays open and listed.
-     - Bench run ``workload``.
+     - A request before a slot's read-out ends reached 99.19% on a trial, but
+       let one port's flow control hold the whole fabric input.
+       The reviewed fix is split frame requests (DR-34): a frame's first
+       part is requested once the engine has read the rows it can reach.
+       The workload gives 99.38% on the RTL of ``cf79709``.
+     - Bench run ``workload`` (figure ``intake_rate_pct``) and the run
+       record *Intake rate with split requests*.
    * - DR-32
      - An unaligned host read whose beats arrive fully shuffled puts two
        partial words a beat on one bank, fills the partial-word queue and is
@@ -414,12 +415,16 @@ early sign-off of the two placement runs.
        the intake alone).
        It does not meet one completion a cycle in any order.
      - serious
-     - None yet.
-       The miss stays open and listed, and *Plan of fctx*, section Intake
-       rate, states the measured rule.
-     - Bench run ``unaligned`` checks the data of fully shuffled reads.
-       The rate comes from a unit testbench of the intake that the
-       repository does not keep.
+     - The slot offset b (DR-35) puts every beat of a read at the slot's
+       alignment into four words in four banks, and its partial first and
+       last words are written with byte masks, so such reads never use the
+       queue.
+       Reads of another alignment keep the queue and its lower rate.
+       Fully shuffled aligned reads are taken in 99.94% of the cycles that
+       offer a completion on the RTL of ``cf79709``, and the last held
+       cycles are not yet traced, so the row stays open and listed.
+     - Bench run ``intake_split`` (figures ``shuffled_aligned_intake_pct``
+       and ``shuffled_mixed_intake_pct``) and ``unaligned`` for the data.
    * - DR-33
      - The sizing rule takes the ENGINES value whose placed instance count
        lies nearest 78,000.

@@ -1030,6 +1030,11 @@ queue and skid buffer), about 35,000 cells against the 10,000 estimated.
 The scheduler keeps each exchange's flags in flops, about 21,000 cells
 against 7,000.
 Neither is padding, and nothing is cut to meet either figure.
+The intake changes after the first full pass (split frame requests, slot
+offset and cancellation) add about 4,500 synthesized cells (91,524 at
+``cf79709``) and place at 108,793 instances (route-0692-q), mostly in the
+engines' byte shift by the slot offset and the per-slot state of the tracker
+and scheduler.
 At the corrected size the rule picks four engines.
 Three engines carry only about 83% of the fabric rate (section Throughput),
 since the rule of one engine per port leaves one port without an engine.

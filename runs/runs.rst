@@ -20,6 +20,7 @@ route-0692-m  ``c5365c2``  ECO        +50.7 ps  +65.2 ps  0         +7.7 ps   0 
 route-0692-n  ``2e4b35f``  ECO        +36.2 ps  +58.8 ps  0         +0.1 ps   1         26     -           102,641    ``runs/route-0692-n.rst``
 route-0692-o  ``ce6f32f``  ECO        +26.8 ps  +36.6 ps  0         +1.7 ps   1         77     21,324 um2  102,898    ``runs/route-0692-o.rst``
 route-0692-p  ``9bba7a5``  ECO        +36.2 ps  +58.8 ps  0         +0.1 ps   1         26     -           102,641    ``runs/signoff-full-d.rst``
+route-0692-q  ``cf79709``  ECO        +43.3 ps  +55.8 ps  0         +3.5 ps   4         69     -           108,793    ``runs/route-0692-q.rst``
 ============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
