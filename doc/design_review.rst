@@ -420,7 +420,7 @@ early sign-off of the two placement runs.
        last words are written with byte masks, so such reads never use the
        queue.
        Reads of another alignment keep the queue and its lower rate.
-       Fully shuffled aligned reads are taken in 99.94% of the cycles that
+       Fully shuffled aligned reads are taken in 99.97% of the cycles that
        offer a completion on the RTL of ``cf79709``, and the last held
        cycles are not yet traced, so the row stays open and listed.
      - Bench run ``intake_split`` (figures ``shuffled_aligned_intake_pct``
