@@ -33,8 +33,11 @@ proc read_layout_views {} {
 
 # CELLS KEPT OUT OF REPAIR
 # DFFHQx4 has no scan twin, latches and set-reset flops have no place in this
-# block, and the weakest cells crowd the pins.
-set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* *xp33* *ICGx*DC*}
+# block, and the weakest cells crowd the pins. HB4xp67 carries its A pin's
+# lower arm at 81 to 99 nm, 18 nm higher than HB1 to HB3 do, and four of the
+# five M1 corner-spacing markers of route-0692-s sat on that arm's corner, so
+# hold repair takes the HB1 to HB3 buffers and chains them for more delay.
+set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* *xp33* *ICGx*DC* *HB4xp67*}
 
 # FAST CORNER
 # The clock tree, routing and ECO stages time every mode at both corners.
