@@ -30,9 +30,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # STAGING SRAMS
 # The staging band draws about twice the block's mean current density, so
-# its SRAMs get M5 straps at 2.16 um over their M4 supply pins.
+# its SRAMs get M5 straps at 2.16 um over their M4 supply pins. These straps
+# carry each SRAM's current to the M8 crossings. At 120 nm they left the
+# lower staging SRAMs worst on VDD (20.7 mV in the sign-off on route-0692-s).
+# At 216 nm the floorplan estimate (make ir) falls from 11.9 to 7.7 mV on VDD
+# and from 13.5 to 7.9 mV on VSS, a 312 nm strap gains nothing more on VDD,
+# and more straps at 1.08 um gain less. The sign-off on route-0692-v gave
+# 14.1 mV on VDD, still at the lower staging SRAMs.
 define_pdn_grid -name staging -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid staging -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid staging -layers {M4 M5}
 add_pdn_connect -grid staging -layers {M5 M6}
 # Stacked V6 and V7 cuts need 78 nm pitch for the via spacing rule, and
