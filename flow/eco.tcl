@@ -48,6 +48,9 @@ proc reroute_round {markers margin} {
     lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
   }
   foreach inst [$block getInsts] {
+    # An SRAM under a marker would bring in all its pin nets (482 nets in a
+    # trial of route-0692-w), so only cells count.
+    if {[[$inst getMaster] isBlock]} continue
     set cell [$inst getBBox]
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
@@ -97,6 +100,125 @@ while {$violations > 0 && $step < [llength $margins] && $trial < 8} {
     incr step
   }
 }
+
+# CELL TRIALS
+# Markers that the rerouting rounds leave sit at one cell's pins. On the final
+# database of route-0692-s, outside the flow, the M2 end-of-line markers at
+# x 65.4, y 65.7 went when the cell under them was mirrored in its site and
+# its own nets routed again, and on route-0692-v mirroring the three AOI221x1
+# cells under the last three M1 corner-spacing markers took 3 to 0. Each cell
+# under a marker gets up to two trials:
+# mirrored in its site, then swapped for each other drive of its function
+# that is not barred from repair (AOI221x1 for AOI221xp5, whose pins are
+# straight bars). Each trial takes the wires off the cell's signal nets alone
+# and routes them again; one that leaves no fewer violations is taken back.
+proc cells_under {x0 y0 x1 y1} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set X0 [expr {round($x0 * $dbu)}]
+  set Y0 [expr {round($y0 * $dbu)}]
+  set X1 [expr {round($x1 * $dbu)}]
+  set Y1 [expr {round($y1 * $dbu)}]
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} continue
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] >= $X0 && [$box xMin] <= $X1 && [$box yMax] >= $Y0 && [$box yMin] <= $Y1} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc mirror_in_site {inst} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+  set box [$inst getBBox]
+  lassign [$inst getLocation] ox oy
+  $inst setLocation [expr {$ox + $x0 - [$box xMin]}] [expr {$oy + $y0 - [$box yMin]}]
+}
+
+# Other drives of a cell's function: the same name before the drive, the
+# same threshold flavour, no wider than the cell, and free for repair.
+proc other_drives {master} {
+  set name [$master getName]
+  if {![regexp {^(.+?)x[0-9p]+[a-z]*_(ASAP7_75t_[A-Z]+)$} $name -> base flavour]} { return {} }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      if {$other_name eq $name || [$other getWidth] > [$master getWidth]} continue
+      if {![regexp "^${base}x\[0-9p\]+\[a-z\]*_${flavour}\$" $other_name]} continue
+      set cells [get_lib_cells -quiet */$other_name]
+      if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} continue
+      lappend found $other_name
+    }
+  }
+  return $found
+}
+
+proc unroute_cell_nets {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+proc cell_trial {inst action} {
+  global build violations cell_trials
+  incr cell_trials
+  set name [$inst getName]
+  set before [[$inst getMaster] getName]
+  begin_trial
+  if {$action eq "mirror"} {
+    mirror_in_site $inst
+    set what "mirrored $name ($before) to [$inst getOrient]"
+  } else {
+    replace_cell $name $action
+    set what "swapped $name from $before to $action"
+  }
+  set nets [unroute_cell_nets $inst]
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/eco_trial_drc.rpt -droute_end_iter 64 -verbose 1
+  set left [llength [read_violations $build/eco_trial_drc.rpt]]
+  if {$left < $violations} {
+    end_trial -keep
+    file copy -force $build/eco_trial_drc.rpt $build/eco_drc.rpt
+    puts "ECO cell trial $cell_trials $what and rerouted its $nets nets, $violations to $left violations, kept"
+    set violations $left
+    return 1
+  }
+  end_trial -undo
+  puts "ECO cell trial $cell_trials $what and rerouted its $nets nets, $violations to $left violations, taken back"
+  return 0
+}
+
+set tried {}
+set cell_trials 0
+foreach marker [read_violations $build/eco_drc.rpt] {
+  if {$violations == 0 || $cell_trials >= 16} break
+  lassign $marker sources x0 y0 x1 y1
+  foreach inst [cells_under $x0 $y0 $x1 $y1] {
+    set name [$inst getName]
+    if {[dict exists $tried $name]} continue
+    dict set tried $name 1
+    if {[cell_trial $inst mirror]} continue
+    foreach drive [other_drives [$inst getMaster]] {
+      if {[cell_trial [$block findInst $name] $drive]} break
+    }
+  }
+}
+
 puts "ECO router violations $violations in the router's report"
 
 # Area before fill, SRAMs included
