@@ -18,19 +18,28 @@ read_scenes
 # 1 um to 9, while on route-0692-r 4 um did worse than 2 um. Some trials
 # leave thousands of markers, which the router puts down to pins walled in
 # by supply wires, and are taken back.
+# The router writes an open's box with spaces inside the brackets, which
+# route-0692-x showed a stricter pattern missing (11 counted of 23), so the
+# pattern allows them, and a violation whose box cannot be read stops the
+# stage rather than go uncounted.
 proc read_violations {path} {
   set handle [open $path]
   set markers {}
   set sources {}
+  set entries 0
   foreach line [split [read $handle] \n] {
     if {[regexp {^violation type} $line]} {
       set sources {}
+      incr entries
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-    } elseif {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    } elseif {[regexp {bbox = \(\s*([0-9.]+),\s*([0-9.]+)\s*\) - \(\s*([0-9.]+),\s*([0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
       lappend markers [list $sources $x0 $y0 $x1 $y1]
     }
   }
   close $handle
+  if {[llength $markers] != $entries} {
+    error "ECO read [llength $markers] boxes for $entries violations in $path"
+  }
   return $markers
 }
 
