@@ -202,18 +202,18 @@ their budgets in shift, where each scan port is timed on its chain's domain.
 
 The mean clock arrival is the insertion delay from the clock pin to the
 block's registers, averaged over them, controller and derates included.
-On the final database of route-0692-s it is:
+On the final database of route-0692-v it is:
 
 =======  ======  =====================  =====================
 Mode     Corner  link_occ from its pin  fab_occ from its pin
 =======  ======  =====================  =====================
-func     SS      226.4 ps               239.2 ps
-func     FF      142.5 ps               157.3 ps
-func     TT      171.7 ps               186.0 ps
+func     SS      226.7 ps               231.0 ps
+func     FF      141.2 ps               154.3 ps
+func     TT      171.1 ps               180.9 ps
 capture  all     as func                as func
-shift    SS      252.3 ps               275.3 ps
-shift    FF      163.2 ps               177.4 ps
-shift    TT      194.2 ps               211.5 ps
+shift    SS      263.5 ps               274.4 ps
+shift    FF      167.8 ps               178.2 ps
+shift    TT      201.2 ps               211.5 ps
 =======  ======  =====================  =====================
 
 In shift both trees carry scan_clk, so the arrival is counted from the
@@ -221,15 +221,15 @@ scan_clk pin.
 The chip's tree must deliver the PCS's and the fabric neighbour's clocks at
 the same mean arrival, so that a budget holds at both ends.
 
-In func and capture on run route-0692-s, ``make check-clocks`` measured
+In func and capture on run route-0692-v, ``make check-clocks`` measured
 these sink arrivals from the clock pin, controller included and without
 derates, with the same figures in both modes.
 
 =========  =============  ========  =============  ========
 Clock      Insertion, SS  Skew, SS  Insertion, FF  Skew, FF
 =========  =============  ========  =============  ========
-link_occ   246.2 ps       25.0 ps   156.0 ps       24.0 ps
-fab_occ    245.4 ps       13.8 ps   158.6 ps       13.3 ps
+link_occ   240.9 ps       19.7 ps   151.6 ps       19.5 ps
+fab_occ    236.8 ps       9.9 ps    155.7 ps       10.7 ps
 =========  =============  ========  =============  ========
 
 Scan and test
@@ -238,7 +238,7 @@ Scan and test
 There are 32 chains, none mixing domains.
 The fab domain takes chains 0 upwards and the link domain the rest, in
 proportion to each domain's flops, so the split follows the netlist.
-The routed run route-0692-s has 15 fab chains of 589 or 590 flops and 17
+The routed run route-0692-v has 15 fab chains of 589 or 590 flops and 17
 link chains of 556 or 557 flops, 18,307 in all.
 
 On the south edge the fab chains' scan_in and scan_out and test_capture_fab
@@ -346,20 +346,20 @@ They rely on the following:
 * the case analysis of the mode holds at the pins (test_mode, scan_en and,
   in shift and capture, both resets high).
 
-Read back at their corners on route-0692-s, the func files give the same
-worst setup slack as the project's constraints at SS (27.4 ps). At FF and TT
-the worst paths start at the fc2_tx_ready port and read 183.8 and 146.5 ps
-against 173.2 and 133.4 ps, because the project's constraints count the
-port budget from one register's clock pin with its derates and the hand-off
-files count it from the mean arrival as a number.
+Read back at their corners on route-0692-v, the func files give the same
+worst setup slack as the project's constraints at SS (44.6 ps). At FF and TT
+they read 190.0 and 150.0 ps against 179.0 and 139.6 ps, where the
+project's worst paths start at the fc0_tx_ready port, because the project's
+constraints count the port budget from one register's clock pin with its
+derates and the hand-off files count it from the mean arrival as a number.
 The Liberty models leave out exceptions with ``-through`` or ``-to``, so
 they can be tighter than the block.
 
 ``make reports`` writes setup and hold reports of every mode at SS, FF and TT
 into ``build/reports``, and ``make timing-summary`` their run record
-(run record *Timing reports of route-0692-s*).
+(run record *Timing reports of route-0692-v*).
 ``make pulse`` runs the controller pulse simulation on the final netlist
-(run record *Controller pulses on the final netlist of route-0692-s*).
+(run record *Controller pulses on the final netlist of route-0692-v*).
 
 The project's own constraints (``constraints/``) stay the source of the
 hand-off files, and the routed DEF and the synthesized netlist stay in

@@ -24,13 +24,17 @@ route-0692-q  ``cf79709``  ECO        +43.3 ps  +55.8 ps  0         +3.5 ps   4 
 route-0692-r  trial        ECO        +62.9 ps  +61.2 ps  0         +7.0 ps   1         99     -           107,985    ``runs/route-0692-r.rst``
 route-0692-s  ``86bfe4b``  ECO        +27.4 ps  +42.5 ps  0         +6.5 ps   0         9      -           108,580    ``runs/route-0692-s.rst``
 route-0692-t  trial        ECO        +27.4 ps  +42.5 ps  0         +6.5 ps   0         9      -           108,580    ``runs/route-0692-s.rst``
+route-0692-u  ``7baa352``  ECO        +57.0 ps  +45.0 ps  0         +6.3 ps   1         6      22,166 um2  108,549    ``runs/route-0692-u.rst``
+route-0692-v  ``599eaca``  ECO        +46.8 ps  +44.6 ps  0         +7.5 ps   0         0      22,187 um2  108,130    ``runs/route-0692-u.rst``
+route-0692-w  trial        ECO        +40.1 ps  +60.3 ps  0         +5.7 ps   1         27     22,183 um2  108,777    ``runs/route-0692-u.rst``
+route-0692-x  trial        ECO        +56.1 ps  +42.1 ps  0         +8.4 ps   0         23     -           108,817    ``runs/route-0692-u.rst``
 ============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
 fabric_out_valid. Cell area includes the SRAMs. Hold is left blank until
 hold is repaired behind a clock tree. ``runs/place.png`` is the picture of
 place-0692-b, and ``runs/route.png`` (``make picture-route``) that of
-route-0692-s.
+route-0692-v.
 
 The routed runs start from the placed database of ``d7cadd4``, whose
 placement gave link +46.4 ps and fab +57.9 ps with 98,853 instances. Their
@@ -38,6 +42,8 @@ WNS and hold are at SS and FF on extracted wires, the worst of all three
 modes, and route-0692-a gives only the worst setup slack of both domains.
 From route-0692-f on, the runs start from synthesis on the RTL of
 ``b5d0b10``, and from route-0692-i on the figures are those after the ECO
-stage, whose DRC column is the router's count after its last call.
+stage, whose DRC column is the router's count after its last call
+(route-0692-x: the 23 of its report, of which the ECO stage's reader of
+then counted 11).
 Overflow is in tracks after repair on the global routes. The instance count
 is the plan's (taps, tree, hold and repair buffers, SRAMs; no fill).
