@@ -238,6 +238,48 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_S
 global_connect
 check_placement
 
+# SLEW ON EXTRACTED WIRES
+# Hold repair puts its buffers in after the route stage's slew repair. On
+# route-0692-v one HB1xp67 at the driver end of a 64 um wire to a context
+# SRAM's data pin reached 0.323 ns on extracted wires against the kit's
+# 0.32 ns. Slews are read on extracted wires in a trial that is taken back,
+# since extraction drops the router's patches, and the driver of each pin
+# over its limit takes the SLVT twin of its cell, whose footprint and pins
+# are the same, so that no wire moves.
+begin_trial
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_check_types -max_slew -violators > $build/eco_slew.rpt
+end_trial -undo
+proc slew_pins {path} {
+  set handle [open $path]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "ECO cannot read the slew report line: $line"
+    }
+  }
+  close $handle
+  return $pins
+}
+set slew_pins [slew_pins $build/eco_slew.rpt]
+set swapped 0
+foreach pin_name $slew_pins {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+    set cells [get_lib_cells -quiet */$twin]
+    if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} continue
+    replace_cell [$inst getName] $twin
+    incr swapped
+    puts "ECO slew at $pin_name: [$inst getName] from $master to $twin"
+  }
+}
+puts "ECO slew [llength $slew_pins] pins over their limit, $swapped drivers swapped"
+
 # COUNTS
 set slvt 0
 set counted 0
@@ -260,6 +302,8 @@ save_stage eco
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_scenes ECO routed
+report_check_types -max_slew -violators > $build/eco_slew_after.rpt
+puts "ECO routed slew [llength [slew_pins $build/eco_slew_after.rpt]] pins over their limit"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/eco_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/eco_hold_paths.txt
 foreach mode {func capture} {
