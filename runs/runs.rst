@@ -43,7 +43,7 @@ modes, and route-0692-a gives only the worst setup slack of both domains.
 From route-0692-f on, the runs start from synthesis on the RTL of
 ``b5d0b10``, and from route-0692-i on the figures are those after the ECO
 stage, whose DRC column is the router's count after its last call
-(route-0692-x: the 23 of its report, of which the ECO stage's reader of
-then counted 11).
+(route-0692-x: the 23 of its report, of which the ECO stage's reader at the
+time counted 11).
 Overflow is in tracks after repair on the global routes. The instance count
 is the plan's (taps, tree, hold and repair buffers, SRAMs; no fill).
