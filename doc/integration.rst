@@ -88,16 +88,18 @@ The SRAMs are counted at the specification's figures: 3 mW per staging SRAM
 (16), 4 mW per context SRAM (4) and 2.5 mW per tag SRAM (2).
 The logic takes the workload's activity on the routed netlist.
 On run route-0692-b the sign-off IR check gave 2.22% on VDD and 2.03% on VSS
-against 3% per rail (run record *First whole sign-off run*), and on the
-current layout route-0692-s 2.96% on VDD and 2.77% on VSS (run record
-*Fifth whole sign-off run, route-0692-s*).
-Both are estimates because the SRAM views are typical only.
+against 3% per rail (run record *First whole sign-off run*), on
+route-0692-s 2.96% on VDD and 2.77% on VSS (run record *Fifth whole
+sign-off run, route-0692-s*), and on the current layout route-0692-v, with
+wider straps over the staging SRAMs, 2.01% on VDD and 2.90% on VSS (run
+record *Sixth whole sign-off run, route-0692-v*).
+All are estimates because the SRAM views are typical only.
 
 The 3% is the block's own share of the static drop, counted from the
 crossings of its M9 straps with the HBA's supply lines to the cells' rails.
 The drop in the HBA's grid down to those crossings adds to it, so the chip's
 budget must hold its own part on top of the block's 3%.
-Because route-0692-s uses 2.96%, the crossings must be kept at the 20 um
+Because route-0692-v uses 2.90% on VSS, the crossings must be kept at the 20 um
 spacing given above, and a wider spacing needs a new IR run of the block.
 
 The LEF abstract gives VDD and VSS as M9 pins (the straps above, 1.6 um wide)
@@ -366,7 +368,8 @@ hand-off files, and the routed DEF and the synthesized netlist stay in
 ``build/flow``.
 
 The block is not signed off.
-The views come from route-0692-s, whose whole sign-off run is open at the
-router's last nine violations, among others (run record *Fifth whole
-sign-off run, route-0692-s*).
+The views come from route-0692-v, whose whole sign-off run found no
+routing marker and failed at one hold buffer's slew, 2.8 ps over its limit,
+which the current layout route-0692-z mends by that buffer's SLVT twin
+(run record *Sixth whole sign-off run, route-0692-v*).
 The open items are listed with the sign-off configuration.
