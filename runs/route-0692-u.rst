@@ -1,5 +1,5 @@
-Route-0692-u to -x, the M1 corner markers at two cells, wider staging straps and cell trials
-===========================================================================================
+Route-0692-u to -x and -aa: M1 corner markers, staging straps, cell trials
+==========================================================================
 
 Four runs took the flow of route-0692-s (``runs/route-0692-s.rst``) to GDS
 at twelve threads on the RTL of ``cf79709``, each with one or two changes
@@ -197,7 +197,15 @@ Open
   straps keep one pitch over the whole band. An offset of 0.396 um gives
   0.29 um at both edges, with the same estimate; it has not been routed.
 * VSS at 2.90% is fed in the gap between the staging rows only through the
-  ends of the core grid's M5 straps. The 0.5 um halo of route-0692-x takes
-  it to 1.81% but routes worse; a way to feed the gap that leaves its
-  routing tracks, such as straps of the staging grid's own that stop short
-  of the gap's signal rows, has not been tried.
+  ends of the core grid's M5 straps. Two more grids were built on
+  route-0692-v's routed database in the same way and judged by
+  ``signoff run --only ir``: a 0.8 um halo on the rows' south sides alone,
+  which lets the gap's straps cross the VSS M8 strap at y 67.08 in full,
+  gave VSS 20.2 mV (no gain), while a 0.5 um halo on the rows' north sides
+  alone, which lets them run down to y 60.85, gave 12.7 mV (1.81%), the same
+  as route-0692-x. So the gap's cells are fed better from below. That
+  halo alone was routed as route-0692-aa from ``ecd9dae``: no overflow, 10
+  violations at the routing stage and 6 after the ECO stage, all six M1
+  corner markers on AOI221x1 cells that neither mirroring nor AOI221xp5
+  cleared (setup +48.4 / +66.5 ps, hold +6.5 ps at FF, SLVT 5.7%). It was
+  not kept.
