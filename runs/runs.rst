@@ -29,7 +29,7 @@ route-0692-v   ``599eaca``  ECO        +46.8 ps  +44.6 ps  0         +7.5 ps   0
 route-0692-w   trial        ECO        +40.1 ps  +60.3 ps  0         +5.7 ps   1         27     22,183 um2  108,777    ``runs/route-0692-u.rst``
 route-0692-x   trial        ECO        +56.1 ps  +42.1 ps  0         +8.4 ps   0         23     -           108,817    ``runs/route-0692-u.rst``
 route-0692-y   trial        ECO        +46.9 ps  +42.8 ps  0         +7.1 ps   0         6      22,187 um2  108,131    ``runs/signoff-full-f.rst``
-route-0692-z   ``dcfd341``  ECO        +46.8 ps  +44.6 ps  0         +7.5 ps   0         0      22,187 um2  108,130    ``runs/signoff-full-f.rst``
+route-0692-z   ``11a964b``  ECO        +46.8 ps  +44.6 ps  0         +7.5 ps   0         0      22,187 um2  108,130    ``runs/signoff-full-g.rst``
 route-0692-aa trial        ECO        +48.4 ps  +66.5 ps  0         +6.5 ps   0         6      -           108,829    ``runs/route-0692-u.rst``
 =============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
