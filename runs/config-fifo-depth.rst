@@ -114,6 +114,35 @@ gcell edges, at the north edge over the low tag SRAM (M2) and at the pin
 edge of engine 2's fourth staging SRAM (M3), both with free tracks, and the
 router left no violation.
 
+Route-0692-af
+-------------
+
+Route-0692-af is the layout of the eight-entry RTL (``cebd5f6``), with the
+slew repair after hold padding.
+
+==========================  ==============  ==============  ==============
+Figure                      route-0692-ac   route-0692-ae   route-0692-af
+==========================  ==============  ==============  ==============
+configuration FIFO          4 entries       16 entries      8 entries
+synthesized cells           91,502          94,949          91,791
+starting utilization        64.4%           66.2%           64.9%
+instances, no fill          108,829         110,980         108,544
+SLVT share                  5.7%            9.4%            15.0%
+overflow after repair       0               2 tracks        1 track
+router violations           0               0               0
+setup at SS (flow)          +47.2 ps        +38.0 ps        +47.1 ps
+hold at FF (flow)           +5.1 ps         +6.0 ps         +2.9 ps
+slew, worst pin (flow)      under 95%       under 95%       307.9 ps
+==========================  ==============  ==============  ==============
+
+The overflow of route-0692-af is one track over the adjusted capacity on one
+gcell edge, with free tracks, and the router left no violation.
+The pin named in the slew row is the input of a repeater whose driver the
+ECO stage had already given its SLVT twin.
+On the same layout ``signoff run --only electrical,slack,ir`` read it at
+0.266 ns, gave setup +61.2 ps and hold +5.7 ps over all modes and corners,
+and IR drops of 2.01% on VDD and 1.81% on VSS, all passed.
+
 Not checked
 -----------
 
