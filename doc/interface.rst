@@ -173,10 +173,6 @@ taken at one beat a cycle in any order.
 Reads of another alignment are taken at one beat a cycle while their beats
 arrive in order, and at 60 to 70% of the cycles when they are fully shuffled
 (*Plan of fctx*, section Intake rate).
-Configuration packets share the input.
-Register accesses wait for the link side in a FIFO of 8 entries and are
-executed at one in three link_clk cycles at most, so a run of them that the
-FIFO cannot hold also holds the beats behind it.
 A beat is dropped, and counted in ``FAB_DROPS``, when its tag is not valid, or
 when no slot waits for its bytes.
 A beat that holds no valid byte of its read, and a beat for a slot that

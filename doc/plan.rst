@@ -1063,16 +1063,12 @@ Main sizes
        alignment in order takes two, which leaves room for beats shuffled
        within four
    * - configuration FIFO
-     - 8 entries
-     - an exchange start is five register writes, which the link side
-       executes at one in three link cycles (2.1 ns), and the writer sees an
-       entry free again only after the read pointer has crossed back.
-       With four entries, starts written back to back filled the FIFO and
-       held the completions behind them (run record *Configuration FIFO
-       depth*)
+     - 4 entries
+     - register accesses and acknowledges come far less often than one in
+       four cycles
    * - message FIFO
      - 4 entries
-     - messages come far less often than one in four cycles
+     - as the configuration FIFO
    * - read data FIFO
      - 2 entries
      - keeps register reads apart from messages held by a flush

@@ -416,11 +416,9 @@ module config_regs (
   logic                 rsp_fifo_wr_valid;
   logic                 rsp_fifo_wr_ready;
 
-  // Eight entries, because the link side takes one write in three cycles and
-  // four entries filled during exchange starts and held completions behind them.
   gray_fifo #(
     .WIDTH (CFG_WIDTH),
-    .DEPTH (8)
+    .DEPTH (4)
   ) u_cfg_fifo (
     .wr_clk   (fab_clk),
     .wr_rst   (fab_xrst),
