@@ -91,6 +91,16 @@ waited for the context memory's grant and an acknowledge took the write
 port, so the FIFO filled at eight entries too.
 The workload run gives the same figures as with four entries in the seeds
 that had idle cycles.
+Its layout is route-0692-af (below).
+The whole sign-off run on it failed the bench's ``reset_fab`` run in the
+sign-off's own simulator build, although seeds 1 to 7 of that run had passed
+in the simulator here.
+The fault was the testbench's (run record *Ninth whole sign-off run,
+route-0692-af*), and the same investigation found a fault of the RTL's
+prefetch under a fab reset, present with four entries too (run record *Fab
+reset during a prefetch flush*).
+Until a whole run passes on the eight-entry FIFO with both fixes
+(``a342aef``), the RTL stays at four entries.
 
 Slew behind hold padding
 ------------------------
@@ -105,8 +115,9 @@ logic to a staging SRAM's ``wdata_in`` pin.
 The routing stage pads 1,642 endpoints that meet hold narrowly with 1,330
 buffers after its slew repair, on the global-route estimates, and nothing
 repaired slews after the padding.
-The routing stage now repairs slews again after the hold repair
-(``5e96502``).
+The routing stage was made to repair slews again after the hold repair
+(``5e96502``), a change that went with the larger netlists and is not in the
+current flow, whose layout route-0692-ac has no pin within 5% of its limit.
 Route-0692-ae, the same netlist with that repair, read no pin within 5% of
 its limit, with setup +38.0 ps at SS and hold +6.0 ps at FF.
 Its final global route left 2 tracks over the adjusted capacity on two
@@ -118,7 +129,8 @@ Route-0692-af
 -------------
 
 Route-0692-af is the layout of the eight-entry RTL (``cebd5f6``), with the
-slew repair after hold padding.
+slew repair after hold padding (``5e96502``).
+Neither change is in the current RTL and flow.
 
 ==========================  ==============  ==============  ==============
 Figure                      route-0692-ac   route-0692-ae   route-0692-af

@@ -33,6 +33,9 @@ route-0692-z   ``11a964b``  ECO        +46.8 ps  +44.6 ps  0         +7.5 ps   0
 route-0692-aa trial        ECO        +48.4 ps  +66.5 ps  0         +6.5 ps   0         6      -           108,829    ``runs/route-0692-u.rst``
 route-0692-ab ``47409f6``  ECO        +46.8 ps  +45.4 ps  0         +6.4 ps   0         0      22,187 um2  108,130    ``runs/route-0692-ab.rst``
 route-0692-ac ``5101360``  ECO        +47.2 ps  +69.0 ps  0         +5.1 ps   0         0      22,212 um2  108,829    ``runs/route-0692-ab.rst``
+route-0692-ad trial        ECO        +48.4 ps  +39.3 ps  0         +8.1 ps   -         0      -           110,980    ``runs/config-fifo-depth.rst``
+route-0692-ae trial        ECO        +49.8 ps  +38.0 ps  0         +6.0 ps   2         0      22,686 um2  110,980    ``runs/config-fifo-depth.rst``
+route-0692-af ``cebd5f6``  ECO        +55.4 ps  +47.1 ps  0         +2.9 ps   1         0      22,309 um2  108,544    ``runs/signoff-full-i.rst``
 =============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to

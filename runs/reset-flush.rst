@@ -1,0 +1,51 @@
+Fab reset during a prefetch flush
+=================================
+
+Seeds 7, 19 and 21 of the bench run ``reset_fab`` fail in the simulator here
+on the RTL of ``cf79709``, the RTL of the signed-off layout route-0692-ac.
+Seed 7 reports::
+
+   BENCH FAIL at 12860.058 ns: port 3 exchange 71 frame 1: 8 words, expected 204
+   BENCH FAIL at 12860.058 ns: port 3 exchange 71 frame 1 word 3 of 204: 0xe89390b100080000 ctrl 00, expected 0x1f3d15e600080000 ctrl 00
+
+Seeds 1 to 6 pass, and so does the sign-off's own simulator build with its
+default seed, so no sign-off run has shown the fault.
+
+Cause
+-----
+
+Engine 3 took the descriptor of exchange 75, frame 0, at slot offset 2, so
+its prefetch sent the read of word 0 ahead of the frame.
+A fab reset then reached the link side, and the engine's abort rose before
+the SOF, so the prefetch flushed in the cycle in which that word arrived.
+The flush set the issue and arrival pointers back, but the take of the
+arriving word, which did not look at the flush, moved the take pointer on.
+The pointers were left at issue 2, arrival 2 and take 3, which reads as
+three valid entries.
+
+Exchange 71 had nothing in flight at the reset, so it kept running, as the
+interface specifies.
+Its frame 1 was committed, fetched and released with correct fields, and
+engine 3 then sent the three stale entries first, one of which carried an
+old last-word mark: 8 words from SOF to EOFn with wrong payload, and an
+``EXCHANGE_DONE`` after them.
+The reference model expected 204 words and was right.
+A monitor that flags a flush and a take in the same cycle fires once in each
+failing seed and in no passing one.
+
+Fix
+---
+
+The prefetch takes nothing in a flush cycle (``6fdb7f5``).
+Entries that are not taken are dropped by the flush in any case, so the
+pointers stay equal.
+In the simulator, seeds 1 to 31 of ``reset_fab`` pass with the change (7, 19
+and 21 failed before it), and seed 1 of every other bench run passes.
+
+Not checked
+-----------
+
+No bench run places a fab reset in each link cycle between a descriptor's
+load and its SOF for frames at a slot offset other than 0, which is the
+window of this fault, so the sign-off's bench does not catch it.
+Such a directed case is still to be written.
