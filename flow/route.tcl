@@ -45,6 +45,14 @@ repair_timing -setup -skip_vt_swap
 # of 10 ps added 1,722 buffers, 51 router violations and 10 ps of setup loss
 # for 1.6 ps on the worst shift path at FF (route-0692-o), so it stays at 3.
 repair_timing -hold -hold_margin 3
+
+# Hold padding puts single buffers at the driver end of nets, and no slew
+# repair followed it. On route-0692-ad seven such buffers, on nets of 110 to
+# 160 um from the intake to the staging SRAMs' data pins, reached 340 to
+# 570 ps on extracted wires, beyond the SLVT swap of the ECO stage, so slews
+# are repaired once more on the padded nets.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/route_congestion.rpt -congestion_iterations 100 -verbose
