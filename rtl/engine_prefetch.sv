@@ -254,7 +254,9 @@ module engine_prefetch (
   logic [55:0] first_copy;           // slot word 0 of the frame, E0 clock
   logic [7:0]  shift_select;         // one-hot, 8 for no offset
 
-  assign take = entry_valid && (run || head_prime);
+  // Nothing is taken in a flush, which resets the pointers that a take would
+  // leave one apart.
+  assign take = entry_valid && (run || head_prime) && !flush;
   assign head_bank = tag_bank[take_pointer];
   assign head_source = tag_head_wrap[take_pointer] ? 5'b10000 : {1'b0, head_bank};
   assign side_source = tag_side_wrap[take_pointer] ? 5'b10000 : {1'b0, head_bank[2:0], head_bank[3]};
