@@ -1324,12 +1324,13 @@ module fctx_tb;
     bit reset_window;
     bit on_wire_at_reset;
     string where;
-    if (count < 3) begin
-      if (!cut && count == 2 && sink_words[port][1][31:0] == OS_EOFA && in_fab_reset_window(sink_sof_cycle[port])) begin
-        if (sink_words[port][1][63:32] != OS_IDLE || sink_controls[port][1] !== 8'h11)
-          fail($sformatf("port %0d: EOFa word 0x%016h ctrl %02h", port, sink_words[port][1], sink_controls[port][1]));
+    // An EOFa in word 1 or 2 comes before the header word that holds OX_ID
+    if (count < 3 || (!cut && count == 3 && sink_words[port][2][31:0] == OS_EOFA)) begin
+      if (!cut && count >= 2 && sink_words[port][count - 1][31:0] == OS_EOFA && in_fab_reset_window(sink_sof_cycle[port])) begin
+        if (sink_words[port][count - 1][63:32] != OS_IDLE || sink_controls[port][count - 1] !== 8'h11)
+          fail($sformatf("port %0d: EOFa word 0x%016h ctrl %02h", port, sink_words[port][count - 1], sink_controls[port][count - 1]));
         else if (verbose)
-          note($sformatf("port %0d: frame of 2 words ended by EOFa at a fab reset", port));
+          note($sformatf("port %0d: frame of %0d words ended by EOFa at a fab reset", port, count));
       end
       else if (!cut)
         fail($sformatf("port %0d: frame of %0d words", port, count));
