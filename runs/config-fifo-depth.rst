@@ -99,8 +99,10 @@ The fault was the testbench's (run record *Ninth whole sign-off run,
 route-0692-af*), and the same investigation found a fault of the RTL's
 prefetch under a fab reset, present with four entries too (run record *Fab
 reset during a prefetch flush*).
-Until a whole run passes on the eight-entry FIFO with both fixes
-(``a342aef``), the RTL stays at four entries.
+The whole run on the eight-entry FIFO with both fixes (route-0692-ag,
+``a342aef``) was stopped when its starting utilization reached 65.1% (run
+record *Tenth whole sign-off run, route-0692-ag*), so the RTL stays at four
+entries.
 
 Slew behind hold padding
 ------------------------

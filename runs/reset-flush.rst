@@ -36,7 +36,8 @@ failing seed and in no passing one.
 Fix
 ---
 
-The prefetch takes nothing in a flush cycle (``6fdb7f5``).
+The prefetch takes nothing in a flush cycle (``6fdb7f5``, and ``dc72d3c``
+on the four-entry RTL).
 Entries that are not taken are dropped by the flush in any case, so the
 pointers stay equal.
 In the simulator, seeds 1 to 31 of ``reset_fab`` pass with the change (7, 19
@@ -49,3 +50,8 @@ No bench run places a fab reset in each link cycle between a descriptor's
 load and its SOF for frames at a slot offset other than 0, which is the
 window of this fault, so the sign-off's bench does not catch it.
 Such a directed case is still to be written.
+
+The fix is not yet in the RTL of record.
+Its layout with four entries, route-0692-ah, missed hold in shift at FF
+(run record *Eleventh whole sign-off run, route-0692-ah*), so the tree keeps
+the RTL of the signed-off layout route-0692-ac.

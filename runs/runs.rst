@@ -36,6 +36,8 @@ route-0692-ac ``5101360``  ECO        +47.2 ps  +69.0 ps  0         +5.1 ps   0 
 route-0692-ad trial        ECO        +48.4 ps  +39.3 ps  0         +8.1 ps   -         0      -           110,980    ``runs/config-fifo-depth.rst``
 route-0692-ae trial        ECO        +49.8 ps  +38.0 ps  0         +6.0 ps   2         0      22,686 um2  110,980    ``runs/config-fifo-depth.rst``
 route-0692-af ``cebd5f6``  ECO        +55.4 ps  +47.1 ps  0         +2.9 ps   1         0      22,309 um2  108,544    ``runs/signoff-full-i.rst``
+route-0692-ag ``a342aef``  ECO        +22.7 ps  +37.0 ps  0         +6.1 ps   0         0      22,293 um2  110,409    ``runs/signoff-full-j.rst``
+route-0692-ah ``c4a4805``  ECO        +45.3 ps  +49.0 ps  0         -5.0 ps   0         0      22,193 um2  108,382    ``runs/signoff-full-k.rst``
 =============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
