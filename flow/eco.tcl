@@ -230,6 +230,24 @@ foreach marker [read_violations $build/eco_drc.rpt] {
 
 puts "ECO router violations $violations in the router's report"
 
+# HOLD ON EXTRACTED WIRES
+# The routing stage pads hold on global-route estimates. On route-0692-ah
+# the extracted wires took 12.5 ps from the path behind scan_in[4], to -5.0
+# ps at FF in shift, so hold is repaired once more on extracted wires and
+# the new buffers' nets are routed incrementally. Extraction drops the
+# router's patches, which the router call after the repair puts back.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_scenes ECO extracted
+global_route -start_incremental
+repair_timing -hold -hold_margin 2
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/eco_hold_drc.rpt -droute_end_iter 64 -verbose 1
+file copy -force $build/eco_hold_drc.rpt $build/eco_drc.rpt
+set violations [llength [read_violations $build/eco_drc.rpt]]
+puts "ECO router violations $violations in the router's report after hold repair"
+
 # Area before fill, SRAMs included
 report_design_area
 
