@@ -95,16 +95,17 @@ against 3% per rail (run record *First whole sign-off run*), on
 route-0692-s 2.96% on VDD and 2.77% on VSS (run record *Fifth whole
 sign-off run, route-0692-s*), on route-0692-v, with wider straps over the
 staging SRAMs, 2.01% on VDD and 2.90% on VSS (run record *Sixth whole
-sign-off run, route-0692-v*), and on the current layout route-0692-ac, whose
-core grid reaches into the gap between the staging rows, 2.01% on VDD and
-1.81% on VSS (run record *Route-0692-ab and -ac*).
+sign-off run, route-0692-v*), and on route-0692-ac, whose core grid reaches
+into the gap between the staging rows, 2.01% on VDD and 1.81% on VSS (run
+record *Route-0692-ab and -ac*), as on the current layout route-0692-ai
+(run record *Twelfth whole sign-off run, route-0692-ai*).
 All are estimates because the SRAM views are typical only.
 
 The 3% is the block's own share of the static drop, counted from the
 crossings of its M9 straps with the HBA's supply lines to the cells' rails.
 The drop in the HBA's grid down to those crossings adds to it, so the chip's
 budget must hold its own part on top of the block's 3%.
-Because route-0692-ac uses 2.01% on VDD, the crossings must be kept at the
+Because route-0692-ai uses 2.01% on VDD, the crossings must be kept at the
 20 um spacing given above, and a wider spacing needs a new IR run of the
 block.
 
@@ -210,18 +211,18 @@ their budgets in shift, where each scan port is timed on its chain's domain.
 
 The mean clock arrival is the insertion delay from the clock pin to the
 block's registers, averaged over them, controller and derates included.
-On the final database of route-0692-ac it is:
+On the final database of route-0692-ai it is:
 
 =======  ======  =====================  =====================
 Mode     Corner  link_occ from its pin  fab_occ from its pin
 =======  ======  =====================  =====================
-func     SS      230.6 ps               235.5 ps
-func     FF      144.9 ps               157.1 ps
-func     TT      174.8 ps               184.2 ps
+func     SS      216.9 ps               233.3 ps
+func     FF      137.5 ps               151.0 ps
+func     TT      165.1 ps               179.7 ps
 capture  all     as func                as func
-shift    SS      253.2 ps               272.6 ps
-shift    FF      163.0 ps               178.6 ps
-shift    TT      194.4 ps               211.0 ps
+shift    SS      249.4 ps               262.9 ps
+shift    FF      157.5 ps               168.7 ps
+shift    TT      189.6 ps               201.5 ps
 =======  ======  =====================  =====================
 
 In shift both trees carry scan_clk, so the arrival is counted from the
@@ -229,15 +230,15 @@ scan_clk pin.
 The chip's tree must deliver the PCS's and the fabric neighbour's clocks at
 the same mean arrival, so that a budget holds at both ends.
 
-In func and capture on run route-0692-ac, ``make check-clocks`` measured
+In func and capture on run route-0692-ai, ``make check-clocks`` measured
 these sink arrivals from the clock pin, controller included and without
 derates, with the same figures in both modes.
 
 =========  =============  ========  =============  ========
 Clock      Insertion, SS  Skew, SS  Insertion, FF  Skew, FF
 =========  =============  ========  =============  ========
-link_occ   248.1 ps       21.9 ps   156.2 ps       20.6 ps
-fab_occ    245.5 ps       13.8 ps   161.6 ps       13.7 ps
+link_occ   232.0 ps       17.7 ps   147.9 ps       17.7 ps
+fab_occ    248.3 ps       19.0 ps   159.2 ps       16.8 ps
 =========  =============  ========  =============  ========
 
 Scan and test
@@ -246,7 +247,7 @@ Scan and test
 There are 32 chains, none mixing domains.
 The fab domain takes chains 0 upwards and the link domain the rest, in
 proportion to each domain's flops, so the split follows the netlist.
-The routed run route-0692-ac has 15 fab chains of 589 or 590 flops and 17
+The routed run route-0692-ai has 15 fab chains of 589 or 590 flops and 17
 link chains of 556 or 557 flops, 18,307 in all.
 
 On the south edge the fab chains' scan_in and scan_out and test_capture_fab
@@ -354,11 +355,13 @@ They rely on the following:
 * the case analysis of the mode holds at the pins (test_mode, scan_en and,
   in shift and capture, both resets high).
 
-Read back at their corners on route-0692-ac, the func files give a worst
-setup slack of 51.3 ps at SS, 196.8 ps at FF and 147.0 ps at TT, against
-55.8, 186.0 and 147.9 ps with the project's constraints.
-The two differ at the FC-1 and fabric ports (at SS the hand-off file's
-worst path ends at fc2_tx_data[20]), because the project's constraints
+Read back at their corners on route-0692-ai, the func files give a worst
+setup slack of 45.3 ps at SS, 193.9 ps at FF and 155.0 ps at TT, against
+45.3, 183.0 and 141.6 ps with the project's constraints.
+At SS both give the slack of a path inside the scheduler, which no port
+budget touches.
+At FF and TT the two differ at the FC-1 and fabric ports (the project's
+worst path starts at fc0_tx_ready), because the project's constraints
 count the port budget from one register's clock pin with its derates and
 the hand-off files count it from the mean arrival as a number.
 The Liberty models leave out exceptions with ``-through`` or ``-to``, so
@@ -366,9 +369,9 @@ they can be tighter than the block.
 
 ``make reports`` writes setup and hold reports of every mode at SS, FF and TT
 into ``build/reports``, and ``make timing-summary`` their run record
-(run record *Timing reports of route-0692-ac*).
+(run record *Timing reports of route-0692-ai*).
 ``make pulse`` runs the controller pulse simulation on the final netlist
-(run record *Controller pulses on the final netlist of route-0692-ac*).
+(run record *Controller pulses on the final netlist of route-0692-ai*).
 
 The project's own constraints (``constraints/``) stay the source of the
 hand-off files, and the routed DEF and the synthesized netlist stay in

@@ -117,9 +117,8 @@ logic to a staging SRAM's ``wdata_in`` pin.
 The routing stage pads 1,642 endpoints that meet hold narrowly with 1,330
 buffers after its slew repair, on the global-route estimates, and nothing
 repaired slews after the padding.
-The routing stage was made to repair slews again after the hold repair
-(``5e96502``), a change that went with the larger netlists and is not in the
-current flow, whose layout route-0692-ac has no pin within 5% of its limit.
+The routing stage now repairs slews again after the hold repair
+(``5e96502``, in the current flow as ``f4cbc02``).
 Route-0692-ae, the same netlist with that repair, read no pin within 5% of
 its limit, with setup +38.0 ps at SS and hold +6.0 ps at FF.
 Its final global route left 2 tracks over the adjusted capacity on two
@@ -132,7 +131,8 @@ Route-0692-af
 
 Route-0692-af is the layout of the eight-entry RTL (``cebd5f6``), with the
 slew repair after hold padding (``5e96502``).
-Neither change is in the current RTL and flow.
+The FIFO depth is not in the current RTL, and the slew repair after hold
+padding is in the current flow.
 
 ==========================  ==============  ==============  ==============
 Figure                      route-0692-ac   route-0692-ae   route-0692-af

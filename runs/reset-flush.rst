@@ -51,7 +51,7 @@ load and its SOF for frames at a slot offset other than 0, which is the
 window of this fault, so the sign-off's bench does not catch it.
 Such a directed case is still to be written.
 
-The fix is not yet in the RTL of record.
-Its layout with four entries, route-0692-ah, missed hold in shift at FF
-(run record *Eleventh whole sign-off run, route-0692-ah*), so the tree keeps
-the RTL of the signed-off layout route-0692-ac.
+Its first layout with four entries, route-0692-ah, missed hold in shift at
+FF (run record *Eleventh whole sign-off run, route-0692-ah*).
+With the ECO stage's hold repair the fix is in the layout of record,
+route-0692-ai (run record *Twelfth whole sign-off run, route-0692-ai*).

@@ -35,5 +35,11 @@ that flop's clock arrives 27 ps after the clock pin that stands for the mean.
 The routing stage pads hold on global-route estimates with a margin of
 3 ps, and gave the fab tree's worst shift path +7.5 ps at FF there, against
 -5.0 ps in the flow's own figure on extracted wires.
-No stage repairs hold on the routed database, so the fix waits for that
-stage, and the tree keeps the RTL of route-0692-ac.
+No stage repaired hold on the routed database.
+The ECO stage now repairs hold on extracted wires and routes the new
+buffers incrementally (``8c78178``).
+On this database it added 54 buffers, the router's report after it held no
+violation, and hold in shift at FF rose to +7.4 ps with setup unchanged.
+That layout is route-0692-ai.
+The run on route-0692-ah was stopped after about 20 minutes, with
+placement, size, structure, grid, design and LVS passed.

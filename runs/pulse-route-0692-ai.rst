@@ -1,8 +1,8 @@
-Controller pulses on the final netlist of route-0692-ac
+Controller pulses on the final netlist of route-0692-ai
 =======================================================
 
 The controller pulse testbench ran on the final netlist of run
-route-0692-ac (commit ``5101360``, ``build/flow/final.v``, the ECO stage's
+route-0692-ai (commit ``8c78178``, ``build/flow/final.v``, the ECO stage's
 netlist with fill and taps) by ``make pulse``, which runs
 ``make check-pulse`` on that netlist.
 The netlist runs without delays from unknown values, with the kit's cell
@@ -50,7 +50,7 @@ The netlist simulation has no delays, so the widths are those of the
 testbench's clocks.
 Pulse width under the routed delays is judged by the sign-off timing checks
 (minimum pulse width), not here.
-The counts are the same as on route-0692-v and -s, and on route-0692-k,
-the last netlist checked before the RTL changes of the intake.
+The counts are the same as on route-0692-ac, -v and -s, and on
+route-0692-k, the last netlist checked before the RTL changes of the intake.
 The bad cases of ``make check-pulse-cases`` were not run again on this
 netlist.
