@@ -377,8 +377,8 @@ The project's own constraints (``constraints/``) stay the source of the
 hand-off files, and the routed DEF and the synthesized netlist stay in
 ``build/flow``.
 
-The views come from route-0692-ac, whose whole sign-off run gave
-``SIGNOFF PASS`` (run record *Eighth whole sign-off run, route-0692-ac*).
+The views come from route-0692-ai, whose whole sign-off run gave
+``SIGNOFF PASS`` (run record *Twelfth whole sign-off run, route-0692-ai*).
 The rate of fully shuffled reads at the slot's alignment, which the
 sign-off does not judge, is listed as open with the sign-off
 configuration.

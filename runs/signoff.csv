@@ -6,16 +6,16 @@ fctx,bench_shuffled_aligned_intake_pct,99.95
 fctx,bench_shuffled_intake_pct,100
 fctx,bench_shuffled_mixed_all_beats_pct,98.55
 fctx,bench_shuffled_mixed_intake_pct,98.64
-fctx,cell_area_um2,14123.1
+fctx,cell_area_um2,14106.7
 fctx,core_area_um2,35579.9
 fctx,die_area_um2,36450
 fctx,excepted_endpoints,1954
 fctx,exceptions,28
-fctx,hold_slack_ns,0.006499
+fctx,hold_slack_ns,0.007164
 fctx,max_delays_ns,0.692
 fctx,period_ns,0.692
-fctx,power_mw,254.476
-fctx,setup_slack_ns,0.061887
-fctx,synth_cells,91502
+fctx,power_mw,254.327
+fctx,setup_slack_ns,0.052314
+fctx,synth_cells,92093
 fctx,timed_endpoints,119216
-fctx,wire_length_um,885028
+fctx,wire_length_um,889838
