@@ -82,7 +82,7 @@
       "+test=reset_fab",
       "+test=reset_link",
       "+test=reset_both",
-      "+test=review",
+      "+test=review+ack_loop",
       "+test=unaligned +seed=2",
       "+test=pi_error +seed=2",
       "+test=intake_split"

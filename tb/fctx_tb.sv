@@ -287,6 +287,8 @@ module fctx_tb;
   longint words_on_port [4];
   longint link_cycle;
   longint messages_seen;
+  logic [127:0] message_log [$];  // messages taken while a case logs them
+  bit message_logging;
   longint last_progress_cycle;
   longint event_request_cycle;
   longint event_last_beat_cycle;
@@ -632,6 +634,8 @@ module fctx_tb;
     bench_exchange exchange;
     int number = message[15:8];
     messages_seen++;
+    if (message_logging)
+      message_log.push_back(message);
     if (verbose)
       note($sformatf("message type %0d exchange %0d: 0x%032h", kind, number, message));
     last_progress_cycle = fab_cycle;
@@ -2005,6 +2009,7 @@ module fctx_tb;
     source_bytes_delivered = 0;
     frames_checked = 0;
     messages_seen = 0;
+    message_logging = 0;
     last_progress_cycle = 0;
     event_request_cycle = 0;
     event_last_beat_cycle = 0;
@@ -2823,6 +2828,164 @@ module fctx_tb;
     reset_trial(1, 1, 0, 1, 32, 333, 0, "both resets, staggered release");
   endtask
 
+  // RELEASE 1.1 CASES
+  // Ends the run at once, for a case that can no longer move.
+  task automatic stop_run(string text);
+    fail(text);
+    $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  function automatic string logged_messages(int first);
+    string text = "";
+    for (int index = first; index < message_log.size(); index++)
+      text = {text, $sformatf(" %0d/%0d", message_log[index][3:0], message_log[index][15:8])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic bit is_final_type(int kind);
+    return kind == MSG_EXCHANGE_DONE || kind == MSG_PI_ERROR || kind == MSG_EXCHANGE_STOPPED;
+  endfunction
+
+  // ACKNOWLEDGE LOOP
+  // With fabric_out_ready low the message path fills in this order: a READ_DATA in the output register,
+  // the final messages of two one-frame exchanges, the first frame requests of two long exchanges and a
+  // third request in the link message register. A CONTEXT write to an active exchange then waits for that
+  // register to report its ERROR, and the writes behind it fill the configuration path. When
+  // fabric_out_ready rises, the acknowledge of the first final message must not hold the second one.
+  task automatic test_ack_loop();
+    bench_exchange short_runs [2];
+    bench_exchange long_runs [2];
+    int spare_number = 200;
+    int writes = 10;
+    int cookie;
+    int unsigned error_address;
+    longint limit;
+    longint accepted_before;
+    longint stall_cycles;
+    longint release_cycle;
+    int error_index;
+    power_up(2048, 6);
+    dma_latency = 64;
+    set_port_frame(2, 1024);
+    set_port_frame(3, 1024);
+    quiet_configuration();
+
+    // one-frame exchanges fetched, ports 0 and 1 held
+    for (int port = 0; port < 2; port++) begin
+      ready_mode[port] = 2;
+      ready_percent[port] = 0;
+      short_runs[port] = make_exchange(port, PI_NONE, 0, 1, 8 * port + 3);
+      start_exchange(short_runs[port]);
+    end
+    limit = fab_cycle + 20000;
+    while ((short_runs[0].requests_seen == 0 || short_runs[1].requests_seen == 0 || waiting_reads.size() > 0
+            || active_reads.size() > 0) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (fab_cycle >= limit)
+      stop_run("ack loop: the reads of the one-frame exchanges were not delivered");
+    wait_fab_cycles(100);
+
+    // READ_DATA in the output register
+    out_hold = 1;
+    message_log.delete();
+    message_logging = 1;
+    cookie = register_read_start(addr_port_sid(0));
+    limit = fab_cycle + 2000;
+    while (!(sample_out_valid === 1'b1 && sample_out_data[3:0] == MSG_READ_DATA && sample_out_data[63:32] == cookie)
+           && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (fab_cycle >= limit)
+      stop_run("ack loop: READ_DATA never waited on fabric_out");
+
+    // two final messages behind it
+    for (int port = 0; port < 2; port++)
+      ready_mode[port] = 0;
+    limit = fab_cycle + 5000;
+    while ((short_runs[0].wire_frames == 0 || short_runs[1].wire_frames == 0) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (fab_cycle >= limit)
+      stop_run("ack loop: the one-frame exchanges did not send their frames");
+    wait_fab_cycles(200);
+
+    // frame requests of two long exchanges behind them
+    for (int index = 0; index < 2; index++) begin
+      long_runs[index] = make_exchange(2 + index, PI_NONE, 0, 16, 5 + index);
+      start_exchange(long_runs[index]);
+    end
+    limit = fab_cycle + 2000;
+    while ((config_queue.size() > 0 || config_presented()) && fab_cycle < limit)
+      @(posedge fab_clk);
+    wait_fab_cycles(400);
+
+    // erroneous CONTEXT write, then writes to an idle exchange behind it
+    error_address = addr_context(long_runs[0].number, 1);
+    expect_error(2, error_address, 1);
+    register_write(error_address, long_runs[0].context_word(1));
+    for (int count = 0; count < writes; count++)
+      register_write(addr_context(spare_number, count % 4), 64'd0);
+    accepted_before = stat_accepted;
+    stall_cycles = 0;
+    limit = fab_cycle + 3000;
+    while (stall_cycles < 500 && fab_cycle < limit) begin
+      @(posedge fab_clk);
+      if (sample_in_valid === 1'b1 && sample_in_ready !== 1'b1 && config_presented())
+        stall_cycles++;
+      else
+        stall_cycles = 0;
+    end
+    if (stall_cycles < 500)
+      stop_run($sformatf("ack loop: the configuration path never filled (%0d of %0d writes taken), so the CONTEXT write did not wait for the message register",
+                         stat_accepted - accepted_before, writes + 1));
+    if (message_log.size() != 0 || sample_out_valid !== 1'b1 || sample_out_data[3:0] != MSG_READ_DATA)
+      stop_run("ack loop: READ_DATA no longer waits on fabric_out");
+    $display("NOTE ack loop: %0d of %0d configuration writes taken, the intake held for %0d fab cycles",
+             stat_accepted - accepted_before, writes + 1, stall_cycles);
+
+    // release and watch for a standstill
+    out_hold = 0;
+    release_cycle = fab_cycle;
+    last_progress_cycle = fab_cycle;
+    while (long_runs[0].final_count == 0 || long_runs[1].final_count == 0) begin
+      @(posedge fab_clk);
+      if (fab_cycle > last_progress_cycle + 3000)
+        stop_run($sformatf("ack loop: nothing moved for 3000 fab cycles from fab cycle %0d, %0d cycles after fabric_out_ready rose. Messages taken since (type/exchange):%s. fabric_out_valid %b, configuration packet waiting at fabric_in %0d, fabric_in_ready %b",
+                           last_progress_cycle, last_progress_cycle - release_cycle, logged_messages(0),
+                           sample_out_valid, config_presented(), sample_in_ready));
+      if (fab_cycle > release_cycle + 100000)
+        stop_run("ack loop: the long exchanges did not end in 100000 fab cycles");
+    end
+    message_logging = 0;
+
+    // order of the messages that waited
+    if (message_log.size() < 6) begin
+      fail($sformatf("ack loop: only %0d messages after the release", message_log.size()));
+    end
+    else begin
+      if (message_log[0][3:0] != MSG_READ_DATA || message_log[0][63:32] != cookie)
+        fail($sformatf("ack loop: first message after the release is type %0d, expected the READ_DATA", message_log[0][3:0]));
+      else if (message_log[0][87:64] !== 24'(port_sid[0]))
+        fail($sformatf("ack loop: PORT_SID reads 0x%06h, wrote 0x%06h", message_log[0][87:64], port_sid[0]));
+      for (int index = 1; index <= 2; index++)
+        if (!is_final_type(message_log[index][3:0])
+            || (message_log[index][15:8] != short_runs[0].number && message_log[index][15:8] != short_runs[1].number))
+          fail($sformatf("ack loop: message %0d after the release is type %0d of exchange %0d, expected a final message of exchange %0d or %0d",
+                         index, message_log[index][3:0], message_log[index][15:8], short_runs[0].number, short_runs[1].number));
+      for (int index = 3; index <= 5; index++)
+        if (message_log[index][3:0] != MSG_FRAME_REQUEST)
+          fail($sformatf("ack loop: message %0d after the release is type %0d, expected a FRAME_REQUEST", index,
+                         message_log[index][3:0]));
+      error_index = -1;
+      foreach (message_log[index])
+        if (message_log[index][3:0] == MSG_ERROR && error_index < 0)
+          error_index = index;
+      if (error_index >= 0 && error_index < 6)
+        fail($sformatf("ack loop: the ERROR left as message %0d, ahead of the three requests that waited", error_index));
+    end
+    $display("NOTE ack loop: messages after the release:%s", logged_messages(0));
+    finish_phase("ack loop", 1);
+  endtask
+
   // REVIEW CASES
   // (a) A request held across a fab reset and served during the flush must not fill a new slot.
   task automatic review_held_request();
@@ -3109,7 +3272,14 @@ module fctx_tb;
     review_many_exchanges();
   endtask
 
+  // A name such as review+ack_loop runs its tests one after the other.
   task automatic run_test(string name);
+    for (int index = 0; index < name.len(); index++)
+      if (name[index] == "+") begin
+        run_test(name.substr(0, index - 1));
+        run_test(name.substr(index + 1, name.len() - 1));
+        return;
+      end
     case (name)
       "workload": test_workload();
       "linerate": test_linerate();
@@ -3127,6 +3297,7 @@ module fctx_tb;
       "short_latency": test_short_latency();
       "long_latency": test_long_latency();
       "shuffled": test_shuffled();
+      "ack_loop": test_ack_loop();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
