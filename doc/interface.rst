@@ -764,6 +764,12 @@ a transfer.
        ``EXCHANGE_STOPPED``.
        Final messages not confirmed before the reset are sent again.
        A beat accepted in the cycle in which the reset takes effect is lost.
+       Configuration packets taken on ``fabric_in`` but not yet executed are
+       lost as well, and a register read among them is never answered.
+       After flush done software therefore reads ``EXCHANGE`` of each
+       exchange that it was setting up and holds no final message for, and
+       where bits 0 and 1 read zero it writes the exchange's context words
+       and the start again.
    * - both together
      - As the link reset alone, with bits 8 and 9 of ``RESET`` set.
 
@@ -775,7 +781,8 @@ Software sends flush done before any register access after ``RESET``.
 A read sent before flush done may be answered after it.
 Software sets up exchanges again only after flush done, and after a fab reset
 it starts again every exchange that it had started and for which it holds no
-final message.
+final message, writing the context words first where ``EXCHANGE`` reads zero
+(see the fab-reset row).
 The DMA must drop every frame request that it received before the ``RESET``
 before it sends flush done.
 This keeps a request that the DMA held across the reset from filling a new slot

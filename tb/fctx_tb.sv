@@ -140,6 +140,7 @@ module fctx_tb;
     longint last_request_fab_cycle;
     int closed_generation;
     bit confirm_checked;         // EXCHANGE read back after its final message
+    bit setting_up;              // setup sent, its start not yet seen to take effect
   endclass
 
   // HOST READ
@@ -244,6 +245,8 @@ module fctx_tb;
   expected_error expected_errors [$];
   longint flush_accept_cycle;
   int tag_writes_in_flush;
+  bench_exchange setup_checks [int];  // EXCHANGE read after a fab reset, by cookie
+  int setups_repeated;
 
   // DMA STATE
   host_read waiting_reads [$];
@@ -508,6 +511,7 @@ module fctx_tb;
     exchange.last_request_fab_cycle = 0;
     exchange.closed_generation = 0;
     exchange.confirm_checked = 0;
+    exchange.setting_up = 0;
     return exchange;
   endfunction
 
@@ -524,6 +528,12 @@ module fctx_tb;
     all_exchanges.push_back(exchange);
     exchange.open_counted = 1;
     open_count[exchange.port]++;
+    queue_setup(exchange);
+  endfunction
+
+  function automatic void queue_setup(bench_exchange exchange);
+    inbound_beat packet;
+    exchange.setting_up = 1;
     for (int word = 0; word < 4; word++) begin
       packet = config_packet(OP_WRITE, addr_context(exchange.number, word), 0, exchange.context_word(word));
       packet.setup = exchange;
@@ -533,6 +543,37 @@ module fctx_tb;
     packet.setup = exchange;
     packet.is_start = 1;
     config_queue.push_back(packet);
+  endfunction
+
+  // A fab reset loses the configuration packets not yet executed. The setups still queued are withdrawn,
+  // and after flush done EXCHANGE is read for every exchange still being set up (see recheck_setup).
+  function automatic void withdraw_setups();
+    inbound_beat kept [$];
+    foreach (config_queue[index])
+      if (config_queue[index].setup == null || !config_queue[index].setup.setting_up)
+        kept.push_back(config_queue[index]);
+    config_queue = kept;
+  endfunction
+
+  function automatic void check_setups();
+    foreach (all_exchanges[index]) begin
+      bench_exchange exchange = all_exchanges[index];
+      if (exchange.setting_up && !exchange.link_killed && !exchange.closed && exchange.final_count == 0)
+        setup_checks[register_read_start(addr_exchange(exchange.number))] = exchange;
+    end
+  endfunction
+
+  // Both bits zero: the setup was lost at the reset, so the context words and the start are sent again.
+  function automatic void recheck_setup(bench_exchange exchange, logic [63:0] value);
+    if (!exchange.setting_up || exchange.final_count > 0 || exchange.link_killed)
+      return;
+    if (value[1:0] != 2'b00) begin
+      exchange.setting_up = 0;
+      return;
+    end
+    setups_repeated++;
+    exchange.reset_hit = 0;
+    queue_setup(exchange);
   endfunction
 
   function automatic void stop_exchange(bench_exchange exchange);
@@ -582,6 +623,7 @@ module fctx_tb;
       return;
     end
     exchange.final_count = 1;
+    exchange.setting_up = 0;
     exchange.final_kind = kind;
     exchange.final_epoch = fab_reset_epoch;
     // Reads still held for a FRAME_CANCEL that never came are let go, so that the run can end.
@@ -670,6 +712,8 @@ module fctx_tb;
         waiting_reset_message = 0;
         reset_message_seen = 1;
         dma_reset_message();
+        if (fab_bit && !link_bit)
+          withdraw_setups();
         if (auto_flush)
           config_queue.push_back(config_packet(OP_FLUSH_DONE, 0, 0, 64'd0));
       end
@@ -757,6 +801,7 @@ module fctx_tb;
           last_request_part = part;
         end
         exchange.last_request_fab_cycle = fab_cycle;
+        exchange.setting_up = 0;
       end
       MSG_FRAME_CANCEL: begin
         int request_id = message[19:16];
@@ -812,6 +857,11 @@ module fctx_tb;
             fail($sformatf("READ_DATA cookie %0d address 0x%0h, expected 0x%0h", cookie, address, read_addresses[cookie]));
           read_addresses.delete(cookie);
           read_results[cookie] = message[127:64];
+          if (setup_checks.exists(cookie)) begin
+            recheck_setup(setup_checks[cookie], message[127:64]);
+            setup_checks.delete(cookie);
+            read_results.delete(cookie);
+          end
         end
       end
       MSG_ERROR: begin
@@ -1170,6 +1220,7 @@ module fctx_tb;
         flushing = 0;
         reset_message_seen = 0;
         flush_accept_cycle = fab_cycle;
+        check_setups();
       end
     end
   endfunction
@@ -1996,6 +2047,7 @@ module fctx_tb;
     sample_out_data = 128'd0;
     flush_accept_cycle = -1;
     tag_writes_in_flush = 0;
+    setups_repeated = 0;
     stat_cycles = 0;
     stat_accepted = 0;
     stat_completions = 0;
@@ -2986,6 +3038,62 @@ module fctx_tb;
     finish_phase("ack loop", 1);
   endtask
 
+  // FAB RESET DURING EXCHANGE SETUPS
+  // Twenty setup packets (four context words and a start on every port) go out back to back, and a fab
+  // reset follows after a given number of them were taken. The exchange numbers were used before, so a
+  // setup that is lost and not repeated in full would send frames with the earlier context.
+  task automatic test_setup_reset();
+    bench_exchange runs [4];
+    int numbers [4];
+    int taken_before_reset [6] = '{2, 6, 9, 12, 15, 18};
+    longint accepted_before;
+    longint limit;
+    int repeated_before;
+    int stopped;
+    int done;
+    power_up(2048, 6);
+    dma_latency = 64;
+    quiet_configuration();
+    for (int port = 0; port < 4; port++) begin
+      runs[port] = make_exchange(port, port, 0, 3, 7 * port + 1);
+      numbers[port] = runs[port].number;
+      start_exchange(runs[port]);
+    end
+    finish_phase("setup reset, first use", 1);
+
+    foreach (taken_before_reset[trial]) begin
+      string label = $sformatf("setup reset after %0d packets", taken_before_reset[trial]);
+      quiet_configuration();
+      for (int port = 0; port < 4; port++) begin
+        runs[port] = make_exchange(port, (port + trial + 1) % 4, 0, 2 + (port + trial) % 3, 5 * port + trial);
+        runs[port].number = numbers[port];
+        start_exchange(runs[port]);
+      end
+      accepted_before = stat_accepted;
+      limit = fab_cycle + 200;
+      while (stat_accepted < accepted_before + taken_before_reset[trial] && fab_cycle < limit)
+        @(posedge fab_clk);
+      if (fab_cycle >= limit)
+        fail($sformatf("%s: only %0d setup packets taken", label, stat_accepted - accepted_before));
+      repeated_before = setups_repeated;
+      apply_reset(0, 1, 32, 0);
+      wait_flush(20000);
+      finish_phase(label, 0);
+      stopped = 0;
+      done = 0;
+      foreach (runs[port]) begin
+        if (runs[port].final_kind == MSG_EXCHANGE_STOPPED)
+          stopped++;
+        if (runs[port].final_kind == MSG_EXCHANGE_DONE)
+          done++;
+      end
+      $display("NOTE %s: %0d setups repeated after the EXCHANGE read, %0d exchanges stopped by the reset, %0d done",
+               label, setups_repeated - repeated_before, stopped, done);
+      if (setups_repeated == repeated_before)
+        fail($sformatf("%s: no setup was lost, so the case did not test the rule", label));
+    end
+  endtask
+
   // REVIEW CASES
   // (a) A request held across a fab reset and served during the flush must not fill a new slot.
   task automatic review_held_request();
@@ -3298,6 +3406,7 @@ module fctx_tb;
       "long_latency": test_long_latency();
       "shuffled": test_shuffled();
       "ack_loop": test_ack_loop();
+      "setup_reset": test_setup_reset();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
