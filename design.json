@@ -81,7 +81,7 @@
       "+test=unaligned",
       "+test=reset_fab+setup_reset",
       "+test=reset_link",
-      "+test=reset_both",
+      "+test=reset_both+first_start",
       "+test=review+ack_loop",
       "+test=unaligned +seed=2",
       "+test=pi_error +seed=2",

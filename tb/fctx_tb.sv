@@ -180,6 +180,7 @@ module fctx_tb;
     bit is_start;
     bit is_flush;
     bit is_tag_write;
+    longint accept_cycle;        // fab cycle in which it was taken, -1 before
   endclass
 
   // EXPECTED ERROR MESSAGE
@@ -400,6 +401,7 @@ module fctx_tb;
     packet.is_start = 0;
     packet.is_flush = (opcode == OP_FLUSH_DONE);
     packet.is_tag_write = 0;
+    packet.accept_cycle = -1;
     return packet;
   endfunction
 
@@ -517,18 +519,22 @@ module fctx_tb;
 
   // Call after any corruption of the source; queues the context writes and the start.
   function automatic void start_exchange(bench_exchange exchange);
-    inbound_beat packet;
+    if (register_exchange(exchange))
+      queue_setup(exchange);
+  endfunction
+
+  function automatic bit register_exchange(bench_exchange exchange);
     exchange.plan();
     if (exchange.number < 0) begin
       fail("no free exchange number");
-      return;
+      return 0;
     end
     exchange_by_number[exchange.number] = exchange;
     exchange_by_ox[exchange.ox_id] = exchange;
     all_exchanges.push_back(exchange);
     exchange.open_counted = 1;
     open_count[exchange.port]++;
-    queue_setup(exchange);
+    return 1;
   endfunction
 
   function automatic void queue_setup(bench_exchange exchange);
@@ -1165,6 +1171,7 @@ module fctx_tb;
 
   function automatic void inbound_accepted(inbound_beat beat);
     stat_accepted++;
+    beat.accept_cycle = fab_cycle;
     recent_reads.push_back(beat.kind == 2'd0 ? beat.read : null);
     if (recent_reads.size() > 7)
       void'(recent_reads.pop_front());
@@ -3094,6 +3101,101 @@ module fctx_tb;
     end
   endtask
 
+  // START AT THE EDGES OF A FLUSH
+  // A start sent in the first cycle after the reset ends falls into the flush, so it must be dropped and
+  // counted. The setup sent in the first cycle after flush done must be taken, and its exchange must run.
+  // After a fab reset alone the context words written before the reset still hold, so the start itself
+  // follows flush done; after a link reset the context words come first.
+  task automatic first_start_trial(bit do_link, bit do_fab, string label);
+    bench_exchange exchange;
+    int idle_number;
+    int port = do_link ? (do_fab ? 3 : 1) : 2;
+    inbound_beat early_start;
+    inbound_beat flush_packet;
+    inbound_beat first_packet;
+    inbound_beat start_packet;
+    logic [63:0] drops_before;
+    logic [63:0] drops_after;
+    logic [63:0] value;
+    longint limit;
+    quiet_configuration();
+    exchange = make_exchange(port, PI_INSERT, 0, 6, 3 + port);
+    idle_number = allocate_number();
+    if (!do_link) begin
+      for (int word = 0; word < 4; word++)
+        register_write(addr_context(exchange.number, word), exchange.context_word(word));
+      quiet_configuration();
+    end
+    register_read(ADDR_FAB_DROPS, drops_before);
+
+    // a start in the first cycle after the reset ends
+    auto_flush = 0;
+    apply_reset(do_link, do_fab, 32, 0);
+    early_start = config_packet(OP_WRITE, addr_exchange(idle_number), 0, 64'd1);
+    config_queue.push_front(early_start);
+    preempt_for_config = 1;
+    limit = fab_cycle + 20000;
+    while (!reset_message_seen && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (!reset_message_seen)
+      stop_run($sformatf("%s: no RESET message", label));
+
+    // flush done, then the setup in the next cycle
+    flush_packet = config_packet(OP_FLUSH_DONE, 0, 0, 64'd0);
+    config_queue.push_back(flush_packet);
+    if (!register_exchange(exchange))
+      return;
+    if (do_link) begin
+      queue_setup(exchange);
+      first_packet = config_queue[config_queue.size() - 5];
+      start_packet = config_queue[config_queue.size() - 1];
+      configure_ports(2048, 6);
+      exchange.s_id = port_sid[port];
+    end
+    else begin
+      start_packet = config_packet(OP_WRITE, addr_exchange(exchange.number), 0, 64'd1);
+      start_packet.setup = exchange;
+      start_packet.is_start = 1;
+      config_queue.push_back(start_packet);
+      first_packet = start_packet;
+    end
+    auto_flush = 1;
+    wait_flush(20000);
+    limit = fab_cycle + 200;
+    while (start_packet.accept_cycle < 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (early_start.accept_cycle < 0 || early_start.accept_cycle >= flush_packet.accept_cycle)
+      fail($sformatf("%s: the start sent after the reset was taken at fab cycle %0d, flush done at %0d", label,
+                     early_start.accept_cycle, flush_packet.accept_cycle));
+    if (first_packet.accept_cycle != flush_packet.accept_cycle + 1)
+      fail($sformatf("%s: the first setup packet after flush done was taken at fab cycle %0d, flush done at %0d, so the case missed the first cycle",
+                     label, first_packet.accept_cycle, flush_packet.accept_cycle));
+
+    // the early start was dropped and counted, the late one runs
+    register_read(addr_exchange(idle_number), value);
+    if (value[1:0] !== 2'b00)
+      fail($sformatf("%s: exchange %0d reads EXCHANGE %0d after a start that came during the flush", label, idle_number,
+                     value[1:0]));
+    register_read(ADDR_FAB_DROPS, drops_after);
+    if (16'(drops_after[63:48] - (do_fab ? 16'd0 : drops_before[63:48])) != 16'd1)
+      fail($sformatf("%s: FAB_DROPS counts %0d register writes ignored during the flush, expected 1", label,
+                     16'(drops_after[63:48] - (do_fab ? 16'd0 : drops_before[63:48]))));
+    finish_phase(label, 0);
+    if (exchange.final_kind != MSG_EXCHANGE_DONE || exchange.wire_frames != exchange.frames)
+      fail($sformatf("%s: exchange %0d started after flush done ended with type %0d after %0d of %0d frames", label,
+                     exchange.number, exchange.final_kind, exchange.wire_frames, exchange.frames));
+    $display("NOTE %s: start during the flush dropped, setup taken from fab cycle %0d, flush done at %0d, %0d frames",
+             label, first_packet.accept_cycle, flush_packet.accept_cycle, exchange.wire_frames);
+  endtask
+
+  task automatic test_first_start();
+    power_up(2048, 6);
+    dma_latency = 64;
+    first_start_trial(1, 0, "first start, link reset");
+    first_start_trial(0, 1, "first start, fab reset");
+    first_start_trial(1, 1, "first start, both resets");
+  endtask
+
   // REVIEW CASES
   // (a) A request held across a fab reset and served during the flush must not fill a new slot.
   task automatic review_held_request();
@@ -3407,6 +3509,7 @@ module fctx_tb;
       "shuffled": test_shuffled();
       "ack_loop": test_ack_loop();
       "setup_reset": test_setup_reset();
+      "first_start": test_first_start();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
