@@ -79,7 +79,7 @@
       "+test=pi_error",
       "+test=strip",
       "+test=unaligned",
-      "+test=reset_fab+setup_reset",
+      "+test=reset_fab+setup_reset+final_repeat",
       "+test=reset_link",
       "+test=reset_both+first_start",
       "+test=review+ack_loop",

@@ -1675,9 +1675,12 @@ module fctx_tb;
   end
 
   // RESETS
-  // Asserts at a random point within the current cycle and holds for length fab cycles.
-  task automatic apply_reset(bit do_link, bit do_fab, int length_cycles, int stagger_ps);
-    #(($urandom % fab_period_ps) * 1ps);
+  // Asserts at a random point within the current cycle, or at_ps into it, and holds for length fab cycles.
+  task automatic apply_reset(bit do_link, bit do_fab, int length_cycles, int stagger_ps, int at_ps = -1);
+    if (at_ps >= 0)
+      #(at_ps * 1ps);
+    else
+      #(($urandom % fab_period_ps) * 1ps);
     reset_assert_fab_cycle = fab_cycle;
     reset_assert_link_cycle = link_cycle;
     waiting_reset_message = 1;
@@ -3196,6 +3199,92 @@ module fctx_tb;
     first_start_trial(1, 1, "first start, both resets");
   endtask
 
+  // RESTART AFTER A REPEATED FINAL MESSAGE
+  // The EXCHANGE_DONE is taken by fabric_out at the edge before a fab reset asserts, so its acknowledge is
+  // lost and the block sends it again after flush done. While that repeat is held on fabric_out a start
+  // for the exchange arrives, as from software that restarts without reading EXCHANGE, and must be
+  // ignored. Software then waits for bit 1 to read zero and starts a new run on the same exchange number,
+  // which must end with exactly one final message of its own.
+  task automatic test_final_repeat();
+    bench_exchange first_run;
+    bench_exchange second_run;
+    inbound_beat early_start;
+    logic [63:0] value;
+    longint limit;
+    int number;
+    int reads;
+    power_up(2048, 6);
+    dma_latency = 64;
+    quiet_configuration();
+    first_run = make_exchange(1, PI_PASS, 0, 5, 9);
+    number = first_run.number;
+    start_exchange(first_run);
+
+    // EXCHANGE_DONE held on fabric_out
+    limit = fab_cycle + 20000;
+    while (first_run.requests_seen < first_run.frames && fab_cycle < limit)
+      @(posedge fab_clk);
+    out_hold = 1;
+    while (!(sample_out_valid === 1'b1 && sample_out_data[3:0] == MSG_EXCHANGE_DONE && sample_out_data[15:8] == number)
+           && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (fab_cycle >= limit)
+      stop_run("final repeat: EXCHANGE_DONE never waited on fabric_out");
+    wait_fab_cycles(5);
+
+    // taken at one edge, fab reset 300 ps later
+    @(posedge fab_clk);
+    #(fab_period_ps / 20 * 1ps);
+    out_hold = 0;
+    @(posedge fab_clk);
+    if (!(sample_out_valid === 1'b1 && sample_out_ready === 1'b1))
+      stop_run("final repeat: EXCHANGE_DONE not taken at the planned edge");
+    auto_flush = 0;
+    apply_reset(0, 1, 32, 0, 300);
+    limit = fab_cycle + 20000;
+    while (!reset_message_seen && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (first_run.final_count != 1)
+      fail($sformatf("final repeat: %0d final messages taken before the reset, expected 1", first_run.final_count));
+
+    // a start while the repeat waits unconfirmed
+    out_hold = 1;
+    config_queue.push_back(config_packet(OP_FLUSH_DONE, 0, 0, 64'd0));
+    early_start = config_packet(OP_WRITE, addr_exchange(number), 0, 64'd1);
+    config_queue.push_back(early_start);
+    auto_flush = 1;
+    wait_flush(20000);
+    while (early_start.accept_cycle < 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    wait_fab_cycles(200);
+    if (first_run.final_count != 1)
+      fail("final repeat: a final message left while fabric_out_ready was low");
+    out_hold = 0;
+
+    // restart once bit 1 reads zero
+    reads = 0;
+    do begin
+      register_read(addr_exchange(number), value);
+      reads++;
+      if (value[0] !== 1'b0)
+        fail($sformatf("final repeat: exchange %0d reads active after a start sent while its final message was unconfirmed",
+                       number));
+    end while (value[1] !== 1'b0 && reads < 20);
+    if (value[1] !== 1'b0)
+      fail($sformatf("final repeat: EXCHANGE bit 1 still set after %0d reads", reads));
+    if (first_run.final_count != 2)
+      fail($sformatf("final repeat: EXCHANGE_DONE came %0d times, expected once before the reset and once after", first_run.final_count));
+    second_run = make_exchange(1, PI_INSERT, 0, 4, 2);
+    second_run.number = number;
+    start_exchange(second_run);
+    finish_phase("final repeat", 0);
+    if (second_run.final_count != 1 || second_run.final_kind != MSG_EXCHANGE_DONE || second_run.wire_frames != second_run.frames)
+      fail($sformatf("final repeat: the new run got %0d final messages (type %0d) after %0d of %0d frames",
+                     second_run.final_count, second_run.final_kind, second_run.wire_frames, second_run.frames));
+    $display("NOTE final repeat: EXCHANGE_DONE taken before the reset and repeated after it, start in between ignored, bit 1 clear after %0d reads, new run of %0d frames done",
+             reads, second_run.wire_frames);
+  endtask
+
   // REVIEW CASES
   // (a) A request held across a fab reset and served during the flush must not fill a new slot.
   task automatic review_held_request();
@@ -3510,6 +3599,7 @@ module fctx_tb;
       "ack_loop": test_ack_loop();
       "setup_reset": test_setup_reset();
       "first_start": test_first_start();
+      "final_repeat": test_final_repeat();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
