@@ -15,9 +15,14 @@ No requirement was eased to fix a row.
 
 The model runs are made by ``make model``.
 The bench runs ``workload``, ``linerate``, ``pi_error``, ``strip``,
-``unaligned``, ``reset_fab``, ``reset_link``, ``reset_both`` and ``review``,
-with ``unaligned`` and ``pi_error`` also at seed 2, all pass on the current
-RTL.
+``unaligned``, ``reset_fab``, ``reset_link``, ``reset_both``, ``review`` and
+``intake_split``, with ``unaligned`` and ``pi_error`` also at seed 2.
+Since the sign-off bench takes at most twelve runs, three of them go on with
+further cases: ``setup_reset`` and ``final_repeat`` after ``reset_fab``,
+``first_start`` after ``reset_both`` and ``ack_loop`` after ``review``.
+All pass on the current RTL except ``ack_loop``, which hangs in the loop of a
+final message's acknowledge behind a full configuration FIFO and is listed
+in signoff/pending.
 A passing run can still print a figure under its goal, as row DR-32 says.
 The placement runs place-0692-a and place-0692-b have their records in
 runs/.
@@ -265,7 +270,9 @@ early sign-off of the two placement runs.
      - Message model in ``make model`` (mutant 9).
        Bench runs ``reset_fab``, ``reset_link`` and ``reset_both`` read a
        register in the first cycle after each reset.
-       Bench case: a start sent in the cycle after a reset ends (planned).
+       Bench case ``first_start``: after each reset a start sent in the
+       first cycle after the reset ends is dropped and counted, and a setup
+       sent in the first cycle after flush done is taken and runs.
    * - DR-20
      - A fab reset clears the acknowledge of a final message that software
        has received, so the message is sent again.
@@ -281,8 +288,10 @@ early sign-off of the two placement runs.
        bit 1 as zero, and after a fab reset it repeats the start of each
        exchange that it started and has no final message for.
      - Message model in ``make model`` (mutants 6 and 7).
-       Bench case: restart after a final message repeated across a fab reset
-       (planned).
+       Bench case ``final_repeat``: a final message taken at the edge before
+       a fab reset is sent again, a start while it is unconfirmed is
+       ignored, and the run started after bit 1 reads zero gets one final
+       message of its own.
    * - DR-21
      - A failed check frees the slot of the exchange's other frame at once.
        The DMA still fills that slot, and the next request for it finds the
