@@ -755,6 +755,8 @@ a transfer.
        A frame on the wire is cut off without EOF, since the port is in reset.
        A ``RESET`` message with bit 8 set is sent, and software must set up
        the exchanges again.
+       Configuration packets not yet executed are lost, and a register read
+       among them is never answered.
    * - ``fab_rst_n`` alone
      - The fab side is cleared, including the tag valid bits and the message
        FIFO.
