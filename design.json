@@ -85,7 +85,8 @@
       "+test=review",
       "+test=unaligned +seed=2",
       "+test=pi_error +seed=2",
-      "+test=intake_split"
+      "+test=intake_split",
+      "+test=capture_retrigger"
     ]
   },
   "spec": "doc/plan.rst",

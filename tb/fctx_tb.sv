@@ -3096,6 +3096,72 @@ module fctx_tb;
     traffic_on = 0;
   endtask
 
+  // DIRECTED CASES
+  // Capture mode: a trigger that rises again while the second pulse passes is ignored.
+  // The synchronized trigger reads high, low, high in three link cycles, so its second
+  // rising edge meets the second pulse of the first.
+  task automatic capture_retrigger();
+    bench_exchange exchange;
+    int port = 1;
+    longint limit;
+    quiet_configuration();
+    exchange = make_exchange(port, PI_PASS, 0, 12, 3);
+    start_exchange(exchange);
+    limit = fab_cycle + 40000;
+    while (!(sink_in_frame[port] && sink_words[port].size() >= 40 && exchange.wire_frames == 1) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (fab_cycle >= limit) begin
+      fail("capture retrigger: the second frame never reached its fortieth word");
+      return;
+    end
+    fabric_pause = 1;
+    wait_fab_cycles(3);
+    capture_request = 1;
+    while (!capture_on)
+      @(posedge link_clk);
+    repeat (16) @(posedge link_clk);
+
+    @(negedge link_clk);
+    #((link_period_ps / 7) * 1ps);
+    test_capture_link = 1'b1;
+    #(link_period_ps * 1ps);
+    test_capture_link = 1'b0;
+    #(link_period_ps * 1ps);
+    test_capture_link = 1'b1;
+    repeat (8) @(posedge link_clk);
+    test_capture_link = 1'b0;
+    repeat (12) @(posedge link_clk);
+    if (capture_moves[port] != 2)
+      fail($sformatf("capture retrigger: port %0d took %0d words for a trigger that rose again during its second pulse, expected 2",
+                     port, capture_moves[port]));
+
+    // a trigger three cycles after the last pulse gives its own two pulses
+    @(negedge link_clk);
+    #((link_period_ps / 7) * 1ps);
+    test_capture_link = 1'b1;
+    repeat (8) @(posedge link_clk);
+    test_capture_link = 1'b0;
+    repeat (12) @(posedge link_clk);
+    if (capture_moves[port] != 4)
+      fail($sformatf("capture retrigger: port %0d took %0d words after the second trigger, expected 4", port,
+                     capture_moves[port]));
+    for (int other = 0; other < 4; other++)
+      if (other != port && capture_moves[other] != 0)
+        fail($sformatf("capture retrigger: idle port %0d moved in capture mode", other));
+    capture_exit = 1;
+    while (capture_on)
+      @(posedge link_clk);
+    wait_fab_cycles(2);
+    fabric_pause = 0;
+    finish_phase("capture retrigger", 0);
+  endtask
+
+  task automatic test_capture_retrigger();
+    power_up(2048, 6);
+    dma_latency = 64;
+    capture_retrigger();
+  endtask
+
   task automatic test_review();
     power_up(2048, 6);
     dma_latency = 64;
@@ -3127,6 +3193,7 @@ module fctx_tb;
       "short_latency": test_short_latency();
       "long_latency": test_long_latency();
       "shuffled": test_shuffled();
+      "capture_retrigger": test_capture_retrigger();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
