@@ -86,7 +86,8 @@
       "+test=unaligned +seed=2",
       "+test=pi_error +seed=2",
       "+test=intake_split",
-      "+test=capture_retrigger"
+      "+test=capture_retrigger",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3162,6 +3162,58 @@ module fctx_tb;
     capture_retrigger();
   endtask
 
+  // Frames of one exchange back to back on one port, every other port idle.
+  // Each frame starts a few cycles after the write-back of the one before, and must
+  // not start from its send state (SEQ_CNT, offset, running CRC-16, reference tag).
+  task automatic back_to_back_trial(int port, int mode, int sector_4k, int sectors, string label);
+    bench_exchange exchange;
+    longint gaps [$];
+    longint eof_cycle = -1;
+    bit was_in_frame = 0;
+    bit monitor_on = 1;
+    int longest = 0;
+    quiet_configuration();
+    exchange = make_exchange(port, mode, sector_4k, sectors, 8 * port + 5);
+    start_exchange(exchange);
+    fork
+      while (monitor_on) begin
+        @(posedge link_clk);
+        if (sink_in_frame[port] && !was_in_frame && eof_cycle >= 0)
+          gaps.push_back(link_cycle - eof_cycle);
+        if (!sink_in_frame[port] && was_in_frame)
+          eof_cycle = link_cycle;
+        was_in_frame = sink_in_frame[port];
+      end
+    join_none
+    finish_phase(label, 1);
+    monitor_on = 0;
+    if (exchange.final_kind != MSG_EXCHANGE_DONE || exchange.wire_frames != exchange.frames)
+      fail($sformatf("%s: %0d of %0d frames sent, final message type %0d", label, exchange.wire_frames, exchange.frames,
+                     exchange.final_kind));
+    if (gaps.size() != exchange.frames - 1)
+      fail($sformatf("%s: %0d gaps between %0d frames", label, gaps.size(), exchange.frames));
+    foreach (gaps[index])
+      if (gaps[index] > longest)
+        longest = gaps[index];
+    // The bound makes sure that each frame waited only for the write-back, not for data.
+    if (longest > back_to_back_gap)
+      fail($sformatf("%s: a gap of %0d link cycles between frames, so the frames were not back to back", label, longest));
+    $display("NOTE %s: %0d frames, longest gap %0d link cycles", label, exchange.frames, longest);
+  endtask
+
+  int back_to_back_gap = 24;
+
+  task automatic test_back_to_back();
+    power_up(2048, 8);
+    dma_latency = 32;
+    dma_order_mode = 0;
+    dma_interleave = 4;
+    back_to_back_trial(0, PI_INSERT, 1, 4, "back to back, insert 4096");
+    back_to_back_trial(1, PI_PASS, 0, 24, "back to back, pass 512");
+    back_to_back_trial(2, PI_STRIP, 1, 4, "back to back, strip 4096");
+    back_to_back_trial(3, PI_NONE, 0, 24, "back to back, no PI");
+  endtask
+
   task automatic test_review();
     power_up(2048, 6);
     dma_latency = 64;
@@ -3194,6 +3246,7 @@ module fctx_tb;
       "long_latency": test_long_latency();
       "shuffled": test_shuffled();
       "capture_retrigger": test_capture_retrigger();
+      "back_to_back": test_back_to_back();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
