@@ -87,7 +87,9 @@
       "+test=pi_error +seed=2",
       "+test=intake_split",
       "+test=capture_retrigger",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=pi_late_fill",
+      "+test=pi_restart"
     ]
   },
   "spec": "doc/plan.rst",

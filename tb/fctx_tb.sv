@@ -3214,6 +3214,161 @@ module fctx_tb;
     back_to_back_trial(3, PI_NONE, 0, 24, "back to back, no PI");
   endtask
 
+  // LATE BEATS OF A CANCELLED FRAME
+  // The reads of one frame start at once and stop at half their beats. From its
+  // FRAME_CANCEL on they stay stopped until late_release, so their last beats come late.
+  bit late_release;
+  host_read late_reads [$];
+
+  task automatic late_hold(bench_exchange exchange, int frame);
+    late_reads.delete();
+    while (!late_release) begin
+      foreach (active_reads[index]) begin
+        host_read read = active_reads[index];
+        bit known = 0;
+        if (read.exchange == exchange && read.request_index == frame && read.tag_sent) begin
+          read.limit = read.hold_beats;
+          foreach (late_reads[other])
+            if (late_reads[other] == read)
+              known = 1;
+          if (!known)
+            late_reads.push_back(read);
+        end
+      end
+      @(posedge fab_clk);
+    end
+    foreach (late_reads[index])
+      late_reads[index].limit = late_reads[index].beats;
+  endtask
+
+  function automatic int late_beats_left();
+    int left = 0;
+    foreach (late_reads[index])
+      left += late_reads[index].beats - late_reads[index].next;
+    return left;
+  endfunction
+
+  // Frame 0 fails in its first sector while frame 1, in the engine's other slot, is
+  // requested and half filled. Its reads stop until the engine's next exchange has
+  // requested that slot again, and only then deliver their last beats.
+  task automatic pi_late_fill_trial(int port, int mode, int misalign, string label);
+    bench_exchange failing;
+    bench_exchange next;
+    int slot_id;
+    int left;
+    longint cancelled_before;
+    longint limit;
+    quiet_configuration();
+    failing = make_exchange(port, mode, 0, 16, misalign);
+    failing.corrupt_sector(0, port % 3);
+    failing.hold_frame = 1;
+    failing.hold_percent = 50;
+    start_exchange(failing);
+    if (failing.fail_frame != 0 || failing.frames < 3)
+      fail($sformatf("%s: model puts the failure in frame %0d of %0d", label, failing.fail_frame, failing.frames));
+    late_release = 0;
+    fork
+      late_hold(failing, 1);
+    join_none
+    wait_final(failing, 40000, label);
+    if (failing.final_kind != MSG_PI_ERROR)
+      fail($sformatf("%s: final message type %0d, expected PI_ERROR", label, failing.final_kind));
+    if (!failing.cancel_cycle.exists(1))
+      fail($sformatf("%s: no FRAME_CANCEL for frame 1", label));
+    slot_id = failing.request_ids.size() > 1 ? failing.request_ids[1] : -1;
+
+    next = make_exchange(port, PI_INSERT, 0, 12, misalign + 8);
+    start_exchange(next);
+    limit = fab_cycle + 40000;
+    while (next.request_ids.find_first_index(id) with (id == slot_id).size() == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    left = late_beats_left();
+    if (next.request_ids.find_first_index(id) with (id == slot_id).size() == 0)
+      fail($sformatf("%s: the next exchange never requested request id %0d", label, slot_id));
+    if (late_reads.size() == 0 || left == 0)
+      fail($sformatf("%s: no beat of frame 1 was held back for its late fill", label));
+    cancelled_before = cancelled_beats;
+    late_release = 1;
+    finish_phase(label, 1);
+    if (cancelled_beats - cancelled_before != left)
+      fail($sformatf("%s: %0d late beats of the cancelled frame were taken, %0d were held", label,
+                     cancelled_beats - cancelled_before, left));
+    if (next.final_kind != MSG_EXCHANGE_DONE || next.wire_frames != next.frames)
+      fail($sformatf("%s: the next exchange sent %0d of %0d frames, final message type %0d", label, next.wire_frames,
+                     next.frames, next.final_kind));
+    $display("NOTE %s: %0d beats of the cancelled frame came after the next exchange requested id %0d", label, left,
+             slot_id);
+  endtask
+
+  task automatic test_pi_late_fill();
+    power_up(2048, 6);
+    dma_latency = 64;
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    pi_late_fill_trial(0, PI_PASS, 3, "late fill, pass");
+    pi_late_fill_trial(1, PI_STRIP, 0, "late fill, strip");
+    pi_late_fill_trial(2, PI_PASS, 5, "late fill, pass");
+    pi_late_fill_trial(3, PI_STRIP, 6, "late fill, strip");
+  endtask
+
+  // RESTART AFTER A CANCEL
+  // The message model's counterexample: frame 1 of a failed run is cancelled while its
+  // read still delivers, and the exchange is started again with new data. Software
+  // follows the interface's rule and restarts only once every beat of the cancelled
+  // reads has been delivered, so the new run's frames carry their own bytes.
+  task automatic pi_restart_trial(int port, int misalign, string label);
+    bench_exchange failing;
+    bench_exchange again;
+    int number;
+    int left;
+    longint limit;
+    quiet_configuration();
+    failing = make_exchange(port, PI_PASS, 0, 16, misalign);
+    failing.corrupt_sector(0, 0);
+    failing.hold_frame = 1;
+    failing.hold_percent = 50;
+    start_exchange(failing);
+    if (failing.fail_frame != 0 || failing.frames < 3)
+      fail($sformatf("%s: model puts the failure in frame %0d of %0d", label, failing.fail_frame, failing.frames));
+    late_release = 0;
+    fork
+      late_hold(failing, 1);
+    join_none
+    wait_final(failing, 40000, label);
+    if (!failing.cancel_cycle.exists(1))
+      fail($sformatf("%s: no FRAME_CANCEL for frame 1", label));
+    wait_fab_cycles(500);
+    left = late_beats_left();
+    if (left == 0)
+      fail($sformatf("%s: no beat of the cancelled read was left after PI_ERROR", label));
+    late_release = 1;
+    limit = fab_cycle + 20000;
+    while (late_beats_left() > 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    finish_phase($sformatf("%s, failed run", label), 1);
+
+    number = failing.number;
+    again = make_exchange(port, PI_PASS, 0, 16, misalign);
+    again.number = number;
+    again.host_base = failing.host_base;
+    start_exchange(again);
+    finish_phase($sformatf("%s, restarted run", label), 1);
+    if (again.final_kind != MSG_EXCHANGE_DONE || again.wire_frames != again.frames)
+      fail($sformatf("%s: the restarted run sent %0d of %0d frames, final message type %0d", label, again.wire_frames,
+                     again.frames, again.final_kind));
+    $display("NOTE %s: %0d beats of the cancelled read delivered after PI_ERROR, then exchange %0d restarted", label,
+             left, number);
+  endtask
+
+  task automatic test_pi_restart();
+    power_up(2048, 6);
+    dma_latency = 64;
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    pi_restart_trial(0, 3, "restart, port 0");
+    pi_restart_trial(2, 0, "restart, port 2");
+  endtask
+
   task automatic test_review();
     power_up(2048, 6);
     dma_latency = 64;
@@ -3247,6 +3402,8 @@ module fctx_tb;
       "shuffled": test_shuffled();
       "capture_retrigger": test_capture_retrigger();
       "back_to_back": test_back_to_back();
+      "pi_late_fill": test_pi_late_fill();
+      "pi_restart": test_pi_restart();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
