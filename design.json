@@ -89,7 +89,8 @@
       "+test=capture_retrigger",
       "+test=back_to_back",
       "+test=pi_late_fill",
-      "+test=pi_restart"
+      "+test=pi_restart",
+      "+test=pi_fetch_stop"
     ]
   },
   "spec": "doc/plan.rst",

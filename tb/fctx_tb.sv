@@ -3369,6 +3369,94 @@ module fctx_tb;
     pi_restart_trial(2, 0, "restart, port 2");
   endtask
 
+  // PI FAILURE WITH A FETCH IN FLIGHT
+  // The planner reads the fetch state of exchange X for its frame 2 while frame 0 fails.
+  // Frame 2 waits for a credit that the port's previous exchange holds, so the credit
+  // delay sets the fetch against the failure; a sweep of that delay moves the fetch
+  // across the cycles around the failed frame's retire step. The monitor below reads
+  // the planner's state in the cycle of that step, only to show what the sweep covered.
+  int fetch_probe_exchange = -1;
+  longint fetch_probe_retire_cycle;
+  int fetch_probe_state;
+
+  always @(posedge link_clk)
+    if (fetch_probe_exchange >= 0 && dut.u_sched.retire_valid && dut.u_sched.retire_failed
+        && !dut.u_sched.retire_discard && dut.u_sched.retire_exchange == 8'(fetch_probe_exchange)) begin
+      fetch_probe_retire_cycle = link_cycle;
+      fetch_probe_state = dut.u_sched.u_planner.exchange == 8'(fetch_probe_exchange) ? int'(dut.u_sched.u_planner.state) : 0;
+    end
+
+  // Returns the link cycles from the previous exchange's EOF to the failed frame's retire step.
+  task automatic fetch_stop_trial(int port, int delay, string label, output longint distance, output int state);
+    bench_exchange holder;
+    bench_exchange failing;
+    bench_exchange next;
+    longint eof_cycle;
+    longint limit;
+    quiet_configuration();
+    sink_credit_delay[port] = delay;
+    holder = make_exchange(port, PI_NONE, 0, 1, 0);
+    start_exchange(holder);
+    limit = fab_cycle + 20000;
+    while (holder.wire_frames == 0 && fab_cycle < limit)
+      @(posedge link_clk);
+    eof_cycle = link_cycle;
+
+    // Sector 1 ends near word 133 of frame 0, just after the rows that let frame 2 take the slot are read.
+    failing = make_exchange(port, PI_PASS, 0, 16, 0);
+    failing.corrupt_sector(1, 0);
+    start_exchange(failing);
+    fetch_probe_exchange = failing.number;
+    fetch_probe_retire_cycle = -1;
+    fetch_probe_state = 0;
+    wait_final(failing, 20000, label);
+    fetch_probe_exchange = -1;
+    if (failing.final_kind != MSG_PI_ERROR || failing.fail_frame != 0)
+      fail($sformatf("%s: final message type %0d for a failure in frame %0d", label, failing.final_kind, failing.fail_frame));
+    distance = fetch_probe_retire_cycle - eof_cycle;
+    state = fetch_probe_state;
+    finish_phase(label, 1);
+
+    // The port's next exchange finds its slots and credit.
+    sink_credit_delay[port] = 1;
+    next = make_exchange(port, PI_INSERT, 0, 6, 5);
+    start_exchange(next);
+    finish_phase($sformatf("%s, next exchange", label), 1);
+    if (next.final_kind != MSG_EXCHANGE_DONE || next.wire_frames != next.frames)
+      fail($sformatf("%s: the next exchange sent %0d of %0d frames, final message type %0d", label, next.wire_frames,
+                     next.frames, next.final_kind));
+  endtask
+
+  task automatic test_pi_fetch_stop();
+    int port = 1;
+    longint distance;
+    int state;
+    int in_flight = 0;
+    int at_commit = 0;
+    string states = "";
+    power_up(2048, 3);
+    dma_latency = 64;
+    fetch_stop_trial(port, 3000, "fetch stop, calibration", distance, state);
+    if (distance <= 40 || distance > 2500) begin
+      fail($sformatf("fetch stop: calibration gave %0d link cycles from the EOF to the retire step", distance));
+      return;
+    end
+    for (int delay = distance - 40; delay <= distance + 2; delay++) begin
+      longint seen;
+      fetch_stop_trial(port, delay, $sformatf("fetch stop, credit delay %0d", delay), seen, state);
+      if (state >= 3 && state <= 10)
+        in_flight++;
+      if (state == 10)
+        at_commit++;
+      states = {states, $sformatf(" %0d", state)};
+    end
+    $display("NOTE fetch stop: retire step %0d link cycles after the EOF, planner states at it:%s", distance, states);
+    $display("NOTE fetch stop: %0d trials with the fetch in flight at the retire step, %0d of them at the commit", in_flight,
+             at_commit);
+    if (in_flight == 0 || at_commit == 0)
+      fail("fetch stop: no trial had the fetch of the failing exchange in flight, or at its commit, at the retire step");
+  endtask
+
   task automatic test_review();
     power_up(2048, 6);
     dma_latency = 64;
@@ -3404,6 +3492,7 @@ module fctx_tb;
       "back_to_back": test_back_to_back();
       "pi_late_fill": test_pi_late_fill();
       "pi_restart": test_pi_restart();
+      "pi_fetch_stop": test_pi_fetch_stop();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
