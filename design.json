@@ -90,7 +90,8 @@
       "+test=back_to_back",
       "+test=pi_late_fill",
       "+test=pi_restart",
-      "+test=pi_fetch_stop"
+      "+test=pi_fetch_stop",
+      "+test=prefetch_reset"
     ]
   },
   "spec": "doc/plan.rst",

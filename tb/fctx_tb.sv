@@ -3457,6 +3457,137 @@ module fctx_tb;
       fail("fetch stop: no trial had the fetch of the failing exchange in flight, or at its commit, at the retire step");
   endtask
 
+  // FAB RESET BETWEEN A FRAME'S LOAD AND ITS SOF
+  // A fab reset reaches the engine as abort. Trials place that abort in each link
+  // cycle from the engine's load of the frame to its SOF, at slot offsets b of 0 and
+  // others, and the port's next exchange must then send its frames from its own slot
+  // words. The monitor reads the engines' load and abort, only to place the resets.
+  logic [3:0] window_load;
+  logic [3:0] window_abort;
+  logic [3:0] window_pick;
+  longint window_load_cycle;
+  longint window_pick_cycle;
+  longint window_abort_cycle;
+  bit window_probe;
+
+  assign window_load = {dut.gen_engine[3].u_engine.load, dut.gen_engine[2].u_engine.load,
+                        dut.gen_engine[1].u_engine.load, dut.gen_engine[0].u_engine.load};
+  assign window_abort = {dut.gen_engine[3].u_engine.abort_held, dut.gen_engine[2].u_engine.abort_held,
+                         dut.gen_engine[1].u_engine.abort_held, dut.gen_engine[0].u_engine.abort_held};
+  assign window_pick = dut.u_sched.start_pick[3:0];
+
+  always @(posedge link_clk)
+    if (window_probe) begin
+      if (window_pick != 4'd0 && window_pick_cycle < 0)
+        window_pick_cycle = link_cycle;
+      if (window_load != 4'd0 && window_load_cycle < 0)
+        window_load_cycle = link_cycle;
+      if (window_abort != 4'd0 && window_abort_cycle < 0)
+        window_abort_cycle = link_cycle;
+    end
+
+  // The fab reset alone, asserted at a set point of the link cycle and held for the minimum length.
+  task automatic window_reset();
+    reset_assert_fab_cycle = fab_cycle;
+    reset_assert_link_cycle = link_cycle;
+    waiting_reset_message = 1;
+    flushing = 1;
+    reset_message_seen = 0;
+    flush_accept_cycle = -1;
+    fab_reset_epoch++;
+    fab_reset_assert_link_cycle = link_cycle;
+    pending_fab_reset = 1;
+    foreach (all_exchanges[index])
+      if (!all_exchanges[index].closed) begin
+        all_exchanges[index].reset_hit = 1;
+        all_exchanges[index].reset_hit_fab_cycle = fab_cycle;
+        all_exchanges[index].reset_hit_link_cycle = link_cycle;
+      end
+    fab_rst_n = 1'b0;
+    in_fab_reset = 1;
+    #((32 * fab_period_ps + 300) * 1ps);
+    fab_rst_n = 1'b1;
+    in_fab_reset = 0;
+  endtask
+
+  // delay < 0: no reset. Gives the load, abort and SOF link cycles counted from the start pick.
+  task automatic window_trial(int port, int offset, int delay, string label, output longint load_at,
+                              output longint abort_at, output longint sof_at);
+    bench_exchange loaded;
+    bench_exchange next;
+    longint limit;
+    quiet_configuration();
+    loaded = make_exchange(port, PI_PASS, 0, 2, offset);
+    window_pick_cycle = -1;
+    window_load_cycle = -1;
+    window_abort_cycle = -1;
+    window_probe = 1;
+    start_exchange(loaded);
+    limit = fab_cycle + 20000;
+    while (window_pick_cycle < 0 && fab_cycle < limit)
+      @(posedge link_clk);
+    if (delay >= 0) begin
+      while (link_cycle < window_pick_cycle + delay)
+        @(posedge link_clk);
+      #((link_period_ps / 3) * 1ps);
+      window_reset();
+      wait_flush(20000);
+    end
+    else begin
+      while (loaded.wire_frames == 0 && fab_cycle < limit)
+        @(posedge link_clk);
+    end
+    window_probe = 0;
+    load_at = window_load_cycle - window_pick_cycle;
+    abort_at = window_abort_cycle < 0 ? -1 : window_abort_cycle - window_pick_cycle;
+    sof_at = loaded.started_frames > 0 || loaded.wire_frames > 0 ? loaded.last_sof_cycle - window_pick_cycle : -1;
+    finish_phase(label, 0);
+
+    next = make_exchange(port, PI_INSERT, 0, 6, 3 * offset + 1);
+    start_exchange(next);
+    finish_phase($sformatf("%s, next exchange", label), 0);
+    if (next.final_kind != MSG_EXCHANGE_DONE || next.wire_frames != next.frames)
+      fail($sformatf("%s: the next exchange sent %0d of %0d frames, final message type %0d", label, next.wire_frames,
+                     next.frames, next.final_kind));
+  endtask
+
+  task automatic test_prefetch_reset();
+    int offsets [4] = '{0, 2, 5, 7};
+    int port = 3;
+    power_up(2048, 6);
+    dma_latency = 64;
+    foreach (offsets[index]) begin
+      longint load_at;
+      longint abort_at;
+      longint sof_at;
+      bit covered [longint];
+      string cycles = "";
+      window_trial(port, offsets[index], -1, $sformatf("prefetch window b %0d, no reset", offsets[index]), load_at,
+                   abort_at, sof_at);
+      if (load_at < 0 || sof_at <= load_at) begin
+        fail($sformatf("prefetch window b %0d: load at %0d and SOF at %0d link cycles after the start pick", offsets[index],
+                       load_at, sof_at));
+        continue;
+      end
+      for (int delay = 0; delay <= sof_at + 1; delay++) begin
+        longint seen_load;
+        longint seen_sof;
+        window_trial(port, offsets[index], delay, $sformatf("prefetch window b %0d, reset %0d", offsets[index], delay),
+                     seen_load, abort_at, seen_sof);
+        if (abort_at >= 0) begin
+          covered[abort_at] = 1;
+          cycles = {cycles, $sformatf(" %0d", abort_at)};
+        end
+      end
+      for (longint cycle = load_at; cycle <= sof_at; cycle++)
+        if (!covered.exists(cycle))
+          fail($sformatf("prefetch window b %0d: no trial put the abort in link cycle %0d, between the load at %0d and the SOF at %0d",
+                         offsets[index], cycle, load_at, sof_at));
+      $display("NOTE prefetch window b %0d: load %0d, SOF %0d link cycles after the start pick, aborts at%s",
+               offsets[index], load_at, sof_at, cycles);
+    end
+  endtask
+
   task automatic test_review();
     power_up(2048, 6);
     dma_latency = 64;
@@ -3493,6 +3624,7 @@ module fctx_tb;
       "pi_late_fill": test_pi_late_fill();
       "pi_restart": test_pi_restart();
       "pi_fetch_stop": test_pi_fetch_stop();
+      "prefetch_reset": test_prefetch_reset();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
