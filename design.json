@@ -91,7 +91,8 @@
       "+test=pi_late_fill",
       "+test=pi_restart",
       "+test=pi_fetch_stop",
-      "+test=prefetch_reset"
+      "+test=prefetch_reset",
+      "+test=intake_offset_stall"
     ]
   },
   "spec": "doc/plan.rst",

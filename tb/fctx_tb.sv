@@ -3588,6 +3588,132 @@ module fctx_tb;
     end
   endtask
 
+  // SLOT OFFSET SET DURING AN INTAKE STALL
+  // The first tag write of a frame sets its slot's offset b as it leaves the intake's
+  // shift stage. Reads at other alignments fill the partial-word queues and stall the
+  // intake while such a tag write waits in that stage, with the beat of another offset
+  // behind it. The frame's own reads, at its host alignment, are then held back and
+  // delivered fully shuffled with nothing else on the fabric link, and must be taken
+  // at one beat a cycle, as they are only when b is right. The monitor counts the
+  // stalls that met such a tag write, only to show that the case was reached.
+  int offset_stall_meets;
+  bit offset_hold;
+  bench_exchange offset_held [$];
+  bit offset_measure;
+  longint offset_offered;
+  longint offset_taken;
+
+  bit offset_tag [256];
+
+  always @(posedge fab_clk) begin
+    if (dut.u_intake.stall && dut.u_intake.s3_valid && dut.u_intake.s3_tag_write && offset_tag[dut.u_intake.s3_detail]
+        && dut.u_intake.s2_valid && dut.u_intake.s2_shift != dut.u_intake.s3_shift)
+      offset_stall_meets++;
+  end
+
+  always @(negedge fab_clk)
+    if (offset_measure && fabric_in_valid === 1'b1 && fabric_in_kind == 2'd0) begin
+      offset_offered++;
+      if (fabric_in_ready === 1'b1)
+        offset_taken++;
+    end
+
+  // Reads of the held exchanges stop after their tag write until their exchange is released.
+  bit offset_released [int];
+
+  task automatic offset_hold_reads();
+    while (offset_hold) begin
+      foreach (waiting_reads[index])
+        foreach (offset_held[held])
+          if (waiting_reads[index].exchange == offset_held[held] && !offset_released.exists(held))
+            waiting_reads[index].limit = 0;
+      foreach (active_reads[index])
+        foreach (offset_held[held])
+          if (active_reads[index].exchange == offset_held[held])
+            active_reads[index].limit = offset_released.exists(held) ? active_reads[index].beats : 0;
+      @(posedge fab_clk);
+    end
+  endtask
+
+  task automatic offset_stall_round(int round);
+    bench_exchange mixed [$];
+    string label = $sformatf("offset stall round %0d", round);
+    longint limit;
+    int tag_reads;
+    quiet_configuration();
+    offset_held.delete();
+    offset_hold = 1;
+    fork
+      offset_hold_reads();
+    join_none
+    for (int port = 1; port < 4; port++) begin
+      bench_exchange exchange = make_exchange(port, PI_NONE, 0, 4, 8 * (port + round) + (3 * round + port) % 8);
+      exchange.piece_break = 32'h4000_0000;
+      offset_held.push_back(exchange);
+    end
+    mixed.push_back(make_exchange(0, PI_NONE, 0, 16, 8 * round + 1));
+    foreach (mixed[index])
+      start_exchange(mixed[index]);
+    foreach (offset_held[index]) begin
+      wait_fab_cycles(index == 0 ? 100 : 40);
+      start_exchange(offset_held[index]);
+    end
+
+    // every read of the held frames has written its tag
+    limit = fab_cycle + 40000;
+    do begin
+      @(posedge fab_clk);
+      tag_reads = 0;
+      foreach (active_reads[index])
+        foreach (offset_held[held])
+          if (active_reads[index].exchange == offset_held[held] && active_reads[index].tag_sent) begin
+            tag_reads++;
+            offset_tag[active_reads[index].tag] = 1;
+          end
+    end while (tag_reads < 6 && fab_cycle < limit);
+    if (tag_reads < 6)
+      fail($sformatf("%s: %0d of the 6 held reads wrote their tag", label, tag_reads));
+    foreach (mixed[index])
+      wait_final(mixed[index], 40000, label);
+    wait_fab_cycles(100);
+
+    // One engine at a time, so that its banks are busy in every cycle that brings a beat.
+    foreach (offset_held[index]) begin
+      offset_offered = 0;
+      offset_taken = 0;
+      offset_measure = 1;
+      offset_released[index] = 1;
+      wait_final(offset_held[index], 40000, label);
+      offset_measure = 0;
+      if (offset_offered < 40 || offset_taken != offset_offered)
+        fail($sformatf("%s: the reads of port %0d, at their slots' alignment, took %0d of %0d offered completion beats, expected one a cycle",
+                       label, offset_held[index].port, offset_taken, offset_offered));
+    end
+    offset_hold = 0;
+    offset_released.delete();
+    for (int tag = 0; tag < 256; tag++)
+      offset_tag[tag] = 0;
+    finish_phase(label, 1);
+  endtask
+
+  task automatic test_intake_offset_stall();
+    power_up(2048, 8);
+    for (int port = 1; port < 4; port++)
+      set_port_frame(port, 1024);
+    dma_latency = 32;
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    dma_split = 1;
+    dma_realign_percent = 100;
+    offset_stall_meets = 0;
+    for (int round = 0; round < 10; round++)
+      offset_stall_round(round);
+    $display("NOTE offset stall: %0d stalls met the tag write of a held read in the shift stage with another offset behind it",
+             offset_stall_meets);
+    if (offset_stall_meets == 0)
+      fail("offset stall: no stall met a tag write in the shift stage");
+  endtask
+
   task automatic test_review();
     power_up(2048, 6);
     dma_latency = 64;
@@ -3625,6 +3751,7 @@ module fctx_tb;
       "pi_restart": test_pi_restart();
       "pi_fetch_stop": test_pi_fetch_stop();
       "prefetch_reset": test_prefetch_reset();
+      "intake_offset_stall": test_intake_offset_stall();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
