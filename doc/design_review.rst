@@ -18,6 +18,8 @@ The bench runs ``workload``, ``linerate``, ``pi_error``, ``strip``,
 ``unaligned``, ``reset_fab``, ``reset_link``, ``reset_both`` and ``review``,
 with ``unaligned`` and ``pi_error`` also at seed 2, all pass on the current
 RTL.
+So do the runs ``back_to_back``, ``pi_late_fill``, ``pi_fetch_stop`` and
+``pi_restart`` of rows DR-21, DR-23, DR-24 and DR-36.
 A passing run can still print a figure under its goal, as row DR-32 says.
 The placement runs place-0692-a and place-0692-b have their records in
 runs/.
@@ -292,8 +294,9 @@ early sign-off of the two placement runs.
        turn, and the engine then frees it without sending.
        Its credit is returned at once.
      - Message model in ``make model`` (mutant 8).
-       Bench run ``pi_error`` with the other frame requested and filled late
-       (planned).
+       Bench run ``pi_late_fill``: the other frame is requested and half
+       filled, and its last beats come only after the port's next exchange
+       has requested that slot again.
    * - DR-22
      - A partial word waits in the queue when a reset arrives, and is written
        after the reset into a slot that a new request has taken.
@@ -316,8 +319,8 @@ early sign-off of the two placement runs.
        exchange, to one engine, which starts its next frame only after the
        write-back of its previous one.
      - Pipeline model in ``make model`` (mutant 1).
-       Bench case: back-to-back frames of one exchange with every other port
-       idle (planned).
+       Bench run ``back_to_back``: the frames of one exchange with every
+       other port idle, 15 link cycles apart.
    * - DR-24
      - A fetch read-modify-write is in flight when a failed check stops its
        exchange.
@@ -328,8 +331,9 @@ early sign-off of the two placement runs.
        cycle and checks the active bit in that cycle.
        A stop in the same cycle wins, and the plan is dropped.
      - Pipeline model in ``make model`` (mutant 2).
-       Bench run ``pi_error`` with a fetch of the same exchange in flight
-       (planned).
+       Bench run ``pi_fetch_stop``: a credit delay sweep puts the fetch of the
+       failing exchange's frame 2 in each of its states, its commit
+       included, at the failed frame's retire step.
    * - DR-25
      - The final message of a failed exchange is read from the context while
        the failed frame's write-back still waits, so ``PI_ERROR`` carries the
@@ -488,4 +492,7 @@ early sign-off of the two placement runs.
        ``intake_split`` (a failure after the first request of the third
        frame, credits counted back, cancelled-read beats against
        ``FAB_DROPS``).
-       The restart counterexample is not yet a bench case.
+       Bench run ``pi_restart`` for the restart counterexample: the
+       cancelled read delivers its last beats after ``PI_ERROR``, software
+       restarts the exchange only after them, and the new run sends its own
+       bytes.

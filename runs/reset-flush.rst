@@ -43,13 +43,30 @@ pointers stay equal.
 In the simulator, seeds 1 to 31 of ``reset_fab`` pass with the change (7, 19
 and 21 failed before it), and seed 1 of every other bench run passes.
 
+Directed case
+-------------
+
+The bench run ``prefetch_reset``, now in the sign-off's bench, places a fab
+reset so that the abort reaches the engine in each link cycle from before a
+frame's load to after its SOF, at slot offsets 0, 2, 5 and 7, and checks the
+port's next exchange after each.
+On a scratch copy of the RTL without the fix, offsets 2, 5 and 7 fail in the
+simulator where the abort comes three cycles after the load, and offset 0
+passes:
+
+.. code-block:: text
+
+   BENCH FAIL at 25104.306 ns: port 3 exchange 41 frame 0: 8 words, expected 261
+   BENCH FAIL at 25104.306 ns: port 3 exchange 41 frame 0 word 3 of 261: 0x1d0debaa00000000 ctrl 00, expected 0x83e03c3200000000 ctrl 00
+
+With the fix the run passes in the simulator at seeds 1 and 2 and in the
+sign-off's simulator build at its default seed.
+
 Not checked
 -----------
 
-No bench run places a fab reset in each link cycle between a descriptor's
-load and its SOF for frames at a slot offset other than 0, which is the
-window of this fault, so the sign-off's bench does not catch it.
-Such a directed case is still to be written.
+The RTL without the fix was not built for the sign-off's simulator, so the
+failing case is shown in the simulator only.
 
 Its first layout with four entries, route-0692-ah, missed hold in shift at
 FF (run record *Eleventh whole sign-off run, route-0692-ah*).
