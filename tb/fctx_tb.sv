@@ -3162,6 +3162,8 @@ module fctx_tb;
     capture_retrigger();
   endtask
 
+  localparam int BACK_TO_BACK_GAP = 24;     // link cycles from an EOF to the next SOF
+
   // Frames of one exchange back to back on one port, every other port idle.
   // Each frame starts a few cycles after the write-back of the one before, and must
   // not start from its send state (SEQ_CNT, offset, running CRC-16, reference tag).
@@ -3196,12 +3198,10 @@ module fctx_tb;
       if (gaps[index] > longest)
         longest = gaps[index];
     // The bound makes sure that each frame waited only for the write-back, not for data.
-    if (longest > back_to_back_gap)
+    if (longest > BACK_TO_BACK_GAP)
       fail($sformatf("%s: a gap of %0d link cycles between frames, so the frames were not back to back", label, longest));
     $display("NOTE %s: %0d frames, longest gap %0d link cycles", label, exchange.frames, longest);
   endtask
-
-  int back_to_back_gap = 24;
 
   task automatic test_back_to_back();
     power_up(2048, 8);
