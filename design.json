@@ -85,7 +85,14 @@
       "+test=review+ack_loop",
       "+test=unaligned +seed=2",
       "+test=pi_error +seed=2",
-      "+test=intake_split"
+      "+test=intake_split",
+      "+test=capture_retrigger",
+      "+test=back_to_back",
+      "+test=pi_late_fill",
+      "+test=pi_restart",
+      "+test=pi_fetch_stop",
+      "+test=prefetch_reset",
+      "+test=intake_offset_stall"
     ]
   },
   "spec": "doc/plan.rst",

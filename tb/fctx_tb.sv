@@ -3558,6 +3558,624 @@ module fctx_tb;
     traffic_on = 0;
   endtask
 
+  // DIRECTED CASES
+  // Capture mode: a trigger that rises again while the second pulse passes is ignored.
+  // The synchronized trigger reads high, low, high in three link cycles, so its second
+  // rising edge meets the second pulse of the first.
+  task automatic capture_retrigger();
+    bench_exchange exchange;
+    int port = 1;
+    longint limit;
+    quiet_configuration();
+    exchange = make_exchange(port, PI_PASS, 0, 12, 3);
+    start_exchange(exchange);
+    limit = fab_cycle + 40000;
+    while (!(sink_in_frame[port] && sink_words[port].size() >= 40 && exchange.wire_frames == 1) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (fab_cycle >= limit) begin
+      fail("capture retrigger: the second frame never reached its fortieth word");
+      return;
+    end
+    fabric_pause = 1;
+    wait_fab_cycles(3);
+    capture_request = 1;
+    while (!capture_on)
+      @(posedge link_clk);
+    repeat (16) @(posedge link_clk);
+
+    @(negedge link_clk);
+    #((link_period_ps / 7) * 1ps);
+    test_capture_link = 1'b1;
+    #(link_period_ps * 1ps);
+    test_capture_link = 1'b0;
+    #(link_period_ps * 1ps);
+    test_capture_link = 1'b1;
+    repeat (8) @(posedge link_clk);
+    test_capture_link = 1'b0;
+    repeat (12) @(posedge link_clk);
+    if (capture_moves[port] != 2)
+      fail($sformatf("capture retrigger: port %0d took %0d words for a trigger that rose again during its second pulse, expected 2",
+                     port, capture_moves[port]));
+
+    // a trigger three cycles after the last pulse gives its own two pulses
+    @(negedge link_clk);
+    #((link_period_ps / 7) * 1ps);
+    test_capture_link = 1'b1;
+    repeat (8) @(posedge link_clk);
+    test_capture_link = 1'b0;
+    repeat (12) @(posedge link_clk);
+    if (capture_moves[port] != 4)
+      fail($sformatf("capture retrigger: port %0d took %0d words after the second trigger, expected 4", port,
+                     capture_moves[port]));
+    for (int other = 0; other < 4; other++)
+      if (other != port && capture_moves[other] != 0)
+        fail($sformatf("capture retrigger: idle port %0d moved in capture mode", other));
+    capture_exit = 1;
+    while (capture_on)
+      @(posedge link_clk);
+    wait_fab_cycles(2);
+    fabric_pause = 0;
+    finish_phase("capture retrigger", 0);
+  endtask
+
+  task automatic test_capture_retrigger();
+    power_up(2048, 6);
+    dma_latency = 64;
+    capture_retrigger();
+  endtask
+
+  localparam int BACK_TO_BACK_GAP = 24;     // link cycles from an EOF to the next SOF
+
+  // Frames of one exchange back to back on one port, every other port idle.
+  // Each frame starts a few cycles after the write-back of the one before, and must
+  // not start from its send state (SEQ_CNT, offset, running CRC-16, reference tag).
+  task automatic back_to_back_trial(int port, int mode, int sector_4k, int sectors, string label);
+    bench_exchange exchange;
+    longint gaps [$];
+    longint eof_cycle = -1;
+    bit was_in_frame = 0;
+    bit monitor_on = 1;
+    int longest = 0;
+    quiet_configuration();
+    exchange = make_exchange(port, mode, sector_4k, sectors, 8 * port + 5);
+    start_exchange(exchange);
+    fork
+      while (monitor_on) begin
+        @(posedge link_clk);
+        if (sink_in_frame[port] && !was_in_frame && eof_cycle >= 0)
+          gaps.push_back(link_cycle - eof_cycle);
+        if (!sink_in_frame[port] && was_in_frame)
+          eof_cycle = link_cycle;
+        was_in_frame = sink_in_frame[port];
+      end
+    join_none
+    finish_phase(label, 1);
+    monitor_on = 0;
+    if (exchange.final_kind != MSG_EXCHANGE_DONE || exchange.wire_frames != exchange.frames)
+      fail($sformatf("%s: %0d of %0d frames sent, final message type %0d", label, exchange.wire_frames, exchange.frames,
+                     exchange.final_kind));
+    if (gaps.size() != exchange.frames - 1)
+      fail($sformatf("%s: %0d gaps between %0d frames", label, gaps.size(), exchange.frames));
+    foreach (gaps[index])
+      if (gaps[index] > longest)
+        longest = gaps[index];
+    // The bound makes sure that each frame waited only for the write-back, not for data.
+    if (longest > BACK_TO_BACK_GAP)
+      fail($sformatf("%s: a gap of %0d link cycles between frames, so the frames were not back to back", label, longest));
+    $display("NOTE %s: %0d frames, longest gap %0d link cycles", label, exchange.frames, longest);
+  endtask
+
+  task automatic test_back_to_back();
+    power_up(2048, 8);
+    dma_latency = 32;
+    dma_order_mode = 0;
+    dma_interleave = 4;
+    back_to_back_trial(0, PI_INSERT, 1, 4, "back to back, insert 4096");
+    back_to_back_trial(1, PI_PASS, 0, 24, "back to back, pass 512");
+    back_to_back_trial(2, PI_STRIP, 1, 4, "back to back, strip 4096");
+    back_to_back_trial(3, PI_NONE, 0, 24, "back to back, no PI");
+  endtask
+
+  // LATE BEATS OF A CANCELLED FRAME
+  // The reads of one frame start at once and stop at half their beats. From its
+  // FRAME_CANCEL on they stay stopped until late_release, so their last beats come late.
+  bit late_release;
+  host_read late_reads [$];
+
+  task automatic late_hold(bench_exchange exchange, int frame);
+    late_reads.delete();
+    while (!late_release) begin
+      foreach (active_reads[index]) begin
+        host_read read = active_reads[index];
+        bit known = 0;
+        if (read.exchange == exchange && read.request_index == frame && read.tag_sent) begin
+          read.limit = read.hold_beats;
+          foreach (late_reads[other])
+            if (late_reads[other] == read)
+              known = 1;
+          if (!known)
+            late_reads.push_back(read);
+        end
+      end
+      @(posedge fab_clk);
+    end
+    foreach (late_reads[index])
+      late_reads[index].limit = late_reads[index].beats;
+  endtask
+
+  function automatic int late_beats_left();
+    int left = 0;
+    foreach (late_reads[index])
+      left += late_reads[index].beats - late_reads[index].next;
+    return left;
+  endfunction
+
+  // Frame 0 fails in its first sector while frame 1, in the engine's other slot, is
+  // requested and half filled. Its reads stop until the engine's next exchange has
+  // requested that slot again, and only then deliver their last beats.
+  task automatic pi_late_fill_trial(int port, int mode, int misalign, string label);
+    bench_exchange failing;
+    bench_exchange next;
+    int slot_id;
+    int left;
+    longint cancelled_before;
+    longint limit;
+    quiet_configuration();
+    failing = make_exchange(port, mode, 0, 16, misalign);
+    failing.corrupt_sector(0, port % 3);
+    failing.hold_frame = 1;
+    failing.hold_percent = 50;
+    start_exchange(failing);
+    if (failing.fail_frame != 0 || failing.frames < 3)
+      fail($sformatf("%s: model puts the failure in frame %0d of %0d", label, failing.fail_frame, failing.frames));
+    late_release = 0;
+    fork
+      late_hold(failing, 1);
+    join_none
+    wait_final(failing, 40000, label);
+    if (failing.final_kind != MSG_PI_ERROR)
+      fail($sformatf("%s: final message type %0d, expected PI_ERROR", label, failing.final_kind));
+    if (!failing.cancel_cycle.exists(1))
+      fail($sformatf("%s: no FRAME_CANCEL for frame 1", label));
+    slot_id = failing.request_ids.size() > 1 ? failing.request_ids[1] : -1;
+
+    next = make_exchange(port, PI_INSERT, 0, 12, misalign + 8);
+    start_exchange(next);
+    limit = fab_cycle + 40000;
+    while (next.request_ids.find_first_index(id) with (id == slot_id).size() == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    left = late_beats_left();
+    if (next.request_ids.find_first_index(id) with (id == slot_id).size() == 0)
+      fail($sformatf("%s: the next exchange never requested request id %0d", label, slot_id));
+    if (late_reads.size() == 0 || left == 0)
+      fail($sformatf("%s: no beat of frame 1 was held back for its late fill", label));
+    cancelled_before = cancelled_beats;
+    late_release = 1;
+    finish_phase(label, 1);
+    if (cancelled_beats - cancelled_before != left)
+      fail($sformatf("%s: %0d late beats of the cancelled frame were taken, %0d were held", label,
+                     cancelled_beats - cancelled_before, left));
+    if (next.final_kind != MSG_EXCHANGE_DONE || next.wire_frames != next.frames)
+      fail($sformatf("%s: the next exchange sent %0d of %0d frames, final message type %0d", label, next.wire_frames,
+                     next.frames, next.final_kind));
+    $display("NOTE %s: %0d beats of the cancelled frame came after the next exchange requested id %0d", label, left,
+             slot_id);
+  endtask
+
+  task automatic test_pi_late_fill();
+    power_up(2048, 6);
+    dma_latency = 64;
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    pi_late_fill_trial(0, PI_PASS, 3, "late fill, pass");
+    pi_late_fill_trial(1, PI_STRIP, 0, "late fill, strip");
+    pi_late_fill_trial(2, PI_PASS, 5, "late fill, pass");
+    pi_late_fill_trial(3, PI_STRIP, 6, "late fill, strip");
+  endtask
+
+  // RESTART AFTER A CANCEL
+  // The message model's counterexample: frame 1 of a failed run is cancelled while its
+  // read still delivers, and the exchange is started again with new data. Software
+  // follows the interface's rule and restarts only once every beat of the cancelled
+  // reads has been delivered, so the new run's frames carry their own bytes.
+  task automatic pi_restart_trial(int port, int misalign, string label);
+    bench_exchange failing;
+    bench_exchange again;
+    int number;
+    int left;
+    longint limit;
+    quiet_configuration();
+    failing = make_exchange(port, PI_PASS, 0, 16, misalign);
+    failing.corrupt_sector(0, 0);
+    failing.hold_frame = 1;
+    failing.hold_percent = 50;
+    start_exchange(failing);
+    if (failing.fail_frame != 0 || failing.frames < 3)
+      fail($sformatf("%s: model puts the failure in frame %0d of %0d", label, failing.fail_frame, failing.frames));
+    late_release = 0;
+    fork
+      late_hold(failing, 1);
+    join_none
+    wait_final(failing, 40000, label);
+    if (!failing.cancel_cycle.exists(1))
+      fail($sformatf("%s: no FRAME_CANCEL for frame 1", label));
+    wait_fab_cycles(500);
+    left = late_beats_left();
+    if (left == 0)
+      fail($sformatf("%s: no beat of the cancelled read was left after PI_ERROR", label));
+    late_release = 1;
+    limit = fab_cycle + 20000;
+    while (late_beats_left() > 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    finish_phase($sformatf("%s, failed run", label), 1);
+
+    number = failing.number;
+    again = make_exchange(port, PI_PASS, 0, 16, misalign);
+    again.number = number;
+    again.host_base = failing.host_base;
+    start_exchange(again);
+    finish_phase($sformatf("%s, restarted run", label), 1);
+    if (again.final_kind != MSG_EXCHANGE_DONE || again.wire_frames != again.frames)
+      fail($sformatf("%s: the restarted run sent %0d of %0d frames, final message type %0d", label, again.wire_frames,
+                     again.frames, again.final_kind));
+    $display("NOTE %s: %0d beats of the cancelled read delivered after PI_ERROR, then exchange %0d restarted", label,
+             left, number);
+  endtask
+
+  task automatic test_pi_restart();
+    power_up(2048, 6);
+    dma_latency = 64;
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    pi_restart_trial(0, 3, "restart, port 0");
+    pi_restart_trial(2, 0, "restart, port 2");
+  endtask
+
+  // PI FAILURE WITH A FETCH IN FLIGHT
+  // The planner reads the fetch state of exchange X for its frame 2 while frame 0 fails.
+  // Frame 2 waits for a credit that the port's previous exchange holds, so the credit
+  // delay sets the fetch against the failure; a sweep of that delay moves the fetch
+  // across the cycles around the failed frame's retire step. The monitor below reads
+  // the planner's state in the cycle of that step, only to show what the sweep covered.
+  int fetch_probe_exchange = -1;
+  longint fetch_probe_retire_cycle;
+  int fetch_probe_state;
+
+  always @(posedge link_clk)
+    if (fetch_probe_exchange >= 0 && dut.u_sched.retire_valid && dut.u_sched.retire_failed
+        && !dut.u_sched.retire_discard && dut.u_sched.retire_exchange == 8'(fetch_probe_exchange)) begin
+      fetch_probe_retire_cycle = link_cycle;
+      fetch_probe_state = dut.u_sched.u_planner.exchange == 8'(fetch_probe_exchange) ? int'(dut.u_sched.u_planner.state) : 0;
+    end
+
+  // Returns the link cycles from the previous exchange's EOF to the failed frame's retire step.
+  task automatic fetch_stop_trial(int port, int delay, string label, output longint distance, output int state);
+    bench_exchange holder;
+    bench_exchange failing;
+    bench_exchange next;
+    longint eof_cycle;
+    longint limit;
+    quiet_configuration();
+    sink_credit_delay[port] = delay;
+    holder = make_exchange(port, PI_NONE, 0, 1, 0);
+    start_exchange(holder);
+    limit = fab_cycle + 20000;
+    while (holder.wire_frames == 0 && fab_cycle < limit)
+      @(posedge link_clk);
+    eof_cycle = link_cycle;
+
+    // Sector 1 ends near word 133 of frame 0, just after the rows that let frame 2 take the slot are read.
+    failing = make_exchange(port, PI_PASS, 0, 16, 0);
+    failing.corrupt_sector(1, 0);
+    start_exchange(failing);
+    fetch_probe_exchange = failing.number;
+    fetch_probe_retire_cycle = -1;
+    fetch_probe_state = 0;
+    wait_final(failing, 20000, label);
+    fetch_probe_exchange = -1;
+    if (failing.final_kind != MSG_PI_ERROR || failing.fail_frame != 0)
+      fail($sformatf("%s: final message type %0d for a failure in frame %0d", label, failing.final_kind, failing.fail_frame));
+    distance = fetch_probe_retire_cycle - eof_cycle;
+    state = fetch_probe_state;
+    finish_phase(label, 1);
+
+    // The port's next exchange finds its slots and credit.
+    sink_credit_delay[port] = 1;
+    next = make_exchange(port, PI_INSERT, 0, 6, 5);
+    start_exchange(next);
+    finish_phase($sformatf("%s, next exchange", label), 1);
+    if (next.final_kind != MSG_EXCHANGE_DONE || next.wire_frames != next.frames)
+      fail($sformatf("%s: the next exchange sent %0d of %0d frames, final message type %0d", label, next.wire_frames,
+                     next.frames, next.final_kind));
+  endtask
+
+  task automatic test_pi_fetch_stop();
+    int port = 1;
+    longint distance;
+    int state;
+    int in_flight = 0;
+    int at_commit = 0;
+    string states = "";
+    power_up(2048, 3);
+    dma_latency = 64;
+    fetch_stop_trial(port, 3000, "fetch stop, calibration", distance, state);
+    if (distance <= 40 || distance > 2500) begin
+      fail($sformatf("fetch stop: calibration gave %0d link cycles from the EOF to the retire step", distance));
+      return;
+    end
+    for (int delay = distance - 40; delay <= distance + 2; delay++) begin
+      longint seen;
+      fetch_stop_trial(port, delay, $sformatf("fetch stop, credit delay %0d", delay), seen, state);
+      if (state >= 3 && state <= 10)
+        in_flight++;
+      if (state == 10)
+        at_commit++;
+      states = {states, $sformatf(" %0d", state)};
+    end
+    $display("NOTE fetch stop: retire step %0d link cycles after the EOF, planner states at it:%s", distance, states);
+    $display("NOTE fetch stop: %0d trials with the fetch in flight at the retire step, %0d of them at the commit", in_flight,
+             at_commit);
+    if (in_flight == 0 || at_commit == 0)
+      fail("fetch stop: no trial had the fetch of the failing exchange in flight, or at its commit, at the retire step");
+  endtask
+
+  // FAB RESET BETWEEN A FRAME'S LOAD AND ITS SOF
+  // A fab reset reaches the engine as abort. Trials place that abort in each link
+  // cycle from the engine's load of the frame to its SOF, at slot offsets b of 0 and
+  // others, and the port's next exchange must then send its frames from its own slot
+  // words. The monitor reads the engines' load and abort, only to place the resets.
+  logic [3:0] window_load;
+  logic [3:0] window_abort;
+  logic [3:0] window_pick;
+  longint window_load_cycle;
+  longint window_pick_cycle;
+  longint window_abort_cycle;
+  bit window_probe;
+
+  assign window_load = {dut.gen_engine[3].u_engine.load, dut.gen_engine[2].u_engine.load,
+                        dut.gen_engine[1].u_engine.load, dut.gen_engine[0].u_engine.load};
+  assign window_abort = {dut.gen_engine[3].u_engine.abort_held, dut.gen_engine[2].u_engine.abort_held,
+                         dut.gen_engine[1].u_engine.abort_held, dut.gen_engine[0].u_engine.abort_held};
+  assign window_pick = dut.u_sched.start_pick[3:0];
+
+  always @(posedge link_clk)
+    if (window_probe) begin
+      if (window_pick != 4'd0 && window_pick_cycle < 0)
+        window_pick_cycle = link_cycle;
+      if (window_load != 4'd0 && window_load_cycle < 0)
+        window_load_cycle = link_cycle;
+      if (window_abort != 4'd0 && window_abort_cycle < 0)
+        window_abort_cycle = link_cycle;
+    end
+
+  // The fab reset alone, asserted at a set point of the link cycle and held for the minimum length.
+  task automatic window_reset();
+    reset_assert_fab_cycle = fab_cycle;
+    reset_assert_link_cycle = link_cycle;
+    waiting_reset_message = 1;
+    flushing = 1;
+    reset_message_seen = 0;
+    flush_accept_cycle = -1;
+    fab_reset_epoch++;
+    fab_reset_assert_link_cycle = link_cycle;
+    pending_fab_reset = 1;
+    foreach (all_exchanges[index])
+      if (!all_exchanges[index].closed) begin
+        all_exchanges[index].reset_hit = 1;
+        all_exchanges[index].reset_hit_fab_cycle = fab_cycle;
+        all_exchanges[index].reset_hit_link_cycle = link_cycle;
+      end
+    fab_rst_n = 1'b0;
+    in_fab_reset = 1;
+    #((32 * fab_period_ps + 300) * 1ps);
+    fab_rst_n = 1'b1;
+    in_fab_reset = 0;
+  endtask
+
+  // delay < 0: no reset. Gives the load, abort and SOF link cycles counted from the start pick.
+  task automatic window_trial(int port, int offset, int delay, string label, output longint load_at,
+                              output longint abort_at, output longint sof_at);
+    bench_exchange loaded;
+    bench_exchange next;
+    longint limit;
+    quiet_configuration();
+    loaded = make_exchange(port, PI_PASS, 0, 2, offset);
+    window_pick_cycle = -1;
+    window_load_cycle = -1;
+    window_abort_cycle = -1;
+    window_probe = 1;
+    start_exchange(loaded);
+    limit = fab_cycle + 20000;
+    while (window_pick_cycle < 0 && fab_cycle < limit)
+      @(posedge link_clk);
+    if (delay >= 0) begin
+      while (link_cycle < window_pick_cycle + delay)
+        @(posedge link_clk);
+      #((link_period_ps / 3) * 1ps);
+      window_reset();
+      wait_flush(20000);
+    end
+    else begin
+      while (loaded.wire_frames == 0 && fab_cycle < limit)
+        @(posedge link_clk);
+    end
+    window_probe = 0;
+    load_at = window_load_cycle - window_pick_cycle;
+    abort_at = window_abort_cycle < 0 ? -1 : window_abort_cycle - window_pick_cycle;
+    sof_at = loaded.started_frames > 0 || loaded.wire_frames > 0 ? loaded.last_sof_cycle - window_pick_cycle : -1;
+    finish_phase(label, 0);
+
+    next = make_exchange(port, PI_INSERT, 0, 6, 3 * offset + 1);
+    start_exchange(next);
+    finish_phase($sformatf("%s, next exchange", label), 0);
+    if (next.final_kind != MSG_EXCHANGE_DONE || next.wire_frames != next.frames)
+      fail($sformatf("%s: the next exchange sent %0d of %0d frames, final message type %0d", label, next.wire_frames,
+                     next.frames, next.final_kind));
+  endtask
+
+  task automatic test_prefetch_reset();
+    int offsets [4] = '{0, 2, 5, 7};
+    int port = 3;
+    power_up(2048, 6);
+    dma_latency = 64;
+    foreach (offsets[index]) begin
+      longint load_at;
+      longint abort_at;
+      longint sof_at;
+      bit covered [longint];
+      string cycles = "";
+      window_trial(port, offsets[index], -1, $sformatf("prefetch window b %0d, no reset", offsets[index]), load_at,
+                   abort_at, sof_at);
+      if (load_at < 0 || sof_at <= load_at) begin
+        fail($sformatf("prefetch window b %0d: load at %0d and SOF at %0d link cycles after the start pick", offsets[index],
+                       load_at, sof_at));
+        continue;
+      end
+      for (int delay = 0; delay <= sof_at + 1; delay++) begin
+        longint seen_load;
+        longint seen_sof;
+        window_trial(port, offsets[index], delay, $sformatf("prefetch window b %0d, reset %0d", offsets[index], delay),
+                     seen_load, abort_at, seen_sof);
+        if (abort_at >= 0) begin
+          covered[abort_at] = 1;
+          cycles = {cycles, $sformatf(" %0d", abort_at)};
+        end
+      end
+      for (longint cycle = load_at; cycle <= sof_at; cycle++)
+        if (!covered.exists(cycle))
+          fail($sformatf("prefetch window b %0d: no trial put the abort in link cycle %0d, between the load at %0d and the SOF at %0d",
+                         offsets[index], cycle, load_at, sof_at));
+      $display("NOTE prefetch window b %0d: load %0d, SOF %0d link cycles after the start pick, aborts at%s",
+               offsets[index], load_at, sof_at, cycles);
+    end
+  endtask
+
+  // SLOT OFFSET SET DURING AN INTAKE STALL
+  // The first tag write of a frame sets its slot's offset b as it leaves the intake's
+  // shift stage. Reads at other alignments fill the partial-word queues and stall the
+  // intake while such a tag write waits in that stage, with the beat of another offset
+  // behind it. The frame's own reads, at its host alignment, are then held back and
+  // delivered fully shuffled with nothing else on the fabric link, and must be taken
+  // at one beat a cycle, as they are only when b is right. The monitor counts the
+  // stalls that met such a tag write, only to show that the case was reached.
+  int offset_stall_meets;
+  bit offset_hold;
+  bench_exchange offset_held [$];
+  bit offset_measure;
+  longint offset_offered;
+  longint offset_taken;
+
+  bit offset_tag [256];
+
+  always @(posedge fab_clk) begin
+    if (dut.u_intake.stall && dut.u_intake.s3_valid && dut.u_intake.s3_tag_write && offset_tag[dut.u_intake.s3_detail]
+        && dut.u_intake.s2_valid && dut.u_intake.s2_shift != dut.u_intake.s3_shift)
+      offset_stall_meets++;
+  end
+
+  always @(negedge fab_clk)
+    if (offset_measure && fabric_in_valid === 1'b1 && fabric_in_kind == 2'd0) begin
+      offset_offered++;
+      if (fabric_in_ready === 1'b1)
+        offset_taken++;
+    end
+
+  // Reads of the held exchanges stop after their tag write until their exchange is released.
+  bit offset_released [int];
+
+  task automatic offset_hold_reads();
+    while (offset_hold) begin
+      foreach (waiting_reads[index])
+        foreach (offset_held[held])
+          if (waiting_reads[index].exchange == offset_held[held] && !offset_released.exists(held))
+            waiting_reads[index].limit = 0;
+      foreach (active_reads[index])
+        foreach (offset_held[held])
+          if (active_reads[index].exchange == offset_held[held])
+            active_reads[index].limit = offset_released.exists(held) ? active_reads[index].beats : 0;
+      @(posedge fab_clk);
+    end
+  endtask
+
+  task automatic offset_stall_round(int round);
+    bench_exchange mixed [$];
+    string label = $sformatf("offset stall round %0d", round);
+    longint limit;
+    int tag_reads;
+    quiet_configuration();
+    offset_held.delete();
+    offset_hold = 1;
+    fork
+      offset_hold_reads();
+    join_none
+    for (int port = 1; port < 4; port++) begin
+      bench_exchange exchange = make_exchange(port, PI_NONE, 0, 4, 8 * (port + round) + (3 * round + port) % 8);
+      exchange.piece_break = 32'h4000_0000;
+      offset_held.push_back(exchange);
+    end
+    mixed.push_back(make_exchange(0, PI_NONE, 0, 16, 8 * round + 1));
+    foreach (mixed[index])
+      start_exchange(mixed[index]);
+    foreach (offset_held[index]) begin
+      wait_fab_cycles(index == 0 ? 100 : 40);
+      start_exchange(offset_held[index]);
+    end
+
+    // every read of the held frames has written its tag
+    limit = fab_cycle + 40000;
+    do begin
+      @(posedge fab_clk);
+      tag_reads = 0;
+      foreach (active_reads[index])
+        foreach (offset_held[held])
+          if (active_reads[index].exchange == offset_held[held] && active_reads[index].tag_sent) begin
+            tag_reads++;
+            offset_tag[active_reads[index].tag] = 1;
+          end
+    end while (tag_reads < 6 && fab_cycle < limit);
+    if (tag_reads < 6)
+      fail($sformatf("%s: %0d of the 6 held reads wrote their tag", label, tag_reads));
+    foreach (mixed[index])
+      wait_final(mixed[index], 40000, label);
+    wait_fab_cycles(100);
+
+    // One engine at a time, so that its banks are busy in every cycle that brings a beat.
+    foreach (offset_held[index]) begin
+      offset_offered = 0;
+      offset_taken = 0;
+      offset_measure = 1;
+      offset_released[index] = 1;
+      wait_final(offset_held[index], 40000, label);
+      offset_measure = 0;
+      if (offset_offered < 40 || offset_taken != offset_offered)
+        fail($sformatf("%s: the reads of port %0d, at their slots' alignment, took %0d of %0d offered completion beats, expected one a cycle",
+                       label, offset_held[index].port, offset_taken, offset_offered));
+    end
+    offset_hold = 0;
+    offset_released.delete();
+    for (int tag = 0; tag < 256; tag++)
+      offset_tag[tag] = 0;
+    finish_phase(label, 1);
+  endtask
+
+  task automatic test_intake_offset_stall();
+    power_up(2048, 8);
+    for (int port = 1; port < 4; port++)
+      set_port_frame(port, 1024);
+    dma_latency = 32;
+    dma_order_mode = 3;
+    dma_interleave = 4;
+    dma_split = 1;
+    dma_realign_percent = 100;
+    offset_stall_meets = 0;
+    for (int round = 0; round < 10; round++)
+      offset_stall_round(round);
+    $display("NOTE offset stall: %0d stalls met the tag write of a held read in the shift stage with another offset behind it",
+             offset_stall_meets);
+    if (offset_stall_meets == 0)
+      fail("offset stall: no stall met a tag write in the shift stage");
+  endtask
+
   task automatic test_review();
     power_up(2048, 6);
     dma_latency = 64;
@@ -3600,6 +4218,13 @@ module fctx_tb;
       "setup_reset": test_setup_reset();
       "first_start": test_first_start();
       "final_repeat": test_final_repeat();
+      "capture_retrigger": test_capture_retrigger();
+      "back_to_back": test_back_to_back();
+      "pi_late_fill": test_pi_late_fill();
+      "pi_restart": test_pi_restart();
+      "pi_fetch_stop": test_pi_fetch_stop();
+      "prefetch_reset": test_prefetch_reset();
+      "intake_offset_stall": test_intake_offset_stall();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
