@@ -97,8 +97,8 @@ sign-off run, route-0692-s*), on route-0692-v, with wider straps over the
 staging SRAMs, 2.01% on VDD and 2.90% on VSS (run record *Sixth whole
 sign-off run, route-0692-v*), and on route-0692-ac, whose core grid reaches
 into the gap between the staging rows, 2.01% on VDD and 1.81% on VSS (run
-record *Route-0692-ab and -ac*), as on the current layout route-0692-ai
-(run record *Twelfth whole sign-off run, route-0692-ai*).
+record *Route-0692-ab and -ac*), as on route-0692-ai (run record *Twelfth
+whole sign-off run, route-0692-ai*).
 All are estimates because the SRAM views are typical only.
 
 The 3% is the block's own share of the static drop, counted from the
@@ -211,18 +211,18 @@ their budgets in shift, where each scan port is timed on its chain's domain.
 
 The mean clock arrival is the insertion delay from the clock pin to the
 block's registers, averaged over them, controller and derates included.
-On the final database of route-0692-ai it is:
+On the final database of route-0692-aj it is:
 
 =======  ======  =====================  =====================
 Mode     Corner  link_occ from its pin  fab_occ from its pin
 =======  ======  =====================  =====================
-func     SS      216.9 ps               233.3 ps
-func     FF      137.5 ps               151.0 ps
-func     TT      165.1 ps               179.7 ps
+func     SS      225.8 ps               242.7 ps
+func     FF      141.9 ps               159.3 ps
+func     TT      171.1 ps               188.3 ps
 capture  all     as func                as func
-shift    SS      249.4 ps               262.9 ps
-shift    FF      157.5 ps               168.7 ps
-shift    TT      189.6 ps               201.5 ps
+shift    SS      249.4 ps               255.0 ps
+shift    FF      157.4 ps               164.8 ps
+shift    TT      189.5 ps               196.2 ps
 =======  ======  =====================  =====================
 
 In shift both trees carry scan_clk, so the arrival is counted from the
@@ -230,15 +230,15 @@ scan_clk pin.
 The chip's tree must deliver the PCS's and the fabric neighbour's clocks at
 the same mean arrival, so that a budget holds at both ends.
 
-In func and capture on run route-0692-ai, ``make check-clocks`` measured
+In func and capture on run route-0692-aj, ``make check-clocks`` measured
 these sink arrivals from the clock pin, controller included and without
 derates, with the same figures in both modes.
 
 =========  =============  ========  =============  ========
 Clock      Insertion, SS  Skew, SS  Insertion, FF  Skew, FF
 =========  =============  ========  =============  ========
-link_occ   232.0 ps       17.7 ps   147.9 ps       17.7 ps
-fab_occ    248.3 ps       19.0 ps   159.2 ps       16.8 ps
+link_occ   243.5 ps       22.8 ps   153.1 ps       18.9 ps
+fab_occ    253.5 ps       14.2 ps   165.1 ps       12.8 ps
 =========  =============  ========  =============  ========
 
 Scan and test
@@ -247,8 +247,8 @@ Scan and test
 There are 32 chains, none mixing domains.
 The fab domain takes chains 0 upwards and the link domain the rest, in
 proportion to each domain's flops, so the split follows the netlist.
-The routed run route-0692-ai has 15 fab chains of 589 or 590 flops and 17
-link chains of 556 or 557 flops, 18,307 in all.
+The routed run route-0692-aj has 15 fab chains of 591 or 592 flops and 17
+link chains of 556 or 557 flops, 18,339 in all.
 
 On the south edge the fab chains' scan_in and scan_out and test_capture_fab
 take the west half, scan_clk, scan_en and test_mode stand within 5 um of the
@@ -355,9 +355,9 @@ They rely on the following:
 * the case analysis of the mode holds at the pins (test_mode, scan_en and,
   in shift and capture, both resets high).
 
-Read back at their corners on route-0692-ai, the func files give a worst
-setup slack of 45.3 ps at SS, 193.9 ps at FF and 155.0 ps at TT, against
-45.3, 183.0 and 141.6 ps with the project's constraints.
+Read back at their corners on route-0692-aj, the func files give a worst
+setup slack of 43.3 ps at SS, 184.2 ps at FF and 144.4 ps at TT, against
+43.3, 173.5 and 132.7 ps with the project's constraints.
 At SS both give the slack of a path inside the scheduler, which no port
 budget touches.
 At FF and TT the two differ at the FC-1 and fabric ports (the project's
@@ -369,9 +369,9 @@ they can be tighter than the block.
 
 ``make reports`` writes setup and hold reports of every mode at SS, FF and TT
 into ``build/reports``, and ``make timing-summary`` their run record
-(run record *Timing reports of route-0692-ai*).
+(run record *Timing reports of route-0692-aj*).
 ``make pulse`` runs the controller pulse simulation on the final netlist
-(run record *Controller pulses on the final netlist of route-0692-ai*).
+(run record *Controller pulses on the final netlist of route-0692-aj*).
 
 The project's own constraints (``constraints/``) stay the source of the
 hand-off files, and the routed DEF and the synthesized netlist stay in
