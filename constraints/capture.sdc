@@ -1,4 +1,3 @@
-# AT-SPEED CAPTURE
 set mode capture
 set constraints [file dirname [file normalize [info script]]]
 

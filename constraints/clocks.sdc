@@ -1,6 +1,5 @@
-# Times in ps and capacitances in fF, the units of the cell libraries.
-
 # LINK CLOCK
+# Times are in ps and capacitances in fF, the units of the cell libraries.
 create_clock -name link_clk -period 692 [get_ports link_clk]
 set_clock_uncertainty -setup 20 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks link_clk]

@@ -1,4 +1,3 @@
-# FUNCTIONAL MODE
 set mode func
 set constraints [file dirname [file normalize [info script]]]
 

@@ -1,5 +1,3 @@
-# Port budgets count from the mean clock arrival at the registers, as the PCS
-# and the fabric neighbour sit on the same chip-level tree.
 source /opt/signoff/sdc.tcl
 
 # PORT GROUPS
@@ -23,6 +21,8 @@ set_load 10 $fabric_outputs
 set_load 4 $scan_outputs
 
 # FC-1 TRANSMIT
+# Port budgets count from the mean clock arrival at the registers, as the PCS
+# and the fabric neighbour sit on the same chip-level tree.
 set link_edge [at_mean_arrival link_occ]
 set_input_delay {*}$link_edge -max 310 $fc_inputs
 set_input_delay {*}$link_edge -min 0 $fc_inputs

@@ -1,4 +1,3 @@
-# SCAN SHIFT
 set mode shift
 set constraints [file dirname [file normalize [info script]]]
 

@@ -1,6 +1,3 @@
-# Clock tree stage: one tree per domain from its controller, with the SRAM
-# clock pins on the register tree, then setup and hold repair in every mode
-# at the slow and fast corners.
 source $::env(FLOW_DIR)/setup.tcl
 
 read_fast_corner

@@ -1,5 +1,3 @@
-# ECO stage on the routed database: the router's last violations, fill, and
-# the routed figures on extracted wires.
 source $::env(FLOW_DIR)/setup.tcl
 
 read_fast_corner

@@ -1,5 +1,3 @@
-# Final stage: the routed design as database, DEF and netlist, and the GDS
-# merged from the DEF and the cells' layouts.
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $build/eco.odb

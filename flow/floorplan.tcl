@@ -1,5 +1,3 @@
-# Floorplan stage: outline with the notch, macros, pins, taps, power grid and
-# scan flops, from the synthesized netlist.
 source $::env(FLOW_DIR)/setup.tcl
 
 read_layout_views

@@ -1,10 +1,9 @@
-# GDS merge: the routed DEF over the cells' own layouts. Run by klayout with
-# -rd def, -rd gds, -rd top, -rd tech, -rd lefs, -rd cells and -rd empty.
 import re
 import sys
 
 import pya
 
+# def, gds, top, tech, lefs, cells and empty come from klayout's -rd options.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options

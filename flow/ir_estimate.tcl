@@ -1,8 +1,3 @@
-# Static IR estimate on the floorplan's grid, before any routing. The cells
-# get a quick placement here (not saved), the SRAMs the specification's
-# power and the logic the plan's 40 mW, spread by cell area. The grid is fed
-# where its M9 straps cross the HBA's top supply lines, one line every 20 um
-# for each rail.
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $build/floorplan.odb
@@ -18,6 +13,7 @@ set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
 # ROUGH PLACEMENT
+# This placement only spreads the logic power, and it is not saved.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 detailed_placement
 

@@ -1,4 +1,3 @@
-# Picture of a stage's DEF, for the docs and run records.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL} {

@@ -1,5 +1,3 @@
-# Pins follow the data flow: fabric on the west edge, FC-1 on the notch's
-# inner edges in the SerDes block's order, test on the south edge.
 source $::env(FLOW_DIR)/scan.tcl
 
 set pin_depth 0.2

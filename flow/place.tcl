@@ -1,5 +1,3 @@
-# Placement stage: timing-driven global placement, scan stitching by
-# location, the scan enable tree, legalization and setup repair.
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $build/floorplan.odb

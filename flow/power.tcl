@@ -1,7 +1,3 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose
-# M9 straps are the supply pins. The HBA feeds the M9 straps where its top
-# supply lines cross them.
-
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -9,6 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
+# The M9 straps are the supply pins. The HBA feeds them where its top supply lines cross them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -1,5 +1,3 @@
-# Routing stage: global route, repair on the routes, antenna check, and
-# detailed route on M2 to M7 with pin access from M1.
 source $::env(FLOW_DIR)/setup.tcl
 
 read_fast_corner
@@ -66,6 +64,7 @@ set antennas [check_antennas -report_file $build/route_antenna.rpt]
 puts "ROUTE antenna violations $antennas"
 
 # DETAILED ROUTE
+# M1 is left to pin access.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 set report [open $build/route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]

@@ -1,5 +1,3 @@
-# Scan flops by domain, and the share of the 32 chains that each domain gets.
-# Chains 0 up to the fabric count belong to fab_occ, the rest to link_occ.
 set scan_chain_total 32
 
 proc scan_domain_flops {} {
@@ -19,6 +17,7 @@ proc scan_domain_flops {} {
   return $found
 }
 
+# Chains 0 up to the fabric count belong to fab_occ, the rest to link_occ.
 proc scan_chain_counts {flops} {
   global scan_chain_total
   set fab [llength [dict get $flops fab]]

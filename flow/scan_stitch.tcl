@@ -1,8 +1,3 @@
-# Scan chains stitched by location after the first global placement. Each
-# domain's flops are cut into as many stripes from west to east as it has
-# chains, of equal count, and each chain runs up the west half of its stripe
-# and down the east half, so that it starts and ends near its south pins.
-# Chains never mix domains, and none ends on a synchronizer's first stage.
 source $::env(FLOW_DIR)/scan.tcl
 
 set block [ord::get_db_block]
@@ -48,6 +43,8 @@ proc sort_by {insts axis {order -increasing}} {
 }
 
 # CHAIN ORDER
+# Each chain takes a stripe of its domain's flops from west to east, up its
+# west half and down its east half, so that it starts and ends near its south pins.
 set order {}
 dict for {domain members} $flops {
   set count [dict get $chains $domain]
@@ -59,6 +56,7 @@ dict for {domain members} $flops {
     set members_x [lrange $sorted $from $to]
     set half [expr {[llength $members_x] / 2}]
     set chain [concat [sort_by [lrange $members_x 0 [expr {$half - 1}]] 1] [sort_by [lrange $members_x $half end] 1 -decreasing]]
+    # No chain may end on a synchronizer's first stage.
     set last [expr {[llength $chain] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
       if {![first_stage [lindex $chain $index] $domain]} break

@@ -1,11 +1,8 @@
-# Scan flops replace the plain flops of both domains once the floorplan
-# stands. The controllers' own trigger flops run on the parent clocks and stay
-# plain. Scan enables join scan_en, and scan inputs wait for the stitch
-# after the first placement.
 source $::env(FLOW_DIR)/scan.tcl
 
 set scan_en_net [$block findNet scan_en]
 set swapped 0
+# The controllers' trigger flops run on the parent clocks, so they stay plain.
 dict for {domain flops} [scan_domain_flops] {
   foreach inst $flops {
     set name [[$inst getMaster] getName]
@@ -27,6 +24,7 @@ dict for {domain flops} [scan_domain_flops] {
     foreach {pin net} $connections {
       [$scan_flop findITerm $pin] connect $net
     }
+    # SI stays open until the stitch after the first placement.
     [$scan_flop findITerm SE] connect $scan_en_net
     incr swapped
   }

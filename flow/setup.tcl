@@ -1,4 +1,3 @@
-# Libraries, rules and settings that every stage reads first.
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)

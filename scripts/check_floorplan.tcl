@@ -1,9 +1,5 @@
-# Holds a floorplan, a placed or a routed design to the floorplan and scan
-# targets. CHECK_DEF names the DEF and CHECK_STAGE says which it is: the
-# floorplan gives the starting utilization, the placed and routed designs
-# the keep-outs and the scan chains, and all three the outline, macros,
-# pins and layers. Prints one line per check and exits 1 if any fails.
 set platform $::env(PLATFORM_DIR)
+# CHECK_STAGE is floorplan, placed or routed, and each adds its own checks.
 set stage $::env(CHECK_STAGE)
 set failures 0
 

@@ -1,11 +1,3 @@
-# Clock tree figures of the routed design in one mode at one corner: for
-# each domain the insertion delay from the clock port to every register and
-# SRAM clock pin, controller included, and the skew between those pins,
-# without the derates. Also the SLVT share of the cells and, where the
-# constraints limit it, the slew on the clock path. CLOCK_DEF and CLOCK_SPEF
-# name the layout and its parasitics, CLOCK_MODE and CLOCK_CORNER (slow or
-# fast) the case, CLOCK_WORK a folder for its reports. Prints one line per
-# figure and exits 1 on a miss or on anything it cannot read.
 set platform $::env(PLATFORM_DIR)
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)

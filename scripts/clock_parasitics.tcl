@@ -1,5 +1,3 @@
-# Extracts the routed design's wires into SPEF for the clock figures.
-# CLOCK_DEF names the routed DEF and CLOCK_SPEF the SPEF to write.
 set platform $::env(PLATFORM_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,5 +1,4 @@
-# Simulations and clock figures that the sign-off command does not make.
-# Include after tools/tools.mk.
+# Include this file after tools/tools.mk, whose commands it uses.
 include tools/own.mk
 
 OWN_BUILD    ?= build/own

@@ -1,8 +1,3 @@
-# Writes the scan chain table that the shift bench checks against: for each
-# chain its length in flops and whether scan_out carries the inverse of
-# scan_in. Chains are traced in the netlist from each scan_in pin through
-# buffers, inverters and scan flops (SI to QN, which inverts) to scan_out.
-# SCAN_NETLIST names the netlist and SCAN_TABLE the table.
 set platform $::env(PLATFORM_DIR)
 set chain_total 32
 
@@ -105,6 +100,7 @@ if {$chained != $scan_flops} {
   puts "SCAN [expr {$scan_flops - $chained}] scan flops are in no complete chain"
   incr failures
 }
+# Each line holds a chain's number, its length in flops and 1 where scan_out carries the inverse of scan_in.
 set handle [open $::env(SCAN_TABLE) w]
 puts $handle [join $table "\n"]
 close $handle

@@ -1,4 +1,3 @@
-# Abstract with one FC-1 pin taken out and the notch filled on M4.
 set path $::env(CASE_LEF)
 set file [open $path]
 set text [read $file]

@@ -1,6 +1,3 @@
-# Bad RTL: the fabric output's valid register holds its value through reset
-# instead of clearing, so it leaves reset unknown. The four-state bench must
-# fail on fabric_out_valid.
 set handle [open $::env(CASE_SOURCE)]
 set text [read $handle]
 close $handle

@@ -1,5 +1,3 @@
-# Bad routing: one signal net's wire is replaced by a segment on M8. The
-# routed floorplan check must fail on layers.
 source $::env(CASE_DIR)/read_case.tcl
 set layer [[[ord::get_db] getTech] findLayer M8]
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {

@@ -1,7 +1,5 @@
-# Bad scan: the first flop of the last chain (link) moves to the head of
-# chain 0 (fabric), so chain 0 mixes domains. The floorplan check must fail on
-# chains.
 source $::env(CASE_DIR)/read_case.tcl
+# Chain 0 is a fabric chain and chain 31 a link chain.
 set head_net [[$block findBTerm "scan_in\[0\]"] getNet]
 set link_net [[$block findBTerm "scan_in\[31\]"] getNet]
 set fab_first ""

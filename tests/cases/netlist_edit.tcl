@@ -1,4 +1,3 @@
-# Reads the netlist that a case damages and writes the damaged copy.
 set netlist_file $::env(CASE_NETLIST)
 set handle [open $netlist_file]
 set netlist [read $handle]

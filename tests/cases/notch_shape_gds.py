@@ -1,4 +1,3 @@
-# Copy of the GDS with one M1 box inside the notch, near its inner corner.
 import klayout.db as kdb
 
 layout = kdb.Layout()

@@ -1,4 +1,3 @@
-# Reads the placed design that a case damages.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL} {

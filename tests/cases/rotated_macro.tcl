@@ -1,5 +1,3 @@
-# Bad floorplan: one staging SRAM turned by 180 degrees. The floorplan check
-# must fail on macros.
 source $::env(CASE_DIR)/read_case.tcl
 set inst [lindex [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? [$inst getName] : [continue]} }]] 0]
 set macro [$block findInst $inst]

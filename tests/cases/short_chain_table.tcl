@@ -1,5 +1,3 @@
-# Bad chain table: chain 3 is listed one flop shorter, with the other
-# polarity. The shift bench must fail on chain 3.
 set handle [open $::env(CASE_TABLE)]
 set lines [split [string trim [read $handle]] "\n"]
 close $handle

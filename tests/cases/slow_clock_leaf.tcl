@@ -1,6 +1,3 @@
-# Bad clock tree: one leaf buffer of the link tree becomes the kit's weakest
-# delay cell, on the same nets, so its registers see the clock late. The
-# clock figures must fail on link_occ skew.
 source $::env(CASE_DIR)/read_case.tcl
 set root [[[$block findInst u_link_ctl.u_clock_mux_cell] findITerm Y] getNet]
 

@@ -1,4 +1,3 @@
-# Abstract with the shapes of fc0_tx_ready and fc0_tx_credit exchanged.
 set path $::env(CASE_LEF)
 set file [open $path]
 set text [read $file]

@@ -1,5 +1,3 @@
-# Bad pins: fc0 and fc1 trade places on the notch's west edge. The floorplan
-# check must fail on pins.
 source $::env(CASE_DIR)/read_case.tcl
 foreach bit {0 1 2} {
   set first [$block findBTerm "fc0_tx_data\[$bit\]"]

@@ -1,6 +1,3 @@
-# Bad constraints: a copy of the mode files whose functional mode limits
-# the clock path to 5 ps of slew, which no clock pin meets. The clock
-# figures must fail on the clock-path slew.
 file mkdir $::env(CASE_OUT)
 foreach file [glob $::env(CASE_SOURCE)/*.sdc] {
   file copy -force $file $::env(CASE_OUT)
