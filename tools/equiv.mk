@@ -1,10 +1,4 @@
-# EQUIVALENCE OF THE LAST NETLIST AND THE RTL
-# eqcheck proves the netlist of stage EQUIV_STAGE against a reference that
-# gatesyn ref writes from the RTL. eqcheck refuses a path through a symbolic
-# link and inputs in its working folder, so it runs in the real path of its
-# folder under build/, with its inputs one folder below in in/.
-# This include comes before the Makefile's first target, which stays the
-# default goal.
+# This include comes before the Makefile's first target, which must stay the default goal.
 EQUIV_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 EQUIV_STAGE      ?= eco
@@ -52,8 +46,10 @@ define EQUIV_PREPARE
 endef
 
 # ONE RUN
-# $(1) the folder. The run's exit status lands in $(1)/status. A run that
-# outlives its own budget by five minutes is stopped, which is a failure.
+# $(1) the folder. eqcheck refuses a path through a symbolic link and inputs
+# in its working folder, so it runs in the real path, with its inputs in in/.
+# The run's exit status lands in $(1)/status. A run that outlives its own
+# budget by five minutes is stopped, which is a failure.
 define EQUIV_RUN_IN
 	cd "$$(readlink -f $(1))" && { start=$$(date +%s); \
 	  timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_RUN) job.yaml > run.log 2>&1 && status=0 || status=$$?; \

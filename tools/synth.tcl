@@ -1,4 +1,3 @@
-# Settings come from make (tools/tools.mk and the Makefile) through the environment.
 set top       $env(DESIGN_TOP)
 set sources   $env(DESIGN_FILES)
 set includes  $env(DESIGN_INC)

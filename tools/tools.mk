@@ -1,6 +1,3 @@
-# COMMANDS OF THE INSTALLED TOOLS
-# Synthesis is gatesyn, layout is laypnr (OpenROAD commands), pictures and
-# DEF reads are openroad, simulation is poppy and equivalence is eqcheck.
 SYNTH_TOOL   := gatesyn
 PNR_TOOL     := laypnr
 VIEW_TOOL    := openroad
