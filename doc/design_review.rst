@@ -9,21 +9,27 @@ Rows DR-1 to DR-13 concern the first plan, DR-14 to DR-18 the slot and reset
 protocol that replaced parts of it, DR-19 to DR-26 the faults that the
 protocol models found (*Plan of fctx*, section Protocol models), and DR-27 to
 DR-33 what the integration of the RTL with the testbench and the first
-placements found, and DR-34 to DR-36 the review of the changes after the
-first full pass (split frame requests, slot offset and cancellation).
+placements found, DR-34 to DR-36 the review of the changes after the
+first full pass (split frame requests, slot offset and cancellation), and
+DR-37 to DR-41 the review of the configuration burst change.
 No requirement was eased to fix a row.
 
-The model runs are made by ``make model``.
-The bench runs ``workload``, ``linerate``, ``pi_error``, ``strip``,
-``unaligned``, ``reset_fab``, ``reset_link``, ``reset_both`` and ``review``,
-with ``unaligned`` and ``pi_error`` also at seed 2, all pass on the current
-RTL.
+The design is signed off at commit ``8c78178``.
+Its whole sign-off run on the routed design route-0692-ai gave
+``SIGNOFF PASS`` (run record *Twelfth whole sign-off run, route-0692-ai*),
+and the sign-off checks that a row names (timing, IR drop, routing,
+crossings, bench, coverage and mutants) are those of that run unless the row
+names another.
+In it the bench runs ``workload``, ``linerate``, ``pi_error``, ``strip``,
+``unaligned``, ``reset_fab``, ``reset_link``, ``reset_both``, ``review`` and
+``intake_split``, with ``unaligned`` and ``pi_error`` also at seed 2, all
+pass.
 A passing run can still print a figure under its goal, as row DR-32 says.
-The placement runs place-0692-a and place-0692-b have their records in
-runs/.
-A bench case marked as planned is not yet in the testbench.
-Apart from the bench, the sign-off checks named here have run only as the
-early sign-off of the two placement runs.
+A bench case that came after that sign-off is named as such in its row.
+The model runs are made by ``make model``.
+The run records of the placement, routing and sign-off runs are in runs/.
+Rows DR-38 and DR-40 belong to the configuration burst change, which is
+not made yet, so nothing covers them yet.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +76,8 @@ early sign-off of the two placement runs.
        packets) under fixed workload conditions, completion_share_pct is
        printed beside it, and a second run holds tx_ready at line rate.
      - Bench run ``workload`` (FIGURE intake_rate_pct, 97.83% against the
-       goal of 99, see DR-31) and bench run ``linerate``.
+       goal of 99 at first, 99.38% since the split requests of DR-31) and
+       bench run ``linerate``.
    * - DR-4
      - Verify and strip at 4096 bytes needs 106 bits of send state
        (guard, reference tag, sector position, relative offset, SEQ_CNT)
@@ -124,8 +131,8 @@ early sign-off of the two placement runs.
        ``set_false_path -hold`` on crossings, resets and triggers, and the
        SDC in ps.
      - Early sign-off in CI in all three modes.
-       Early sign-off of placement run place-0692-b (sdc, constrained and
-       exceptions pass).
+       Early sign-off of placement run place-0692-b and the whole sign-off
+       run on route-0692-ai (sdc, constrained and exceptions pass).
        The synthesis log shows no dropped SDC line.
    * - DR-8
      - Scan ports timed on scan_clk in func and capture (edges 4 ps from
@@ -137,8 +144,10 @@ early sign-off of the two placement runs.
        and capture.
        Hold between the domains is false in shift, because scan_en selects
        the scan input and no chain mixes domains.
-     - Sign-off timing in shift at SS and FF.
-       Scan shift simulation through every chain on the routed netlist.
+     - Sign-off timing in shift at SS and FF on route-0692-ai (setup
+       +160.7 ps at SS, hold met at FF).
+       Scan shift simulation through every chain on its routed netlist
+       (``make check-own``, 654 shifts).
    * - DR-9
      - A context or tag SRAM under both staging rows needs 109.2 um of the
        110 um height, side by side the macros need 220.5 um of 220 um before
@@ -151,8 +160,9 @@ early sign-off of the two placement runs.
        The outline is derived from the macro sketch.
      - Floorplan check and picture of placement runs place-0692-a and
        place-0692-b.
-       Congestion map and zero global route overflow (planned, no routing
-       has run).
+       Global route overflow of 0 after repair on route-0692-ai (runs
+       table), with no router violation and no open in its whole sign-off
+       run.
    * - DR-10
      - Static IR drop at 5 W/mm2 (10 W/mm2 over staging) with one feed point
        per 50 um bump scales from a measured 2.7% at 1.6 W/mm2 to about 8%.
@@ -163,7 +173,9 @@ early sign-off of the two placement runs.
        IR drop is estimated at the floorplan.
      - IR estimate of the floorplan in placement run place-0692-b (1.5% on
        VDD, 1.9% on VSS, an estimate).
-       Sign-off IR check at the workload's activity (planned).
+       Sign-off IR check at the workload's activity on route-0692-ai (VDD
+       2.01%, VSS 1.81%, an estimate, since the SRAM views are typical
+       only).
    * - DR-11
      - fc<n>_tx_ready arrives at 310 ps and stopped the staging read in the
        same cycle.
@@ -174,7 +186,10 @@ early sign-off of the two placement runs.
        The raw ready reaches only the clock gates of E0 to E2.
      - Placed timing of the ready paths at SS with ideal clocks in
        placement runs place-0692-a and place-0692-b.
-       Sign-off timing (planned).
+       Sign-off timing of route-0692-ai, and its timing reports (run record
+       *Timing reports of route-0692-ai*), where the path from
+       ``fc0_tx_ready`` to an E0 clock gate is the worst link path at FF and
+       TT with +183.0 and +141.6 ps.
        Bench runs with random ready check the abort budget in ready-high
        cycles (``linerate``, ``pi_error``).
    * - DR-12
@@ -197,7 +212,8 @@ early sign-off of the two placement runs.
      - SLVT controller cells and clock buffers, clock wiring on M5 and above,
        and the SRAM clock pins on the register tree.
      - Skew and insertion delay script on the routed database, per domain,
-       in func and capture, at every corner.
+       in func and capture, at SS and FF (route-0692-ai, link 232.0 ps and
+       fab 248.3 ps of insertion delay at SS).
    * - DR-14
      - A frame request that the DMA holds across a reset is served after
        it.
@@ -265,7 +281,9 @@ early sign-off of the two placement runs.
      - Message model in ``make model`` (mutant 9).
        Bench runs ``reset_fab``, ``reset_link`` and ``reset_both`` read a
        register in the first cycle after each reset.
-       Bench case: a start sent in the cycle after a reset ends (planned).
+       Bench runs ``reset_fab``, ``reset_link`` and ``reset_both`` send a
+       start in the first fab cycle after flush done, a case added after
+       the sign-off of ``8c78178``.
    * - DR-20
      - A fab reset clears the acknowledge of a final message that software
        has received, so the message is sent again.
@@ -281,8 +299,9 @@ early sign-off of the two placement runs.
        bit 1 as zero, and after a fab reset it repeats the start of each
        exchange that it started and has no final message for.
      - Message model in ``make model`` (mutants 6 and 7).
-       Bench case: restart after a final message repeated across a fab reset
-       (planned).
+       Bench run ``review`` (a restart after a final message repeated
+       across a fab reset), a case added after the sign-off of
+       ``8c78178``.
    * - DR-21
      - A failed check frees the slot of the exchange's other frame at once.
        The DMA still fills that slot, and the next request for it finds the
@@ -292,8 +311,8 @@ early sign-off of the two placement runs.
        turn, and the engine then frees it without sending.
        Its credit is returned at once.
      - Message model in ``make model`` (mutant 8).
-       Bench run ``pi_error`` with the other frame requested and filled late
-       (planned).
+       Bench run ``review`` (a failed check with the other frame requested
+       and filled late), a case added after the sign-off of ``8c78178``.
    * - DR-22
      - A partial word waits in the queue when a reset arrives, and is written
        after the reset into a slot that a new request has taken.
@@ -316,8 +335,8 @@ early sign-off of the two placement runs.
        exchange, to one engine, which starts its next frame only after the
        write-back of its previous one.
      - Pipeline model in ``make model`` (mutant 1).
-       Bench case: back-to-back frames of one exchange with every other port
-       idle (planned).
+       Bench run ``review`` (back-to-back frames of one exchange with every
+       other port idle), a case added after the sign-off of ``8c78178``.
    * - DR-24
      - A fetch read-modify-write is in flight when a failed check stops its
        exchange.
@@ -328,8 +347,9 @@ early sign-off of the two placement runs.
        cycle and checks the active bit in that cycle.
        A stop in the same cycle wins, and the plan is dropped.
      - Pipeline model in ``make model`` (mutant 2).
-       Bench run ``pi_error`` with a fetch of the same exchange in flight
-       (planned).
+       Bench run ``review`` (a failed check with a fetch of the same
+       exchange in flight), a case added after the sign-off of
+       ``8c78178``.
    * - DR-25
      - The final message of a failed exchange is read from the context while
        the failed frame's write-back still waits, so ``PI_ERROR`` carries the
@@ -375,6 +395,10 @@ early sign-off of the two placement runs.
        high while the fab reset is seen in the link domain, ends the frame
        with EOFa.
      - Bench runs ``reset_fab`` and ``review``.
+       Bench run ``reset_fab`` also places a fab reset in each link cycle
+       between a frame's load and its SOF at slot offsets other than 0, the
+       window of the prefetch fault in the run record *Fab reset during a
+       prefetch flush*, a case added after the sign-off of ``8c78178``.
    * - DR-29
      - Frames of one port on two engines.
        A frame waits at the head of one engine for a port that another engine
@@ -420,9 +444,12 @@ early sign-off of the two placement runs.
        last words are written with byte masks, so such reads never use the
        queue.
        Reads of another alignment keep the queue and its lower rate.
-       Fully shuffled aligned reads are taken in 99.97% of the cycles that
-       offer a completion on the RTL of ``cf79709``, and the last held
-       cycles are not yet traced, so the row stays open and listed.
+       Fully shuffled aligned reads are taken in 99.95% of the cycles that
+       offer a completion in the sign-off bench of route-0692-ai.
+       The held cycles wait behind register writes of exchange starts while
+       the configuration FIFO is full (run record *Configuration FIFO
+       depth*), so the row stays open and listed in ``signoff/pending``
+       until the configuration burst change (DR-37 to DR-41).
      - Bench run ``intake_split`` (figures ``shuffled_aligned_intake_pct``
        and ``shuffled_mixed_intake_pct``) and ``unaligned`` for the data.
    * - DR-33
@@ -488,4 +515,104 @@ early sign-off of the two placement runs.
        ``intake_split`` (a failure after the first request of the third
        frame, credits counted back, cancelled-read beats against
        ``FAB_DROPS``).
-       The restart counterexample is not yet a bench case.
+       Bench run ``review`` (the message model's restart counterexample), a
+       case added after the sign-off of ``8c78178``.
+   * - DR-37
+     - An exchange start on every port as 20 register writes in fab cycles
+       1 to 20, with completions from cycle 21 and the 16-entry FIFO of the
+       configuration burst change, which this burst never fills.
+       A final message leaves fabric_out in cycle 19, and in cycle 20 its
+       acknowledge takes the configuration FIFO's write port.
+       The configuration ready is low while an acknowledge waits, so the
+       intake issues nothing, the skid buffer fills and the completion of
+       cycle 21 is held.
+       More depth adds entries, not write cycles.
+     - serious
+     - Acknowledges cross to the link side in a two-entry Gray FIFO of their
+       own, listed as a crossing, and the configuration ready no longer
+       depends on them (release 1.1).
+       The burst budget counts register accesses only.
+     - Bench case ``ack_loop`` and the sign-off's crossings check with the
+       new crossing listed, added after the sign-off of ``8c78178``.
+   * - DR-38
+     - A burst of 24 accesses, four EXCHANGE reads and then 20 writes.
+       The writer sees 18 entries and finds a 16-entry FIFO full, so four
+       completions are held, and four CONTEXT reads would need 20 entries.
+       A read also waits for the two-entry read-data FIFO, which only
+       fabric_out empties, so with fabric_out_ready low the refill time has
+       no bound.
+     - serious
+     - The interface states the budget by entry kind (a write takes 2 or 3
+       link cycles plus any wait for its context word, a read 3 to 8) with
+       the longest context-word wait.
+       The refill time is stated with fabric_out_ready high and at most two
+       reads unanswered.
+       Reads stay outside the burst, so 16 entries hold for writes.
+       This is part of the configuration burst change, which is not made
+       yet.
+     - Not covered yet.
+       Bench cases at the budget and beyond it come with the configuration
+       burst change.
+   * - DR-39
+     - A fab reset at 24 ns after 20 register writes were accepted from 4 to
+       23 ns.
+       The link side has taken only 9 of them, and the reset clears both
+       sides of the configuration FIFO, so exchanges 2 and 3 lose their
+       whole setup and exchange 1 its start.
+       Software repeats only the start of an exchange that it started, so
+       ports 2 and 3 start with the context of an earlier use.
+       Up to 7 accepted packets are lost with four entries, and a register
+       read among them is never answered.
+     - serious
+     - The interface's fab reset row states that accepted configuration
+       packets not yet executed are lost, reads included (*Interface of
+       fctx*, section Resets).
+       After flush done software reads EXCHANGE for each exchange that it
+       was setting up and, where bits 0 and 1 read 0, writes its context
+       words and the start again (release 1.1, a document and bench
+       change).
+     - Bench run ``setup_reset`` (a fab reset in the middle of exchange
+       setups on every port, after which software follows the rule and
+       every exchange sends its frames with the right context), a case
+       added after the sign-off of ``8c78178``.
+   * - DR-40
+     - The configuration burst change took only the changed registers and
+       their fan-in into the routed database.
+       The read mux of the FIFO storage feeds unchanged registers and would
+       stay a 4-to-1 mux, so equivalence fails and entry 4 reads back as
+       entry 0.
+       About 1,090 new fab sinks (about 500 fF) had no clock tree step, so
+       they would load existing clock nets and break slew and skew, and new
+       leaf buffers would change the frozen tree.
+       The new flops were left out of scan.
+     - serious
+     - Every cone between a changed register and the next registers in both
+       directions is taken.
+       An incremental clock tree step adds leaf buffers balanced to the
+       insertion delay, the new flops are swapped to scan flops and
+       stitched into balanced fab chains, and the cells that the change,
+       the tree step and the repairs add are listed as exceptions to the
+       frozen design with the reason.
+       This is part of the configuration burst change, which is not made
+       yet.
+     - Not covered yet.
+       Equivalence of the changed netlist with the patched RTL, the change's
+       own sign-off configuration and the project's skew, insertion and
+       chain checks come with the configuration burst change.
+   * - DR-41
+     - fabric_out_ready is low, the message FIFO holds two final messages and
+       two requests, and a third request waits in the link message
+       register.
+       A CONTEXT write to an active exchange puts the configuration
+       sequencer into its error state, where it waits for the message
+       register, and the configuration FIFO fills.
+       When fabric_out_ready rises the first final message leaves, but its
+       acknowledge cannot enter the full FIFO, the second final message
+       waits for it at the head, and the planner takes the freed message
+       register.
+       Nothing moves again until a reset, at any FIFO depth.
+     - moderate
+     - The acknowledge crossing of DR-37 breaks the loop (release 1.1).
+     - Bench case ``ack_loop`` with exactly this sequence, which must hang
+       without the acknowledge crossing and pass with it, added after the
+       sign-off of ``8c78178``.
