@@ -30,7 +30,7 @@ export FLOW_BUILD = $(CURDIR)/$(BUILD)
 export SDC_FILE   = $(CURDIR)/constraints/func.sdc
 export NETLIST_FILE = $(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place ir early check-floorplan check-cases picture picture-route bench model signoff ci ci-function ci-place ci-early ci-check-floorplan ci-check-cases ci-route ci-route-cases check-route check-route-cases check-floorplan-routed check-cases-routed tool-versions clean-flow FORCE
+.PHONY: all synth floorplan place ir early check-floorplan check-cases picture picture-route bench model signoff ci ci-function ci-mutants ci-place ci-early ci-check-floorplan ci-check-cases ci-route ci-route-cases check-route check-route-cases check-floorplan-routed check-cases-routed tool-versions clean-flow FORCE
 
 all: place
 
@@ -173,29 +173,41 @@ signoff: gds
 # beside the flow, which goes at full size as far as it goes, with the early
 # sign-off on the placed DEF, the floorplan and scan check, the routing check
 # and the equivalence proof. Every step runs even after a failure, and any
-# failure fails the whole. The flow keeps THREADS and the function checks
-# FUNCTION_THREADS, so both repeat exactly.
-FUNCTION_THREADS ?= 6
-CI_STEPS = place early check-floorplan check-cases route route-cases equiv
+# failure fails the whole. The flow keeps THREADS, so it repeats exactly.
+# The mutation check is a sign-off run of its own, beside the one of the
+# other function checks. In one run its bench model compiled only after the
+# bench check's, and each compile takes about eight minutes.
+FUNCTION_THREADS ?= 2
+MUTANT_THREADS   ?= 6
+CI_STEPS  = place early check-floorplan check-cases route route-cases equiv
+CI_CHECKS = function mutants
 ci:
 	mkdir -p $(BUILD)
-	rm -f $(BUILD)/ci-function.status
+	rm -f $(foreach check,$(CI_CHECKS),$(BUILD)/ci-$(check).status)
 	failed=""; \
-	{ $(MAKE) --no-print-directory ci-function > $(BUILD)/ci-function.log 2>&1; echo $$? > $(BUILD)/ci-function.status; } & \
-	function_job=$$!; \
+	for check in $(CI_CHECKS); do \
+	  { start=$$(date +%s); $(MAKE) --no-print-directory ci-$$check > $(BUILD)/ci-$$check.log 2>&1 && status=0 || status=$$?; \
+	    echo "CI $$check took $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci-$$check.log; echo $$status > $(BUILD)/ci-$$check.status; } & \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory ci-$$step || failed="$$failed $$step"; \
+	  echo "CI $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
-	wait $$function_job || true; \
-	echo "== function"; \
-	cat $(BUILD)/ci-function.log; \
-	test "$$(cat $(BUILD)/ci-function.status 2>/dev/null)" = 0 || failed="$$failed function"; \
+	wait || true; \
+	for check in $(CI_CHECKS); do \
+	  echo "== $$check"; \
+	  cat $(BUILD)/ci-$$check.log; \
+	  test "$$(cat $(BUILD)/ci-$$check.status 2>/dev/null)" = 0 || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 
 ci-function:
-	signoff run signoff/fctx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci-function -j $(FUNCTION_THREADS)
+	signoff run signoff/fctx.toml --only lock,design,bench,coverage --out $(BUILD)/ci-function -j $(FUNCTION_THREADS)
+ci-mutants:
+	signoff run signoff/fctx.toml --only mutants --out $(BUILD)/ci-mutants -j $(MUTANT_THREADS)
 ci-place: place
 ci-early: early
 ci-check-floorplan: check-floorplan
