@@ -1,4 +1,3 @@
-// Netlist bench of both clock controllers: pulses at the controller outputs in func, shift and capture.
 `timescale 1ps/1ps
 
 module controller_pulse_tb;

@@ -1,4 +1,3 @@
-// Pulse monitor: measures every high pulse of one clock net and flags unknown values.
 `timescale 1ps/1ps
 
 module pulse_monitor (

@@ -1,4 +1,3 @@
-// Four-state RTL bench: no control output of fctx is unknown after any reset.
 `timescale 1ps/1ps
 
 module reset_unknown_tb;

@@ -1,4 +1,3 @@
-// Netlist bench of scan shift: a random pattern through each of the 32 chains, checked against the chain table.
 `timescale 1ps/1ps
 
 module scan_shift_tb;
