@@ -75,24 +75,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=linerate",
-      "+test=pi_error",
-      "+test=strip",
-      "+test=unaligned",
+      "+test=linerate+capture_retrigger",
+      "+test=pi_error+pi_late_fill",
+      "+test=strip+back_to_back",
+      "+test=unaligned+intake_offset_stall",
       "+test=reset_fab+setup_reset+final_repeat",
-      "+test=reset_link",
+      "+test=reset_link+prefetch_reset",
       "+test=reset_both+first_start",
       "+test=review+ack_loop",
-      "+test=unaligned +seed=2",
-      "+test=pi_error +seed=2",
-      "+test=intake_split",
-      "+test=capture_retrigger",
-      "+test=back_to_back",
-      "+test=pi_late_fill",
-      "+test=pi_restart",
-      "+test=pi_fetch_stop",
-      "+test=prefetch_reset",
-      "+test=intake_offset_stall"
+      "+test=unaligned+pi_restart +seed=2",
+      "+test=pi_error+pi_fetch_stop +seed=2",
+      "+test=intake_split"
     ]
   },
   "spec": "doc/plan.rst",

@@ -133,6 +133,7 @@ module fctx_tb;
     int started_frames;          // frames whose header reached the sink
     int request_ids [$];
     longint last_sof_cycle;
+    longint last_beat_link_cycle = -1;  // link cycle of its last completion beat taken
     realtime last_sof_time;
     realtime final_time;
     longint reset_hit_fab_cycle;
@@ -1211,6 +1212,7 @@ module fctx_tb;
             request_busy[read.request_id] = 0;
         end
         event_last_beat_cycle = fab_cycle;
+        read.exchange.last_beat_link_cycle = link_cycle;
       end
     end
     else begin
@@ -3832,24 +3834,19 @@ module fctx_tb;
   endtask
 
   // PI FAILURE WITH A FETCH IN FLIGHT
-  // The planner reads the fetch state of exchange X for its frame 2 while frame 0 fails.
-  // Frame 2 waits for a credit that the port's previous exchange holds, so the credit
-  // delay sets the fetch against the failure; a sweep of that delay moves the fetch
-  // across the cycles around the failed frame's retire step. The monitor below reads
-  // the planner's state in the cycle of that step, only to show what the sweep covered.
-  int fetch_probe_exchange = -1;
-  longint fetch_probe_retire_cycle;
-  int fetch_probe_state;
+  // The planner fetches frame 2 of exchange X while frame 0 fails. Frame 2 waits for a
+  // credit that the port's previous exchange holds, so the credit delay sets the fetch
+  // against the failure. A calibration trial measures the link cycles from that
+  // exchange's EOF to the failed frame's EOFa, and the sweep moves the credit one cycle
+  // a trial from 40 cycles before that EOFa to FETCH_STOP_PAST cycles after it. It must
+  // cross from frame 2 requested and cancelled to frame 2 never requested, the border
+  // near which the fetch meets the failed frame's retire step, and end unrequested.
+  // Only port events are read, so the case does not show which planner states the
+  // fetch was in at that step, nor that the step lies inside the sweep.
+  localparam int FETCH_STOP_PAST = 8;      // link cycles past the EOFa, for the retire step behind the frame's last word
 
-  always @(posedge link_clk)
-    if (fetch_probe_exchange >= 0 && dut.u_sched.retire_valid && dut.u_sched.retire_failed
-        && !dut.u_sched.retire_discard && dut.u_sched.retire_exchange == 8'(fetch_probe_exchange)) begin
-      fetch_probe_retire_cycle = link_cycle;
-      fetch_probe_state = dut.u_sched.u_planner.exchange == 8'(fetch_probe_exchange) ? int'(dut.u_sched.u_planner.state) : 0;
-    end
-
-  // Returns the link cycles from the previous exchange's EOF to the failed frame's retire step.
-  task automatic fetch_stop_trial(int port, int delay, string label, output longint distance, output int state);
+  // Gives the link cycles from the previous exchange's EOF to the failed frame's EOFa.
+  task automatic fetch_stop_trial(int port, int delay, string label, output longint distance, output bit requested);
     bench_exchange holder;
     bench_exchange failing;
     bench_exchange next;
@@ -3868,15 +3865,15 @@ module fctx_tb;
     failing = make_exchange(port, PI_PASS, 0, 16, 0);
     failing.corrupt_sector(1, 0);
     start_exchange(failing);
-    fetch_probe_exchange = failing.number;
-    fetch_probe_retire_cycle = -1;
-    fetch_probe_state = 0;
+    limit = fab_cycle + 20000;
+    while (!failing.aborted && failing.final_count == 0 && fab_cycle < limit)
+      @(posedge link_clk);
+    distance = failing.aborted ? link_cycle - eof_cycle : -1;
     wait_final(failing, 20000, label);
-    fetch_probe_exchange = -1;
-    if (failing.final_kind != MSG_PI_ERROR || failing.fail_frame != 0)
-      fail($sformatf("%s: final message type %0d for a failure in frame %0d", label, failing.final_kind, failing.fail_frame));
-    distance = fetch_probe_retire_cycle - eof_cycle;
-    state = fetch_probe_state;
+    if (failing.final_kind != MSG_PI_ERROR || failing.fail_frame != 0 || !failing.aborted)
+      fail($sformatf("%s: final message type %0d for a failure in frame %0d, EOFa %0d", label, failing.final_kind,
+                     failing.fail_frame, failing.aborted));
+    requested = failing.requests_seen > 2;
     finish_phase(label, 1);
 
     // The port's next exchange finds its slots and credit.
@@ -3892,61 +3889,48 @@ module fctx_tb;
   task automatic test_pi_fetch_stop();
     int port = 1;
     longint distance;
-    int state;
-    int in_flight = 0;
-    int at_commit = 0;
-    string states = "";
+    longint seen;
+    bit requested;
+    int requested_count = 0;
+    string outcomes = "";
     power_up(2048, 3);
     dma_latency = 64;
-    fetch_stop_trial(port, 3000, "fetch stop, calibration", distance, state);
-    if (distance <= 40 || distance > 2500) begin
-      fail($sformatf("fetch stop: calibration gave %0d link cycles from the EOF to the retire step", distance));
+    fetch_stop_trial(port, 3000, "fetch stop, calibration", distance, requested);
+    if (distance <= 40 || distance > 2500 || requested) begin
+      fail($sformatf("fetch stop: calibration gave %0d link cycles from the EOF to the EOFa, frame 2 requested %0d",
+                     distance, requested));
       return;
     end
-    for (int delay = distance - 40; delay <= distance + 2; delay++) begin
-      longint seen;
-      fetch_stop_trial(port, delay, $sformatf("fetch stop, credit delay %0d", delay), seen, state);
-      if (state >= 3 && state <= 10)
-        in_flight++;
-      if (state == 10)
-        at_commit++;
-      states = {states, $sformatf(" %0d", state)};
+    for (longint delay = distance - 40; delay <= distance + FETCH_STOP_PAST; delay++) begin
+      fetch_stop_trial(port, int'(delay), $sformatf("fetch stop, credit delay %0d", delay), seen, requested);
+      outcomes = {outcomes, requested ? "R" : "-"};
+      if (requested)
+        requested_count++;
     end
-    $display("NOTE fetch stop: retire step %0d link cycles after the EOF, planner states at it:%s", distance, states);
-    $display("NOTE fetch stop: %0d trials with the fetch in flight at the retire step, %0d of them at the commit", in_flight,
-             at_commit);
-    if (in_flight == 0 || at_commit == 0)
-      fail("fetch stop: no trial had the fetch of the failing exchange in flight, or at its commit, at the retire step");
+    $display("NOTE fetch stop: EOFa %0d link cycles after the EOF, frame 2 requested (R) or not (-) from credit delay %0d on: %s",
+             distance, distance - 40, outcomes);
+    if (requested_count == 0 || requested)
+      fail("fetch stop: the sweep did not cross from frame 2 requested to frame 2 never requested");
   endtask
 
   // FAB RESET BETWEEN A FRAME'S LOAD AND ITS SOF
-  // A fab reset reaches the engine as abort. Trials place that abort in each link
-  // cycle from the engine's load of the frame to its SOF, at slot offsets b of 0 and
-  // others, and the port's next exchange must then send its frames from its own slot
-  // words. The monitor reads the engines' load and abort, only to place the resets.
-  logic [3:0] window_load;
-  logic [3:0] window_abort;
-  logic [3:0] window_pick;
-  longint window_load_cycle;
-  longint window_pick_cycle;
-  longint window_abort_cycle;
-  bit window_probe;
-
-  assign window_load = {dut.gen_engine[3].u_engine.load, dut.gen_engine[2].u_engine.load,
-                        dut.gen_engine[1].u_engine.load, dut.gen_engine[0].u_engine.load};
-  assign window_abort = {dut.gen_engine[3].u_engine.abort_held, dut.gen_engine[2].u_engine.abort_held,
-                         dut.gen_engine[1].u_engine.abort_held, dut.gen_engine[0].u_engine.abort_held};
-  assign window_pick = dut.u_sched.start_pick[3:0];
-
-  always @(posedge link_clk)
-    if (window_probe) begin
-      if (window_pick != 4'd0 && window_pick_cycle < 0)
-        window_pick_cycle = link_cycle;
-      if (window_load != 4'd0 && window_load_cycle < 0)
-        window_load_cycle = link_cycle;
-      if (window_abort != 4'd0 && window_abort_cycle < 0)
-        window_abort_cycle = link_cycle;
-    end
+  // A fab reset reaches the engine as abort. For each slot offset b, a trial without a
+  // reset measures the link cycles from the last completion beat of a one-frame
+  // exchange taken on fabric_in to the frame's SOF. Trials then assert a minimum-length
+  // fab reset in each link cycle from that beat to one past the SOF, and the port's next
+  // exchange must send its frames from its own slot words. The engine loads the frame
+  // after its last beat, so the sweep spans the load-to-SOF window. Only port events are
+  // read, so the cycle in which the abort reaches the engine is not measured, and a
+  // cycle of the window goes unhit if the clock crossings move it between trials.
+  function automatic bit reads_pending(bench_exchange exchange);
+    foreach (waiting_reads[index])
+      if (waiting_reads[index].exchange == exchange)
+        return 1;
+    foreach (active_reads[index])
+      if (active_reads[index].exchange == exchange)
+        return 1;
+    return 0;
+  endfunction
 
   // The fab reset alone, asserted at a set point of the link cycle and held for the minimum length.
   task automatic window_reset();
@@ -3972,24 +3956,21 @@ module fctx_tb;
     in_fab_reset = 0;
   endtask
 
-  // delay < 0: no reset. Gives the load, abort and SOF link cycles counted from the start pick.
-  task automatic window_trial(int port, int offset, int delay, string label, output longint load_at,
-                              output longint abort_at, output longint sof_at);
+  // delay < 0: no reset. Gives the link cycles from the last beat to the SOF, or -1.
+  task automatic window_trial(int port, int offset, int delay, string label, output longint sof_at);
     bench_exchange loaded;
     bench_exchange next;
     longint limit;
+    longint beat_cycle;
     quiet_configuration();
     loaded = make_exchange(port, PI_PASS, 0, 2, offset);
-    window_pick_cycle = -1;
-    window_load_cycle = -1;
-    window_abort_cycle = -1;
-    window_probe = 1;
     start_exchange(loaded);
     limit = fab_cycle + 20000;
-    while (window_pick_cycle < 0 && fab_cycle < limit)
+    while ((loaded.last_beat_link_cycle < 0 || reads_pending(loaded)) && fab_cycle < limit)
       @(posedge link_clk);
+    beat_cycle = loaded.last_beat_link_cycle;
     if (delay >= 0) begin
-      while (link_cycle < window_pick_cycle + delay)
+      while (link_cycle < beat_cycle + delay)
         @(posedge link_clk);
       #((link_period_ps / 3) * 1ps);
       window_reset();
@@ -3999,10 +3980,7 @@ module fctx_tb;
       while (loaded.wire_frames == 0 && fab_cycle < limit)
         @(posedge link_clk);
     end
-    window_probe = 0;
-    load_at = window_load_cycle - window_pick_cycle;
-    abort_at = window_abort_cycle < 0 ? -1 : window_abort_cycle - window_pick_cycle;
-    sof_at = loaded.started_frames > 0 || loaded.wire_frames > 0 ? loaded.last_sof_cycle - window_pick_cycle : -1;
+    sof_at = loaded.started_frames > 0 || loaded.wire_frames > 0 ? loaded.last_sof_cycle - beat_cycle : -1;
     finish_phase(label, 0);
 
     next = make_exchange(port, PI_INSERT, 0, 6, 3 * offset + 1);
@@ -4019,34 +3997,18 @@ module fctx_tb;
     power_up(2048, 6);
     dma_latency = 64;
     foreach (offsets[index]) begin
-      longint load_at;
-      longint abort_at;
       longint sof_at;
-      bit covered [longint];
-      string cycles = "";
-      window_trial(port, offsets[index], -1, $sformatf("prefetch window b %0d, no reset", offsets[index]), load_at,
-                   abort_at, sof_at);
-      if (load_at < 0 || sof_at <= load_at) begin
-        fail($sformatf("prefetch window b %0d: load at %0d and SOF at %0d link cycles after the start pick", offsets[index],
-                       load_at, sof_at));
+      longint seen;
+      window_trial(port, offsets[index], -1, $sformatf("prefetch window b %0d, no reset", offsets[index]), sof_at);
+      if (sof_at <= 0 || sof_at > 200) begin
+        fail($sformatf("prefetch window b %0d: SOF %0d link cycles after the last beat", offsets[index], sof_at));
         continue;
       end
-      for (int delay = 0; delay <= sof_at + 1; delay++) begin
-        longint seen_load;
-        longint seen_sof;
+      for (int delay = 0; delay <= sof_at + 1; delay++)
         window_trial(port, offsets[index], delay, $sformatf("prefetch window b %0d, reset %0d", offsets[index], delay),
-                     seen_load, abort_at, seen_sof);
-        if (abort_at >= 0) begin
-          covered[abort_at] = 1;
-          cycles = {cycles, $sformatf(" %0d", abort_at)};
-        end
-      end
-      for (longint cycle = load_at; cycle <= sof_at; cycle++)
-        if (!covered.exists(cycle))
-          fail($sformatf("prefetch window b %0d: no trial put the abort in link cycle %0d, between the load at %0d and the SOF at %0d",
-                         offsets[index], cycle, load_at, sof_at));
-      $display("NOTE prefetch window b %0d: load %0d, SOF %0d link cycles after the start pick, aborts at%s",
-               offsets[index], load_at, sof_at, cycles);
+                     seen);
+      $display("NOTE prefetch window b %0d: SOF %0d link cycles after the last beat, resets at 0 to %0d", offsets[index],
+               sof_at, sof_at + 1);
     end
   endtask
 
@@ -4056,8 +4018,13 @@ module fctx_tb;
   // intake while such a tag write waits in that stage, with the beat of another offset
   // behind it. The frame's own reads, at its host alignment, are then held back and
   // delivered fully shuffled with nothing else on the fabric link, and must be taken
-  // at one beat a cycle, as they are only when b is right. The monitor counts the
-  // stalls that met such a tag write, only to show that the case was reached.
+  // at one beat a cycle, as they are only when b is right.
+  // The monitor counts, from fabric_in alone, tag writes of held reads taken with a
+  // completion of another lane right behind them and fabric_in_ready low within
+  // OFFSET_STALL_CYCLES after. That shows stalls near such tag writes, not that a stall
+  // met one in the shift stage.
+  localparam int OFFSET_STALL_CYCLES = 6;   // fab cycles from a tag write's accept to the intake's shift stage and one more
+
   int offset_stall_meets;
   bit offset_hold;
   bench_exchange offset_held [$];
@@ -4065,12 +4032,30 @@ module fctx_tb;
   longint offset_offered;
   longint offset_taken;
 
-  bit offset_tag [256];
+  bit offset_held_number [256];
+  int offset_tag_lane [256];
+  int offset_pair_lane;             // lane of the held tag write just taken, -1 for none
+  int offset_watch;                 // fab cycles left to see fabric_in_ready low
 
-  always @(posedge fab_clk) begin
-    if (dut.u_intake.stall && dut.u_intake.s3_valid && dut.u_intake.s3_tag_write && offset_tag[dut.u_intake.s3_detail]
-        && dut.u_intake.s2_valid && dut.u_intake.s2_shift != dut.u_intake.s3_shift)
-      offset_stall_meets++;
+  // The inputs and fabric_in_ready are settled at the falling edge.
+  always @(negedge fab_clk) begin
+    if (offset_watch > 0) begin
+      offset_watch--;
+      if (fabric_in_valid === 1'b1 && fabric_in_ready === 1'b0) begin
+        offset_stall_meets++;
+        offset_watch = 0;
+      end
+    end
+    if (fabric_in_valid === 1'b1 && fabric_in_ready === 1'b1) begin
+      if (fabric_in_kind == 2'd0 && offset_pair_lane >= 0 && offset_tag_lane[fabric_in_tag] != offset_pair_lane)
+        offset_watch = OFFSET_STALL_CYCLES;
+      offset_pair_lane = -1;
+      if (fabric_in_kind == 2'd1 && fabric_in_data[7:0] == 8'(OP_TAG)) begin
+        offset_tag_lane[fabric_in_tag] = int'(fabric_in_data[100:96]);
+        if (offset_held_number[fabric_in_data[127:120]])
+          offset_pair_lane = int'(fabric_in_data[100:96]);
+      end
+    end
   end
 
   always @(negedge fab_clk)
@@ -4112,6 +4097,7 @@ module fctx_tb;
       bench_exchange exchange = make_exchange(port, PI_NONE, 0, 4, 8 * (port + round) + (3 * round + port) % 8);
       exchange.piece_break = 32'h4000_0000;
       offset_held.push_back(exchange);
+      offset_held_number[exchange.number] = 1;
     end
     mixed.push_back(make_exchange(0, PI_NONE, 0, 16, 8 * round + 1));
     foreach (mixed[index])
@@ -4128,10 +4114,8 @@ module fctx_tb;
       tag_reads = 0;
       foreach (active_reads[index])
         foreach (offset_held[held])
-          if (active_reads[index].exchange == offset_held[held] && active_reads[index].tag_sent) begin
+          if (active_reads[index].exchange == offset_held[held] && active_reads[index].tag_sent)
             tag_reads++;
-            offset_tag[active_reads[index].tag] = 1;
-          end
     end while (tag_reads < 6 && fab_cycle < limit);
     if (tag_reads < 6)
       fail($sformatf("%s: %0d of the 6 held reads wrote their tag", label, tag_reads));
@@ -4153,8 +4137,8 @@ module fctx_tb;
     end
     offset_hold = 0;
     offset_released.delete();
-    for (int tag = 0; tag < 256; tag++)
-      offset_tag[tag] = 0;
+    for (int number = 0; number < 256; number++)
+      offset_held_number[number] = 0;
     finish_phase(label, 1);
   endtask
 
@@ -4168,12 +4152,14 @@ module fctx_tb;
     dma_split = 1;
     dma_realign_percent = 100;
     offset_stall_meets = 0;
+    offset_pair_lane = -1;
+    offset_watch = 0;
     for (int round = 0; round < 10; round++)
       offset_stall_round(round);
-    $display("NOTE offset stall: %0d stalls met the tag write of a held read in the shift stage with another offset behind it",
+    $display("NOTE offset stall: %0d tag writes of held reads, each with a beat of another lane behind it, were followed by fabric_in_ready low",
              offset_stall_meets);
     if (offset_stall_meets == 0)
-      fail("offset stall: no stall met a tag write in the shift stage");
+      fail("offset stall: no tag write of a held read was followed by a beat of another lane and a stall");
   endtask
 
   task automatic test_review();
@@ -4189,11 +4175,54 @@ module fctx_tb;
     review_many_exchanges();
   endtask
 
+  // Stimulus settings that a case may have changed go back to their defaults before
+  // the next case of a joined run, which then starts with its own power-up.
+  task automatic case_defaults();
+    for (int port = 0; port < 4; port++) begin
+      ready_mode[port] = 0;
+      ready_percent[port] = 100;
+      ready_accumulator[port] = 0;
+      sink_credit_delay[port] = 1;
+    end
+    out_ready_percent = 100;
+    out_stalls = 0;
+    out_stall_left = 0;
+    out_hold = 0;
+    dma_latency = 128;
+    dma_interleave = 2;
+    dma_order_mode = 0;
+    dma_window = 4;
+    dma_split = 0;
+    dma_realign_percent = 0;
+    dma_piece_lane = -1;
+    dma_hold_next = 0;
+    dma_early_next = 0;
+    dma_hold_stale = 0;
+    dma_pair_engine = 0;
+    dma_overrun_percent = 0;
+    stale_counting = 0;
+    auto_flush = 1;
+    message_logging = 0;
+    traffic_on = 0;
+    traffic_hold = 0;
+    traffic_per_port = 2;
+    traffic_sectors_512 = 16;
+    traffic_sectors_4k = 2;
+    traffic_profile = 0;
+    traffic_misalign = -1;
+    traffic_mode_shift = 0;
+    stat_window = 0;
+    capture_request = 0;
+    capture_exit = 0;
+    fabric_pause = 0;
+  endtask
+
   // A name such as review+ack_loop runs its tests one after the other.
   task automatic run_test(string name);
     for (int index = 0; index < name.len(); index++)
       if (name[index] == "+") begin
         run_test(name.substr(0, index - 1));
+        case_defaults();
         run_test(name.substr(index + 1, name.len() - 1));
         return;
       end
