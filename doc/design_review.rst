@@ -297,7 +297,7 @@ early sign-off of the two placement runs.
        turn, and the engine then frees it without sending.
        Its credit is returned at once.
      - Message model in ``make model`` (mutant 8).
-       Bench run ``pi_late_fill``: the other frame is requested and half
+       Bench case ``pi_late_fill``: the other frame is requested and half
        filled, and its last beats come only after the port's next exchange
        has requested that slot again.
    * - DR-22
@@ -322,7 +322,7 @@ early sign-off of the two placement runs.
        exchange, to one engine, which starts its next frame only after the
        write-back of its previous one.
      - Pipeline model in ``make model`` (mutant 1).
-       Bench run ``back_to_back``: the frames of one exchange with every
+       Bench case ``back_to_back``: the frames of one exchange with every
        other port idle, 15 link cycles apart.
    * - DR-24
      - A fetch read-modify-write is in flight when a failed check stops its
@@ -334,9 +334,12 @@ early sign-off of the two placement runs.
        cycle and checks the active bit in that cycle.
        A stop in the same cycle wins, and the plan is dropped.
      - Pipeline model in ``make model`` (mutant 2).
-       Bench run ``pi_fetch_stop``: a credit delay sweep puts the fetch of the
-       failing exchange's frame 2 in each of its states, its commit
-       included, at the failed frame's retire step.
+       Bench case ``pi_fetch_stop``: a credit delay sweep from 40 link
+       cycles before the failed frame's EOFa to 8 after it moves the fetch of
+       the failing exchange's frame 2 across the failure, from frame 2
+       requested and cancelled to frame 2 never requested.
+       The case reads only ports, so it does not show which states of the
+       fetch met the retire step.
    * - DR-25
      - The final message of a failed exchange is read from the context while
        the failed frame's write-back still waits, so ``PI_ERROR`` carries the
@@ -495,7 +498,7 @@ early sign-off of the two placement runs.
        ``intake_split`` (a failure after the first request of the third
        frame, credits counted back, cancelled-read beats against
        ``FAB_DROPS``).
-       Bench run ``pi_restart`` for the restart counterexample: the
+       Bench case ``pi_restart`` for the restart counterexample: the
        cancelled read delivers its last beats after ``PI_ERROR``, software
        restarts the exchange only after them, and the new run sends its own
        bytes.

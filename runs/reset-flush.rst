@@ -46,21 +46,27 @@ and 21 failed before it), and seed 1 of every other bench run passes.
 Directed case
 -------------
 
-The bench run ``prefetch_reset``, now in the sign-off's bench, places a fab
-reset so that the abort reaches the engine in each link cycle from before a
-frame's load to after its SOF, at slot offsets 0, 2, 5 and 7, and checks the
-port's next exchange after each.
-On a scratch copy of the RTL without the fix, offsets 2, 5 and 7 fail in the
-simulator where the abort comes three cycles after the load, and offset 0
-passes:
+The bench case ``prefetch_reset``, now in the sign-off's bench, places a fab
+reset in each link cycle from the frame's last completion beat on the fabric
+link to one past its SOF (25 to 27 cycles), at slot offsets 0, 2, 5 and 7, and
+checks the port's next exchange after each.
+It reads only ports, so the cycle in which the abort reaches the engine is not
+measured.
+An earlier form of the case read the engine's load and abort to show that the
+abort met each cycle from the load to the SOF.
+On a scratch copy of the RTL without the fix, the port-only form fails in the
+simulator at offsets 2, 5 and 7, each at one reset position of its sweep, and
+offset 0 passes (seed 1):
 
 .. code-block:: text
 
-   BENCH FAIL at 25104.306 ns: port 3 exchange 41 frame 0: 8 words, expected 261
-   BENCH FAIL at 25104.306 ns: port 3 exchange 41 frame 0 word 3 of 261: 0x1d0debaa00000000 ctrl 00, expected 0x83e03c3200000000 ctrl 00
+   BENCH FAIL at 63623.102 ns: port 3 exchange 105 frame 0: 8 words, expected 261
+   BENCH FAIL at 63623.102 ns: port 3 exchange 105 frame 0 word 3 of 261: 0xe14938c000000000 ctrl 00, expected 0xe1a184ef00000000 ctrl 00
 
-With the fix the run passes in the simulator at seeds 1 and 2 and in the
-sign-off's simulator build at its default seed.
+The earlier form failed in the same way where the abort came three cycles after
+the load.
+With the fix the case passes in the simulator at seeds 1 to 3, joined to the
+run ``reset_link``.
 
 Not checked
 -----------
