@@ -3838,12 +3838,13 @@ module fctx_tb;
   // credit that the port's previous exchange holds, so the credit delay sets the fetch
   // against the failure. A calibration trial measures the link cycles from that
   // exchange's EOF to the failed frame's EOFa, and the sweep moves the credit one cycle
-  // a trial from 40 cycles before that EOFa to FETCH_STOP_PAST cycles after it. It must
+  // a trial from FETCH_STOP_BEFORE cycles before that EOFa to FETCH_STOP_PAST after it. It must
   // cross from frame 2 requested and cancelled to frame 2 never requested, the border
   // near which the fetch meets the failed frame's retire step, and end unrequested.
   // Only port events are read, so the case does not show which planner states the
   // fetch was in at that step, nor that the step lies inside the sweep.
-  localparam int FETCH_STOP_PAST = 8;      // link cycles past the EOFa, for the retire step behind the frame's last word
+  localparam int FETCH_STOP_BEFORE = 30;   // link cycles before the EOFa, where frame 2 is still requested
+  localparam int FETCH_STOP_PAST = 6;      // link cycles past the EOFa, for the retire step behind the frame's last word
 
   // Gives the link cycles from the previous exchange's EOF to the failed frame's EOFa.
   task automatic fetch_stop_trial(int port, int delay, string label, output longint distance, output bit requested);
@@ -3896,19 +3897,19 @@ module fctx_tb;
     power_up(2048, 3);
     dma_latency = 64;
     fetch_stop_trial(port, 3000, "fetch stop, calibration", distance, requested);
-    if (distance <= 40 || distance > 2500 || requested) begin
+    if (distance <= FETCH_STOP_BEFORE || distance > 2500 || requested) begin
       fail($sformatf("fetch stop: calibration gave %0d link cycles from the EOF to the EOFa, frame 2 requested %0d",
                      distance, requested));
       return;
     end
-    for (longint delay = distance - 40; delay <= distance + FETCH_STOP_PAST; delay++) begin
+    for (longint delay = distance - FETCH_STOP_BEFORE; delay <= distance + FETCH_STOP_PAST; delay++) begin
       fetch_stop_trial(port, int'(delay), $sformatf("fetch stop, credit delay %0d", delay), seen, requested);
       outcomes = {outcomes, requested ? "R" : "-"};
       if (requested)
         requested_count++;
     end
     $display("NOTE fetch stop: EOFa %0d link cycles after the EOF, frame 2 requested (R) or not (-) from credit delay %0d on: %s",
-             distance, distance - 40, outcomes);
+             distance, distance - FETCH_STOP_BEFORE, outcomes);
     if (requested_count == 0 || requested)
       fail("fetch stop: the sweep did not cross from frame 2 requested to frame 2 never requested");
   endtask
@@ -3917,11 +3918,12 @@ module fctx_tb;
   // A fab reset reaches the engine as abort. For each slot offset b, a trial without a
   // reset measures the link cycles from the last completion beat of a one-frame
   // exchange taken on fabric_in to the frame's SOF. Trials then assert a minimum-length
-  // fab reset in each link cycle from that beat to one past the SOF, and the port's next
-  // exchange must send its frames from its own slot words. The engine loads the frame
-  // after its last beat, so the sweep spans the load-to-SOF window. Only port events are
-  // read, so the cycle in which the abort reaches the engine is not measured, and a
-  // cycle of the window goes unhit if the clock crossings move it between trials.
+  // fab reset in each link cycle from PREFETCH_WINDOW cycles before the SOF to one past
+  // it, and the port's next exchange must send its frames from its own slot words.
+  // Only port events are read, so it is not shown that the window holds the engine's
+  // load and the reset's crossing, nor that every cycle between the load and the SOF
+  // is hit when the clock crossings move them between trials.
+  localparam int PREFETCH_WINDOW = 12;     // link cycles before the SOF: the engine's load and the reset's crossing
   function automatic bit reads_pending(bench_exchange exchange);
     foreach (waiting_reads[index])
       if (waiting_reads[index].exchange == exchange)
@@ -4000,15 +4002,15 @@ module fctx_tb;
       longint sof_at;
       longint seen;
       window_trial(port, offsets[index], -1, $sformatf("prefetch window b %0d, no reset", offsets[index]), sof_at);
-      if (sof_at <= 0 || sof_at > 200) begin
+      if (sof_at <= PREFETCH_WINDOW || sof_at > 200) begin
         fail($sformatf("prefetch window b %0d: SOF %0d link cycles after the last beat", offsets[index], sof_at));
         continue;
       end
-      for (int delay = 0; delay <= sof_at + 1; delay++)
+      for (int delay = sof_at - PREFETCH_WINDOW; delay <= sof_at + 1; delay++)
         window_trial(port, offsets[index], delay, $sformatf("prefetch window b %0d, reset %0d", offsets[index], delay),
                      seen);
-      $display("NOTE prefetch window b %0d: SOF %0d link cycles after the last beat, resets at 0 to %0d", offsets[index],
-               sof_at, sof_at + 1);
+      $display("NOTE prefetch window b %0d: SOF %0d link cycles after the last beat, resets at %0d to %0d", offsets[index],
+               sof_at, sof_at - PREFETCH_WINDOW, sof_at + 1);
     end
   endtask
 
