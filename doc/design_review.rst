@@ -334,8 +334,8 @@ early sign-off of the two placement runs.
        cycle and checks the active bit in that cycle.
        A stop in the same cycle wins, and the plan is dropped.
      - Pipeline model in ``make model`` (mutant 2).
-       Bench case ``pi_fetch_stop``: a credit delay sweep from 40 link
-       cycles before the failed frame's EOFa to 8 after it moves the fetch of
+       Bench case ``pi_fetch_stop``: a credit delay sweep from 30 link
+       cycles before the failed frame's EOFa to 6 after it moves the fetch of
        the failing exchange's frame 2 across the failure, from frame 2
        requested and cancelled to frame 2 never requested.
        The case reads only ports, so it does not show which states of the

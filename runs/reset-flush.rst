@@ -47,9 +47,10 @@ Directed case
 -------------
 
 The bench case ``prefetch_reset``, now in the sign-off's bench, places a fab
-reset in each link cycle from the frame's last completion beat on the fabric
-link to one past its SOF (25 to 27 cycles), at slot offsets 0, 2, 5 and 7, and
-checks the port's next exchange after each.
+reset in each link cycle from 12 cycles before a frame's SOF to one past it,
+the SOF being measured from the frame's last completion beat on the fabric link
+(25 to 27 cycles), at slot offsets 0, 2, 5 and 7, and checks the port's next
+exchange after each.
 It reads only ports, so the cycle in which the abort reaches the engine is not
 measured.
 An earlier form of the case read the engine's load and abort to show that the
@@ -60,8 +61,8 @@ offset 0 passes (seed 1):
 
 .. code-block:: text
 
-   BENCH FAIL at 63623.102 ns: port 3 exchange 105 frame 0: 8 words, expected 261
-   BENCH FAIL at 63623.102 ns: port 3 exchange 105 frame 0 word 3 of 261: 0xe14938c000000000 ctrl 00, expected 0xe1a184ef00000000 ctrl 00
+   BENCH FAIL at 28724.158 ns: port 3 exchange 47 frame 0: 8 words, expected 261
+   BENCH FAIL at 28724.158 ns: port 3 exchange 47 frame 0 word 3 of 261: 0x46c310ce00000000 ctrl 00, expected 0x7e8560a100000000 ctrl 00
 
 The earlier form failed in the same way where the abort came three cycles after
 the load.
