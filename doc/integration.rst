@@ -97,15 +97,16 @@ sign-off run, route-0692-s*), on route-0692-v, with wider straps over the
 staging SRAMs, 2.01% on VDD and 2.90% on VSS (run record *Sixth whole
 sign-off run, route-0692-v*), and on route-0692-ac, whose core grid reaches
 into the gap between the staging rows, 2.01% on VDD and 1.81% on VSS (run
-record *Route-0692-ab and -ac*), as on route-0692-ai (run record *Twelfth
-whole sign-off run, route-0692-ai*).
+record *Route-0692-ab and -ac*), as on route-0692-ai and on the current
+layout route-0692-aj (run records *Twelfth whole sign-off run,
+route-0692-ai* and *Thirteenth whole sign-off run, route-0692-aj*).
 All are estimates because the SRAM views are typical only.
 
 The 3% is the block's own share of the static drop, counted from the
 crossings of its M9 straps with the HBA's supply lines to the cells' rails.
 The drop in the HBA's grid down to those crossings adds to it, so the chip's
 budget must hold its own part on top of the block's 3%.
-Because route-0692-ai uses 2.01% on VDD, the crossings must be kept at the
+Because route-0692-aj uses 2.01% on VDD, the crossings must be kept at the
 20 um spacing given above, and a wider spacing needs a new IR run of the
 block.
 
@@ -377,8 +378,9 @@ The project's own constraints (``constraints/``) stay the source of the
 hand-off files, and the routed DEF and the synthesized netlist stay in
 ``build/flow``.
 
-The views come from route-0692-ai, whose whole sign-off run gave
-``SIGNOFF PASS`` (run record *Twelfth whole sign-off run, route-0692-ai*).
+The views come from route-0692-aj, whose whole sign-off run gave
+``SIGNOFF PASS`` (run record *Thirteenth whole sign-off run,
+route-0692-aj*).
 The rate of fully shuffled reads at the slot's alignment, which the
 sign-off does not judge, is listed as open with the sign-off
 configuration.

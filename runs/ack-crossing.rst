@@ -61,7 +61,7 @@ Its first pass met every target, so no setting changed.
 ==========================  ================  ================
 Figure                      route-0692-ai     route-0692-aj
 ==========================  ================  ================
-synthesized cells           92,093            91,506
+synthesized cells           92,093            91,484
 registers in scan chains    18,307            18,339
 instances without fill      108,436           107,849
 starting utilization        64.5%             64.4%
@@ -73,8 +73,9 @@ skew link / fab, SS         17.7 / 19.0 ps    22.8 / 14.2 ps
 insertion link / fab, SS    232.0 / 248.3 ps  243.5 / 253.5 ps
 ==========================  ================  ================
 
-The timing figures are those of ``make reports`` (run record *Timing reports
-of route-0692-aj*), the clock figures those of ``make check-clocks`` and the
+The cell counts are the sign-off's (``runs/signoff.csv``), the timing
+figures those of ``make reports`` (run record *Timing reports of
+route-0692-aj*), the clock figures those of ``make check-clocks`` and the
 chains those of ``make check-floorplan``.
 The synthesis log gives::
 
