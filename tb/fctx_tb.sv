@@ -650,15 +650,18 @@ module fctx_tb;
         int checks = message[18:16];
         int sector = message[47:32];
         int unsigned reference = message[95:64];
-        if (exchange.fail_frame < 0)
+        if (exchange.fail_frame < 0) begin
           fail($sformatf("exchange %0d: unexpected PI_ERROR checks %0d sector %0d", exchange.number, checks, sector));
-        else if (!exchange.reset_hit)
-          check_cancels(exchange);
-        else if (checks != exchange.fail_checks || sector != exchange.fail_sector
-                 || reference != exchange.ref_tag0 + exchange.fail_sector)
-          fail($sformatf("exchange %0d: PI_ERROR checks %0d sector %0d ref 0x%08h, expected %0d %0d 0x%08h",
-                         exchange.number, checks, sector, reference, exchange.fail_checks,
-                         exchange.fail_sector, exchange.ref_tag0 + exchange.fail_sector));
+        end
+        else begin
+          if (!exchange.reset_hit)
+            check_cancels(exchange);
+          if (checks != exchange.fail_checks || sector != exchange.fail_sector
+              || reference != exchange.ref_tag0 + exchange.fail_sector)
+            fail($sformatf("exchange %0d: PI_ERROR checks %0d sector %0d ref 0x%08h, expected %0d %0d 0x%08h",
+                           exchange.number, checks, sector, reference, exchange.fail_checks,
+                           exchange.fail_sector, exchange.ref_tag0 + exchange.fail_sector));
+        end
       end
       MSG_EXCHANGE_STOPPED: begin
         int reason = message[19:16];
