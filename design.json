@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=linerate+capture_retrigger",
-      "+test=pi_error+pi_late_fill",
+      "+test=pi_error+pi_late_fill+pi_error_wait",
       "+test=strip+back_to_back",
       "+test=unaligned+intake_offset_stall",
       "+test=reset_fab+setup_reset+final_repeat",

@@ -3778,6 +3778,90 @@ module fctx_tb;
     pi_late_fill_trial(3, PI_STRIP, 6, "late fill, strip");
   endtask
 
+  // PI_ERROR HELD ON THE LINK SIDE
+  // A one-frame exchange fails in its last sector while fabric_out_ready is low and six context
+  // writes to it fill the message path with ERROR messages, so its PI_ERROR waits on the link side
+  // after the final-message read of its context. A CONTEXT read of word 2 of an idle exchange then
+  // changes that memory's read data, and the PI_ERROR must still report the failed sector.
+  // A seventh write would hold the configuration sequencer, and the read behind it, until
+  // fabric_out_ready rises.
+  task automatic test_pi_error_wait();
+    bench_exchange failing;
+    int spare_number;
+    int cookie;
+    int found = -1;
+    logic [63:0] spare_word;
+    logic [63:0] value;
+    longint limit;
+    string label = "PI_ERROR wait";
+    power_up(2048, 6);
+    dma_latency = 64;
+    quiet_configuration();
+
+    // frame fetched, port 0 held
+    failing = make_exchange(0, PI_PASS, 0, 2, 7);
+    failing.corrupt_sector(1, 0);
+    spare_number = allocate_number();
+    spare_word = 64'h0000_0000_0000_A5C3;
+    register_write(addr_context(spare_number, 2), spare_word);
+    ready_mode[0] = 2;
+    ready_percent[0] = 0;
+    start_exchange(failing);
+    if (failing.frames != 1 || failing.fail_frame != 0 || spare_word[15:0] == failing.fail_sector)
+      stop_run($sformatf("%s: model puts the failure in frame %0d of %0d", label, failing.fail_frame, failing.frames));
+    limit = fab_cycle + 20000;
+    while ((failing.requests_seen == 0 || waiting_reads.size() > 0 || active_reads.size() > 0) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (fab_cycle >= limit)
+      stop_run($sformatf("%s: the read of the frame was not delivered", label));
+    wait_fab_cycles(100);
+
+    // message path filled with ERROR messages
+    out_hold = 1;
+    message_log.delete();
+    message_logging = 1;
+    for (int count = 0; count < 6; count++) begin
+      expect_error(2, addr_context(failing.number, 1), 1);
+      register_write(addr_context(failing.number, 1), 64'd0);
+    end
+    quiet_configuration();
+    wait_fab_cycles(200);
+
+    // failure while the PI_ERROR cannot leave
+    ready_mode[0] = 0;
+    limit = fab_cycle + 5000;
+    while (failing.abort_time == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (failing.abort_time == 0)
+      stop_run($sformatf("%s: the frame did not end with EOFa", label));
+    wait_fab_cycles(200);
+
+    // context read data changed under the waiting message
+    cookie = register_read_start(addr_context(spare_number, 2));
+    quiet_configuration();
+    wait_fab_cycles(200);
+    if (message_log.size() != 0 || failing.final_count != 0)
+      fail($sformatf("%s: %0d messages left while fabric_out_ready was low", label, message_log.size()));
+    out_hold = 0;
+    register_read_wait(cookie, value);
+    if (value !== spare_word)
+      fail($sformatf("%s: CONTEXT word 2 of exchange %0d reads 0x%016h, wrote 0x%016h", label, spare_number, value,
+                     spare_word));
+    wait_final(failing, 5000, label);
+    message_logging = 0;
+    foreach (message_log[index])
+      if (found < 0 && message_log[index][3:0] == MSG_PI_ERROR && message_log[index][15:8] == failing.number)
+        found = index;
+    if (found < 0)
+      fail($sformatf("%s: no PI_ERROR of exchange %0d", label, failing.number));
+    else if (message_log[found][47:32] != failing.fail_sector)
+      fail($sformatf("%s: PI_ERROR reports sector %0d, expected %0d", label, message_log[found][47:32],
+                     failing.fail_sector));
+    finish_phase(label, 1);
+    $display("NOTE %s: PI_ERROR of exchange %0d reports sector %0d after %0d messages that waited", label,
+             failing.number, message_log[found][47:32], found);
+  endtask
+
   // RESTART AFTER A CANCEL
   // The message model's counterexample: frame 1 of a failed run is cancelled while its
   // read still delivers, and the exchange is started again with new data. Software
@@ -4255,6 +4339,7 @@ module fctx_tb;
       "capture_retrigger": test_capture_retrigger();
       "back_to_back": test_back_to_back();
       "pi_late_fill": test_pi_late_fill();
+      "pi_error_wait": test_pi_error_wait();
       "pi_restart": test_pi_restart();
       "pi_fetch_stop": test_pi_fetch_stop();
       "prefetch_reset": test_prefetch_reset();
