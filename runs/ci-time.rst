@@ -80,31 +80,45 @@ The mutant runs took 505 s on six threads, and the bench and coverage runs
 After the change
 ----------------
 
-Not measured.
-The measuring run was to start in a clean clone of this branch once the
-machine's cores were free of other work, and they were not before this
-record was written, so no CI run of the change has been made.
-From the step times above, the mutation check alone needs about 45 s,
-505 s of compile and 505 s of runs, about 18 minutes, beside a flow of
-15 minutes.
-That is an estimate from the parts of the run above, not a measured time,
-and the compile and runs may stretch where all three compiles and the
-flow's clock tree and routing share the cores.
+The two function runs of the change were made once, from a clean clone of
+the tree with the directed bench cases (twelve runs with several cases
+each), with an empty HOME and the thread counts of ``.ci/run``, by
+``make ci-function`` and ``make ci-mutants`` side by side.
+The flow was not run with them.
+The machine was not free: the whole release run of the same design
+(``signoff run --release -j 4``) ran beside them for the whole time, so the
+figures are upper bounds, not the CI's time.
 
-=====================  =============  ==========================
-Part                   Before         After
-=====================  =============  ==========================
-flow                   14 min 53 s    not measured
-function checks        25 min 46 s    not measured
-``make ci``            25 min 48 s    not measured (about 18 min
-                                      estimated)
-=====================  =============  ==========================
+=====================  =============  ==============================
+Part                   Before         After, beside the release run
+=====================  =============  ==============================
+flow                   14 min 53 s    not run
+mutation check         in the run     39 min 51 s, 26 of 30 and 18
+                       below          of 20 caught
+lock, design, bench    25 min 46 s    64 min 45 s
+and coverage           (all five)
+``make ci``            25 min 48 s    not run
+=====================  =============  ==============================
+
+The two runs printed::
+
+   PASS  mutants      2 of 2 items passed, 2389 s
+   PASS  coverage     3 of 3 items passed, 3880 s
+   PASS  bench        17 of 17 items passed, 3883 s
+
+Generating the bench model took 33 minutes before its C++ compile began, and
+the bench and coverage compiles then ran side by side on the one large
+compilation unit of the testbench, which has grown with the directed cases.
+So the change is not shown to shorten CI.
+The CI run of the commit that lands this record gives the time on a machine
+without other work, and the long pole is likely to stay the testbench's
+compilation unit, which one core builds whatever the thread count.
 
 Not checked
 -----------
 
-The CI run with the change has not been made, so neither its time nor its
-verdict is known.
+No whole CI run with the change was made here, so its time is known only
+from the CI of the landing commit.
 The CI run that took about 40 minutes left no log, so its step times are
 unknown.
 The testbench's one large compilation unit sets the eight minutes of every
