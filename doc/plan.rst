@@ -33,8 +33,8 @@ the framer and drives its port.
 The context is written back at the end of the frame.
 
 Data crosses between the domains only through the staging SRAMs, the Gray
-pointers and three dual-clock FIFOs (configuration towards the link side,
-messages and register read data towards the fabric).
+pointers and four dual-clock FIFOs (configuration and acknowledges towards the
+link side, messages and register read data towards the fabric).
 
 Units
 -----
@@ -60,8 +60,8 @@ its own file.
        pointers
    * - ``config_regs``
      - both
-     - configuration FIFO to the link side, message and read data FIFOs to
-       the fab side, fabric_out arbiter, flush state, port registers
+     - configuration and acknowledge FIFOs to the link side, message and read
+       data FIFOs to the fab side, fabric_out arbiter, flush state, port registers
    * - ``scheduler``
      - link_occ
      - exchange tables, context memories and their arbiter, frame planning,
@@ -577,9 +577,15 @@ Final messages
 ``EXCHANGE_DONE``, ``PI_ERROR`` and ``EXCHANGE_STOPPED`` are final messages.
 Each exchange has a final-pending bit in the link domain.
 When fabric_out takes a final message, the fab side sends an acknowledge
-through the configuration FIFO, and the acknowledge clears the bit.
-A fab reset clears both FIFOs, so every final message still pending after it
-is sent again.
+through the acknowledge FIFO, and the acknowledge clears the bit.
+The acknowledge FIFO holds two exchange numbers and the link side takes one
+every cycle, so an acknowledge never waits for register accesses.
+When acknowledges shared the configuration FIFO, a full FIFO could hold the
+acknowledge that the head of the message FIFO waited for while the
+configuration sequencer waited for the message path, and nothing moved until a
+reset (DR-41 in *Design review*).
+A fab reset clears the configuration and acknowledge FIFOs, so every final
+message still pending after it is sent again.
 A start of an exchange is ignored while the exchange is active or its final
 message is pending.
 
@@ -613,8 +619,8 @@ On the crossing reset an engine cut that frame off with ``tx_valid`` low
        Exchanges become inactive, the port registers and credit take their
        reset values and every final-pending bit is cleared.
        The frame on the wire is cut off, since its port is in reset.
-     - Slot descriptors, tag valid bits, partial-word queues and both FIFOs
-       are cleared.
+     - Slot descriptors, tag valid bits, partial-word queues and the
+       dual-clock FIFOs are cleared.
        ``RESET`` (link bit) is sent and a flush starts.
    * - ``fab_rst_n`` alone
      - The sweep stops every exchange with a frame requested or in flight,
@@ -1064,8 +1070,12 @@ Main sizes
        within four
    * - configuration FIFO
      - 4 entries
-     - register accesses and acknowledges come far less often than one in
-       four cycles
+     - register accesses come far less often than one in four cycles, except
+       in exchange-start bursts (*Interface of fctx*, configuration packets)
+   * - acknowledge FIFO
+     - 2 entries
+     - a final message leaves fabric_out at most once in three fab cycles,
+       and the link side takes an acknowledge every cycle
    * - message FIFO
      - 4 entries
      - as the configuration FIFO

@@ -57,7 +57,6 @@ module config_regs (
 
   localparam logic [1:0] KIND_WRITE = 2'd1;
   localparam logic [1:0] KIND_READ  = 2'd2;
-  localparam logic [1:0] KIND_ACK   = 2'd3;
 
   localparam logic [3:0] TYPE_FRAME_REQUEST = 4'd1;
   localparam logic [3:0] TYPE_DONE          = 4'd2;
@@ -112,6 +111,7 @@ module config_regs (
   logic                 ack_pending;
   logic [7:0]           ack_pending_exchange;
   logic                 ack_busy;
+  logic                 ack_fifo_wr_ready;
 
   logic                 out_valid;
   logic [127:0]         out_data;
@@ -149,7 +149,7 @@ module config_regs (
     end else if (cfg_is_local) begin
       cfg_ready = ~local_valid;
     end else begin
-      cfg_ready = cfg_fifo_wr_ready & ~ack_pending;
+      cfg_ready = cfg_fifo_wr_ready;
     end
   end
 
@@ -158,16 +158,12 @@ module config_regs (
 
   // CONFIGURATION FIFO WRITE
   // A read carries its cookie in place of the write data
+  assign cfg_fifo_wr_valid = cfg_forward;
+
   always_comb begin
-    if (ack_pending) begin
-      cfg_fifo_wr_valid = 1'b1;
-      cfg_fifo_wr_data  = {KIND_ACK, 24'd0, 56'd0, ack_pending_exchange};
-    end else begin
-      cfg_fifo_wr_valid = cfg_forward;
-      cfg_fifo_wr_data  = {(cfg_opcode == 8'd1) ? KIND_WRITE : KIND_READ, cfg_addr, cfg_wdata};
-      if (cfg_opcode != 8'd1) begin
-        cfg_fifo_wr_data[31:0] = cfg_cookie;
-      end
+    cfg_fifo_wr_data = {(cfg_opcode == 8'd1) ? KIND_WRITE : KIND_READ, cfg_addr, cfg_wdata};
+    if (cfg_opcode != 8'd1) begin
+      cfg_fifo_wr_data[31:0] = cfg_cookie;
     end
   end
 
@@ -261,6 +257,8 @@ module config_regs (
   end
 
   // FINAL MESSAGE ACKNOWLEDGE
+  // Acknowledges cross in a FIFO of their own. Sharing the configuration FIFO
+  // let a full FIFO hold an acknowledge that the message path waits for.
   assign ack_busy = ack_pending | (out_valid & out_is_final);
 
   always_ff @(posedge fab_clk) begin
@@ -268,7 +266,7 @@ module config_regs (
       ack_pending <= 1'b0;
     end else if (out_accept & out_is_final) begin
       ack_pending <= 1'b1;
-    end else if (cfg_fifo_wr_ready) begin
+    end else if (ack_fifo_wr_ready) begin
       ack_pending <= 1'b0;
     end
   end
@@ -415,6 +413,8 @@ module config_regs (
   logic [CFG_WIDTH-1:0] cfg_fifo_rd_data;
   logic                 rsp_fifo_wr_valid;
   logic                 rsp_fifo_wr_ready;
+  logic                 ack_fifo_rd_valid;
+  logic [7:0]           ack_fifo_rd_data;
 
   gray_fifo #(
     .WIDTH (CFG_WIDTH),
@@ -430,6 +430,22 @@ module config_regs (
     .rd_valid (cfg_fifo_rd_valid),
     .rd_ready (cfg_fifo_rd_ready),
     .rd_data  (cfg_fifo_rd_data)
+  );
+
+  gray_fifo #(
+    .WIDTH (8),
+    .DEPTH (2)
+  ) u_ack_fifo (
+    .wr_clk   (fab_clk),
+    .wr_rst   (fab_xrst),
+    .wr_valid (ack_pending),
+    .wr_ready (ack_fifo_wr_ready),
+    .wr_data  (ack_pending_exchange),
+    .rd_clk   (link_clk),
+    .rd_rst   (link_xrst),
+    .rd_valid (ack_fifo_rd_valid),
+    .rd_ready (1'b1),
+    .rd_data  (ack_fifo_rd_data)
   );
 
   // Read data has a FIFO of its own, so that it passes messages held by a flush
@@ -510,7 +526,7 @@ module config_regs (
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (take_entry & (cfg_fifo_rd_data[89:88] != KIND_ACK)) begin
+          if (take_entry) begin
             state <= STATE_EXECUTE;
           end
         end
@@ -566,13 +582,13 @@ module config_regs (
     if (link_xrst) begin
       ack_valid <= 1'b0;
     end else begin
-      ack_valid <= take_entry & (cfg_fifo_rd_data[89:88] == KIND_ACK);
+      ack_valid <= ack_fifo_rd_valid;
     end
   end
 
   always_ff @(posedge link_clk) begin
-    if (take_entry & (cfg_fifo_rd_data[89:88] == KIND_ACK)) begin
-      ack_exchange <= cfg_fifo_rd_data[7:0];
+    if (ack_fifo_rd_valid) begin
+      ack_exchange <= ack_fifo_rd_data;
     end
   end
 
