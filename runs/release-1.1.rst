@@ -13,27 +13,32 @@ sign-off run (run record *Thirteenth whole sign-off run, route-0692-aj*).
 Release run
 -----------
 
-``signoff run signoff/fctx.toml --release -j 4`` started at once after the
-flow and had not ended when this record was written, two and a half hours
-later.
-By then it had passed::
+``signoff run signoff/fctx.toml --release -j 4`` took 250 minutes and
+ended with status 0::
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 34 s
-   PASS  placement    4 of 4 items passed, 38 s
-   PASS  structure    6 of 6 items passed, 42 s
-   PASS  grid         7 of 7 items passed, 61 s
-   PASS  design       14 of 14 items passed, 72 s
-   PASS  equiv        6 of 6 items passed, 103 s
-   PASS  crossings    12 of 12 items passed, 131 s
-   PASS  lvs          7 of 7 items passed, 250 s
+   SIGNOFF PASS fctx: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
 
-and was compiling the bench models of its gate-level simulation.
+Under the release bars nothing was open, and ``record`` compared the run's
+figures with ``runs/signoff.csv`` of the release commit
+(``22 of 22 items passed``, for example ``99.38, recorded as 99.38``).
+The bench with the directed cases passed its twelve runs, gate-level
+simulation 24 of 24, coverage 99.1% of lines (1,795 of 1,811) and 98.0% of
+branches (768 of 784), and the mutants::
+
+   86.667 % (at least 85), 26 of 30 caught
+   90 % (at least 70), 18 of 20 caught
+
+The control survivors of the thirteenth run, fabric_intake.sv:392 and
+clock_controller.sv:43, are caught, and config_regs.sv:270 and
+final_sweeper.sv:126 survive (run record *Mutants of the acknowledge
+crossing*).
 Each bench model of the larger testbench took about half an hour to
-compile beside other work, against about eight minutes before the directed
-cases, since nearly all of it is one compilation unit, and the run builds
-its models one after the other.
-Its verdict and the project's own checks after it are not yet known.
+compile, against about eight minutes before the directed cases, since
+nearly all of it is one compilation unit, and the run builds its models one
+after the other, which made this run twice as long as the thirteenth.
+The project's own checks were started after it in the same clone and had
+not ended when this record was written.
 
 Views, reports and pulses
 -------------------------
