@@ -37,8 +37,15 @@ Each bench model of the larger testbench took about half an hour to
 compile, against about eight minutes before the directed cases, since
 nearly all of it is one compilation unit, and the run builds its models one
 after the other, which made this run twice as long as the thirteenth.
-The project's own checks were started after it in the same clone and had
-not ended when this record was written.
+The project's own checks then ran in the same clone
+(``make check-floorplan check-floorplan-routed check-cases
+check-cases-routed check-own check-own-cases``, 10 minutes, status 0): the
+floorplan and scan check on the floorplan, placed and routed designs, the
+controller pulses (``PULSE PASS``), the four-state reset run
+(``RESETX PASS``), the staging rows (``ROWS PASS 16571 staging writes
+checked``), the scan shift through all 32 chains (``SCAN PASS after 656
+shifts``) and the clock figures, and each of their 14 bad cases failed as it
+must.
 
 Views, reports and pulses
 -------------------------
