@@ -77,7 +77,7 @@ Ports
      - in
      - 1
      - link_clk
-     - one pulse for each R_RDY received
+     - high for one cycle for each R_RDY received
    * - ``fabric_in_valid``, ``fabric_in_ready``
      - in, out
      - 1
@@ -243,6 +243,8 @@ Fabric link, outbound messages
 ------------------------------
 
 Every message has its type in bits ``[3:0]``.
+Bits that a message type does not list are reserved, so the block writes them
+as zero.
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +286,10 @@ Every message has its type in bits ``[3:0]``.
      - ``[15:8]`` exchange, ``[19:16]`` request id of the cancelled frame
 
 The detail of codes 1 and 4 holds the host tag in its bits ``[7:0]``.
-Up to four ``ERROR`` messages wait to be sent, and any beyond four waiting are
-lost without a count.
+Up to four ``ERROR`` messages of codes 1, 3 and 4 wait besides one already on
+``fabric_out``, and later ones are lost without a count.
+An ``ERROR`` with code 2 is queued with the link side's messages, which wait
+for room, so it is not lost.
 
 ``EXCHANGE_DONE``, ``PI_ERROR`` and ``EXCHANGE_STOPPED`` are an exchange's final
 message.
@@ -353,6 +357,11 @@ Configuration registers
 
 Registers are 64 bits wide.
 Fields not listed read as zero.
+Addresses outside the map read as zero, and writes to them and to
+``PORT_STATUS`` and ``FAB_DROPS`` are ignored without a message.
+Reads are answered in the order in which they were taken, except that the
+answer of a ``FAB_DROPS`` read, which the fab side gives, can pass the answers
+of earlier reads.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +373,7 @@ Fields not listed read as zero.
    * - ``0x000 + 0x40*p``
      - ``PORT_SID``
      - rw
-     - ``[23:0]`` S_ID of port *p*
+     - ``[23:0]`` S_ID of port *p*, reset 0
    * - ``0x008 + 0x40*p``
      - ``PORT_FRAME``
      - rw
@@ -391,6 +400,9 @@ Fields not listed read as zero.
        writes ignored during a flush.
        Each field is a 16-bit counter that wraps, cleared by ``fab_rst_n``
        alone and not by a link reset.
+       A read may leave out up to the three beats taken last before it,
+       which are still in the intake, and where it waits for the answer of
+       an earlier ``FAB_DROPS`` read it may also count beats taken after it.
    * - ``0x10000 + 0x20*x + 8*w``
      - ``CONTEXT``
      - rw
@@ -400,6 +412,10 @@ Fields not listed read as zero.
      - rw
      - write ``[0]`` start, ``[1]`` stop.
        Read ``[0]`` active, ``[1]`` final message not yet confirmed.
+       Bit 1 is set when the final message is made, in the cycle in which
+       bit 0 clears, and cleared when the message is confirmed, so a running
+       exchange reads 01, one whose final message waits reads 10, and no
+       exchange reads 11.
 
 A write to a ``CONTEXT`` word of an active exchange is dropped and reported
 with an ``ERROR`` message.
@@ -473,7 +489,7 @@ Software writes it as zero before start.
    * - ``[24:16]``
      - data word within that sector
    * - ``[40:25]``
-     - guard CRC of the sector so far
+     - CRC-16 guard of the sector's data so far, in every mode including none
    * - ``[56:41]``
      - SEQ_CNT of the next frame
    * - ``[59:57]``
@@ -564,6 +580,8 @@ The CRC follows the payload and the EOF follows the CRC.
 The second half of the last word is an IDLE.
 A frame of *P* payload bytes takes ``(P + 40) / 8`` words.
 ``tx_valid`` is low between frames.
+A word shown with ``tx_valid`` high stays unchanged until a cycle with
+``tx_ready`` high takes it, or until a link reset.
 
 .. list-table::
    :header-rows: 1
@@ -687,8 +705,9 @@ Buffer-to-buffer credit
 -----------------------
 
 Each port has an available credit, set by ``PORT_CREDIT``.
-Planning a frame for the port takes one credit, and each ``tx_credit`` pulse
-returns one.
+Planning a frame for the port takes one credit, and each link_clk cycle with
+``tx_credit`` high returns one, so R_RDYs received back to back are
+consecutive high cycles.
 A discarded frame whose SOF was never sent returns its credit at once.
 A frame whose SOF was sent gets its credit back only by ``tx_credit``, also
 when it ended with EOFa.
@@ -757,6 +776,8 @@ a transfer.
        the exchanges again.
        Configuration packets not yet executed are lost, and a register read
        among them is never answered.
+       A register write or tag write lost in the reset may or may not be
+       counted in ``FAB_DROPS``.
    * - ``fab_rst_n`` alone
      - The fab side is cleared, including the tag valid bits and the message
        FIFO.
