@@ -925,15 +925,28 @@ Throughput
 
 The fabric delivers 32 bytes a nanosecond.
 The engines drain 4 x 8 B x 1.445 GHz = 46 GB/s.
-A frame of 2048 payload bytes takes (2048 + 40) / 8 = 261 words, and a few
-cycles pass between frames for the context read and write-back, so an engine
-sends about 256 payload words in 265 cycles, or 11.2 GB/s, and four engines
-about 45 GB/s.
+A frame of 2048 payload bytes takes (2048 + 40) / 8 = 261 words.
+While tx_ready is high and the engine's next frame already waits in staging,
+that frame's SOF leaves 14 link cycles after the cycle in which the EOF was
+taken, and 15 where its slot offset *b* is not zero (one entry more, section
+Read alignment).
+The 13 cycles between are the engine's frame end and done report (2), the
+retire step and its write-back (2), the next frame's pick, context read and
+descriptor (5), and the engine's load, first staging read and framer start
+(4).
+A 2048-byte frame therefore takes 275 cycles from SOF to SOF (274 at *b* = 0),
+so an engine sends 10.8 GB/s and four engines 43.0 GB/s (43.2 at *b* = 0).
+The frame-start step is shared by the engines and takes one frame every five
+cycles, so an engine whose frame ends together with others waits up to five
+cycles for each frame that starts before its own.
+The bench run ``strip+back_to_back`` (seed 1) reports a longest gap of 15
+link cycles from EOF to SOF in each of its four exchanges.
 The fabric binds while all ports are ready.
 Three engines drain at most 34.7 GB/s before frame overhead, and two at most
 23 GB/s, which cannot meet the throughput goal.
-With tx_ready at the 64GFC line rate (about 59% of link cycles) the four
-ports drain about 27 GB/s and bind instead.
+With tx_ready at the 64GFC line rate (about 59% of link cycles) a frame takes
+261 / 0.59 + 15, about 457 cycles, so the four ports drain about 26 GB/s and
+bind instead.
 
 The workload run prints ``FIGURE intake_rate_pct``, the share of fab_clk
 cycles in its steady-state window in which the fabric link carried an
