@@ -761,8 +761,10 @@ a transfer.
      - The fab side is cleared, including the tag valid bits and the message
        FIFO.
        A frame on the wire ends with EOFa.
+       Where ``tx_ready`` is low, the word on the port stays until it is
+       taken, and the next word is the EOFa.
        Every exchange with a frame requested or in flight stops, the credit of
-       each such frame whose SOF was not sent is returned, and each gets
+       each such frame that sends no SOF is returned, and each gets
        ``EXCHANGE_STOPPED``.
        Final messages not confirmed before the reset are sent again.
        A beat accepted in the cycle in which the reset takes effect is lost.

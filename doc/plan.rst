@@ -603,8 +603,13 @@ synchronizer flops, which are not scanned, control nothing there.
 
 The frame engines take the link reset alone.
 A fab reset reaches them only as the scheduler's abort, which is high while
-the fab reset is seen in the link domain, so the frame on the wire ends with
-EOFa.
+the fab reset is seen in the link domain.
+The framer takes the abort only at an E2 edge, which ``tx_ready`` gates, so
+the engine holds it until its frame has ended.
+Where the port is not ready through the reset, the word on the port stays
+until it is taken, and the next word is EOFa.
+The engine keeps the port, and starts no frame, until that EOFa is taken,
+which can be after the sweep.
 On the crossing reset an engine cut that frame off with ``tx_valid`` low
 (row DR-28 of the design review).
 
@@ -624,7 +629,7 @@ On the crossing reset an engine cut that frame off with ``tx_valid`` low
        ``RESET`` (link bit) is sent and a flush starts.
    * - ``fab_rst_n`` alone
      - The sweep stops every exchange with a frame requested or in flight,
-       returns the credit of each such frame whose SOF was not sent, aborts
+       returns the credit of each such frame that sends no SOF, aborts
        the frame on the wire with EOFa, clears the slot table and queues every
        unconfirmed final message again.
        Exchanges with nothing in flight keep running.

@@ -140,7 +140,9 @@ module frame_engine (
   // FRAME CONTROL
   // A frame ends when its EOF leaves, at once when it is discarded, or on an
   // abort before its SOF entered E2. Such an abort flips the frame toggle
-  // back, because the framer never took that frame.
+  // back, because the framer never took that frame. An abort holds until the
+  // frame ends, because the framer takes it only at an E2 edge, which a port
+  // that is not ready holds off.
   logic started_toggle;
   logic started;
   logic start;
@@ -183,7 +185,7 @@ module frame_engine (
       eof_word_seen <= 1'b0;
       freed <= 1'b1;
     end else begin
-      abort_held <= abort;
+      abort_held <= abort || (abort_held && busy && !frame_end);
       advance_seen <= advance_toggle;
       sof_word_seen <= sof_word;
       eof_word_seen <= eof_word;

@@ -307,9 +307,25 @@ module scheduler #(parameter int ENGINES = 4) (
     end
   end
 
+  // ABORTED FRAMES
+  // A fab reset aborts the frame on the wire, but a port that is not ready
+  // holds its EOFa off past the sweep. The engine keeps that port, and starts
+  // no frame, until it can take a frame again.
+  logic [E-1:0] closing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closing <= '0;
+    end else begin
+      closing <= {E{fab_reset}} | (closing & ~frame_ready);
+    end
+  end
+
   // PORTS HELD BY EACH ENGINE
   // A port's frames stay on one engine, so that a frame never waits at the
-  // head of an engine for a port that another engine is sending on.
+  // head of an engine for a port that another engine is sending on. The
+  // owner counts as well, for a frame that a fab reset aborted.
+  logic [3:0][E-1:0] port_owner;
   logic [E-1:0][3:0] engine_ports;
   logic [E-1:0]      engine_idle;
   logic [E-1:0]      engine_reading;
@@ -318,10 +334,10 @@ module scheduler #(parameter int ENGINES = 4) (
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      engine_idle[e] = held[e] == 2'd0 && !flight_valid[e];
+      engine_idle[e] = held[e] == 2'd0 && !flight_valid[e] && !closing[e];
       engine_reading[e] = flight_valid[e] && start_count[e] != free_count[e];
       for (int p = 0; p < 4; p++) begin
-        engine_ports[e][p] = flight_valid[e] && flight_port[e] == 2'(p);
+        engine_ports[e][p] = port_owner[p][e] || (flight_valid[e] && flight_port[e] == 2'(p));
         for (int k = 0; k < 2; k++) begin
           engine_ports[e][p] = engine_ports[e][p] || (in_use[e][k] && entry_port[e][k] == 2'(p));
         end
@@ -792,8 +808,10 @@ module scheduler #(parameter int ENGINES = 4) (
     for (int e = 0; e < E; e++) begin
       if (sweep_engine == 3'(e)) begin
         if (sweep_item == 2'd2) begin
+          // A frame whose SOF is on the port or just taken goes out, so
+          // its credit stays taken.
           item_valid = flight_valid[e] && !flight_discard[e];
-          item_credit = item_valid && !flight_sof[e];
+          item_credit = item_valid && !flight_sof[e] && !sof_sent[e] && !engine_tx_valid[e];
           item_exchange = flight_exchange[e];
           item_port = flight_port[e];
         end else begin
@@ -898,7 +916,6 @@ module scheduler #(parameter int ENGINES = 4) (
   localparam logic [1:0] START_CALC = 2'd3;
 
   logic [1:0]          start_state;
-  logic [3:0][E-1:0]   port_owner;
   logic [3:0]          port_busy;
   logic [E-1:0]        start_candidate;
   logic [E-1:0]        start_pick;
@@ -915,7 +932,7 @@ module scheduler #(parameter int ENGINES = 4) (
       port_busy[p] = |port_owner[p];
     end
     for (int e = 0; e < E; e++) begin
-      start_candidate[e] = !flight_valid[e] && head_ready[e]
+      start_candidate[e] = !flight_valid[e] && !closing[e] && head_ready[e]
                            && (entry_discard[e][start_count[e][0]] || !port_busy[entry_port[e][start_count[e][0]]]);
     end
   end
@@ -1033,12 +1050,12 @@ module scheduler #(parameter int ENGINES = 4) (
   end
 
   // PORT OWNERS
-  // An owner stays through a fab reset, so that the engine can close its
-  // frame with EOFa on the port.
+  // An owner stays through a fab reset until its engine has ended the frame,
+  // so that the frame closes with EOFa on the port.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       for (int e = 0; e < E; e++) begin
-        if (rst || (sweep_state == SWEEP_WAIT && !fab_reset)) begin
+        if (rst || (closing[e] && frame_ready[e])) begin
           port_owner[p][e] <= 1'b0;
         end else if (start_pick[e] && !entry_discard[e][start_count[e][0]] && entry_port[e][start_count[e][0]] == 2'(p)) begin
           port_owner[p][e] <= 1'b1;
@@ -1056,7 +1073,7 @@ module scheduler #(parameter int ENGINES = 4) (
         port_sent[p] <= 16'd0;
       end else begin
         for (int e = 0; e < E; e++) begin
-          if (sof_sent[e] && flight_valid[e] && !flight_discard[e] && flight_port[e] == 2'(p)) begin
+          if (sof_sent[e] && port_owner[p][e]) begin
             port_sent[p] <= port_sent[p] + 16'd1;
           end
         end
