@@ -480,6 +480,9 @@ No two engines hold frames of one port, so a frame never waits at the head
 of one engine for a port that another engine is sending on.
 The write-back order of an exchange follows from this binding, because an
 exchange's next frame can only go to the engine of its previous frame.
+A frame discarded after a failed check belongs to a run that has ended, so it
+binds neither a restarted run of its exchange, whose engine follows the port
+rule alone, nor that run's stop.
 The planner may plan a frame ahead for an engine whose slot is still being
 read out, and commits it in the cycle after the slot is freed.
 

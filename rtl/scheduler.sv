@@ -292,17 +292,23 @@ module scheduler #(parameter int ENGINES = 4) (
   end
 
   // BINDING LOOKUP
-  logic [7:0]   plan_query;
-  logic [E-1:0] plan_bound;
-  logic [E-1:0] cfg_bound;
+  // A discarded frame belongs to a run that its failed check has ended, so it
+  // binds neither the exchange's next run nor its stop.
+  logic [7:0]        plan_query;
+  logic [E-1:0]      plan_bound;
+  logic [E-1:0]      cfg_bound;
+  logic [E-1:0]      flight_live;
+  logic [E-1:0][1:0] entry_live;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      plan_bound[e] = flight_valid[e] && flight_exchange[e] == plan_query;
-      cfg_bound[e] = flight_valid[e] && flight_exchange[e] == cfg_exchange;
+      flight_live[e] = flight_valid[e] && !flight_discard[e];
+      plan_bound[e] = flight_live[e] && flight_exchange[e] == plan_query;
+      cfg_bound[e] = flight_live[e] && flight_exchange[e] == cfg_exchange;
       for (int k = 0; k < 2; k++) begin
-        plan_bound[e] = plan_bound[e] || (in_use[e][k] && entry_exchange[e][k] == plan_query);
-        cfg_bound[e] = cfg_bound[e] || (in_use[e][k] && entry_exchange[e][k] == cfg_exchange);
+        entry_live[e][k] = in_use[e][k] && !entry_discard[e][k];
+        plan_bound[e] = plan_bound[e] || (entry_live[e][k] && entry_exchange[e][k] == plan_query);
+        cfg_bound[e] = cfg_bound[e] || (entry_live[e][k] && entry_exchange[e][k] == cfg_exchange);
       end
     end
   end
@@ -870,7 +876,8 @@ module scheduler #(parameter int ENGINES = 4) (
   // OUTCOMES
   // The table bits were read one cycle earlier. A later change of the same
   // exchange can only come from this step, or from a stop command, whose
-  // check waits until the step is over.
+  // check waits until the step is over. A discarded frame decides nothing,
+  // since its run has ended and the exchange may run again elsewhere.
   assign finish_exchange = sweep_valid ? sweep_exchange : retire_exchange;
 
   always_comb begin
@@ -879,11 +886,11 @@ module scheduler #(parameter int ENGINES = 4) (
     if (sweep_valid) begin
       finish_valid = retire_active;
       finish_kind = KIND_STOP_FAB;
-    end else if (retire_valid && retire_active) begin
-      if (!retire_discard && retire_failed) begin
+    end else if (retire_valid && retire_active && !retire_discard) begin
+      if (retire_failed) begin
         finish_valid = 1'b1;
         finish_kind = KIND_PI_ERROR;
-      end else if (!retire_discard && retire_last) begin
+      end else if (retire_last) begin
         finish_valid = 1'b1;
         finish_kind = KIND_DONE;
       end else if (!retire_fetch && !(|retire_others)) begin
