@@ -292,24 +292,46 @@ module scheduler #(parameter int ENGINES = 4) (
   end
 
   // BINDING LOOKUP
-  logic [7:0]   plan_query;
-  logic [E-1:0] plan_bound;
-  logic [E-1:0] cfg_bound;
+  // A discarded frame belongs to a run that its failed check has ended, so it
+  // binds neither the exchange's next run nor its stop.
+  logic [7:0]        plan_query;
+  logic [E-1:0]      plan_bound;
+  logic [E-1:0]      cfg_bound;
+  logic [E-1:0]      flight_live;
+  logic [E-1:0][1:0] entry_live;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      plan_bound[e] = flight_valid[e] && flight_exchange[e] == plan_query;
-      cfg_bound[e] = flight_valid[e] && flight_exchange[e] == cfg_exchange;
+      flight_live[e] = flight_valid[e] && !flight_discard[e];
+      plan_bound[e] = flight_live[e] && flight_exchange[e] == plan_query;
+      cfg_bound[e] = flight_live[e] && flight_exchange[e] == cfg_exchange;
       for (int k = 0; k < 2; k++) begin
-        plan_bound[e] = plan_bound[e] || (in_use[e][k] && entry_exchange[e][k] == plan_query);
-        cfg_bound[e] = cfg_bound[e] || (in_use[e][k] && entry_exchange[e][k] == cfg_exchange);
+        entry_live[e][k] = in_use[e][k] && !entry_discard[e][k];
+        plan_bound[e] = plan_bound[e] || (entry_live[e][k] && entry_exchange[e][k] == plan_query);
+        cfg_bound[e] = cfg_bound[e] || (entry_live[e][k] && entry_exchange[e][k] == cfg_exchange);
       end
+    end
+  end
+
+  // ABORTED FRAMES
+  // A fab reset aborts the frame on the wire, but a port that is not ready
+  // holds its EOFa off past the sweep. The engine keeps that port, and starts
+  // no frame, until it can take a frame again.
+  logic [E-1:0] closing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closing <= '0;
+    end else begin
+      closing <= {E{fab_reset}} | (closing & ~frame_ready);
     end
   end
 
   // PORTS HELD BY EACH ENGINE
   // A port's frames stay on one engine, so that a frame never waits at the
-  // head of an engine for a port that another engine is sending on.
+  // head of an engine for a port that another engine is sending on. The
+  // owner counts as well, for a frame that a fab reset aborted.
+  logic [3:0][E-1:0] port_owner;
   logic [E-1:0][3:0] engine_ports;
   logic [E-1:0]      engine_idle;
   logic [E-1:0]      engine_reading;
@@ -318,10 +340,10 @@ module scheduler #(parameter int ENGINES = 4) (
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      engine_idle[e] = held[e] == 2'd0 && !flight_valid[e];
+      engine_idle[e] = held[e] == 2'd0 && !flight_valid[e] && !closing[e];
       engine_reading[e] = flight_valid[e] && start_count[e] != free_count[e];
       for (int p = 0; p < 4; p++) begin
-        engine_ports[e][p] = flight_valid[e] && flight_port[e] == 2'(p);
+        engine_ports[e][p] = port_owner[p][e] || (flight_valid[e] && flight_port[e] == 2'(p));
         for (int k = 0; k < 2; k++) begin
           engine_ports[e][p] = engine_ports[e][p] || (in_use[e][k] && entry_port[e][k] == 2'(p));
         end
@@ -792,8 +814,10 @@ module scheduler #(parameter int ENGINES = 4) (
     for (int e = 0; e < E; e++) begin
       if (sweep_engine == 3'(e)) begin
         if (sweep_item == 2'd2) begin
+          // A frame whose SOF is on the port or just taken goes out, so
+          // its credit stays taken.
           item_valid = flight_valid[e] && !flight_discard[e];
-          item_credit = item_valid && !flight_sof[e];
+          item_credit = item_valid && !flight_sof[e] && !sof_sent[e] && !engine_tx_valid[e];
           item_exchange = flight_exchange[e];
           item_port = flight_port[e];
         end else begin
@@ -852,7 +876,8 @@ module scheduler #(parameter int ENGINES = 4) (
   // OUTCOMES
   // The table bits were read one cycle earlier. A later change of the same
   // exchange can only come from this step, or from a stop command, whose
-  // check waits until the step is over.
+  // check waits until the step is over. A discarded frame decides nothing,
+  // since its run has ended and the exchange may run again elsewhere.
   assign finish_exchange = sweep_valid ? sweep_exchange : retire_exchange;
 
   always_comb begin
@@ -861,11 +886,11 @@ module scheduler #(parameter int ENGINES = 4) (
     if (sweep_valid) begin
       finish_valid = retire_active;
       finish_kind = KIND_STOP_FAB;
-    end else if (retire_valid && retire_active) begin
-      if (!retire_discard && retire_failed) begin
+    end else if (retire_valid && retire_active && !retire_discard) begin
+      if (retire_failed) begin
         finish_valid = 1'b1;
         finish_kind = KIND_PI_ERROR;
-      end else if (!retire_discard && retire_last) begin
+      end else if (retire_last) begin
         finish_valid = 1'b1;
         finish_kind = KIND_DONE;
       end else if (!retire_fetch && !(|retire_others)) begin
@@ -898,7 +923,6 @@ module scheduler #(parameter int ENGINES = 4) (
   localparam logic [1:0] START_CALC = 2'd3;
 
   logic [1:0]          start_state;
-  logic [3:0][E-1:0]   port_owner;
   logic [3:0]          port_busy;
   logic [E-1:0]        start_candidate;
   logic [E-1:0]        start_pick;
@@ -915,7 +939,7 @@ module scheduler #(parameter int ENGINES = 4) (
       port_busy[p] = |port_owner[p];
     end
     for (int e = 0; e < E; e++) begin
-      start_candidate[e] = !flight_valid[e] && head_ready[e]
+      start_candidate[e] = !flight_valid[e] && !closing[e] && head_ready[e]
                            && (entry_discard[e][start_count[e][0]] || !port_busy[entry_port[e][start_count[e][0]]]);
     end
   end
@@ -1033,12 +1057,12 @@ module scheduler #(parameter int ENGINES = 4) (
   end
 
   // PORT OWNERS
-  // An owner stays through a fab reset, so that the engine can close its
-  // frame with EOFa on the port.
+  // An owner stays through a fab reset until its engine has ended the frame,
+  // so that the frame closes with EOFa on the port.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       for (int e = 0; e < E; e++) begin
-        if (rst || (sweep_state == SWEEP_WAIT && !fab_reset)) begin
+        if (rst || (closing[e] && frame_ready[e])) begin
           port_owner[p][e] <= 1'b0;
         end else if (start_pick[e] && !entry_discard[e][start_count[e][0]] && entry_port[e][start_count[e][0]] == 2'(p)) begin
           port_owner[p][e] <= 1'b1;
@@ -1056,7 +1080,7 @@ module scheduler #(parameter int ENGINES = 4) (
         port_sent[p] <= 16'd0;
       end else begin
         for (int e = 0; e < E; e++) begin
-          if (sof_sent[e] && flight_valid[e] && !flight_discard[e] && flight_port[e] == 2'(p)) begin
+          if (sof_sent[e] && port_owner[p][e]) begin
             port_sent[p] <= port_sent[p] + 16'd1;
           end
         end
