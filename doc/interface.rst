@@ -715,9 +715,13 @@ Where requests meet
 * Credit pulses during a link reset are lost.
   Credit pulses during a fab reset alone are counted.
 * Messages wait for ``fabric_out`` in this fixed order: ``FRAME_CANCEL``, a
-  frame's first request, part 2 requests (lowest request id first), messages
-  of configuration accesses, final messages.
+  frame's first request, part 2 requests (lowest request id first), ``ERROR``
+  messages, final messages, ``READ_DATA``.
   A lower one waits while a higher one is ready.
+  The link side ranks its messages (all but ``READ_DATA`` and ``ERROR`` codes
+  1, 3 and 4) as they become ready, and they leave in that order, so a request
+  that becomes ready after a final message leaves after it.
+  During a flush ``READ_DATA`` is the only message that follows ``RESET``.
 * A tag write and a completion never meet in the tag stage, because each beat
   is one or the other.
   A completion that follows the tag write that sets its slot's *b* is placed

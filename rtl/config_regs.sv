@@ -282,7 +282,9 @@ module config_regs (
   assign out_free      = ~out_valid | fabric_out_ready;
   assign head_is_final = (msg_fifo_rd_data[3:0] == TYPE_DONE) | (msg_fifo_rd_data[3:0] == TYPE_PI_ERROR) | (msg_fifo_rd_data[3:0] == TYPE_STOPPED);
 
-  // RESET goes first, then read data, and the other messages wait for flush done
+  // RESET goes first. Outside a flush the message FIFO keeps the link side's
+  // order, errors go ahead of a final message at its head, and read data goes
+  // last. During a flush only read data leaves.
   always_comb begin
     load_reset    = 1'b0;
     load_local    = 1'b0;
@@ -292,16 +294,16 @@ module config_regs (
     if (~fab_xrst & out_free) begin
       if (reset_pending) begin
         load_reset = 1'b1;
+      end else if (~flushing & msg_fifo_rd_valid & ~head_is_final) begin
+        load_message = 1'b1;
+      end else if (~flushing & ~error_empty) begin
+        load_error = 1'b1;
+      end else if (~flushing & msg_fifo_rd_valid & ~ack_busy) begin
+        load_message = 1'b1;
       end else if (local_valid) begin
         load_local = 1'b1;
       end else if (rsp_fifo_rd_valid) begin
         load_response = 1'b1;
-      end else if (~flushing) begin
-        if (~error_empty) begin
-          load_error = 1'b1;
-        end else if (msg_fifo_rd_valid & (~head_is_final | ~ack_busy)) begin
-          load_message = 1'b1;
-        end
       end
     end
   end
