@@ -134,9 +134,12 @@ Ports
      - none
      - capture trigger of each clock controller, rising edge
 
-No port accepts a transfer while the logic behind it is in reset.
-Every ``fc<n>_tx_valid`` is low while the link domain is in reset, and
-``fabric_in_ready`` is low while the fab domain is in reset.
+No port accepts a transfer while the logic behind it is in reset, and every
+output changes only at an edge of its clock.
+Every ``fc<n>_tx_valid`` is low from the first link_clk edge after
+``link_rst_n`` falls, and a word taken at that edge counts as sent.
+``fabric_in_ready`` is low from the first fab_clk edge after ``fab_rst_n``
+falls, and a beat taken at that edge is lost.
 During a link reset alone ``fabric_in_ready`` stays high, and completions
 taken then are dropped as beats to invalid tags.
 A configuration packet that arrives during a link reset waits in the intake
@@ -744,8 +747,9 @@ Resets
 ------
 
 Each reset must be held low for at least 32 fab_clk cycles.
-In the cycle after a reset is released a port of that domain may already take
-a transfer.
+After a reset pin rises, a port of that domain can take its first transfer at
+the fourth edge of its clock, or at the fifth where the pin rises close to an
+edge.
 
 .. list-table::
    :header-rows: 1

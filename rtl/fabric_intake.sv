@@ -73,18 +73,19 @@ module fabric_intake #(
   logic [1:0]          skid_count;
   logic [1:0]          skid_count_next;
 
-  assign fabric_in_ready = ready_q & ~rst;
+  assign fabric_in_ready = ready_q;
   assign push = fabric_in_valid & fabric_in_ready;
   assign skid_count = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]};
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, issue};
 
   // Ready is registered, so it leaves room for the beat of its own cycle.
+  // Reset clears it, so that the port changes only at a clock edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= '0;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
-      ready_q <= 1'b1;
+      ready_q <= 1'b0;
     end else begin
       if (push) begin
         skid_valid[skid_write] <= 1'b1;
