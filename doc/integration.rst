@@ -152,13 +152,16 @@ Resets
 ------
 
 link_rst_n and fab_rst_n are active low.
-Each is asserted asynchronously, released through a two-flop synchronizer in
-its own domain and also seen in the other domain through a synchronizer.
+Each is asserted asynchronously in its own domain and released there through
+a two-flop synchronizer, and the other domain takes both edges through a
+two-flop synchronizer of its own clock.
 The flops behind them clear on a clock edge of their domain, so both clocks
 must run while a reset is held.
 Each reset must be held low for at least 32 fab_clk cycles (*Interface of
 fctx*, section Resets), which is 46 link_clk cycles.
-A port may take a transfer in the cycle after its domain's reset ends.
+fabric_in and fabric_out take their first transfer after a reset at the
+fourth fab_clk edge after the pin rises at the earliest (*Interface of fctx*,
+section Resets).
 
 =================  ==========================================================
 Reset              What it does alone
@@ -268,7 +271,10 @@ The table is built with the netlist and is not kept in the repository.
 scan_en is held at 0 in func and capture and at 1 in shift.
 Clock gates take it on their test enable, and the SRAM enables are blocked
 while it is high.
-The controllers' trigger flops and the reset synchronizers are not scanned.
+The controllers' trigger flops and the own-reset synchronizers, which clear
+asynchronously, are not scanned.
+The other flops of the reset synchronizers are in the chains and control
+nothing in test mode.
 
 DMA obligations
 ---------------

@@ -140,13 +140,18 @@ Every ``fc<n>_tx_valid`` is low from the first link_clk edge after
 ``link_rst_n`` falls, and a word taken at that edge counts as sent.
 ``fabric_in_ready`` is low from the first fab_clk edge after ``fab_rst_n``
 falls, and a beat taken at that edge is lost.
-During a link reset alone ``fabric_in_ready`` stays high, and completions
+During a link reset alone the intake keeps taking beats, and completions
 taken then are dropped as beats to invalid tags.
-A configuration packet that arrives during a link reset waits in the intake
-until the reset ends, and the beats behind it wait too.
-``fabric_out_valid`` is low from the first fab_clk edge after either reset
-asserts.
+From the second fab_clk edge after ``link_rst_n`` falls until the reset ends,
+a configuration packet waits in the intake and the beats behind it wait too,
+so ``fabric_in_ready`` falls once two beats wait and rises at the third
+fab_clk edge after ``link_rst_n`` rises.
+A packet that the intake passed on before that edge is lost with the reset.
+``fabric_out_valid`` is low from the first fab_clk edge after ``fab_rst_n``
+falls and from the third after ``link_rst_n`` falls.
 A message taken at that edge counts as sent.
+Where a reset pin changes close to a clock edge, each edge counted here and
+in section Resets can come one later.
 
 In capture mode (``test_mode`` high, ``scan_en`` low) each clock controller
 passes exactly two pulses of its parent clock after a rising edge of its
@@ -747,9 +752,9 @@ Resets
 ------
 
 Each reset must be held low for at least 32 fab_clk cycles.
-After a reset pin rises, a port of that domain can take its first transfer at
-the fourth edge of its clock, or at the fifth where the pin rises close to an
-edge.
+After ``fab_rst_n`` rises, ``fabric_in`` can take its first beat at the
+fourth fab_clk edge, and after either pin rises ``fabric_out`` can take
+``RESET`` at the fourth fab_clk edge.
 
 .. list-table::
    :header-rows: 1

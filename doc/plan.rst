@@ -82,6 +82,9 @@ Resets reach the units already synchronized.
 Logic that a reset of the other domain must clear takes the crossing reset
 (``link_xrst`` or ``fab_xrst``, the own reset or the other domain's reset as
 seen in this one).
+The registers that the other domain reads clear on ``link_xrst_late`` or
+``fab_xrst_late``, in which the own reset comes five edges later (section
+Resets).
 The frame engines take the link reset alone, and a fab reset reaches them
 only as the scheduler's abort (section Resets).
 
@@ -592,14 +595,28 @@ message is pending.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its
-domain, and is also seen in the other domain through its own synchronizer.
+Each reset is asserted asynchronously and released synchronously in its own
+domain, where it reaches only logic that it clears or holds.
+The other domain takes both edges of the pin through a two-flop synchronizer
+of its own clock, because part of its logic survives that reset and must see
+it only at clock edges.
+The registers that the other domain reads (the write pointers of the four
+dual-clock FIFOs and the tracker's release counts) stop at the first edge of
+their own domain's reset and clear only at the sixth, through a five-flop
+synchronizer of the pin, once the reading domain has taken the reset.
+A reader that survives the reset therefore sees the reset before they jump,
+with the pin's route within its 692 ps bound and a synchronizer one edge late,
+by at least 0.7 ns.
+A push at that first edge still writes its whole entry, and the FIFO's write
+address is decoded from its Gray pointer, so the two cannot part.
 The flops use synchronous reset, since ASAP7's scan flops have none.
 The outside view of each reset is in *Interface of fctx*, section Resets.
 In test mode ``reset_sync`` bypasses its synchronizers, and each pin drives
-its domain's own reset and the other domain's view of it directly.
+its domain's resets and the other domain's view of it directly.
 The tester holds both pins inactive in shift and capture, so the
-synchronizer flops, which are not scanned, control nothing there.
+synchronizer flops control nothing there.
+Those that clear asynchronously are not scanned, and the others are in the
+chains.
 
 The frame engines take the link reset alone.
 A fab reset reaches them only as the scheduler's abort, which is high while
@@ -652,10 +669,10 @@ Minimum reset length
 
 Each reset must be held low for at least 32 fab_clk cycles (32 ns, 46
 link_clk cycles).
-Assertion reaches both domains at once, since the synchronizers clear
-asynchronously, and logic with synchronous reset needs one clock edge of its
-own domain to clear.
-The release takes two edges of each domain's clock.
+Assertion reaches the own domain at once, and logic with synchronous reset
+needs one clock edge of it to clear.
+The other domain takes the assertion and the release through two edges of its
+own clock, and three where the pin changes close to an edge.
 The longest piece of work inside a reset is the link side's fab-reset sweep.
 It first lets the write-back steps already under way finish (about two
 cycles), then takes one item a cycle (two slot entries and the frame in
@@ -667,19 +684,19 @@ ENGINES + 6 cycles, or 21 cycles at five engines.
 
    * - step
      - link cycles at five engines
-   * - fab reset seen in the link domain, first clock edge
-     - 1
+   * - fab reset seen in the link domain, two-flop synchronizer
+     - 3
    * - write-back steps under way
      - 2
    * - sweep
      - 21
    * - total
-     - 24
+     - 26
    * - available in 32 fab_clk cycles
      - 46
 
-The fab side needs one edge to clear and two to release, far inside the
-32 ns.
+The fab side needs one edge to clear, six for the registers that the link
+side reads, and two to release, far inside the 32 ns.
 We take 32 fab_clk cycles, which leaves about 20 link cycles of margin at
 five engines for the synchronizers' own edges and the skew between the two
 domains' releases.

@@ -5,6 +5,7 @@ module config_regs (
   input  logic               fab_rst,
   input  logic               link_rst_in_fab,
   input  logic               fab_xrst,
+  input  logic               fab_xrst_late,
   input  logic               cfg_valid,
   output logic               cfg_ready,
   input  logic [7:0]         cfg_opcode,
@@ -33,6 +34,7 @@ module config_regs (
   input  logic               link_clk,
   input  logic               link_rst,
   input  logic               link_xrst,
+  input  logic               link_xrst_late,
   output logic [3:0][23:0]   port_sid,
   output logic [3:0][11:0]   port_frame,
   output logic [3:0][7:0]    port_login,
@@ -140,9 +142,11 @@ module config_regs (
   // Register writes during a flush are dropped and counted
   assign cfg_flush_write = (cfg_opcode == 8'd1) & flushing;
 
-  // Flush done never waits, so that held messages cannot block it
+  // Flush done never waits, so that held messages cannot block it. Packets
+  // are held by the configuration FIFO's write reset, which does not change
+  // at the first edge of a fab reset, so that a push at that edge is whole.
   always_comb begin
-    if (fab_xrst) begin
+    if (fab_xrst_late) begin
       cfg_ready = 1'b0;
     end else if (cfg_is_flush | ~cfg_is_access | cfg_flush_write) begin
       cfg_ready = 1'b1;
@@ -423,7 +427,8 @@ module config_regs (
     .DEPTH (4)
   ) u_cfg_fifo (
     .wr_clk   (fab_clk),
-    .wr_rst   (fab_xrst),
+    .wr_rst   (fab_xrst_late),
+    .wr_hold  (fab_xrst),
     .wr_valid (cfg_fifo_wr_valid),
     .wr_ready (cfg_fifo_wr_ready),
     .wr_data  (cfg_fifo_wr_data),
@@ -439,7 +444,8 @@ module config_regs (
     .DEPTH (2)
   ) u_ack_fifo (
     .wr_clk   (fab_clk),
-    .wr_rst   (fab_xrst),
+    .wr_rst   (fab_xrst_late),
+    .wr_hold  (fab_xrst),
     .wr_valid (ack_pending),
     .wr_ready (ack_fifo_wr_ready),
     .wr_data  (ack_pending_exchange),
@@ -456,7 +462,8 @@ module config_regs (
     .DEPTH (2)
   ) u_rsp_fifo (
     .wr_clk   (link_clk),
-    .wr_rst   (link_xrst),
+    .wr_rst   (link_xrst_late),
+    .wr_hold  (link_xrst),
     .wr_valid (rsp_fifo_wr_valid),
     .wr_ready (rsp_fifo_wr_ready),
     .wr_data  ({response_data, entry_data[31:0], entry_addr}),
@@ -472,7 +479,8 @@ module config_regs (
     .DEPTH (4)
   ) u_msg_fifo (
     .wr_clk   (link_clk),
-    .wr_rst   (link_xrst),
+    .wr_rst   (link_xrst_late),
+    .wr_hold  (link_xrst),
     .wr_valid (msg_valid),
     .wr_ready (msg_ready),
     .wr_data  (msg_data),

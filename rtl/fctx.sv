@@ -60,11 +60,15 @@ module fctx #(
   logic link_occ;
   logic fab_occ;
   logic link_rst;
+  logic link_rst_late;
   logic fab_rst_in_link;
   logic link_xrst;
+  logic link_xrst_late;
   logic fab_rst;
+  logic fab_rst_late;
   logic link_rst_in_fab;
   logic fab_xrst;
+  logic fab_xrst_late;
 
   clock_controller u_link_ctl (
     .parent_clk      (link_clk),
@@ -90,6 +94,7 @@ module fctx #(
     .other_rst_n    (fab_rst_n),
     .test_mode      (test_mode),
     .own_rst        (link_rst),
+    .own_rst_late   (link_rst_late),
     .other_rst_seen (fab_rst_in_link)
   );
 
@@ -99,11 +104,14 @@ module fctx #(
     .other_rst_n    (link_rst_n),
     .test_mode      (test_mode),
     .own_rst        (fab_rst),
+    .own_rst_late   (fab_rst_late),
     .other_rst_seen (link_rst_in_fab)
   );
 
-  assign link_xrst = link_rst | fab_rst_in_link;
-  assign fab_xrst  = fab_rst | link_rst_in_fab;
+  assign link_xrst      = link_rst | fab_rst_in_link;
+  assign fab_xrst       = fab_rst | link_rst_in_fab;
+  assign link_xrst_late = link_rst_late | fab_rst_in_link;
+  assign fab_xrst_late  = fab_rst_late | link_rst_in_fab;
 
   // ---------------------------------------------------------------------
   // FAB DOMAIN
@@ -192,6 +200,7 @@ module fctx #(
   ) u_tracker (
     .clk           (fab_occ),
     .xrst          (fab_xrst),
+    .xrst_late     (fab_xrst_late),
     .req_valid     (req_valid),
     .req_engine    (req_engine),
     .req_slot      (req_slot),
@@ -244,6 +253,7 @@ module fctx #(
     .fab_rst          (fab_rst),
     .link_rst_in_fab  (link_rst_in_fab),
     .fab_xrst         (fab_xrst),
+    .fab_xrst_late    (fab_xrst_late),
     .cfg_valid        (cfg_valid),
     .cfg_ready        (cfg_ready),
     .cfg_opcode       (cfg_opcode),
@@ -271,6 +281,7 @@ module fctx #(
     .link_clk         (link_occ),
     .link_rst         (link_rst),
     .link_xrst        (link_xrst),
+    .link_xrst_late   (link_xrst_late),
     .port_sid         (port_sid),
     .port_frame       (port_frame),
     .port_login       (port_login),

@@ -5,6 +5,7 @@ module gray_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
+  input  logic             wr_hold,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
@@ -39,15 +40,23 @@ module gray_fifo #(
   assign wr_ready = ~full & ~wr_rst;
   assign push     = wr_valid & wr_ready;
 
+  // The write address is decoded from the Gray pointer, so that a push that
+  // meets the edge of a reset cannot leave the two apart.
+  for (genvar i = 0; i <= AW; i++) begin : gen_wr_binary
+    assign wr_binary[i] = ^wr_gray[AW:i];
+  end
+
   assign wr_binary_next = wr_binary + 1'b1;
 
+  // The reader may not be in reset yet when the writer's own reset asserts.
+  // Hold stops the pointer from that edge on, while a push still writes its
+  // entry, so the reader sees whole entries up to the last pointer. wr_rst
+  // clears the pointer later, once the reader has taken the reset.
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
-    end else if (push) begin
-      wr_binary <= wr_binary_next;
-      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+      wr_gray <= '0;
+    end else if (push & ~wr_hold) begin
+      wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
     end
   end
 

@@ -4,6 +4,7 @@ module reorder_tracker #(
 ) (
   input  logic                        clk,
   input  logic                        xrst,
+  input  logic                        xrst_late,
 
   // frame requests
   input  logic                        req_valid,
@@ -119,6 +120,8 @@ module reorder_tracker #(
 
   // IN-ORDER RELEASE
   // The Gray counter is the engine's release count, and its binary low bit names the next slot.
+  // The link side reads it, so a reset stops it at once and clears it only once the link side has
+  // taken the reset.
   for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
     logic next_slot;
 
@@ -127,9 +130,9 @@ module reorder_tracker #(
     assign release_now[2*e+1] = next_slot & busy[2*e+1] & full[2*e+1];
 
     always_ff @(posedge clk) begin
-      if (xrst) begin
+      if (xrst_late) begin
         release_gray[e] <= 2'b00;
-      end else if (release_now[2*e] | release_now[2*e+1]) begin
+      end else if (~xrst & (release_now[2*e] | release_now[2*e+1])) begin
         release_gray[e] <= {release_gray[e][0], ~release_gray[e][1]};
       end
     end
