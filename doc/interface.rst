@@ -134,16 +134,24 @@ Ports
      - none
      - capture trigger of each clock controller, rising edge
 
-No port accepts a transfer while the logic behind it is in reset.
-Every ``fc<n>_tx_valid`` is low while the link domain is in reset, and
-``fabric_in_ready`` is low while the fab domain is in reset.
-During a link reset alone ``fabric_in_ready`` stays high, and completions
+No port accepts a transfer while the logic behind it is in reset, and every
+output changes only at an edge of its clock.
+Every ``fc<n>_tx_valid`` is low from the first link_clk edge after
+``link_rst_n`` falls, and a word taken at that edge counts as sent.
+``fabric_in_ready`` is low from the first fab_clk edge after ``fab_rst_n``
+falls, and a beat taken at that edge is lost.
+During a link reset alone the intake keeps taking beats, and completions
 taken then are dropped as beats to invalid tags.
-A configuration packet that arrives during a link reset waits in the intake
-until the reset ends, and the beats behind it wait too.
-``fabric_out_valid`` is low from the first fab_clk edge after either reset
-asserts.
+From the second fab_clk edge after ``link_rst_n`` falls until the reset ends,
+a configuration packet waits in the intake and the beats behind it wait too,
+so ``fabric_in_ready`` falls once two beats wait and rises at the third
+fab_clk edge after ``link_rst_n`` rises.
+A packet that the intake passed on before that edge is lost with the reset.
+``fabric_out_valid`` is low from the first fab_clk edge after ``fab_rst_n``
+falls and from the third after ``link_rst_n`` falls.
 A message taken at that edge counts as sent.
+Where a reset pin changes close to a clock edge, each edge counted here and
+in section Resets can come one later.
 
 In capture mode (``test_mode`` high, ``scan_en`` low) each clock controller
 passes exactly two pulses of its parent clock after a rising edge of its
@@ -734,9 +742,13 @@ Where requests meet
 * Credit pulses during a link reset are lost.
   Credit pulses during a fab reset alone are counted.
 * Messages wait for ``fabric_out`` in this fixed order: ``FRAME_CANCEL``, a
-  frame's first request, part 2 requests (lowest request id first), messages
-  of configuration accesses, final messages.
+  frame's first request, part 2 requests (lowest request id first), ``ERROR``
+  messages, final messages, ``READ_DATA``.
   A lower one waits while a higher one is ready.
+  The link side ranks its messages (all but ``READ_DATA`` and ``ERROR`` codes
+  1, 3 and 4) as they become ready, and they leave in that order, so a request
+  that becomes ready after a final message leaves after it.
+  During a flush ``READ_DATA`` is the only message that follows ``RESET``.
 * A tag write and a completion never meet in the tag stage, because each beat
   is one or the other.
   A completion that follows the tag write that sets its slot's *b* is placed
@@ -759,8 +771,9 @@ Resets
 ------
 
 Each reset must be held low for at least 32 fab_clk cycles.
-In the cycle after a reset is released a port of that domain may already take
-a transfer.
+After ``fab_rst_n`` rises, ``fabric_in`` can take its first beat at the
+fourth fab_clk edge, and after either pin rises ``fabric_out`` can take
+``RESET`` at the fourth fab_clk edge.
 
 .. list-table::
    :header-rows: 1
