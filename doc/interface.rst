@@ -794,9 +794,16 @@ fourth fab_clk edge, and after either pin rises ``fabric_out`` can take
    * - ``fab_rst_n`` alone
      - The fab side is cleared, including the tag valid bits and the message
        FIFO.
-       A frame on the wire ends with EOFa.
+       A frame on the wire ends with EOFa, which is presented after the
+       fourth link_clk edge from the fall of ``fab_rst_n``, or the fifth
+       where the fall comes close to an edge.
        Where ``tx_ready`` is low, the word on the port stays until it is
        taken, and the next word is the EOFa.
+       A frame whose EOF is presented before then ends as usual.
+       Its exchange counts as having nothing in flight only where that EOF
+       was taken before ``fab_rst_n`` fell (or at the first edge after it,
+       where the fall comes close to that edge), and otherwise stops as
+       below, also when the frame was its last.
        Every exchange with a frame requested or in flight stops, the credit of
        each such frame that sends no SOF is returned, and each gets
        ``EXCHANGE_STOPPED``.
