@@ -81,7 +81,7 @@
       "+test=unaligned+intake_offset_stall",
       "+test=reset_fab+setup_reset+final_repeat",
       "+test=reset_link+prefetch_reset",
-      "+test=reset_both+first_start",
+      "+test=reset_both+first_start+reset_held_frame",
       "+test=review+ack_loop",
       "+test=unaligned+pi_restart +seed=2",
       "+test=pi_error+pi_fetch_stop +seed=2",

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module fctx_tb;
+module fctx_tb #(
+  parameter int ENGINES = 4
+);
 
   import fctx_ref_pkg::*;
 
@@ -45,7 +47,7 @@ module fctx_tb;
   logic test_capture_link;
   logic test_capture_fab;
 
-  fctx dut (
+  fctx #(.ENGINES(ENGINES)) dut (
     .link_clk(link_clk),
     .fab_clk(fab_clk),
     .scan_clk(scan_clk),
@@ -2899,6 +2901,8 @@ module fctx_tb;
   // Ends the run at once, for a case that can no longer move.
   task automatic stop_run(string text);
     fail(text);
+    if (error_count > 40)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
     $display("BENCH FAIL %0d errors", error_count);
     $finish;
   endtask
@@ -4264,6 +4268,124 @@ module fctx_tb;
     review_many_exchanges();
   endtask
 
+  // FAB RESET UNDER A HELD WORD
+  // tx_ready falls about thirty words into a frame and stays low through a fab reset
+  // of minimum length, and rises 100 ns after the release. The held word must stay on
+  // the port until tx_ready takes it and be followed by EOFa, and the port's next
+  // exchange must run to its end.
+  localparam int HELD_WORDS = 30;             // words of the frame taken before tx_ready falls
+  localparam int HELD_NEXT_CYCLES = 10000;    // fab cycles for the port's next exchange to end
+
+  // Watches the port from the first edge with tx_ready low until the word after the EOFa.
+  task automatic held_word_watch(int port, string label, output bit done);
+    logic [63:0] held_data;
+    logic [7:0] held_ctrl;
+    longint low_cycles = 0;
+    done = 0;
+    @(posedge link_clk);
+    held_data = sample_tx_data[port];
+    held_ctrl = sample_tx_ctrl[port];
+    if (sample_tx_valid[port] !== 1'b1 || sample_tx_ready[port] !== 1'b0) begin
+      fail($sformatf("%s: port %0d shows tx_valid %b tx_ready %b where tx_ready was to hold a word", label, port,
+                     sample_tx_valid[port], sample_tx_ready[port]));
+      return;
+    end
+    while (sample_tx_ready[port] !== 1'b1) begin
+      if (sample_tx_valid[port] !== 1'b1 || sample_tx_data[port] !== held_data || sample_tx_ctrl[port] !== held_ctrl) begin
+        fail($sformatf("%s: port %0d dropped its held word 0x%016h after %0d link cycles with tx_ready low (tx_valid %b, word 0x%016h, fab reset %0s)",
+                       label, port, held_data, low_cycles, sample_tx_valid[port], sample_tx_data[port],
+                       in_fab_reset ? "low" : "released"));
+        return;
+      end
+      low_cycles++;
+      @(posedge link_clk);
+    end
+
+    // tx_ready high: the held word, then EOFa with IDLE, then nothing
+    if (sample_tx_valid[port] !== 1'b1 || sample_tx_data[port] !== held_data || sample_tx_ctrl[port] !== held_ctrl) begin
+      fail($sformatf("%s: port %0d offered tx_valid %b word 0x%016h when tx_ready rose, expected the held word 0x%016h",
+                     label, port, sample_tx_valid[port], sample_tx_data[port], held_data));
+      return;
+    end
+    @(posedge link_clk);
+    if (sample_tx_valid[port] !== 1'b1 || sample_tx_data[port] !== {OS_IDLE, OS_EOFA} || sample_tx_ctrl[port] !== 8'h11) begin
+      fail($sformatf("%s: port %0d sent tx_valid %b word 0x%016h ctrl %02h after the held word, expected EOFa and IDLE",
+                     label, port, sample_tx_valid[port], sample_tx_data[port], sample_tx_ctrl[port]));
+      return;
+    end
+    @(posedge link_clk);
+    if (sample_tx_valid[port] !== 1'b0)
+      fail($sformatf("%s: port %0d kept tx_valid high after the EOFa (word 0x%016h)", label, port, sample_tx_data[port]));
+    done = 1;
+  endtask
+
+  task automatic held_frame_trial(int port, string label);
+    bench_exchange first;
+    bench_exchange next;
+    longint limit;
+    int gap_ns = 10 + $urandom % 191;
+    bit watched = 0;
+    bit watch_over = 0;
+    quiet_configuration();
+    first = make_exchange(port, PI_NONE, 0, 8, 8 * port + 1);
+    start_exchange(first);
+    limit = fab_cycle + 20000;
+    while (!(sink_in_frame[port] && first.wire_frames == 0 && sink_words[port].size() >= HELD_WORDS) && fab_cycle < limit)
+      @(posedge link_clk);
+    if (fab_cycle >= limit)
+      stop_run($sformatf("%s: the first frame never reached its word %0d", label, HELD_WORDS));
+
+    // tx_ready low from the next edge, fab reset gap_ns later
+    ready_mode[port] = 2;
+    ready_percent[port] = 0;
+    fork
+      begin
+        held_word_watch(port, label, watched);
+        watch_over = 1;
+      end
+    join_none
+    #(gap_ns * 1ns);
+    apply_reset(0, 1, 32, 0, 0);
+    #100ns;
+    ready_mode[port] = 0;
+    ready_percent[port] = 100;
+    limit = fab_cycle + 200;
+    while (!watch_over && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (!watch_over)
+      fail($sformatf("%s: port %0d did not finish its held frame within 200 fab cycles of tx_ready rising", label, port));
+    wait_flush(20000);
+    wait_final(first, 5000, label);
+    if (first.final_count > 0 && (first.final_kind != MSG_EXCHANGE_STOPPED || first.final_reason != 1))
+      fail($sformatf("%s: the exchange on the wire at the fab reset ended with message type %0d reason %0d, expected EXCHANGE_STOPPED for the reset",
+                     label, first.final_kind, first.final_reason));
+
+    // the port's next exchange
+    next = make_exchange(port, PI_NONE, 0, 8, 8 * port + 3);
+    start_exchange(next);
+    limit = fab_cycle + HELD_NEXT_CYCLES;
+    while (next.final_count == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (next.final_count == 0)
+      stop_run($sformatf("%s: the next exchange on port %0d got no final message in %0d fab cycles (%0d of %0d frames requested, %0d sent, port inside a frame %0d)",
+                         label, port, HELD_NEXT_CYCLES, next.requests_seen, next.frames, next.wire_frames, sink_in_frame[port]));
+    finish_phase(label, 1);
+    if (next.final_kind != MSG_EXCHANGE_DONE || next.wire_frames != next.frames)
+      fail($sformatf("%s: the next exchange on port %0d sent %0d of %0d frames, final message type %0d", label, port,
+                     next.wire_frames, next.frames, next.final_kind));
+    $display("NOTE %s: fab reset %0d ns after tx_ready fell, held word %0s, next exchange %0d frames", label, gap_ns,
+             watched ? "taken and followed by EOFa" : "not followed by EOFa", next.wire_frames);
+  endtask
+
+  // Ports 2 and 3 have no engine of their own index in a build of two engines.
+  task automatic test_reset_held_frame();
+    int ports [4] = '{3, 0, 2, 1};
+    power_up(2048, 4);
+    dma_latency = 64;
+    foreach (ports[index])
+      held_frame_trial(ports[index], $sformatf("reset held frame, port %0d", ports[index]));
+  endtask
+
   // Stimulus settings that a case may have changed go back to their defaults before
   // the next case of a joined run, which then starts with its own power-up.
   task automatic case_defaults();
@@ -4344,6 +4466,7 @@ module fctx_tb;
       "pi_fetch_stop": test_pi_fetch_stop();
       "prefetch_reset": test_prefetch_reset();
       "intake_offset_stall": test_intake_offset_stall();
+      "reset_held_frame": test_reset_held_frame();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
@@ -4395,7 +4518,8 @@ module fctx_tb;
       link_period_ps = 692;
     if (fab_period_ps == 0)
       fab_period_ps = 1000;
-    $display("NOTE test %s seed %0d link_clk %0d ps fab_clk %0d ps", test_name, seed, link_period_ps, fab_period_ps);
+    $display("NOTE test %s seed %0d engines %0d link_clk %0d ps fab_clk %0d ps", test_name, seed, ENGINES, link_period_ps,
+             fab_period_ps);
     model_selfcheck();
     run_test(test_name);
     if (error_count == 0)
