@@ -212,6 +212,10 @@ module fctx_tb #(
   bit out_stalls;                // fabric_out_ready also low for long stretches
   int out_stall_left;
   bit out_hold;                  // fabric_out_ready held low by a test
+  bit out_sparse;                // fabric_out_ready high 1 or 2 cycles in every 100 to 400
+  int out_sparse_position;
+  int out_sparse_period;
+  int out_sparse_high;
 
   // RESET STATE
   int fab_reset_epoch;
@@ -1327,6 +1331,14 @@ module fctx_tb #(
           fabric_out_ready = 1'b0;
         end
       end
+      if (out_sparse) begin
+        if (out_sparse_position == 0) begin
+          out_sparse_period = 100 + $urandom % 301;
+          out_sparse_high = 1 + $urandom % 2;
+        end
+        fabric_out_ready = out_sparse_position < out_sparse_high ? 1'b1 : 1'b0;
+        out_sparse_position = (out_sparse_position + 1) % out_sparse_period;
+      end
       if (out_hold)
         fabric_out_ready = 1'b0;
       #1ps;
@@ -2008,6 +2020,8 @@ module fctx_tb #(
     out_stalls = 0;
     out_stall_left = 0;
     out_hold = 0;
+    out_sparse = 0;
+    out_sparse_position = 0;
     next_uid = 1;
     next_number = 0;
     drain_generation = 1;
@@ -4386,6 +4400,103 @@ module fctx_tb #(
       held_frame_trial(ports[index], $sformatf("reset held frame, port %0d", ports[index]));
   endtask
 
+  // REGISTER READS AGAINST A FRAME REQUEST
+  // fabric_out_ready is high 1 or 2 cycles in every 100 to 400. A one-sector exchange is
+  // started, and from the start on software keeps six PORT_FRAME reads outstanding,
+  // sending a new one for each READ_DATA. From REQUEST_PLAN_CYCLES after the start was
+  // taken, the FRAME_REQUEST may follow at most the one message already waiting on
+  // fabric_out.
+  localparam int REQUEST_PLAN_CYCLES = 100;   // fab cycles from a start to its request, 23 to 25 with fabric_out free
+  localparam int POLL_READS = 6;
+
+  bit poll_on;
+
+  task automatic poll_reads(int port);
+    int cookies [$];
+    logic [63:0] value;
+    for (int count = 0; count < POLL_READS; count++)
+      cookies.push_back(register_read_start(addr_port_frame(port)));
+    while (cookies.size() > 0) begin
+      @(posedge fab_clk);
+      foreach (cookies[index])
+        if (read_results.exists(cookies[index])) begin
+          value = read_results[cookies[index]];
+          read_results.delete(cookies[index]);
+          if (value[11:0] !== 12'(port_frame[port]))
+            fail($sformatf("read poll order: PORT_FRAME of port %0d reads %0d, wrote %0d", port, value[11:0],
+                           port_frame[port]));
+          cookies[index] = poll_on ? register_read_start(addr_port_frame(port)) : -1;
+        end
+      cookies = cookies.find(cookie) with (cookie >= 0);
+    end
+  endtask
+
+  task automatic test_read_poll_order();
+    bench_exchange exchange;
+    inbound_beat start_packet;
+    int port = 2;
+    int taken_after = 0;
+    longint planned;
+    longint request_cycle = -1;
+    longint limit;
+    string label = "read poll order";
+    power_up(2048, 4);
+    dma_latency = 64;
+    quiet_configuration();
+    out_sparse = 1;
+    out_sparse_position = 0;
+    wait_fab_cycles(100 + $urandom % 300);
+
+    // start, then six reads behind it
+    exchange = make_exchange(port, PI_NONE, 0, 1, 5);
+    start_exchange(exchange);
+    start_packet = config_queue[config_queue.size() - 1];
+    limit = fab_cycle + 2000;
+    while (start_packet.accept_cycle < 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (start_packet.accept_cycle < 0)
+      stop_run($sformatf("%s: the start was not taken", label));
+    planned = start_packet.accept_cycle + REQUEST_PLAN_CYCLES;
+    poll_on = 1;
+    fork
+      poll_reads(port);
+    join_none
+
+    // messages taken until the FRAME_REQUEST
+    limit = fab_cycle + 4000;
+    while (request_cycle < 0 && fab_cycle < limit) begin
+      @(posedge fab_clk);
+      if (sample_out_valid === 1'b1 && sample_out_ready === 1'b1) begin
+        if (sample_out_data[3:0] == MSG_FRAME_REQUEST)
+          request_cycle = fab_cycle;
+        else if (fab_cycle >= planned) begin
+          taken_after++;
+          if (taken_after == 2)
+            fail($sformatf("%s: message type %0d left fabric_out %0d fab cycles after the start was taken, the second since the request could be planned, ahead of the FRAME_REQUEST",
+                           label, sample_out_data[3:0], fab_cycle - start_packet.accept_cycle));
+        end
+      end
+    end
+    if (request_cycle < 0) begin
+      fail($sformatf("%s: no FRAME_REQUEST in %0d fab cycles after the start was taken, %0d messages left after it could be planned; the reads stop",
+                     label, fab_cycle - start_packet.accept_cycle, taken_after));
+      poll_on = 0;
+    end
+
+    // the frame leaves while the reads go on, then the exchange ends
+    limit = fab_cycle + 5000;
+    while (exchange.wire_frames == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (exchange.wire_frames == 0)
+      fail($sformatf("%s: the frame was not sent within 5000 fab cycles", label));
+    poll_on = 0;
+    wait_final(exchange, 4000, label);
+    out_sparse = 0;
+    finish_phase(label, 1);
+    $display("NOTE %s: FRAME_REQUEST taken %0d fab cycles after the start, %0d other messages taken from %0d fab cycles after the start until then",
+             label, exchange.last_request_fab_cycle - start_packet.accept_cycle, taken_after, REQUEST_PLAN_CYCLES);
+  endtask
+
   // Stimulus settings that a case may have changed go back to their defaults before
   // the next case of a joined run, which then starts with its own power-up.
   task automatic case_defaults();
@@ -4399,6 +4510,8 @@ module fctx_tb #(
     out_stalls = 0;
     out_stall_left = 0;
     out_hold = 0;
+    out_sparse = 0;
+    out_sparse_position = 0;
     dma_latency = 128;
     dma_interleave = 2;
     dma_order_mode = 0;
@@ -4467,6 +4580,7 @@ module fctx_tb #(
       "prefetch_reset": test_prefetch_reset();
       "intake_offset_stall": test_intake_offset_stall();
       "reset_held_frame": test_reset_held_frame();
+      "read_poll_order": test_read_poll_order();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
