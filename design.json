@@ -83,7 +83,7 @@
       "+test=reset_link+prefetch_reset",
       "+test=reset_both+first_start+reset_held_frame",
       "+test=review+ack_loop+read_poll_order",
-      "+test=unaligned+pi_restart +seed=2",
+      "+test=unaligned+pi_restart+restart_binding +seed=2",
       "+test=pi_error+pi_fetch_stop +seed=2",
       "+test=intake_split"
     ]

@@ -279,6 +279,12 @@ module fctx_tb #(
   longint stale_beats_after_flush;
   bit stale_counting;
 
+  // ENGINE BINDING
+  // Frames requested and not yet ended on the wire or cancelled, by port.
+  bench_exchange bound_exchange [4][$];
+  int bound_frame [4][$];
+  int bound_engine [4][$];
+
   // STATISTICS
   longint stat_cycles;
   longint stat_accepted;
@@ -609,6 +615,43 @@ module fctx_tb #(
     exchange.closed = 1;
   endfunction
 
+  // ENGINE BINDING
+  // No two engines hold frames of one port. A frame is held from its first request
+  // until its last word is taken or its FRAME_CANCEL comes, and either reset drops all.
+  function automatic void bind_frame(bench_exchange exchange, int frame, int request_id);
+    int port = exchange.port;
+    int engine = request_id / 2;
+    for (int index = 0; index < bound_engine[port].size(); index++)
+      if (bound_engine[port][index] != engine) begin
+        fail($sformatf("port %0d: frame %0d of exchange %0d requested in engine %0d while engine %0d holds frame %0d of exchange %0d for the same port",
+                       port, frame, exchange.number, engine, bound_engine[port][index], bound_frame[port][index],
+                       bound_exchange[port][index].number));
+        break;
+      end
+    bound_exchange[port].push_back(exchange);
+    bound_frame[port].push_back(frame);
+    bound_engine[port].push_back(engine);
+  endfunction
+
+  function automatic void unbind_frame(bench_exchange exchange, int frame);
+    int port = exchange.port;
+    for (int index = 0; index < bound_exchange[port].size(); index++)
+      if (bound_exchange[port][index] == exchange && bound_frame[port][index] == frame) begin
+        bound_exchange[port].delete(index);
+        bound_frame[port].delete(index);
+        bound_engine[port].delete(index);
+        return;
+      end
+  endfunction
+
+  function automatic void unbind_all();
+    for (int port = 0; port < 4; port++) begin
+      bound_exchange[port].delete();
+      bound_frame[port].delete();
+      bound_engine[port].delete();
+    end
+  endfunction
+
   // MESSAGES
   // At PI_ERROR every frame of the exchange that was requested after the failed one has had its FRAME_CANCEL.
   function automatic void check_cancels(bench_exchange exchange);
@@ -721,6 +764,7 @@ module fctx_tb #(
         if (both_reset_check && !(link_bit && fab_bit))
           fail($sformatf("RESET after both resets has bits %0d%0d", fab_bit, link_bit));
         both_reset_check = 0;
+        unbind_all();
         if (link_bit)
           pending_link_reset = 0;
         if (fab_bit)
@@ -792,6 +836,7 @@ module fctx_tb #(
               fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d before frame %0d of exchange %0d in it is filled",
                              number, frame, request_id, request_frame[request_id], owner.number));
           end
+          bind_frame(exchange, frame, request_id);
           exchange.request_ids.push_back(request_id);
           exchange.requests_seen++;
           exchange.first_request_time[frame] = $realtime;
@@ -847,6 +892,7 @@ module fctx_tb #(
           return;
         end
         exchange.cancel_cycle[frame] = fab_cycle;
+        unbind_frame(exchange, frame);
         if (exchange.part2_due.exists(frame)) begin
           exchange.part2_due.delete(frame);
           part2_owner[request_id] = null;
@@ -1426,6 +1472,7 @@ module fctx_tb #(
     exchange = exchange_by_ox[ox_id];
     frame = exchange.wire_frames;
     where = $sformatf("port %0d exchange %0d frame %0d", port, exchange.number, frame);
+    unbind_frame(exchange, frame);
     if (exchange.port != port)
       fail($sformatf("%s: sent on port %0d, configured for port %0d", where, port, exchange.port));
     if (exchange.aborted) begin
@@ -4497,6 +4544,160 @@ module fctx_tb #(
              label, exchange.last_request_fab_cycle - start_packet.accept_cycle, taken_after, REQUEST_PLAN_CYCLES);
   endtask
 
+  // RESTART BESIDE A CANCELLED SLOT
+  // Exchange X (verify and pass, guard bad in sector 1) and exchange W (two sectors) run
+  // on port P, and the DMA holds W's data, so that X's second frame is requested behind
+  // W's in one engine, cancelled, and left in its slot. X is then set up again on port Q
+  // and started. With no credit on Q the new run requests nothing, so its stop must end
+  // it at once; with credit it must take engine Q by the port rule and run, all while
+  // W's data is still held.
+  localparam int RESTART_BOUND_CYCLES = 2000;   // fab cycles for the new run's stop or request
+  localparam int RESTART_HOLD_CYCLES = 4000;    // fab cycles from the new run's start to the release of W's data
+
+  bit data_hold;
+
+  // The reads of one exchange write their tags and send no beat until data_hold falls.
+  task automatic hold_data(bench_exchange exchange);
+    while (data_hold) begin
+      foreach (waiting_reads[index])
+        if (waiting_reads[index].exchange == exchange)
+          waiting_reads[index].limit = 0;
+      foreach (active_reads[index])
+        if (active_reads[index].exchange == exchange)
+          active_reads[index].limit = 0;
+      @(posedge fab_clk);
+    end
+    foreach (waiting_reads[index])
+      if (waiting_reads[index].exchange == exchange)
+        waiting_reads[index].limit = waiting_reads[index].beats;
+    foreach (active_reads[index])
+      if (active_reads[index].exchange == exchange)
+        active_reads[index].limit = active_reads[index].beats;
+  endtask
+
+  task automatic restart_binding_trial(bit credit_q, string label);
+    bench_exchange first;
+    bench_exchange held;
+    bench_exchange again;
+    inbound_beat stop_packet;
+    inbound_beat start_packet;
+    logic [63:0] value;
+    longint limit;
+    longint release_cycle;
+    longint end_cycles = -1;
+    int port_p = 0;
+    int port_q = 1;
+    int reads = 0;
+    power_up(2048, 4);
+    dma_latency = 64;
+    set_port_credit(port_q, 0);
+    quiet_configuration();
+
+    // X fails in frame 0, W's data held
+    first = make_exchange(port_p, PI_PASS, 0, 8, 5);
+    first.corrupt_sector(1, 0);
+    held = make_exchange(port_p, PI_NONE, 0, 2, 9);
+    data_hold = 1;
+    fork
+      hold_data(held);
+    join_none
+    start_exchange(first);
+    start_exchange(held);
+    if (first.fail_frame != 0 || first.frames < 2)
+      stop_run($sformatf("%s: model puts the failure in frame %0d of %0d", label, first.fail_frame, first.frames));
+    wait_final(first, 20000, label);
+    if (first.final_kind != MSG_PI_ERROR || !first.cancel_cycle.exists(1) || held.requests_seen == 0)
+      stop_run($sformatf("%s: X ended with message type %0d, frame 1 cancelled %0d, W requested %0d, so the case missed its state",
+                         label, first.final_kind, first.cancel_cycle.exists(1), held.requests_seen));
+    if (held.first_request_time[0] > first.first_request_time[1] || held.request_ids[0] / 2 != first.request_ids[1] / 2
+        || held.request_ids[0] / 2 == port_q)
+      fail($sformatf("%s: W's frame (request id %0d) was not requested ahead of X's frame 1 (request id %0d) in an engine other than %0d, so the case missed its state",
+                     label, held.request_ids[0], first.request_ids[1], port_q));
+
+    // no read of X left, EXCHANGE of X reads zero
+    limit = fab_cycle + 20000;
+    while (reads_pending(first) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (reads_pending(first))
+      stop_run($sformatf("%s: reads of X still pending after its PI_ERROR", label));
+    do begin
+      register_read(addr_exchange(first.number), value);
+      reads++;
+    end while (value[1:0] !== 2'b00 && reads < 20);
+    if (value[1:0] !== 2'b00)
+      stop_run($sformatf("%s: EXCHANGE of X still reads %0d after %0d reads", label, value[1:0], reads));
+
+    // X set up again on port Q
+    if (credit_q)
+      set_port_credit(port_q, 4);
+    again = make_exchange(port_q, PI_NONE, 0, 8, 7);
+    again.number = first.number;
+    start_exchange(again);
+    start_packet = config_queue[config_queue.size() - 1];
+    limit = fab_cycle + 2000;
+    while (start_packet.accept_cycle < 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    release_cycle = fab_cycle + RESTART_HOLD_CYCLES;
+
+    if (!credit_q) begin
+      wait_fab_cycles(1000);
+      again.stop_sent = 1;
+      stop_packet = config_packet(OP_WRITE, addr_exchange(again.number), 0, 64'd2);
+      config_queue.push_back(stop_packet);
+      limit = fab_cycle + 2000;
+      while (stop_packet.accept_cycle < 0 && fab_cycle < limit)
+        @(posedge fab_clk);
+      limit = stop_packet.accept_cycle + RESTART_BOUND_CYCLES;
+      while (again.final_count == 0 && fab_cycle < limit)
+        @(posedge fab_clk);
+      if (again.final_count > 0)
+        end_cycles = fab_cycle - stop_packet.accept_cycle;
+      if (again.final_count == 0)
+        fail($sformatf("%s: no final message for the new run of exchange %0d within %0d fab cycles of its stop, with nothing requested and W's data held",
+                       label, again.number, RESTART_BOUND_CYCLES));
+      else if (again.final_kind != MSG_EXCHANGE_STOPPED)
+        fail($sformatf("%s: the new run of exchange %0d ended with message type %0d, expected EXCHANGE_STOPPED", label,
+                       again.number, again.final_kind));
+    end
+    else begin
+      limit = start_packet.accept_cycle + RESTART_BOUND_CYCLES;
+      while (again.requests_seen == 0 && fab_cycle < limit)
+        @(posedge fab_clk);
+      if (again.requests_seen == 0)
+        fail($sformatf("%s: the new run of exchange %0d on port %0d made no request within %0d fab cycles of its start, with W's data held",
+                       label, again.number, port_q, RESTART_BOUND_CYCLES));
+      else if (again.request_ids[0] / 2 != port_q)
+        fail($sformatf("%s: the new run of exchange %0d on port %0d took engine %0d (request id %0d), while engine %0d held no frame",
+                       label, again.number, port_q, again.request_ids[0] / 2, again.request_ids[0], port_q));
+      while (again.final_count == 0 && fab_cycle < release_cycle)
+        @(posedge fab_clk);
+      if (again.final_count > 0)
+        end_cycles = fab_cycle - start_packet.accept_cycle;
+      if (again.final_count == 0)
+        fail($sformatf("%s: the new run of exchange %0d sent %0d of %0d frames before W's data came", label, again.number,
+                       again.wire_frames, again.frames));
+    end
+
+    // W's data delivered
+    wait_until_cycle(release_cycle);
+    if (held.wire_frames != 0)
+      fail($sformatf("%s: W sent a frame while its data was held", label));
+    data_hold = 0;
+    finish_phase(label, 1);
+    if (held.final_kind != MSG_EXCHANGE_DONE || held.wire_frames != held.frames)
+      fail($sformatf("%s: W sent %0d of %0d frames, final message type %0d", label, held.wire_frames, held.frames,
+                     held.final_kind));
+    $display("NOTE %s: X's new run ended with message type %0d %0s, W's data held %0d fab cycles from its start", label,
+             again.final_kind, end_cycles < 0 ? "only after W's data"
+                               : $sformatf("%0d fab cycles after its %0s", end_cycles, credit_q ? "start" : "stop"),
+             RESTART_HOLD_CYCLES);
+  endtask
+
+  task automatic test_restart_binding();
+    restart_binding_trial(0, "restart binding, port Q without credit");
+    restart_binding_trial(1, "restart binding, port Q with credit");
+  endtask
+
   // Stimulus settings that a case may have changed go back to their defaults before
   // the next case of a joined run, which then starts with its own power-up.
   task automatic case_defaults();
@@ -4581,6 +4782,7 @@ module fctx_tb #(
       "intake_offset_stall": test_intake_offset_stall();
       "reset_held_frame": test_reset_held_frame();
       "read_poll_order": test_read_poll_order();
+      "restart_binding": test_restart_binding();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
