@@ -79,7 +79,7 @@
       "+test=pi_error+pi_late_fill+pi_error_wait",
       "+test=strip+back_to_back",
       "+test=unaligned+intake_offset_stall",
-      "+test=reset_fab+setup_reset+final_repeat",
+      "+test=reset_fab+setup_reset+final_repeat+reset_ready_edge",
       "+test=reset_link+prefetch_reset",
       "+test=reset_both+first_start+reset_held_frame",
       "+test=review+ack_loop+read_poll_order",

@@ -1297,16 +1297,25 @@ module fctx_tb #(
     return dma_pick();
   endfunction
 
+  // FAB RESET EDGE TIME
+  // As for the link reset, an edge at the very instant the pin falls is not counted
+  // as in reset. Each task that drives the pin low records the time.
+  realtime fab_rst_fall_time = -1.0;
+
   // FABRIC LOOP
   initial begin : fabric_loop
     logic reset_low_at_edge;
+    realtime edge_time;
     bit accepted;
     fab_cycle = 0;
     wait (fab_period_ps > 0);
     forever begin
       @(posedge fab_clk);
       reset_low_at_edge = (fab_rst_n !== 1'b1);
+      edge_time = $realtime;
       #(fab_period_ps / 10 * 1ps);
+      if (fab_rst_fall_time == edge_time)
+        reset_low_at_edge = 0;
       fab_cycle++;
       accepted = 0;
       if (sample_in_valid === 1'b1 && sample_in_ready === 1'b1 && current_beat != null) begin
@@ -1790,8 +1799,10 @@ module fctx_tb #(
       note($sformatf("reset asserted: link %0d fab %0d for %0d fab cycles", do_link, do_fab, length_cycles));
     if (do_link)
       link_rst_n = 1'b0;
-    if (do_fab)
+    if (do_fab) begin
+      fab_rst_fall_time = $realtime;
       fab_rst_n = 1'b0;
+    end
     in_fab_reset = do_fab;
     in_link_reset = do_link;
     #((length_cycles * fab_period_ps + ($urandom % fab_period_ps)) * 1ps);
@@ -2182,6 +2193,7 @@ module fctx_tb #(
     slot_drops = 0;
     slot_drops_unsure = 0;
     link_rst_n = 1'b0;
+    fab_rst_fall_time = $realtime;
     fab_rst_n = 1'b0;
     waiting_reset_message = 1;
     flushing = 1;
@@ -4103,6 +4115,7 @@ module fctx_tb #(
         all_exchanges[index].reset_hit_fab_cycle = fab_cycle;
         all_exchanges[index].reset_hit_link_cycle = link_cycle;
       end
+    fab_rst_fall_time = $realtime;
     fab_rst_n = 1'b0;
     in_fab_reset = 1;
     #((32 * fab_period_ps + 300) * 1ps);
@@ -4698,6 +4711,74 @@ module fctx_tb #(
     restart_binding_trial(1, "restart binding, port Q with credit");
   endtask
 
+  // FAB RESET BETWEEN FAB_CLK EDGES
+  // fab_rst_n falls at offsets from 50 to 950 ps after a rising edge of fab_clk while
+  // fabric_in_ready is high. The registered ready must not move before the next edge,
+  // and is low within the output budget after it.
+  localparam int FAB_OUTPUT_PS = 500;         // fabric outputs valid after fab_clk
+
+  bit ready_watch;
+  realtime ready_moves [$];
+
+  // Runs until the first change after the watch ends.
+  task automatic watch_ready();
+    while (ready_watch) begin
+      @(fabric_in_ready);
+      if (ready_watch)
+        ready_moves.push_back($realtime);
+    end
+  endtask
+
+  task automatic test_reset_ready_edge();
+    realtime fall_time;
+    realtime edge_time;
+    longint limit;
+    string label = "reset ready edge";
+    power_up(2048, 4);
+    quiet_configuration();
+    for (int offset_ps = 50; offset_ps < fab_period_ps; offset_ps += 100) begin
+      limit = fab_cycle + 200;
+      while (!(sample_in_ready === 1'b1 && fabric_in_valid !== 1'b1) && fab_cycle < limit)
+        @(posedge fab_clk);
+      if (fab_cycle >= limit)
+        stop_run($sformatf("%s: fabric_in_ready not high and idle before the reset at %0d ps", label, offset_ps));
+      @(posedge fab_clk);
+      #(offset_ps * 1ps);
+      if (fabric_in_ready !== 1'b1)
+        stop_run($sformatf("%s: fabric_in_ready low %0d ps after an edge before the reset", label, offset_ps));
+      ready_moves.delete();
+      ready_watch = 1;
+      fall_time = $realtime;
+      fork
+        watch_ready();
+        begin
+          #0;
+          apply_reset(0, 1, 32, 0, 0);
+        end
+      join_none
+      @(posedge fab_clk);
+      edge_time = $realtime;
+      #(FAB_OUTPUT_PS * 1ps);
+      ready_watch = 0;
+      foreach (ready_moves[index])
+        if (ready_moves[index] < edge_time) begin
+          fail($sformatf("%s: fabric_in_ready changed %0.0f ps after fab_rst_n fell %0d ps after a fab_clk edge, %0.0f ps before the next edge",
+                         label, (ready_moves[index] - fall_time) * 1000.0, offset_ps,
+                         (edge_time - ready_moves[index]) * 1000.0));
+          break;
+        end
+      if (fabric_in_ready !== 1'b0)
+        fail($sformatf("%s: fabric_in_ready %b %0d ps after the first fab_clk edge of a fab reset that fell %0d ps after an edge",
+                       label, fabric_in_ready, FAB_OUTPUT_PS, offset_ps));
+      while (in_fab_reset)
+        @(posedge fab_clk);
+      wait_flush(20000);
+      quiet_configuration();
+    end
+    finish_phase(label, 0);
+    note($sformatf("%s: fab_rst_n fell at offsets 50 to %0d ps after a fab_clk edge", label, fab_period_ps - 50));
+  endtask
+
   // Stimulus settings that a case may have changed go back to their defaults before
   // the next case of a joined run, which then starts with its own power-up.
   task automatic case_defaults();
@@ -4783,6 +4864,7 @@ module fctx_tb #(
       "reset_held_frame": test_reset_held_frame();
       "read_poll_order": test_read_poll_order();
       "restart_binding": test_restart_binding();
+      "reset_ready_edge": test_reset_ready_edge();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
