@@ -79,11 +79,11 @@
       "+test=pi_error+pi_late_fill+pi_error_wait",
       "+test=strip+back_to_back",
       "+test=unaligned+intake_offset_stall",
-      "+test=reset_fab+setup_reset+final_repeat",
+      "+test=reset_fab+setup_reset+final_repeat+reset_ready_edge",
       "+test=reset_link+prefetch_reset",
-      "+test=reset_both+first_start",
-      "+test=review+ack_loop",
-      "+test=unaligned+pi_restart +seed=2",
+      "+test=reset_both+first_start+reset_held_frame",
+      "+test=review+ack_loop+read_poll_order",
+      "+test=unaligned+pi_restart+restart_binding +seed=2",
       "+test=pi_error+pi_fetch_stop +seed=2",
       "+test=intake_split"
     ]

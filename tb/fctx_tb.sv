@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module fctx_tb;
+module fctx_tb #(
+  parameter int ENGINES = 4
+);
 
   import fctx_ref_pkg::*;
 
@@ -45,7 +47,7 @@ module fctx_tb;
   logic test_capture_link;
   logic test_capture_fab;
 
-  fctx dut (
+  fctx #(.ENGINES(ENGINES)) dut (
     .link_clk(link_clk),
     .fab_clk(fab_clk),
     .scan_clk(scan_clk),
@@ -210,6 +212,10 @@ module fctx_tb;
   bit out_stalls;                // fabric_out_ready also low for long stretches
   int out_stall_left;
   bit out_hold;                  // fabric_out_ready held low by a test
+  bit out_sparse;                // fabric_out_ready high 1 or 2 cycles in every 100 to 400
+  int out_sparse_position;
+  int out_sparse_period;
+  int out_sparse_high;
 
   // RESET STATE
   int fab_reset_epoch;
@@ -272,6 +278,12 @@ module fctx_tb;
   int request_frame [16];         // frame index of the last request per id
   longint stale_beats_after_flush;
   bit stale_counting;
+
+  // ENGINE BINDING
+  // Frames requested and not yet ended on the wire or cancelled, by port.
+  bench_exchange bound_exchange [4][$];
+  int bound_frame [4][$];
+  int bound_engine [4][$];
 
   // STATISTICS
   longint stat_cycles;
@@ -603,6 +615,43 @@ module fctx_tb;
     exchange.closed = 1;
   endfunction
 
+  // ENGINE BINDING
+  // No two engines hold frames of one port. A frame is held from its first request
+  // until its last word is taken or its FRAME_CANCEL comes, and either reset drops all.
+  function automatic void bind_frame(bench_exchange exchange, int frame, int request_id);
+    int port = exchange.port;
+    int engine = request_id / 2;
+    for (int index = 0; index < bound_engine[port].size(); index++)
+      if (bound_engine[port][index] != engine) begin
+        fail($sformatf("port %0d: frame %0d of exchange %0d requested in engine %0d while engine %0d holds frame %0d of exchange %0d for the same port",
+                       port, frame, exchange.number, engine, bound_engine[port][index], bound_frame[port][index],
+                       bound_exchange[port][index].number));
+        break;
+      end
+    bound_exchange[port].push_back(exchange);
+    bound_frame[port].push_back(frame);
+    bound_engine[port].push_back(engine);
+  endfunction
+
+  function automatic void unbind_frame(bench_exchange exchange, int frame);
+    int port = exchange.port;
+    for (int index = 0; index < bound_exchange[port].size(); index++)
+      if (bound_exchange[port][index] == exchange && bound_frame[port][index] == frame) begin
+        bound_exchange[port].delete(index);
+        bound_frame[port].delete(index);
+        bound_engine[port].delete(index);
+        return;
+      end
+  endfunction
+
+  function automatic void unbind_all();
+    for (int port = 0; port < 4; port++) begin
+      bound_exchange[port].delete();
+      bound_frame[port].delete();
+      bound_engine[port].delete();
+    end
+  endfunction
+
   // MESSAGES
   // At PI_ERROR every frame of the exchange that was requested after the failed one has had its FRAME_CANCEL.
   function automatic void check_cancels(bench_exchange exchange);
@@ -715,6 +764,7 @@ module fctx_tb;
         if (both_reset_check && !(link_bit && fab_bit))
           fail($sformatf("RESET after both resets has bits %0d%0d", fab_bit, link_bit));
         both_reset_check = 0;
+        unbind_all();
         if (link_bit)
           pending_link_reset = 0;
         if (fab_bit)
@@ -786,6 +836,7 @@ module fctx_tb;
               fail($sformatf("FRAME_REQUEST of exchange %0d frame %0d reuses request id %0d before frame %0d of exchange %0d in it is filled",
                              number, frame, request_id, request_frame[request_id], owner.number));
           end
+          bind_frame(exchange, frame, request_id);
           exchange.request_ids.push_back(request_id);
           exchange.requests_seen++;
           exchange.first_request_time[frame] = $realtime;
@@ -841,6 +892,7 @@ module fctx_tb;
           return;
         end
         exchange.cancel_cycle[frame] = fab_cycle;
+        unbind_frame(exchange, frame);
         if (exchange.part2_due.exists(frame)) begin
           exchange.part2_due.delete(frame);
           part2_owner[request_id] = null;
@@ -1245,16 +1297,25 @@ module fctx_tb;
     return dma_pick();
   endfunction
 
+  // FAB RESET EDGE TIME
+  // As for the link reset, an edge at the very instant the pin falls is not counted
+  // as in reset. Each task that drives the pin low records the time.
+  realtime fab_rst_fall_time = -1.0;
+
   // FABRIC LOOP
   initial begin : fabric_loop
     logic reset_low_at_edge;
+    realtime edge_time;
     bit accepted;
     fab_cycle = 0;
     wait (fab_period_ps > 0);
     forever begin
       @(posedge fab_clk);
       reset_low_at_edge = (fab_rst_n !== 1'b1);
+      edge_time = $realtime;
       #(fab_period_ps / 10 * 1ps);
+      if (fab_rst_fall_time == edge_time)
+        reset_low_at_edge = 0;
       fab_cycle++;
       accepted = 0;
       if (sample_in_valid === 1'b1 && sample_in_ready === 1'b1 && current_beat != null) begin
@@ -1324,6 +1385,14 @@ module fctx_tb;
           out_stall_left--;
           fabric_out_ready = 1'b0;
         end
+      end
+      if (out_sparse) begin
+        if (out_sparse_position == 0) begin
+          out_sparse_period = 100 + $urandom % 301;
+          out_sparse_high = 1 + $urandom % 2;
+        end
+        fabric_out_ready = out_sparse_position < out_sparse_high ? 1'b1 : 1'b0;
+        out_sparse_position = (out_sparse_position + 1) % out_sparse_period;
       end
       if (out_hold)
         fabric_out_ready = 1'b0;
@@ -1412,6 +1481,7 @@ module fctx_tb;
     exchange = exchange_by_ox[ox_id];
     frame = exchange.wire_frames;
     where = $sformatf("port %0d exchange %0d frame %0d", port, exchange.number, frame);
+    unbind_frame(exchange, frame);
     if (exchange.port != port)
       fail($sformatf("%s: sent on port %0d, configured for port %0d", where, port, exchange.port));
     if (exchange.aborted) begin
@@ -1729,8 +1799,10 @@ module fctx_tb;
       note($sformatf("reset asserted: link %0d fab %0d for %0d fab cycles", do_link, do_fab, length_cycles));
     if (do_link)
       link_rst_n = 1'b0;
-    if (do_fab)
+    if (do_fab) begin
+      fab_rst_fall_time = $realtime;
       fab_rst_n = 1'b0;
+    end
     in_fab_reset = do_fab;
     in_link_reset = do_link;
     #((length_cycles * fab_period_ps + ($urandom % fab_period_ps)) * 1ps);
@@ -2006,6 +2078,8 @@ module fctx_tb;
     out_stalls = 0;
     out_stall_left = 0;
     out_hold = 0;
+    out_sparse = 0;
+    out_sparse_position = 0;
     next_uid = 1;
     next_number = 0;
     drain_generation = 1;
@@ -2119,6 +2193,7 @@ module fctx_tb;
     slot_drops = 0;
     slot_drops_unsure = 0;
     link_rst_n = 1'b0;
+    fab_rst_fall_time = $realtime;
     fab_rst_n = 1'b0;
     waiting_reset_message = 1;
     flushing = 1;
@@ -2899,6 +2974,8 @@ module fctx_tb;
   // Ends the run at once, for a case that can no longer move.
   task automatic stop_run(string text);
     fail(text);
+    if (error_count > 40)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
     $display("BENCH FAIL %0d errors", error_count);
     $finish;
   endtask
@@ -4038,6 +4115,7 @@ module fctx_tb;
         all_exchanges[index].reset_hit_fab_cycle = fab_cycle;
         all_exchanges[index].reset_hit_link_cycle = link_cycle;
       end
+    fab_rst_fall_time = $realtime;
     fab_rst_n = 1'b0;
     in_fab_reset = 1;
     #((32 * fab_period_ps + 300) * 1ps);
@@ -4264,6 +4342,443 @@ module fctx_tb;
     review_many_exchanges();
   endtask
 
+  // FAB RESET UNDER A HELD WORD
+  // tx_ready falls about thirty words into a frame and stays low through a fab reset
+  // of minimum length, and rises 100 ns after the release. The held word must stay on
+  // the port until tx_ready takes it and be followed by EOFa, and the port's next
+  // exchange must run to its end.
+  localparam int HELD_WORDS = 30;             // words of the frame taken before tx_ready falls
+  localparam int HELD_NEXT_CYCLES = 10000;    // fab cycles for the port's next exchange to end
+
+  // Watches the port from the first edge with tx_ready low until the word after the EOFa.
+  task automatic held_word_watch(int port, string label, output bit done);
+    logic [63:0] held_data;
+    logic [7:0] held_ctrl;
+    longint low_cycles = 0;
+    done = 0;
+    @(posedge link_clk);
+    held_data = sample_tx_data[port];
+    held_ctrl = sample_tx_ctrl[port];
+    if (sample_tx_valid[port] !== 1'b1 || sample_tx_ready[port] !== 1'b0) begin
+      fail($sformatf("%s: port %0d shows tx_valid %b tx_ready %b where tx_ready was to hold a word", label, port,
+                     sample_tx_valid[port], sample_tx_ready[port]));
+      return;
+    end
+    while (sample_tx_ready[port] !== 1'b1) begin
+      if (sample_tx_valid[port] !== 1'b1 || sample_tx_data[port] !== held_data || sample_tx_ctrl[port] !== held_ctrl) begin
+        fail($sformatf("%s: port %0d dropped its held word 0x%016h after %0d link cycles with tx_ready low (tx_valid %b, word 0x%016h, fab reset %0s)",
+                       label, port, held_data, low_cycles, sample_tx_valid[port], sample_tx_data[port],
+                       in_fab_reset ? "low" : "released"));
+        return;
+      end
+      low_cycles++;
+      @(posedge link_clk);
+    end
+
+    // tx_ready high: the held word, then EOFa with IDLE, then nothing
+    if (sample_tx_valid[port] !== 1'b1 || sample_tx_data[port] !== held_data || sample_tx_ctrl[port] !== held_ctrl) begin
+      fail($sformatf("%s: port %0d offered tx_valid %b word 0x%016h when tx_ready rose, expected the held word 0x%016h",
+                     label, port, sample_tx_valid[port], sample_tx_data[port], held_data));
+      return;
+    end
+    @(posedge link_clk);
+    if (sample_tx_valid[port] !== 1'b1 || sample_tx_data[port] !== {OS_IDLE, OS_EOFA} || sample_tx_ctrl[port] !== 8'h11) begin
+      fail($sformatf("%s: port %0d sent tx_valid %b word 0x%016h ctrl %02h after the held word, expected EOFa and IDLE",
+                     label, port, sample_tx_valid[port], sample_tx_data[port], sample_tx_ctrl[port]));
+      return;
+    end
+    @(posedge link_clk);
+    if (sample_tx_valid[port] !== 1'b0)
+      fail($sformatf("%s: port %0d kept tx_valid high after the EOFa (word 0x%016h)", label, port, sample_tx_data[port]));
+    done = 1;
+  endtask
+
+  task automatic held_frame_trial(int port, string label);
+    bench_exchange first;
+    bench_exchange next;
+    longint limit;
+    int gap_ns = 10 + $urandom % 191;
+    bit watched = 0;
+    bit watch_over = 0;
+    quiet_configuration();
+    first = make_exchange(port, PI_NONE, 0, 8, 8 * port + 1);
+    start_exchange(first);
+    limit = fab_cycle + 20000;
+    while (!(sink_in_frame[port] && first.wire_frames == 0 && sink_words[port].size() >= HELD_WORDS) && fab_cycle < limit)
+      @(posedge link_clk);
+    if (fab_cycle >= limit)
+      stop_run($sformatf("%s: the first frame never reached its word %0d", label, HELD_WORDS));
+
+    // tx_ready low from the next edge, fab reset gap_ns later
+    ready_mode[port] = 2;
+    ready_percent[port] = 0;
+    fork
+      begin
+        held_word_watch(port, label, watched);
+        watch_over = 1;
+      end
+    join_none
+    #(gap_ns * 1ns);
+    apply_reset(0, 1, 32, 0, 0);
+    #100ns;
+    ready_mode[port] = 0;
+    ready_percent[port] = 100;
+    limit = fab_cycle + 200;
+    while (!watch_over && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (!watch_over)
+      fail($sformatf("%s: port %0d did not finish its held frame within 200 fab cycles of tx_ready rising", label, port));
+    wait_flush(20000);
+    wait_final(first, 5000, label);
+    if (first.final_count > 0 && (first.final_kind != MSG_EXCHANGE_STOPPED || first.final_reason != 1))
+      fail($sformatf("%s: the exchange on the wire at the fab reset ended with message type %0d reason %0d, expected EXCHANGE_STOPPED for the reset",
+                     label, first.final_kind, first.final_reason));
+
+    // the port's next exchange
+    next = make_exchange(port, PI_NONE, 0, 8, 8 * port + 3);
+    start_exchange(next);
+    limit = fab_cycle + HELD_NEXT_CYCLES;
+    while (next.final_count == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (next.final_count == 0)
+      stop_run($sformatf("%s: the next exchange on port %0d got no final message in %0d fab cycles (%0d of %0d frames requested, %0d sent, port inside a frame %0d)",
+                         label, port, HELD_NEXT_CYCLES, next.requests_seen, next.frames, next.wire_frames, sink_in_frame[port]));
+    finish_phase(label, 1);
+    if (next.final_kind != MSG_EXCHANGE_DONE || next.wire_frames != next.frames)
+      fail($sformatf("%s: the next exchange on port %0d sent %0d of %0d frames, final message type %0d", label, port,
+                     next.wire_frames, next.frames, next.final_kind));
+    $display("NOTE %s: fab reset %0d ns after tx_ready fell, held word %0s, next exchange %0d frames", label, gap_ns,
+             watched ? "taken and followed by EOFa" : "not followed by EOFa", next.wire_frames);
+  endtask
+
+  // Ports 2 and 3 have no engine of their own index in a build of two engines.
+  task automatic test_reset_held_frame();
+    int ports [4] = '{3, 0, 2, 1};
+    power_up(2048, 4);
+    dma_latency = 64;
+    foreach (ports[index])
+      held_frame_trial(ports[index], $sformatf("reset held frame, port %0d", ports[index]));
+  endtask
+
+  // REGISTER READS AGAINST A FRAME REQUEST
+  // fabric_out_ready is high 1 or 2 cycles in every 100 to 400. A one-sector exchange is
+  // started, and from the start on software keeps six PORT_FRAME reads outstanding,
+  // sending a new one for each READ_DATA. From REQUEST_PLAN_CYCLES after the start was
+  // taken, the FRAME_REQUEST may follow at most the one message already waiting on
+  // fabric_out.
+  localparam int REQUEST_PLAN_CYCLES = 100;   // fab cycles from a start to its request, 23 to 25 with fabric_out free
+  localparam int POLL_READS = 6;
+
+  bit poll_on;
+
+  task automatic poll_reads(int port);
+    int cookies [$];
+    logic [63:0] value;
+    for (int count = 0; count < POLL_READS; count++)
+      cookies.push_back(register_read_start(addr_port_frame(port)));
+    while (cookies.size() > 0) begin
+      @(posedge fab_clk);
+      foreach (cookies[index])
+        if (read_results.exists(cookies[index])) begin
+          value = read_results[cookies[index]];
+          read_results.delete(cookies[index]);
+          if (value[11:0] !== 12'(port_frame[port]))
+            fail($sformatf("read poll order: PORT_FRAME of port %0d reads %0d, wrote %0d", port, value[11:0],
+                           port_frame[port]));
+          cookies[index] = poll_on ? register_read_start(addr_port_frame(port)) : -1;
+        end
+      cookies = cookies.find(cookie) with (cookie >= 0);
+    end
+  endtask
+
+  task automatic test_read_poll_order();
+    bench_exchange exchange;
+    inbound_beat start_packet;
+    int port = 2;
+    int taken_after = 0;
+    longint planned;
+    longint request_cycle = -1;
+    longint limit;
+    string label = "read poll order";
+    power_up(2048, 4);
+    dma_latency = 64;
+    quiet_configuration();
+    out_sparse = 1;
+    out_sparse_position = 0;
+    wait_fab_cycles(100 + $urandom % 300);
+
+    // start, then six reads behind it
+    exchange = make_exchange(port, PI_NONE, 0, 1, 5);
+    start_exchange(exchange);
+    start_packet = config_queue[config_queue.size() - 1];
+    limit = fab_cycle + 2000;
+    while (start_packet.accept_cycle < 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (start_packet.accept_cycle < 0)
+      stop_run($sformatf("%s: the start was not taken", label));
+    planned = start_packet.accept_cycle + REQUEST_PLAN_CYCLES;
+    poll_on = 1;
+    fork
+      poll_reads(port);
+    join_none
+
+    // messages taken until the FRAME_REQUEST
+    limit = fab_cycle + 4000;
+    while (request_cycle < 0 && fab_cycle < limit) begin
+      @(posedge fab_clk);
+      if (sample_out_valid === 1'b1 && sample_out_ready === 1'b1) begin
+        if (sample_out_data[3:0] == MSG_FRAME_REQUEST)
+          request_cycle = fab_cycle;
+        else if (fab_cycle >= planned) begin
+          taken_after++;
+          if (taken_after == 2)
+            fail($sformatf("%s: message type %0d left fabric_out %0d fab cycles after the start was taken, the second since the request could be planned, ahead of the FRAME_REQUEST",
+                           label, sample_out_data[3:0], fab_cycle - start_packet.accept_cycle));
+        end
+      end
+    end
+    if (request_cycle < 0) begin
+      fail($sformatf("%s: no FRAME_REQUEST in %0d fab cycles after the start was taken, %0d messages left after it could be planned; the reads stop",
+                     label, fab_cycle - start_packet.accept_cycle, taken_after));
+      poll_on = 0;
+    end
+
+    // the frame leaves while the reads go on, then the exchange ends
+    limit = fab_cycle + 5000;
+    while (exchange.wire_frames == 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (exchange.wire_frames == 0)
+      fail($sformatf("%s: the frame was not sent within 5000 fab cycles", label));
+    poll_on = 0;
+    wait_final(exchange, 4000, label);
+    out_sparse = 0;
+    finish_phase(label, 1);
+    $display("NOTE %s: FRAME_REQUEST taken %0d fab cycles after the start, %0d other messages taken from %0d fab cycles after the start until then",
+             label, exchange.last_request_fab_cycle - start_packet.accept_cycle, taken_after, REQUEST_PLAN_CYCLES);
+  endtask
+
+  // RESTART BESIDE A CANCELLED SLOT
+  // Exchange X (verify and pass, guard bad in sector 1) and exchange W (two sectors) run
+  // on port P, and the DMA holds W's data, so that X's second frame is requested behind
+  // W's in one engine, cancelled, and left in its slot. X is then set up again on port Q
+  // and started. With no credit on Q the new run requests nothing, so its stop must end
+  // it at once; with credit it must take engine Q by the port rule and run, all while
+  // W's data is still held.
+  localparam int RESTART_BOUND_CYCLES = 2000;   // fab cycles for the new run's stop or request
+  localparam int RESTART_HOLD_CYCLES = 4000;    // fab cycles from the new run's start to the release of W's data
+
+  bit data_hold;
+
+  // The reads of one exchange write their tags and send no beat until data_hold falls.
+  task automatic hold_data(bench_exchange exchange);
+    while (data_hold) begin
+      foreach (waiting_reads[index])
+        if (waiting_reads[index].exchange == exchange)
+          waiting_reads[index].limit = 0;
+      foreach (active_reads[index])
+        if (active_reads[index].exchange == exchange)
+          active_reads[index].limit = 0;
+      @(posedge fab_clk);
+    end
+    foreach (waiting_reads[index])
+      if (waiting_reads[index].exchange == exchange)
+        waiting_reads[index].limit = waiting_reads[index].beats;
+    foreach (active_reads[index])
+      if (active_reads[index].exchange == exchange)
+        active_reads[index].limit = active_reads[index].beats;
+  endtask
+
+  task automatic restart_binding_trial(bit credit_q, string label);
+    bench_exchange first;
+    bench_exchange held;
+    bench_exchange again;
+    inbound_beat stop_packet;
+    inbound_beat start_packet;
+    logic [63:0] value;
+    longint limit;
+    longint release_cycle;
+    longint end_cycles = -1;
+    int port_p = 0;
+    int port_q = 1;
+    int reads = 0;
+    power_up(2048, 4);
+    dma_latency = 64;
+    set_port_credit(port_q, 0);
+    quiet_configuration();
+
+    // X fails in frame 0, W's data held
+    first = make_exchange(port_p, PI_PASS, 0, 8, 5);
+    first.corrupt_sector(1, 0);
+    held = make_exchange(port_p, PI_NONE, 0, 2, 9);
+    data_hold = 1;
+    fork
+      hold_data(held);
+    join_none
+    start_exchange(first);
+    start_exchange(held);
+    if (first.fail_frame != 0 || first.frames < 2)
+      stop_run($sformatf("%s: model puts the failure in frame %0d of %0d", label, first.fail_frame, first.frames));
+    wait_final(first, 20000, label);
+    if (first.final_kind != MSG_PI_ERROR || !first.cancel_cycle.exists(1) || held.requests_seen == 0)
+      stop_run($sformatf("%s: X ended with message type %0d, frame 1 cancelled %0d, W requested %0d, so the case missed its state",
+                         label, first.final_kind, first.cancel_cycle.exists(1), held.requests_seen));
+    if (held.first_request_time[0] > first.first_request_time[1] || held.request_ids[0] / 2 != first.request_ids[1] / 2
+        || held.request_ids[0] / 2 == port_q)
+      fail($sformatf("%s: W's frame (request id %0d) was not requested ahead of X's frame 1 (request id %0d) in an engine other than %0d, so the case missed its state",
+                     label, held.request_ids[0], first.request_ids[1], port_q));
+
+    // no read of X left, EXCHANGE of X reads zero
+    limit = fab_cycle + 20000;
+    while (reads_pending(first) && fab_cycle < limit)
+      @(posedge fab_clk);
+    if (reads_pending(first))
+      stop_run($sformatf("%s: reads of X still pending after its PI_ERROR", label));
+    do begin
+      register_read(addr_exchange(first.number), value);
+      reads++;
+    end while (value[1:0] !== 2'b00 && reads < 20);
+    if (value[1:0] !== 2'b00)
+      stop_run($sformatf("%s: EXCHANGE of X still reads %0d after %0d reads", label, value[1:0], reads));
+
+    // X set up again on port Q
+    if (credit_q)
+      set_port_credit(port_q, 4);
+    again = make_exchange(port_q, PI_NONE, 0, 8, 7);
+    again.number = first.number;
+    start_exchange(again);
+    start_packet = config_queue[config_queue.size() - 1];
+    limit = fab_cycle + 2000;
+    while (start_packet.accept_cycle < 0 && fab_cycle < limit)
+      @(posedge fab_clk);
+    release_cycle = fab_cycle + RESTART_HOLD_CYCLES;
+
+    if (!credit_q) begin
+      wait_fab_cycles(1000);
+      again.stop_sent = 1;
+      stop_packet = config_packet(OP_WRITE, addr_exchange(again.number), 0, 64'd2);
+      config_queue.push_back(stop_packet);
+      limit = fab_cycle + 2000;
+      while (stop_packet.accept_cycle < 0 && fab_cycle < limit)
+        @(posedge fab_clk);
+      limit = stop_packet.accept_cycle + RESTART_BOUND_CYCLES;
+      while (again.final_count == 0 && fab_cycle < limit)
+        @(posedge fab_clk);
+      if (again.final_count > 0)
+        end_cycles = fab_cycle - stop_packet.accept_cycle;
+      if (again.final_count == 0)
+        fail($sformatf("%s: no final message for the new run of exchange %0d within %0d fab cycles of its stop, with nothing requested and W's data held",
+                       label, again.number, RESTART_BOUND_CYCLES));
+      else if (again.final_kind != MSG_EXCHANGE_STOPPED)
+        fail($sformatf("%s: the new run of exchange %0d ended with message type %0d, expected EXCHANGE_STOPPED", label,
+                       again.number, again.final_kind));
+    end
+    else begin
+      limit = start_packet.accept_cycle + RESTART_BOUND_CYCLES;
+      while (again.requests_seen == 0 && fab_cycle < limit)
+        @(posedge fab_clk);
+      if (again.requests_seen == 0)
+        fail($sformatf("%s: the new run of exchange %0d on port %0d made no request within %0d fab cycles of its start, with W's data held",
+                       label, again.number, port_q, RESTART_BOUND_CYCLES));
+      else if (again.request_ids[0] / 2 != port_q)
+        fail($sformatf("%s: the new run of exchange %0d on port %0d took engine %0d (request id %0d), while engine %0d held no frame",
+                       label, again.number, port_q, again.request_ids[0] / 2, again.request_ids[0], port_q));
+      while (again.final_count == 0 && fab_cycle < release_cycle)
+        @(posedge fab_clk);
+      if (again.final_count > 0)
+        end_cycles = fab_cycle - start_packet.accept_cycle;
+      if (again.final_count == 0)
+        fail($sformatf("%s: the new run of exchange %0d sent %0d of %0d frames before W's data came", label, again.number,
+                       again.wire_frames, again.frames));
+    end
+
+    // W's data delivered
+    wait_until_cycle(release_cycle);
+    if (held.wire_frames != 0)
+      fail($sformatf("%s: W sent a frame while its data was held", label));
+    data_hold = 0;
+    finish_phase(label, 1);
+    if (held.final_kind != MSG_EXCHANGE_DONE || held.wire_frames != held.frames)
+      fail($sformatf("%s: W sent %0d of %0d frames, final message type %0d", label, held.wire_frames, held.frames,
+                     held.final_kind));
+    $display("NOTE %s: X's new run ended with message type %0d %0s, W's data held %0d fab cycles from its start", label,
+             again.final_kind, end_cycles < 0 ? "only after W's data"
+                               : $sformatf("%0d fab cycles after its %0s", end_cycles, credit_q ? "start" : "stop"),
+             RESTART_HOLD_CYCLES);
+  endtask
+
+  task automatic test_restart_binding();
+    restart_binding_trial(0, "restart binding, port Q without credit");
+    restart_binding_trial(1, "restart binding, port Q with credit");
+  endtask
+
+  // FAB RESET BETWEEN FAB_CLK EDGES
+  // fab_rst_n falls at offsets from 50 to 950 ps after a rising edge of fab_clk while
+  // fabric_in_ready is high. The registered ready must not move before the next edge,
+  // and is low within the output budget after it.
+  localparam int FAB_OUTPUT_PS = 500;         // fabric outputs valid after fab_clk
+
+  bit ready_watch;
+  realtime ready_moves [$];
+
+  // Runs until the first change after the watch ends.
+  task automatic watch_ready();
+    while (ready_watch) begin
+      @(fabric_in_ready);
+      if (ready_watch)
+        ready_moves.push_back($realtime);
+    end
+  endtask
+
+  task automatic test_reset_ready_edge();
+    realtime fall_time;
+    realtime edge_time;
+    longint limit;
+    string label = "reset ready edge";
+    power_up(2048, 4);
+    quiet_configuration();
+    for (int offset_ps = 50; offset_ps < fab_period_ps; offset_ps += 100) begin
+      limit = fab_cycle + 200;
+      while (!(sample_in_ready === 1'b1 && fabric_in_valid !== 1'b1) && fab_cycle < limit)
+        @(posedge fab_clk);
+      if (fab_cycle >= limit)
+        stop_run($sformatf("%s: fabric_in_ready not high and idle before the reset at %0d ps", label, offset_ps));
+      @(posedge fab_clk);
+      #(offset_ps * 1ps);
+      if (fabric_in_ready !== 1'b1)
+        stop_run($sformatf("%s: fabric_in_ready low %0d ps after an edge before the reset", label, offset_ps));
+      ready_moves.delete();
+      ready_watch = 1;
+      fall_time = $realtime;
+      fork
+        watch_ready();
+        begin
+          #0;
+          apply_reset(0, 1, 32, 0, 0);
+        end
+      join_none
+      @(posedge fab_clk);
+      edge_time = $realtime;
+      #(FAB_OUTPUT_PS * 1ps);
+      ready_watch = 0;
+      foreach (ready_moves[index])
+        if (ready_moves[index] < edge_time) begin
+          fail($sformatf("%s: fabric_in_ready changed %0.0f ps after fab_rst_n fell %0d ps after a fab_clk edge, %0.0f ps before the next edge",
+                         label, (ready_moves[index] - fall_time) * 1000.0, offset_ps,
+                         (edge_time - ready_moves[index]) * 1000.0));
+          break;
+        end
+      if (fabric_in_ready !== 1'b0)
+        fail($sformatf("%s: fabric_in_ready %b %0d ps after the first fab_clk edge of a fab reset that fell %0d ps after an edge",
+                       label, fabric_in_ready, FAB_OUTPUT_PS, offset_ps));
+      while (in_fab_reset)
+        @(posedge fab_clk);
+      wait_flush(20000);
+      quiet_configuration();
+    end
+    finish_phase(label, 0);
+    note($sformatf("%s: fab_rst_n fell at offsets 50 to %0d ps after a fab_clk edge", label, fab_period_ps - 50));
+  endtask
+
   // Stimulus settings that a case may have changed go back to their defaults before
   // the next case of a joined run, which then starts with its own power-up.
   task automatic case_defaults();
@@ -4277,6 +4792,8 @@ module fctx_tb;
     out_stalls = 0;
     out_stall_left = 0;
     out_hold = 0;
+    out_sparse = 0;
+    out_sparse_position = 0;
     dma_latency = 128;
     dma_interleave = 2;
     dma_order_mode = 0;
@@ -4344,6 +4861,10 @@ module fctx_tb;
       "pi_fetch_stop": test_pi_fetch_stop();
       "prefetch_reset": test_prefetch_reset();
       "intake_offset_stall": test_intake_offset_stall();
+      "reset_held_frame": test_reset_held_frame();
+      "read_poll_order": test_read_poll_order();
+      "restart_binding": test_restart_binding();
+      "reset_ready_edge": test_reset_ready_edge();
       "intake_split": begin
         test_slot_offset();
         test_scatter();
@@ -4395,7 +4916,8 @@ module fctx_tb;
       link_period_ps = 692;
     if (fab_period_ps == 0)
       fab_period_ps = 1000;
-    $display("NOTE test %s seed %0d link_clk %0d ps fab_clk %0d ps", test_name, seed, link_period_ps, fab_period_ps);
+    $display("NOTE test %s seed %0d engines %0d link_clk %0d ps fab_clk %0d ps", test_name, seed, ENGINES, link_period_ps,
+             fab_period_ps);
     model_selfcheck();
     run_test(test_name);
     if (error_count == 0)
