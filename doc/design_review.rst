@@ -399,8 +399,8 @@ not made yet, so nothing covers them yet.
        fctx*, section Resets, asks for EOFa.
      - serious
      - The engines take the link reset alone, and the scheduler's abort,
-       high while the fab reset is seen in the link domain, ends the frame
-       with EOFa.
+       which the engine holds until its frame has ended, ends the frame with
+       EOFa, also where ``tx_ready`` stays low through the reset.
      - Bench runs ``reset_fab`` and ``review``.
        Bench case ``prefetch_reset`` places a fab reset in each link cycle
        between a frame's load and its SOF at slot offsets 0, 2, 5 and 7, the
