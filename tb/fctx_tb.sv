@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module fctx_tb #(
-  parameter int ENGINES = 4
-);
+module fctx_tb;
 
   import fctx_ref_pkg::*;
 
@@ -47,7 +45,7 @@ module fctx_tb #(
   logic test_capture_link;
   logic test_capture_fab;
 
-  fctx #(.ENGINES(ENGINES)) dut (
+  fctx dut (
     .link_clk(link_clk),
     .fab_clk(fab_clk),
     .scan_clk(scan_clk),
@@ -4916,8 +4914,7 @@ module fctx_tb #(
       link_period_ps = 692;
     if (fab_period_ps == 0)
       fab_period_ps = 1000;
-    $display("NOTE test %s seed %0d engines %0d link_clk %0d ps fab_clk %0d ps", test_name, seed, ENGINES, link_period_ps,
-             fab_period_ps);
+    $display("NOTE test %s seed %0d link_clk %0d ps fab_clk %0d ps", test_name, seed, link_period_ps, fab_period_ps);
     model_selfcheck();
     run_test(test_name);
     if (error_count == 0)
