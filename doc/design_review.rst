@@ -11,12 +11,13 @@ protocol models found (*Plan of fctx*, section Protocol models), and DR-27 to
 DR-33 what the integration of the RTL with the testbench and the first
 placements found, DR-34 to DR-36 the review of the changes after the
 first full pass (split frame requests, slot offset and cancellation), and
-DR-37 to DR-41 the review of the configuration burst change.
+DR-37 to DR-41 the review of the configuration burst change, and DR-42 to
+DR-46 the faults of the RTL of release 1.1 worked through at its ports.
 No requirement was eased to fix a row.
 
-The routed design route-0692-aj, with the acknowledge crossing of DR-37
-and DR-41, is the design of record, and its whole sign-off run is in run
-record *Thirteenth whole sign-off run, route-0692-aj*.
+The routed design route-0692-ak, with the repairs of DR-42 to DR-46, is
+the design of record, and its whole sign-off run is in run record
+*Fourteenth whole sign-off run, route-0692-ak*.
 The sign-off checks that a row names (timing, IR drop, routing, crossings,
 bench, coverage and mutants) are those of that run unless the row names
 another.
@@ -626,3 +627,65 @@ not made yet, so nothing covers them yet.
      - Bench case ``ack_loop`` with exactly this sequence, which hangs
        without the acknowledge crossing and passes with it (run record
        *Acknowledge crossing and route-0692-aj*).
+   * - DR-42
+     - Port *p* sends an exchange of 2048-byte frames, ``tx_ready`` falls
+       after about 30 words of the first frame and stays low, and
+       ``fab_rst_n`` is low for 32 fab cycles 10 to 200 ns later.
+       The abort is high only while the fab reset is seen in the link
+       domain, and the framer takes it only at an E2 edge, which
+       ``tx_ready`` gates, so the frame never takes it.
+       The sweep's end clears the port owner, the held word is withdrawn,
+       the frame gets no EOF, and the port's next exchange repeats one word
+       for ever.
+     - serious
+     - The engine holds the abort until its frame has ended, and the
+       scheduler keeps the port with that engine, which starts no other
+       frame, until then (*Plan of fctx*, section Resets).
+     - Bench case ``reset_held_frame``, on each port in turn, which fails
+       without the repair (run record *RTL repairs of release 1.1 and
+       route-0692-ak*).
+   * - DR-43
+     - Software keeps six ``PORT_FRAME`` reads outstanding while
+       ``fabric_out_ready`` is high for 1 or 2 cycles in every 100 to 400.
+       Outside a flush the read answers go ahead of the message FIFO, so
+       every free cycle of fabric_out carries a ``READ_DATA`` and a
+       one-sector exchange gets no ``FRAME_REQUEST`` for as long as
+       software polls.
+     - serious
+     - Outside a flush the link side's messages go ahead of the read
+       answers, with ``READ_DATA`` last (*Interface of fctx*, section Where
+       requests meet).
+     - Bench case ``read_poll_order``, which fails without the repair.
+   * - DR-44
+     - Exchange X fails its check in a frame that has another exchange's
+       frame ahead of it in the same engine, and is restarted on a port
+       whose engine is idle.
+       The binding lookup counts X's discarded slot, so the new run is
+       bound to the old engine, its stop waits until that slot is freed
+       (20 us in the case), and one port can hold frames in two engines.
+     - moderate
+     - A discarded slot or frame binds neither a new run nor its stop, and
+       its retire step decides no outcome (*Plan of fctx*, section Engine
+       choice).
+     - Bench case ``restart_binding``, and a check in every run that no
+       request puts frames of one port in two engines.
+   * - DR-45
+     - ``fab_rst_n`` falls at any phase of link_clk.
+       The link side's copy of the fab reset clears asynchronously and
+       reaches logic that survives the reset, such as the fetch commit of
+       the context SRAM and the configuration sequencer, in the middle of
+       a link cycle; a link reset alike splits the intake's skid pointers.
+     - serious
+     - Each domain takes the other domain's reset on its own clock at both
+       edges, and the registers that the other domain reads clear only
+       after it has taken the reset (*Plan of fctx*, section Resets).
+     - The sign-off's crossing check with the reset entries as built.
+       Zero-delay simulation cannot show the fault.
+   * - DR-46
+     - ``fab_rst_n`` falls 50 to 950 ps after a fab_clk edge while
+       ``fabric_in_ready`` is high, and the port falls at once, between
+       clock edges.
+     - moderate
+     - ``fabric_in_ready`` is a register output, cleared at the first
+       fab_clk edge of the reset.
+     - Bench case ``reset_ready_edge``, which fails without the repair.
