@@ -85,6 +85,10 @@ two engines, eleven of the twelve runs pass at seed 1.
 on the RTL of ``e4ba163``, because that case holds six reads at once,
 which two engines' slots cannot take.
 The sign-off's bench builds four engines only.
+The run ``intake_split`` at seeds 1 to 30 holds some fully shuffled
+completions at the slot's alignment at 13 seeds and fails its own 99.9%
+check at seeds 16, 17 and 23 (99.87 to 99.89%), with a mean of 99.969%,
+exactly as on the RTL of ``e4ba163``.
 
 For the reset crossing, scratch runs in the simulator with a 300 ps and a
 650 ps delay on the other domain's pin counted the changes of the
