@@ -4830,47 +4830,50 @@ module fctx_tb;
         run_test(name.substr(index + 1, name.len() - 1));
         return;
       end
+    // Each case runs in a process of its own, so that the simulator builds
+    // it as a function of its own. With every case inlined into this task
+    // the bench model took over an hour to compile.
     case (name)
-      "workload": test_workload();
-      "linerate": test_linerate();
-      "pi_error": test_pi_error();
-      "strip": test_strip();
-      "unaligned": test_unaligned();
-      "reset_fab": test_reset_fab();
-      "reset_link": test_reset_link();
-      "reset_both": test_reset_both();
-      "review": test_review();
-      "slot_offset": test_slot_offset();
-      "scatter": test_scatter();
-      "cancel": test_cancel();
-      "early_read": test_early_read();
-      "short_latency": test_short_latency();
-      "long_latency": test_long_latency();
-      "shuffled": test_shuffled();
-      "ack_loop": test_ack_loop();
-      "setup_reset": test_setup_reset();
-      "first_start": test_first_start();
-      "final_repeat": test_final_repeat();
-      "capture_retrigger": test_capture_retrigger();
-      "back_to_back": test_back_to_back();
-      "pi_late_fill": test_pi_late_fill();
-      "pi_error_wait": test_pi_error_wait();
-      "pi_restart": test_pi_restart();
-      "pi_fetch_stop": test_pi_fetch_stop();
-      "prefetch_reset": test_prefetch_reset();
-      "intake_offset_stall": test_intake_offset_stall();
-      "reset_held_frame": test_reset_held_frame();
-      "read_poll_order": test_read_poll_order();
-      "restart_binding": test_restart_binding();
-      "reset_ready_edge": test_reset_ready_edge();
+      "workload": fork test_workload(); join
+      "linerate": fork test_linerate(); join
+      "pi_error": fork test_pi_error(); join
+      "strip": fork test_strip(); join
+      "unaligned": fork test_unaligned(); join
+      "reset_fab": fork test_reset_fab(); join
+      "reset_link": fork test_reset_link(); join
+      "reset_both": fork test_reset_both(); join
+      "review": fork test_review(); join
+      "slot_offset": fork test_slot_offset(); join
+      "scatter": fork test_scatter(); join
+      "cancel": fork test_cancel(); join
+      "early_read": fork test_early_read(); join
+      "short_latency": fork test_short_latency(); join
+      "long_latency": fork test_long_latency(); join
+      "shuffled": fork test_shuffled(); join
+      "ack_loop": fork test_ack_loop(); join
+      "setup_reset": fork test_setup_reset(); join
+      "first_start": fork test_first_start(); join
+      "final_repeat": fork test_final_repeat(); join
+      "capture_retrigger": fork test_capture_retrigger(); join
+      "back_to_back": fork test_back_to_back(); join
+      "pi_late_fill": fork test_pi_late_fill(); join
+      "pi_error_wait": fork test_pi_error_wait(); join
+      "pi_restart": fork test_pi_restart(); join
+      "pi_fetch_stop": fork test_pi_fetch_stop(); join
+      "prefetch_reset": fork test_prefetch_reset(); join
+      "intake_offset_stall": fork test_intake_offset_stall(); join
+      "reset_held_frame": fork test_reset_held_frame(); join
+      "read_poll_order": fork test_read_poll_order(); join
+      "restart_binding": fork test_restart_binding(); join
+      "reset_ready_edge": fork test_reset_ready_edge(); join
       "intake_split": begin
-        test_slot_offset();
-        test_scatter();
-        test_cancel();
-        test_short_latency();
-        test_long_latency();
-        test_shuffled();
-        test_early_read();
+        fork test_slot_offset(); join
+        fork test_scatter(); join
+        fork test_cancel(); join
+        fork test_short_latency(); join
+        fork test_long_latency(); join
+        fork test_shuffled(); join
+        fork test_early_read(); join
       end
       default: fail($sformatf("unknown test %s", name));
     endcase
