@@ -176,7 +176,7 @@ signoff: gds
 # failure fails the whole. The flow keeps THREADS, so it repeats exactly.
 # The mutation check is a sign-off run of its own, beside the one of the
 # other function checks. In one run its bench model compiled only after the
-# bench check's, and each compile takes about eight minutes.
+# bench check's, and each compile takes about three minutes.
 FUNCTION_THREADS ?= 2
 MUTANT_THREADS   ?= 6
 CI_STEPS  = place early check-floorplan check-cases route route-cases equiv

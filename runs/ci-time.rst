@@ -123,3 +123,18 @@ The CI run that took about 40 minutes left no log, so its step times are
 unknown.
 The testbench's one large compilation unit sets the eight minutes of every
 bench model compile, and it is left as it is.
+
+Bench model compile
+-------------------
+
+The simulator of the sign-off had inlined every bench case into the one
+recursive dispatch task, a single coroutine of about 168,000 lines of C++,
+and its compiler took over an hour on each bench model of the bench with the
+cases of the RTL repairs (run record *RTL repairs of release 1.1 and
+route-0692-ak*).
+Since ``812b0ec`` each case runs in a forked process of its own, and the
+bench model with the sign-off's flags compiled in 2 min 55 s at two jobs,
+with the same results in all twelve runs.
+The CI time after this change is known only from the CI of the commit that
+lands it.
+
