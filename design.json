@@ -77,7 +77,7 @@
       "+test=workload",
       "+test=linerate+capture_retrigger",
       "+test=pi_error+pi_late_fill+pi_error_wait",
-      "+test=strip+back_to_back",
+      "+test=strip+back_to_back+port_engine",
       "+test=unaligned+intake_offset_stall",
       "+test=reset_fab+setup_reset+final_repeat+reset_ready_edge",
       "+test=reset_link+prefetch_reset",

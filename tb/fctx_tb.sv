@@ -4709,6 +4709,44 @@ module fctx_tb;
     restart_binding_trial(1, "restart binding, port Q with credit");
   endtask
 
+  // ENGINE OF AN IDLE PORT
+  // Engine e sends a frame of port e while an exchange starts on port q, which
+  // holds no frame. Its first request must take engine q, which is idle.
+  task automatic test_port_engine();
+    bench_exchange busy;
+    bench_exchange other;
+    longint limit;
+    string label;
+    power_up(2048, 4);
+    quiet_configuration();
+    for (int engine = 0; engine < 4; engine++)
+      for (int flip = 1; flip <= 2; flip++) begin
+        int port_q = engine ^ flip;
+        label = $sformatf("port engine, port %0d sending, port %0d idle", engine, port_q);
+        busy = make_exchange(engine, PI_NONE, 0, 8, 0);
+        start_exchange(busy);
+        limit = fab_cycle + 4000;
+        while (!sink_in_frame[engine] && fab_cycle < limit)
+          @(posedge fab_clk);
+        if (!sink_in_frame[engine])
+          stop_run($sformatf("%s: no frame on port %0d within 4000 fab cycles", label, engine));
+        other = make_exchange(port_q, PI_NONE, 0, 1, 0);
+        start_exchange(other);
+        limit = fab_cycle + 2000;
+        while (other.requests_seen == 0 && fab_cycle < limit)
+          @(posedge fab_clk);
+        if (other.requests_seen == 0)
+          fail($sformatf("%s: no request within 2000 fab cycles of the start", label));
+        else if (other.request_ids[0] / 2 != port_q)
+          fail($sformatf("%s: the first request took engine %0d (request id %0d), while engine %0d was idle",
+                         label, other.request_ids[0] / 2, other.request_ids[0], port_q));
+        wait_final(busy, 20000, label);
+        wait_final(other, 20000, label);
+        finish_phase(label, 1);
+      end
+    note("port engine: 8 trials, each port sending beside an idle port");
+  endtask
+
   // FAB RESET BETWEEN FAB_CLK EDGES
   // fab_rst_n falls at offsets from 50 to 950 ps after a rising edge of fab_clk while
   // fabric_in_ready is high. The registered ready must not move before the next edge,
@@ -4866,6 +4904,7 @@ module fctx_tb;
       "read_poll_order": fork test_read_poll_order(); join
       "restart_binding": fork test_restart_binding(); join
       "reset_ready_edge": fork test_reset_ready_edge(); join
+      "port_engine": fork test_port_engine(); join
       "intake_split": begin
         fork test_slot_offset(); join
         fork test_scatter(); join
