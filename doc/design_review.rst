@@ -17,7 +17,8 @@ No requirement was eased to fix a row.
 
 The routed design route-0692-ak, with the repairs of DR-42 to DR-46, is
 the design of record, and its whole sign-off run is in run record
-*Fourteenth whole sign-off run, route-0692-ak*.
+*Fourteenth whole sign-off run, route-0692-ak*, which failed only its
+mutation check.
 The sign-off checks that a row names (timing, IR drop, routing, crossings,
 bench, coverage and mutants) are those of that run unless the row names
 another.
