@@ -4709,6 +4709,27 @@ module fctx_tb;
     restart_binding_trial(1, "restart binding, port Q with credit");
   endtask
 
+  // LONG EXCHANGE
+  // One exchange of 32,776 sectors of 512 bytes, with protection information
+  // inserted, so that its last frames start past sector 32,767 (16 MB), where
+  // the top bit of the planner's sector number first counts.
+  localparam int LONG_SECTORS = 32776;
+
+  task automatic test_long_exchange();
+    bench_exchange exchange;
+    string label = "long exchange";
+    power_up(2048, 16);
+    quiet_configuration();
+    exchange = make_exchange(1, PI_INSERT, 0, LONG_SECTORS, 0);
+    start_exchange(exchange);
+    wait_final(exchange, 4000000, label);
+    finish_phase(label, 1);
+    if (exchange.final_kind != MSG_EXCHANGE_DONE || exchange.wire_frames != exchange.frames)
+      fail($sformatf("%s: %0d of %0d frames sent, final message type %0d", label, exchange.wire_frames,
+                     exchange.frames, exchange.final_kind));
+    note($sformatf("%s: %0d sectors in %0d frames", label, LONG_SECTORS, exchange.frames));
+  endtask
+
   // ENGINE OF AN IDLE PORT
   // Engine e sends a frame of port e while an exchange starts on port q, which
   // holds no frame. Its first request must take engine q, which is idle.
@@ -4905,6 +4926,7 @@ module fctx_tb;
       "restart_binding": fork test_restart_binding(); join
       "reset_ready_edge": fork test_reset_ready_edge(); join
       "port_engine": fork test_port_engine(); join
+      "long_exchange": fork test_long_exchange(); join
       "intake_split": begin
         fork test_slot_offset(); join
         fork test_scatter(); join
