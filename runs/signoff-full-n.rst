@@ -74,14 +74,25 @@ and of the control draw::
 Survivors 10, 29 and 31 survived every earlier draw, and their reasons are
 in run record *Mutants of the changed RTL*; 104 is the acknowledge mutant of run
 record *Mutants of the acknowledge crossing*.
-Survivor 5 sits on the same line as the earlier scheduler.sv:324.
-Since the repair of DR-42 the port owner also counts among an engine's
-ports, so the mutant shows only where engine 2 sends on port 2 while a
-frame of port 3 is planned: it then counts port 3 as engine 2's and takes
-engine 2, where the port rule names the idle engine 3.
-No case started an exchange on an idle port while another engine was
-sending, so the bench case ``port_engine`` was added (``15597f6``): it
-fails on a copy of the RTL with that mutation and passes on the RTL.
+Survivor 5 sits on the same line as the earlier scheduler.sv:324, and
+``flight_port[2]`` is bit 2 of the flattened vector, bit 0 of engine 1's
+port.
+Since the repair of DR-44 a discarded slot binds nothing, and with four
+engines a port with no frames always finds the engine of its own index
+idle, so engine 1 only ever carries port 1, whose bit 0 is already 1, and
+the mutant changes nothing that a run can reach.
+The bench case ``port_engine`` (``15597f6``) was first written against the
+same bit of engine 2; it checks the port rule of the engine choice and
+kills that mutation on a copy of the RTL, but not survivor 5.
+Survivor 29 needs an exchange whose frames start at sector 32,768 or
+beyond, which the interface allows (up to 65,535 sectors) and no case sent.
+The case ``long_exchange`` (``7d5304d``) sends 32,776 sectors in 8,325
+frames, 1.58 ms of simulated time and 142 s in the sign-off's simulator,
+too long for the bench's budget and for gate-level simulation, so it is an
+extra bench of the sign-off configuration, which the coverage and mutation
+checks count and a release run does not.
+It fails on a copy of the RTL with that mutation (frame 8323 requested at
+offset 1976 where 16,779,192 is expected) and passes on the RTL.
 Survivor 14 changes the late reset of the link side only in test mode,
 where the tester holds the pins inactive, so it changes nothing that a
 functional case can see.
@@ -90,3 +101,17 @@ which the reset then clears.
 
 The project's own checks were not run after this verdict, since make stops
 at the failed sign-off.
+
+``signoff run signoff/fctx.toml --only mutants -j 6`` on ``7d5304d``, in the
+working tree beside the whole run of that commit, then gave::
+
+   PASS  mutants      2 of 2 items passed, 2204 s
+   note: all: 83.3% by the design's own bench alone, which is what binds at
+   a release
+   note: control: 90.0% by the design's own bench alone, which is what binds
+   at a release
+
+with survivors 5, 10, 14 and 31 in the draw of all modules (26 of 30) and
+104 and 106 in the control draw (18 of 20).
+A release run counts the design's own bench alone, and there the draw of
+all modules stays at 25 of 30.
