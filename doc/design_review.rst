@@ -17,8 +17,7 @@ No requirement was eased to fix a row.
 
 The routed design route-0692-ak, with the repairs of DR-42 to DR-46, is
 the design of record, and its whole sign-off run is in run record
-*Fourteenth whole sign-off run, route-0692-ak*, which failed only its
-mutation check.
+*Fifteenth whole sign-off run, route-0692-ak*.
 The sign-off checks that a row names (timing, IR drop, routing, crossings,
 bench, coverage and mutants) are those of that run unless the row names
 another.

@@ -40,7 +40,7 @@ route-0692-ag ``a342aef``  ECO        +22.7 ps  +37.0 ps  0         +6.1 ps   0 
 route-0692-ah ``c4a4805``  ECO        +45.3 ps  +49.0 ps  0         -5.0 ps   0         0      22,193 um2  108,382    ``runs/signoff-full-k.rst``
 route-0692-ai ``8c78178``  ECO        +45.3 ps  +49.0 ps  0         +7.4 ps   0         0      22,196 um2  108,436    ``runs/signoff-full-l.rst``
 route-0692-aj ``e4ba163``  ECO        +43.3 ps  +49.9 ps  0         +8.9 ps   0         0      22,133 um2  107,849    ``runs/signoff-full-m.rst``
-route-0692-ak ``63d8636``  ECO        +45.9 ps  +47.4 ps  0         +7.9 ps   1         0      22,104 um2  107,928    ``runs/signoff-full-n.rst``
+route-0692-ak ``63d8636``  ECO        +45.9 ps  +47.4 ps  0         +7.9 ps   1         0      22,104 um2  107,928    ``runs/signoff-full-o.rst``
 =============  ===========  =========  ========  ========  ========  ========  ========  =====  ==========  =========  ===========================
 
 The TNS of place-0692-a comes from one bounded path, from link_rst_n to
